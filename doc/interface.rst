@@ -108,6 +108,12 @@ Beats are handled as follows:
   1,792 cycles. Because a transmit's capture takes at least 2,046 cycles, the pass ends at least 254 cycles before
   the capture does, which leaves the square root free in time to load row 0's delay table.
 
+When the next transmit is not the first of a frame and ``CTRL.RUN`` is set, ``smp_ready`` rises in the cycle
+after the one in which the previous transmit's last pixel is written to the image. A testbench can therefore
+measure a transmit's imaging time, counted from the cycle after its last beat ``B`` to the cycle ``W`` of its last
+pixel write, as ``W - B``, where ``W`` is one less than the cycle in which ``smp_ready`` is first seen high again.
+Imaging takes at most 24,640 cycles by that count.
+
 A frame's envelope pass starts when the frame's last transmit has been imaged and the previous frame's last
 surface word has been accepted on the surface stream. A stalled surface stream therefore holds back the next
 frame's envelope pass, and through the rule above the first transmit of the frame after it. Surface points are
@@ -367,7 +373,7 @@ Test ports
      - Scan shift enable. 0 in functional operation.
    * - ``test_mode``
      - in
-     - Test mode: bypasses the reset synchronizers and forces clock gates open. 0 in functional operation.
+     - Test mode: bypasses the reset synchronizers. 0 in functional operation. Clock gates take their test enable from ``scan_en``.
    * - ``scan_in[4:0]``
      - in
      - Scan chain inputs. Chains 0 to 3 are in the ``clk`` domain, chain 4 in the ``reg_clk`` domain.

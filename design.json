@@ -1,0 +1,26 @@
+{
+  "top": "ase_top",
+  "files": ["rtl/common/ase_pkg.sv", "rtl/common/ase_[!p]*.sv", "rtl/part/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ase_tb",
+    "files": ["tb/ase_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload +case=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ase_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ase_top/config.mk", "sdc": ["constraints/ase_top_func.sdc"]},
+  "goal": {"figure": "bench_imaging_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

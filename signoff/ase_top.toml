@@ -1,0 +1,34 @@
+include = "signoff/ase_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ase_top/synth/1_synth.v"
+odb = "build/ase_top/final/6_final.odb"
+gds = "build/ase_top/final/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ase_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ase_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis; the ports stand in the RTL with their outputs driven low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each released through its own two-stage synchronizer"

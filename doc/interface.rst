@@ -452,7 +452,8 @@ Capture. The top sends each beat as two half beats in consecutive cycles, channe
 ``cap_valid`` high in both. ``cap_first`` is high with the first half of a transmit's first beat and restarts the
 count at sample 0. Half beats then alternate between the two halves. The partition stores sample ``s`` of its
 channel ``c`` in bank ``c / 4``, word ``128 (c mod 4) + s / 8``, byte ``s mod 8``. A pixel may be issued from
-``CAP_SETTLE`` cycles after the last half beat of the transmit.
+``CAP_SETTLE`` cycles after the last half beat of the transmit, and the next transmit's first half beat may come
+from 2 cycles after the last pixel.
 
 Delay chain. Strobes on ``dly_shift``, ``dly_swap`` and ``dly_load`` take effect in the order in which they are seen
 at the ports, two cycles apart at least for each chain. ``dly_shift`` and ``dly_swap`` are never high together,
@@ -463,5 +464,8 @@ uses the chain as left by every strobe seen before cycle t, and by none seen in 
 Pixel. For a pixel issued with transmit delay ``D_tx``, lane l computes ``s = (C_l + D_tx + 8) >> 4`` (arithmetic
 shift), where ``C_l`` is its chain register (unsigned), and takes sample ``s`` of its channel if ``0 <= s <= 1023``,
 else 0. ``psum_data`` is the sum of the 16 lanes' samples. Pixels may be issued every fourth cycle at most.
+
+A core reset drops the pixels in flight and the capture in progress. The chain, shadow and bank contents are
+undefined after it.
 
 ``PART_LATENCY`` (at most 12) and ``CAP_SETTLE`` are constants of ``ase_pkg``.

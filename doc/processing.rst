@@ -81,28 +81,167 @@ Smoothing spline
 ----------------
 
 The spline solves ``(W + lambda * D'D) f = W z`` for the 64 depths, where ``W = diag(w)`` and ``D`` is the 62 x 64
-second difference. The matrix is symmetric pentadiagonal. It is factorized as ``L diag(d) L'`` with ``L`` unit
-lower triangular of bandwidth 2, row by row:
+second difference. The smoothing weight is ``lambda = LAMBDA / 256`` (unsigned, 8 fraction bits). ``LAMBDA`` may
+be set from 0x0100 to 0xFFFF (``lambda`` from 1 to 255.996). A smaller value is taken as 0x0100.
 
-``e2_i = lambda / d_(i-2)``, ``t_i = A(i, i-1) - lambda * e1_(i-1)``, ``e1_i = t_i / d_(i-1)``,
-``d_i = A(i, i) - e1_i * t_i - e2_i * lambda``.
+Solved frames
+~~~~~~~~~~~~~
 
-The forward pass ``y_i = w_i z_i - e1_i y_(i-1) - e2_i y_(i-2)`` and ``u_i = y_i / d_i`` run with the
-factorization. Each row's word in the 64x64 factor memory holds ``e1_i``, ``e2_i`` and ``u_i``. The backward pass
-``f_i = u_i - e1_(i+1) f_(i+1) - e2_(i+2) f_(i+2)`` reads them from row 63 down and overwrites each word with the
-surface word once it is known.
+A frame is solved when at least 2 columns are accepted and the last accepted column less the first is at least 8.
+Other frames are skipped. Their surface words carry ``skipped = 1``, ``depth = 256 * z_x`` for accepted columns and
+0 for the others, and the normal (0, 16384).
 
-The fixed-point formats, the ``LAMBDA`` format and range, the rounding of every product and quotient, and the
-smallest number and span of accepted points that are solved are set below from an error analysis.
+The limits come from the conditioning of the last two rows. The pivots of ``D'D`` are 1 in rows 0 to 61 and 0 in
+rows 62 and 63, because straight lines cost nothing, and the weights can only raise them. Rows 62 and 63 therefore
+hold the small pivots, which shrink as the span of the accepted points shrinks and as ``lambda`` grows. With only
+columns 0 and 1 accepted and ``lambda`` = 100, the last pivot of the normalized system below is about 1.2e-6, and
+with depths of 10 and 50 rows the exact solution at column 63 is 2,530 rows. With the formats below, the largest errors found
+with spans of 1, 2 and 4 were 0.89, 0.082 and 0.043 rows, against 0.027 rows for spans of 8 and more, so spans
+below 8 are not solved.
 
-Frames with fewer accepted points, or a smaller span, are not solved. Their surface words carry ``skipped = 1``,
-``depth = 256 * z_x`` for accepted columns and 0 for the others, and the normal (0, 16384).
+Normalized system
+~~~~~~~~~~~~~~~~~
+
+The unit solves the system divided by ``lambda``, ``(D'D + mu W) f = mu W z`` with ``mu = 1 / lambda``, so that
+the pivots of rows 0 to 61 lie between 1 and 7 whatever ``LAMBDA`` is. It is factorized as ``L diag(d) L'``, with
+``L`` unit lower triangular of bandwidth 2 (``e1_i`` below the diagonal, ``e2_i`` two below). The factors ``e1``
+and ``e2`` and the values ``u_i = y_i / d_i`` are the same as for the system before division. With ``c_i`` the
+diagonal of ``D'D`` (1, 5, 6, ..., 6, 5, 1) and ``b_i`` its first sub-diagonal (-2 in rows 1 and 63, -4 in rows 2
+to 62), row ``i`` computes
+
+``t_i = b_i - e1_(i-1)``, ``e1_i = t_i / d_(i-1)``, ``e2_i = 1 / d_(i-2)``,
+``d_i = c_i + mu w_i - e1_i t_i - e2_i``,
+
+``y_i = mu w_i z_i - t_i u_(i-1) - u_(i-2)``, ``u_i = y_i / d_i``.
+
+This ``y_i`` equals the usual forward substitution ``mu w_i z_i - e1_i y_(i-1) - e2_i y_(i-2)``, because
+``e1_i d_(i-1) = t_i`` and ``e2_i d_(i-2) = 1``. It is formed from ``u`` to keep the operands within the range
+of the depths. The backward pass is ``f_i = u_i - e1_(i+1) f_(i+1) - e2_(i+2) f_(i+2)``.
+
+Fixed point
+~~~~~~~~~~~
+
+Every product and quotient is formed exactly and rounded once:
+
+* ``rnd(p, s) = (p + 2^(s-1)) >> s`` rounds a product to the nearest, halves up.
+* ``quo(n, m) = sign(n) * floor((2 |n| + m) / (2 m))``, for ``m > 0``, rounds a quotient to the nearest, halves
+  away from zero.
+
+Every value below is an integer that holds the quantity times 2 to the power of its fraction bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Fraction bits
+     - Range
+     - Width (signed)
+   * - ``mu``
+     - 30
+     - 2^-8 to 1
+     - 32
+   * - ``d_i``
+     - 32
+     - 1 to 7 (rows 0 to 61), above 0 to 7 (rows 62 and 63)
+     - 36
+   * - ``t_i``
+     - 32
+     - -4 to 0
+     - 36
+   * - ``r_i = 1 / d_i`` (rows 0 to 61)
+     - 30
+     - 1/7 to 1
+     - 32
+   * - ``e1_i``
+     - 30
+     - -2 to 0
+     - 32
+   * - ``e2_i``
+     - 30
+     - 0 to 1
+     - 32
+   * - ``y_i``
+     - 30
+     - -512 to 512
+     - 40
+   * - ``u_i`` (rows 0 to 61)
+     - 30
+     - -64 to 64
+     - 37
+   * - ``u_62``, ``u_63``, ``f_i``
+     - 16
+     - saturated to 32 bits
+     - 32
+
+The ranges hold for every solved frame. Across the error analysis below, ``|y|`` stayed below 207, ``|u|`` below
+48 and ``|f|`` below 2,800 rows. The reference model stops with an error if a value leaves its range.
+
+With ``e1_0 = 0``, ``e2_0 = e2_1 = 0`` and ``u_(-1) = u_(-2) = 0``, and ``w_i``, ``z_i`` the weight and depth of
+column ``i``, the forward pass computes for ``i`` = 0 to 63:
+
+* ``mu = quo(2^38, LAMBDA)``, once a frame.
+* ``t_i = b_i * 2^32 - 4 e1_(i-1)`` (row 0 has no ``t``).
+* ``e2_i = r_(i-2)``.
+* ``e1_i = rnd(t_i r_(i-1), 32)`` for rows 1 to 62, and ``e1_63 = sat(quo(2^30 t_63, d_62), -2^31, 0)``.
+* ``d_i = c_i * 2^32 + 4 mu w_i - rnd(e1_i t_i, 30) - 4 e2_i``.
+* ``y_i = mu w_i z_i - rnd(t_i u_(i-1), 32) - u_(i-2)`` for rows 0 to 62, and
+  ``y_63 = mu w_63 z_63 - rnd(e1_63 y_62, 30) - u_61``, which is the same sum, since ``t_63 u_62 = e1_63 y_62``.
+* ``r_i = quo(2^62, d_i)`` and ``u_i = rnd(y_i r_i, 30)`` for rows 0 to 61.
+* ``u_62 = sat(quo(2^18 y_62, d_62), -2^31, 2^31 - 1)`` and ``u_63`` likewise from ``y_63`` and ``d_63``.
+
+The reciprocal ``r_i`` serves only the forward pass, so the factor memory keeps ``u_i`` in its place. Rows 62 and 63
+are divided directly, because their pivots can be far below 1 and a reciprocal would need a wide integer part.
+Each row's 64-bit word holds three fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 20:0
+     - ``E1_i``
+     - ``rnd(e1_i, 11)``, signed, 19 fraction bits
+   * - 41:21
+     - ``E2_i``
+     - ``rnd(e2_i, 10)``, unsigned, 20 fraction bits
+   * - 63:42
+     - ``U_i``
+     - ``sat(rnd(u_i, 15), -2^21, 2^21 - 1)``, signed, 15 fraction bits; 0 in rows 62 and 63
+
+``u_62`` and ``u_63`` are not stored, because the backward pass starts from them. It computes, from the stored
+fields,
+
+* ``f_63 = u_63`` and ``f_62 = u_62 - rnd(E1_63 f_63, 19)``,
+* ``f_i = 2 U_i - rnd(E1_(i+1) f_(i+1), 19) - rnd(E2_(i+2) f_(i+2), 20)`` for ``i`` = 61 down to 0,
+
+and the depth of column ``i`` is ``sat(rnd(f_i, 8), -32768, 32767)`` in 1/256 row. A row's word may be overwritten
+with its surface word once the backward pass has read it for the last time.
+
+The operands of ``d``, ``t``, ``y`` and ``u`` are wider than 32 bits, so those products take two passes of a 32 x 32
+multiplier. The result does not depend on how a product is split. The forward pass needs one division a row and
+three more for rows 62 and 63, and about six multiplier passes a row that can overlap the division. With a
+divider that gives one quotient bit a cycle, the whole solve is estimated at about 2,900 cycles.
+
+Accuracy
+~~~~~~~~
+
+The fixed-point solution was compared with a double-precision solve (``numpy.linalg.solve``) of the same system
+over 49,821 random solved frames: accepted sets of every density, two points 8 apart at either end, points bunched
+at one end, long gaps, depths 0 to 95 (random, alternating 0 and 95, steps and smooth curves), and ``lambda`` over
+its whole range with 30% of frames at 255.996. Over every column whose exact depth lies within 127.9 rows, the
+largest ``|f - f_float|`` was 0.0273 rows (7 LSB of the depth field). The model's test holds its own random set
+to 0.035 rows.
 
 Normals
 -------
 
 The slope ``g_x`` in 1/256 row per column is ``(f_(x+1) - f_(x-1)) >> 1`` for x = 1 to 62, ``f_1 - f_0`` for
-x = 0 and ``f_63 - f_62`` for x = 63, from the 16-bit depths ``f``. With ``R = isqrt((65536 + g^2) << 8)``, which is
-``sqrt(1 + slope^2)`` in 2^-12:
+x = 0 and ``f_63 - f_62`` for x = 63, from the 16-bit depths ``f``. It lies in -65,535 to 65,535. With
+``R = isqrt((65536 + g^2) << 16)``, which is ``sqrt(1 + slope^2)`` in 2^-16:
 
-``normal_z = floor(2^26 / R)`` and ``normal_x = -sign(g) * floor(|g| * 2^18 / R)``.
+``normal_z = floor(2^30 / R)`` and ``normal_x = -sign(g) * floor(|g| * 2^22 / R)``.
+
+Both components lie within 1 LSB of the exact unit normal ``(-slope, 1) / sqrt(1 + slope^2)`` in 2^-14 for every
+``g``, and neither exceeds 16,384. The argument of the square root is below 2^48, above the range of the shared
+square root, so the normals unit has its own.

@@ -2,9 +2,9 @@ include = "signoff/ase_part.limits.toml"
 design = "designs/ase_part.json"
 
 [files]
-synth = "build/ase_part/synth/1_synth.v"
-odb = "build/ase_part/final/6_final.odb"
-gds = "build/ase_part/final/6_final.gds"
+synth = "build/ase_part/1_synth.v"
+odb = "build/ase_part/6_final.odb"
+gds = "build/ase_part/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -22,3 +22,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the ports stand in the RTL with their outputs driven low"
+
+# port budgets, derived in the flow chapter under "Port budgets"
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+against = "mean"
+
+[[timing.port]]
+name = ["cap_*", "pix_*", "dly_*", "psum_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.macro_pin]]
+name = ["u_slice*/u_bank/u_macro/A_DOUT*"]
+reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 0.064 pF that no driven net meets; the SDC holds these pins to 0.064 pF"

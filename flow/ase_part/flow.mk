@@ -1,0 +1,83 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/common.mk
+
+PART_DIR := $(ASE_ROOT)/flow/ase_part
+PART_BUILD := $(ASE_ROOT)/build/ase_part
+PART_REPORTS := $(PART_BUILD)/reports
+PART_STAMPS := $(PART_BUILD)/stamps
+PART_ORFS := $(PART_BUILD)/orfs
+PART_ORFS_RESULTS := $(PART_ORFS)/results/ihp-sg13g2/ase_part/base
+
+PART_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist
+PART_RTL := $(ASE_ROOT)/rtl/common/ase_pkg.sv \
+            $(filter-out %/ase_pkg.sv,$(sort $(wildcard $(ASE_ROOT)/rtl/common/*.sv))) \
+            $(sort $(wildcard $(ASE_ROOT)/rtl/part/*.sv))
+PART_SDC := $(ASE_ROOT)/constraints/ase_part_func.sdc
+PART_SDC_ALL := $(sort $(wildcard $(ASE_ROOT)/constraints/ase_part_*.sdc))
+PART_SLOW_VIEWS := $(foreach macro,$(PART_MACROS),$(macro)_slow_1p08V_125C)
+PART_FAST_VIEWS := $(foreach macro,$(PART_MACROS),$(macro)_fast_1p32V_m55C)
+$(foreach view,$(PART_SLOW_VIEWS) $(PART_FAST_VIEWS),$(eval $(call ase_macro_lib,$(view))))
+PART_MACRO_LIBS := $(foreach view,$(PART_SLOW_VIEWS) $(PART_FAST_VIEWS),$(ASE_LIB_DIR)/$(view).lib)
+
+PART_COMMON := $(ASE_ROOT)/flow/common/stage.tcl $(PART_DIR)/settings.tcl $(PART_SDC_ALL) $(ASE_CELL_LISTS) \
+               $(ASE_TECH_DIR)/settings.tcl $(PART_MACRO_LIBS)
+
+PART_ENV := ASE_SDC=$(PART_SDC) \
+            ASE_SLOW_LIBS="$(ASE_STDCELL_LIBS_SLOW) $(foreach view,$(PART_SLOW_VIEWS),$(ASE_LIB_DIR)/$(view).lib)" \
+            ASE_FAST_LIBS="$(ASE_STDCELL_LIBS_FAST) $(foreach view,$(PART_FAST_VIEWS),$(ASE_LIB_DIR)/$(view).lib)"
+
+# synthesis in ORFS, cleaned first so that its own date checks never decide
+$(eval $(call ase_stamp,$(PART_STAMPS)/synth.sha,$(PART_RTL) $(PART_DIR)/config.mk $(PART_SDC) $(ASE_ROOT)/constraints/ase_part_ports.sdc $(ASE_CELL_LISTS)))
+
+$(PART_BUILD)/synth/1_synth.odb: $(PART_STAMPS)/synth.sha
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_ORFS) NUM_CORES=$(ASE_THREADS) clean_synth synth
+	@mkdir -p $(dir $@)
+	cp $(PART_ORFS_RESULTS)/1_2_yosys.v $(PART_BUILD)/synth/1_synth.v
+	cp $(PART_ORFS_RESULTS)/1_synth.odb $@
+
+# own stages, each from the database of the one before
+$(eval $(call ase_stamp,$(PART_STAMPS)/floorplan.sha,$(PART_BUILD)/synth/1_synth.odb $(PART_DIR)/floorplan.tcl $(PART_COMMON) $(ASE_TECH_DIR)/tracks.tcl))
+$(PART_BUILD)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sha
+	$(call ase_openroad_stage,$(PART_DIR)/floorplan.tcl,$(PART_BUILD)/synth/1_synth.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/scan.sha,$(PART_BUILD)/2_floorplan.odb $(PART_DIR)/scan.tcl $(PART_COMMON)))
+$(PART_BUILD)/3_scan.odb: $(PART_STAMPS)/scan.sha
+	$(call ase_openroad_stage,$(PART_DIR)/scan.tcl,$(PART_BUILD)/2_floorplan.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/grid.sha,$(PART_BUILD)/3_scan.odb $(PART_DIR)/grid.tcl $(PART_COMMON)))
+$(PART_BUILD)/4_grid.odb: $(PART_STAMPS)/grid.sha
+	$(call ase_openroad_stage,$(PART_DIR)/grid.tcl,$(PART_BUILD)/3_scan.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/place.sha,$(PART_BUILD)/4_grid.odb $(PART_DIR)/place.tcl $(PART_DIR)/scan_stitch.tcl $(PART_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(PART_BUILD)/5_place.odb: $(PART_STAMPS)/place.sha
+	$(call ase_openroad_stage,$(PART_DIR)/place.tcl,$(PART_BUILD)/4_grid.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+# Views for the top, from the placed partition with ideal clocks, one corner a session
+$(eval $(call ase_stamp,$(PART_STAMPS)/views.sha,$(PART_BUILD)/5_place.odb $(PART_DIR)/views.tcl $(PART_COMMON)))
+$(PART_BUILD)/views/ase_part.lef: $(PART_STAMPS)/views.sha
+	@mkdir -p $(PART_REPORTS)
+	for corner in slow fast; do \
+	  ASE_IN=$(PART_BUILD)/5_place.odb ASE_VIEWS=$(PART_BUILD)/views ASE_VIEW_CORNER=$$corner $(PART_ENV) \
+	    $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_REPORTS)/views_$$corner.log $(PART_DIR)/views.tcl \
+	    || exit 1; \
+	done
+
+.PHONY: part-synth part-floorplan part-scan part-grid part-place part-views part-check part-early part-ci part-clean
+part-synth: $(PART_BUILD)/synth/1_synth.odb
+part-floorplan: $(PART_BUILD)/2_floorplan.odb
+part-scan: $(PART_BUILD)/3_scan.odb
+part-grid: $(PART_BUILD)/4_grid.odb
+part-place: $(PART_BUILD)/5_place.odb
+part-views: $(PART_BUILD)/views/ase_part.lef
+
+part-check: $(PART_BUILD)/5_place.odb
+	$(PYTHON) $(ASE_ROOT)/scripts/check_cells.py $(PART_BUILD)/synth/1_synth.v
+	$(PYTHON) $(ASE_ROOT)/scripts/check_cells.py $(PART_BUILD)/5_place.v
+	$(OPENROAD) -python $(ASE_ROOT)/scripts/check_floorplan_part.py $(PART_BUILD)/5_place.odb
+
+part-early: $(PART_BUILD)/5_place.odb
+	$(SIGNOFF) run signoff/ase_part.toml --early $(PART_BUILD)/5_place.odb
+
+part-ci: part-place part-check part-early
+
+part-clean:
+	rm -rf $(PART_BUILD)

@@ -45,7 +45,8 @@ A core reset (``rst_n`` alone) does the following:
 A register port reset (``reg_rst_n`` alone) does the following:
 
 * ``reg_ack`` falls at once and the access in progress is abandoned. A write is either performed completely or
-  not at all. Which of the two happens depends on how far the access had crossed, and is not defined.
+  not at all, and an abandoned read of ``RB_DATA`` may or may not have advanced ``RB_ADDR``. Which of the two
+  happens depends on how far the access had crossed, and is not defined.
 * The core, its registers and all other ports are not affected.
 * The first access after the reset may start in the first ``reg_clk`` cycle after ``reg_rst_n`` is released. It
   is performed normally.
@@ -97,7 +98,7 @@ Beats are handled as follows:
    * - Beat with ``smp_first`` during a transmit
      - Taken as the next ordinary beat of the transmit. ``ERROR.FIRST`` is set.
    * - Beat in the cycle after another beat
-     - Dropped. ``ERROR.SPACING`` is set.
+     - Dropped, whatever its ``smp_first`` and the state of capture. Only ``ERROR.SPACING`` is set.
 
 ``smp_ready`` is high when all of these hold:
 
@@ -352,7 +353,7 @@ Readback
      - 1
 
 An odd image address is read as the even address below it. Image addresses from 6,144 on, and surface addresses
-from 128 on, read 0.
+from 128 on, read 0 and are never refused.
 
 An image read is refused while the image is in use, that is from the acceptance of a frame's first transmit until
 the end of that frame's envelope pass. A surface read is refused while the spline or normals unit is running. A

@@ -137,3 +137,156 @@ resets or timing. ``tests/test_model.py`` (pytest) checks it:
 * that the committed cases equal a fresh generation, their outcomes above, and that the ``settings`` case
   changes when any of its timed writes is applied a frame early or late.
 
+
+Testbench
+---------
+
+``tb/ase_tb.sv`` holds ``ase_top`` once, as ``dut``, with its default parameters, and works only through its
+ports. ``clk`` runs at the period given by ``+period_ns`` (8.333 ns unless given) and ``reg_clk`` at 40 ns,
+started 1.3 ns later so that the two seldom share an edge. Both resets are low from time 0 and are released after
+6 ``clk`` and 3 ``reg_clk`` cycles. The testbench changes every input on a falling edge of its clock and samples
+every output on a rising edge. Verilator lets a non-blocking write made by a process that resumes on a rising edge
+reach the design's flip-flops on that same edge, so inputs driven on rising edges would be taken one cycle early.
+
+Each run loads a case, makes the writes of ``regs.hex`` marked 0xFFFF and then writes ``CTRL`` with ``RUN`` set
+(``TX_COUNT`` from ``regs.hex``, or from ``meta.hex`` where ``regs.hex`` does not write ``CTRL``). A transmit
+starts in the first cycle in which ``smp_ready`` is seen high, and its 1,024 beats follow one every other cycle.
+The timed writes of a transmit start after its 512th beat, and the run fails if one of them is not acknowledged
+before the transmit's last beat. Register accesses are made one at a time, in the order asked for, and a new
+request rises in the ``reg_clk`` cycle after ``reg_ack`` is seen low.
+
+Checks
+~~~~~~
+
+Every run makes these checks throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Check
+   * - Sample bus
+     - A model of the beat table in :doc:`interface` ("Sample bus") follows every beat with the ``smp_ready`` seen
+       at the port and predicts ``ERROR.DROPPED``, ``FIRST`` and ``SPACING``. Beats in the 3 cycles after
+       ``rst_n`` rises may or may not set a flag. ``smp_ready`` must be low while ``CTRL.RUN`` is clear, while
+       ``rst_n`` is low and from the cycle after a transmit is accepted until its last beat.
+   * - Surface stream
+     - Every word taken is compared with ``surface.hex`` in bits 56 to 0. The frame field counts the frames
+       streamed since the last core reset, the point field counts 0 to 63, and ``srf_last`` is high on point 63
+       alone. ``srf_valid``, ``srf_data`` and ``srf_last`` hold while ``srf_ready`` is low. A point that is
+       accepted must be found, every word of a frame carries the same ``skipped`` flag, and a skipped word has
+       the normal (0, 16384) and, where the point is not accepted, depth 0. A word that no frame sent can
+       explain fails the run.
+   * - Register port
+     - ``reg_ack`` rises only while ``reg_req`` is high and both resets are high, never falls while ``reg_req``
+       is high, and is low within 0.5 ns of the fall of ``reg_rst_n``.
+   * - Resets
+     - ``smp_ready``, ``srf_valid`` and ``srf_last`` are low within 0.5 ns of the fall of ``rst_n`` and stay low
+       while it is low.
+
+At the end of each case the testbench waits for every frame to be streamed and then reads ``STATUS`` (busy bits
+clear, the frames streamed, and the ``skipped`` flag and accepted points of the last frame as ``surface.hex``
+gives them), reads the surface buffer back (128 items, then 0 at address 128) against the last frame's words,
+and compares ``ERROR`` with the model. Where a run asks for the image, the 3,072 image words are read back from
+``RB_ADDR`` = 0 and compared with ``image.hex``, followed by the address past the image (0) and an odd address
+(read as the even one below it). A watchdog stops every run that overruns its cycle budget.
+
+Imaging time
+~~~~~~~~~~~~
+
+The sample bus model takes ``B`` as the cycle of a transmit's last beat and ``R`` as the first later cycle in which
+``smp_ready`` is high, and counts ``R - 1 - B`` as in :doc:`interface` ("Sample bus"). Only transmits that are
+followed by another transmit of the same frame are counted. A frame's last transmit is followed by the next
+frame's first, whose ``smp_ready`` also waits for the envelope pass, so its imaging cannot be seen at the ports.
+Every frame's first transmit, which overlaps the envelope pass of the frame before, is counted. The workload run
+prints the largest count as ``FIGURE imaging_cycles N``, which is the figure ``bench_imaging_cycles``. Its
+activity is the power workload.
+
+Runs
+~~~~
+
+Each run is one entry of the bench's plusargs in ``design.json``. The cycles are those of ``clk`` to the end of
+the run. The seconds are Verilator wall-clock times on RTL built with ``--assert``, one run at a time: 23.6 s for
+all ten, and 33 s in an earlier run while other builds loaded the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it does
+     - Cycles
+     - Seconds
+   * - ``+test=workload +case=workload``
+     - Three frames of four transmits sent as soon as ``smp_ready`` allows, every word compared, imaging time
+       measured over 9 transmits.
+     - 347,819
+     - 3.8
+   * - ``+test=frames +case=single +readback=1``
+     - Four single-transmit frames back to back, then the image read back.
+     - 262,093
+     - 3.0
+   * - ``+test=backpressure +case=backpressure``
+     - ``srf_ready`` low after 1 to 6 words of each frame until ``STATUS`` shows the next frame imaged and
+       waiting, then 1,000 cycles more (``smp_ready`` must stay low, no envelope pass may run), then random.
+       The last frame is stalled for 3,000 cycles.
+     - 113,525
+     - 1.4
+   * - ``+test=settings +case=settings``
+     - The writes of ``regs.hex`` during capture, and besides them: reads of ``ID``, ``STATUS`` and the settings
+       during every capture; every imaging setting written with other values and restored during every imaging;
+       ``THRESHOLD``, ``ENV_SHIFT``, ``MED_TOL``, ``LAMBDA`` and three coefficients likewise during every envelope
+       pass; a refused image read during every imaging (0, ``ERROR.READBACK``, ``RB_ADDR`` advanced by 2).
+       Before the first frame, writes to addresses without a register and to the read-only registers.
+     - 194,361
+     - 3.3
+   * - ``+test=resets +case=single``
+     - ``rst_n`` alone during capture (the remaining beats still sent), during imaging (with a write held over
+       the reset) and during streaming (asserted with ``clk`` stopped), each followed by a register access in the
+       first ``reg_clk`` cycle after the reset; ``reg_rst_n`` alone while ``reg_ack`` is high during imaging,
+       followed by an access in the first ``reg_clk`` cycle; then a frame that must stream complete.
+     - 103,338
+     - 1.1
+   * - ``+test=minreset +seed=1``
+     - Six minimum-length resets (3 cycles of their own clock) after random traffic on all ports: ``rst_n``
+       alone, ``reg_rst_n`` alone and both. Then each reset asserted in every ``clk`` cycle of a register
+       access, from ``reg_req`` to one cycle past the fall of ``reg_ack``: ``rst_n`` on writes and reads,
+       ``reg_rst_n`` and both on writes. After each reset a register is written and read back and ``smp_ready``
+       must rise within 40 cycles of ``CTRL.RUN``.
+     - 43,691
+     - 0.5
+   * - ``+test=frames +case=impulse +readback=1``
+     - One transmit, image compared.
+     - 168,966
+     - 2.6
+   * - ``+test=frames +case=edges +readback=1``
+     - One frame of two transmits, image compared.
+     - 195,618
+     - 3.1
+   * - ``+test=frames +case=none_found,one_point,two_points,alternating``
+     - The four cases in turn, with a core reset between them.
+     - 248,255
+     - 3.7
+   * - ``+test=errors +case=single``
+     - 16 beats while ``smp_ready`` is low; a transmit with ``smp_first`` again on beat 600, followed by 600
+       more beats (``FIRST`` and ``DROPPED``, and the frame must equal the case's frame 0); a whole transmit
+       offered during imaging; a transmit with an extra beat in the cycle after every 97th beat and gaps of 2 to
+       4 cycles (``SPACING`` alone, and the frame must equal frame 1); then a plain transmit.
+     - 109,067
+     - 1.2
+
+The register accesses set the length of the runs with an image, because each read of ``RB_DATA`` takes about 33
+``clk`` cycles from ``reg_req`` to the fall of ``reg_ack``.
+
+Four-state run
+--------------
+
+``tests/xprop/run.sh`` simulates ``ase_top`` in Icarus with the kit's SRAM models (``-DFUNCTIONAL``) and
+``tb/cells/sg13g2_slgcp_1.v``. Icarus cannot read all of the RTL, so Yosys (``read_slang``, ``proc``) first
+writes it as plain Verilog with the macros and the clock gate left as instances. Its multiplexers turn an unknown
+select into an unknown output, which is stricter than the RTL's ``if`` and ``case`` statements. The testbench
+``tests/xprop/xprop_tb.sv`` holds both resets low for 160 ns, releases them, reads ``ID`` and ``STATUS``, sets
+``CTRL.RUN``, sends 64 beats of a transmit with ``srf_ready`` toggling, reads ``STATUS`` and ``ERROR`` and then
+applies each reset alone. From the end of the first 160 ns it checks ``smp_ready``, ``srf_valid``, ``srf_last``,
+``reg_ack`` and ``scan_out`` on every falling edge of either clock, and the read data of each read. The script
+exits with 1 when any of them is unknown, and with ``+bad_input`` (``reg_req`` left unknown after reset) it must
+fail.

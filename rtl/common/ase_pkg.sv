@@ -14,4 +14,7 @@ package ase_pkg;
     // envelope pass may still run this long when a frame's first transmit is offered
     localparam int ENV_READY_LEAD = 1792;
 
+    // shared square root: root bits two a stage up to bit 9, then one a stage
+    localparam int SQRT_LATENCY   = 14;
+
 endpackage

@@ -29,26 +29,26 @@ run that covers it. Bench runs are named by their plusargs (see :doc:`verificati
        63 would run one column late.
      - Lane 15 and lane 0 are the partition's boundary registers on the chain, and the top adds one register a
        hop: three stages.
-     - ``test=image +case=impulse``: impulses on channels 15, 16, 31, 32, 47 and 48, a table that changes from
+     - ``test=frames,case=impulse``: impulses on channels 15, 16, 31, 32, 47 and 48, a table that changes from
        row to row, the image read back and compared bit for bit with the model.
    * - R3
      - serious
      - Single-sample masked capture writes need two accesses a cycle on a single-port bank.
      - The packer holds two samples a channel and writes 16-bit pieces, one write a cycle a bank.
-     - Every run captures all 64 channels with distinct data; ``test=image`` runs compare the image with the model.
+     - The workload and single cases capture all 64 channels with noise on every sample; the runs ``test=frames`` on the cases ``single``, ``impulse`` and ``edges`` compare the image with the model.
    * - R4
      - serious
      - No point or one point accepted: ``W + lambda*D'D`` is singular and undefined depths are streamed.
      - Accepted points are counted and the solve is skipped below the minimum count and span, with the streamed
        words and the ``skipped`` flag defined.
-     - ``test=few`` with the cases ``none_found``, ``one_point``, ``two_points`` and ``alternating``.
+     - ``test=frames,case=none_found,one_point,two_points,alternating``.
    * - R5
      - serious
      - ``rst_n`` through boundary registers waits for clock edges and, in shift mode, would be reset by shifted
        zeros.
      - ``rst_n``, ``clk``, ``scan_en`` and ``test_mode`` are exempt from the boundary rule. Each partition takes
        ``rst_n`` from the top's synchronizer and test bypass, with its release timed at all four.
-     - ``test=reset_alone`` and ``test=reset_min``; the scan shift simulation; recovery and removal in sign-off
+     - ``test=resets`` and ``test=minreset``; the scan shift simulation; recovery and removal in sign-off
        timing at both levels.
    * - R6
      - serious
@@ -87,18 +87,17 @@ run that covers it. Bench runs are named by their plusargs (see :doc:`verificati
        in rounding, and a wrong surface is streamed unflagged.
      - Factor formats, the ``LAMBDA`` range and the smallest solved count and span set by error analysis
        (:doc:`processing`, "Smoothing spline"); anything less is skipped and flagged.
-     - ``tests/test_model.py`` bounds the fixed-point error over the allowed domain; ``test=few`` with the case
-       ``two_points``.
+     - ``tests/test_model.py`` bounds the fixed-point error over the allowed domain; ``test=frames`` with the case ``two_points``.
    * - C3
      - serious
      - A reset of one domain clears held crossing data while the other domain samples it, so a partly cleared
        address could be written.
      - The held address, write flag, write data and read data have no reset and change only while the crossing is
        idle. Only the handshake is reset.
-     - ``test=reset_min``: resets at minimum length in each cycle of a register access; ``test=reset_alone``.
+     - ``test=minreset``: resets at minimum length in each cycle of a register access; ``test=resets``.
    * - C4
      - serious
      - No rule said which frame a configuration write applies to while frames overlap.
      - Imaging settings are copied when a frame's first transmit is accepted, post-processing settings when its
        envelope pass starts. Later writes apply to the next copy.
-     - ``test=traffic +case=settings``: writes during capture and imaging, results compared with the model.
+     - ``test=settings,case=settings``: writes during capture and imaging, results compared with the model.

@@ -17,7 +17,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock ``core_clk``, 120 MHz (8.333 ns). Every port except the register port is in this domain.
+     - Core clock ``core_clk``, 120 MHz (8.333 ns). Every port except the register port, ``scan_in[4]`` and
+       ``scan_out[4]`` is in this domain.
    * - ``rst_n``
      - in
      - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer.
@@ -254,6 +255,7 @@ Bits that are not listed read 0 and are ignored on write. Addresses that are not
      - [0] capturing, [1] imaging, [2] envelope pass running, [3] spline or normals running, [4] streaming,
        [5] an imaged frame waits for its envelope pass, [6] the last solved frame was skipped,
        [14:8] accepted points of the last solved frame (0 to 64), [31:16] frames streamed completely (wraps).
+       Bits 6 and 14:8 change when bit 3 falls, in the cycle in which bit 4 rises.
    * - 0x03
      - ``ERROR``
      - RW1C

@@ -218,10 +218,10 @@ fields,
 and the depth of column ``i`` is ``sat(rnd(f_i, 8), -32768, 32767)`` in 1/256 row. A row's word may be overwritten
 with its surface word once the backward pass has read it for the last time.
 
-The operands of ``d``, ``t``, ``y`` and ``u`` are wider than 32 bits, so those products take two passes of a 32 x 32
-multiplier. The result does not depend on how a product is split. The forward pass needs one division a row and
-three more for rows 62 and 63, and about six multiplier passes a row that can overlap the division. With a
-divider that gives one quotient bit a cycle, the whole solve is estimated at about 2,900 cycles.
+The operands of ``d``, ``t``, ``y`` and ``u`` are wider than 32 bits. The result does not depend on how a product
+is split. The forward pass needs one division a row and three more for rows 62 and 63. The spline unit forms every
+product on one serial multiplier, one radix-4 Booth digit a cycle, and every quotient on one divider that gives
+one quotient bit a cycle, so a solve takes 10,630 cycles. The normals then take 4,995 cycles.
 
 Accuracy
 ~~~~~~~~

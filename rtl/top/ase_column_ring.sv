@@ -10,8 +10,8 @@ module ase_column_ring (
     output logic [7:0] entry_63
 );
 
-    // one entry a column: {accepted, found, depth}. Every pass shifts exactly 64
-    // times, so entry 0 holds column 0 again at the end of each pass.
+    // one entry a column: {accepted, found, depth}. every pass shifts exactly 64
+    // times, so entry 0 holds column 0 again at the end of each pass
     logic       gated_clk;
     logic [8:0] entry [64];
 

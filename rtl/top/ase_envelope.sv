@@ -6,8 +6,8 @@ module ase_envelope #(
     input  logic               scan_en,
     input  logic               start,
     input  logic [4:0]         shift,
-    input  logic signed [15:0] coef_i [(TAPS+1)/2],
-    input  logic signed [15:0] coef_q [1:(TAPS-1)/2],
+    input  logic [23:0]        digits_i [(TAPS+1)/2],
+    input  logic [23:0]        digits_q [1:(TAPS-1)/2],
     output logic               busy,
     output logic [12:0]        remaining,
     output logic               image_read,
@@ -18,13 +18,12 @@ module ase_envelope #(
     output logic [37:0]        sqrt_arg
 );
 
-    localparam int HALF   = (TAPS - 1) / 2;
-    localparam int LEVELS = $clog2(HALF + 1);
+    localparam int HALF = (TAPS - 1) / 2;
 
-    // pixels reach the delay line 5 cycles after start, then pre-add, multiply,
-    // the tree, saturate, square and sum, then the shared square root
-    localparam int PIXELS       = ase_pkg::ROWS * ase_pkg::COLUMNS;
-    localparam int PASS_CYCLES  = PIXELS + 10 + HALF + LEVELS + ase_pkg::SQRT_LATENCY;
+    // pixels reach the delay line 5 cycles after start, then pre-add, products,
+    // sum, saturate, square and sum, then the shared square root
+    localparam int PIXELS      = ase_pkg::ROWS * ase_pkg::COLUMNS;
+    localparam int PASS_CYCLES = PIXELS + 11 + HALF + ase_pkg::SQRT_LATENCY;
 
     logic gated_clk;
 
@@ -199,100 +198,146 @@ module ase_envelope #(
         end
     end
 
-    // multipliers
-    logic signed [32:0] product_i [HALF+1];
-    logic signed [32:0] product_q [HALF];
-    logic signed [37:0] term_i    [HALF+1];
-    logic signed [37:0] term_q    [HALF];
-    logic               product_valid;
+    // Booth products, two to a group, each group summed in one stage
+    localparam int PRODUCTS_I = HALF + 1;
+    localparam int PRODUCTS_Q = HALF;
+    localparam int GROUPS_I   = (PRODUCTS_I + 1) / 2;
+    localparam int GROUPS_Q   = (PRODUCTS_Q + 1) / 2;
 
-    always_ff @(posedge gated_clk) begin
-        product_i[0] <= 33'(coef_i[0]) * 33'(centre);
-        for (int k = 1; k <= HALF; k++) begin
-            product_i[k]   <= 33'(coef_i[k]) * 33'(pair_sum[k]);
-            product_q[k-1] <= 33'(coef_q[k]) * 33'(pair_diff[k]);
+    logic [23:0]        factor_i [PRODUCTS_I];
+    logic signed [16:0] operand_i [PRODUCTS_I];
+    logic [23:0]        factor_q [PRODUCTS_Q];
+    logic signed [16:0] operand_q [PRODUCTS_Q];
+    logic signed [33:0] group_i [GROUPS_I];
+    logic signed [33:0] group_q [GROUPS_Q];
+    logic               group_valid;
+
+    assign factor_i[0]  = digits_i[0];
+    assign operand_i[0] = 17'(centre);
+
+    for (genvar k = 1; k <= HALF; k++) begin : g_operand
+        assign factor_i[k]    = digits_i[k];
+        assign operand_i[k]   = pair_sum[k];
+        assign factor_q[k-1]  = digits_q[k];
+        assign operand_q[k-1] = pair_diff[k];
+    end
+
+    for (genvar g = 0; g < GROUPS_I; g++) begin : g_group_i
+        localparam int COUNT = (2 * g + 1 < PRODUCTS_I) ? 2 : 1;
+
+        logic [23:0]        factor [COUNT];
+        logic signed [16:0] operand [COUNT];
+
+        for (genvar k = 0; k < COUNT; k++) begin : g_member
+            assign factor[k]  = factor_i[2*g+k];
+            assign operand[k] = operand_i[2*g+k];
         end
+
+        ase_product_sum #(
+            .COUNT (COUNT),
+            .WIDTH (34)
+        ) u_products (
+            .clk    (gated_clk),
+            .digits (factor),
+            .data   (operand),
+            .sum    (group_i[g])
+        );
+    end
+
+    for (genvar g = 0; g < GROUPS_Q; g++) begin : g_group_q
+        localparam int COUNT = (2 * g + 1 < PRODUCTS_Q) ? 2 : 1;
+
+        logic [23:0]        factor [COUNT];
+        logic signed [16:0] operand [COUNT];
+
+        for (genvar k = 0; k < COUNT; k++) begin : g_member
+            assign factor[k]  = factor_q[2*g+k];
+            assign operand[k] = operand_q[2*g+k];
+        end
+
+        ase_product_sum #(
+            .COUNT (COUNT),
+            .WIDTH (34)
+        ) u_products (
+            .clk    (gated_clk),
+            .digits (factor),
+            .data   (operand),
+            .sum    (group_q[g])
+        );
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_valid <= 1'b0;
+            group_valid <= 1'b0;
         end else begin
-            product_valid <= pair_valid;
+            group_valid <= pair_valid;
         end
     end
 
-    for (genvar k = 0; k <= HALF; k++) begin : g_term_i
-        assign term_i[k] = 38'(product_i[k]);
-    end
-
-    for (genvar k = 0; k < HALF; k++) begin : g_term_q
-        assign term_q[k] = 38'(product_q[k]);
-    end
-
-    // adder trees, equal depth for both filters
+    // filter sums
     logic signed [37:0] sum_i;
     logic signed [37:0] sum_q;
+    logic signed [37:0] total_i;
+    logic signed [37:0] total_q;
     logic               sum_valid;
 
-    logic [LEVELS-1:0]  tree_valid;
-
-    ase_sum_tree #(
-        .COUNT  (HALF + 1),
-        .WIDTH  (38),
-        .LEVELS (LEVELS)
-    ) u_tree_i (
-        .clk      (gated_clk),
-        .in_terms (term_i),
-        .out_sum  (sum_i)
-    );
-
-    ase_sum_tree #(
-        .COUNT  (HALF),
-        .WIDTH  (38),
-        .LEVELS (LEVELS)
-    ) u_tree_q (
-        .clk      (gated_clk),
-        .in_terms (term_q),
-        .out_sum  (sum_q)
-    );
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tree_valid <= '0;
-        end else begin
-            tree_valid <= {tree_valid[LEVELS-2:0], product_valid};
+    always_comb begin
+        total_i = '0;
+        total_q = '0;
+        for (int g = 0; g < GROUPS_I; g++) begin
+            total_i = total_i + 38'(group_i[g]);
+        end
+        for (int g = 0; g < GROUPS_Q; g++) begin
+            total_q = total_q + 38'(group_q[g]);
         end
     end
 
-    assign sum_valid = tree_valid[LEVELS-1];
+    always_ff @(posedge gated_clk) begin
+        sum_i <= total_i;
+        sum_q <= total_q;
+    end
 
-    // shift and saturate
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= group_valid;
+        end
+    end
+
+    // shift, saturate and keep the magnitude, which is all the square needs
     logic signed [37:0] shifted_i;
     logic signed [37:0] shifted_q;
-    logic signed [17:0] level_i;
-    logic signed [17:0] level_q;
+    logic signed [17:0] limited_i;
+    logic signed [17:0] limited_q;
+    logic [17:0]        level_i;
+    logic [17:0]        level_q;
     logic               level_valid;
 
     assign shifted_i = sum_i >>> shift;
     assign shifted_q = sum_q >>> shift;
 
-    always_ff @(posedge gated_clk) begin
+    always_comb begin
         if (shifted_i > 38'sd131071) begin
-            level_i <= 18'sd131071;
+            limited_i = 18'sd131071;
         end else if (shifted_i < -38'sd131072) begin
-            level_i <= -18'sd131072;
+            limited_i = -18'sd131072;
         end else begin
-            level_i <= shifted_i[17:0];
+            limited_i = shifted_i[17:0];
         end
 
         if (shifted_q > 38'sd131071) begin
-            level_q <= 18'sd131071;
+            limited_q = 18'sd131071;
         end else if (shifted_q < -38'sd131072) begin
-            level_q <= -18'sd131072;
+            limited_q = -18'sd131072;
         end else begin
-            level_q <= shifted_q[17:0];
+            limited_q = shifted_q[17:0];
         end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        level_i <= limited_i[17] ? 18'(-limited_i) : 18'(limited_i);
+        level_q <= limited_q[17] ? 18'(-limited_q) : 18'(limited_q);
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -304,14 +349,24 @@ module ase_envelope #(
     end
 
     // squares, then their sum is the root's argument
-    logic signed [35:0] square_i;
-    logic signed [35:0] square_q;
-    logic               square_valid;
+    logic [35:0] square_i;
+    logic [35:0] square_q;
+    logic        square_valid;
+
+    ase_square u_square_i (
+        .clk    (gated_clk),
+        .value  (level_i),
+        .square (square_i)
+    );
+
+    ase_square u_square_q (
+        .clk    (gated_clk),
+        .value  (level_q),
+        .square (square_q)
+    );
 
     always_ff @(posedge gated_clk) begin
-        square_i <= 36'(level_i) * 36'(level_i);
-        square_q <= 36'(level_q) * 36'(level_q);
-        sqrt_arg <= 38'(unsigned'(square_i)) + 38'(unsigned'(square_q));
+        sqrt_arg <= 38'(square_i) + 38'(square_q);
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin

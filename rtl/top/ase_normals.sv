@@ -206,7 +206,11 @@ module ase_normals (
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state   <= skipped ? SKIP : FILL;
+                        if (skipped) begin
+                            state <= SKIP;
+                        end else begin
+                            state <= FILL;
+                        end
                         point   <= '0;
                         filling <= !skipped;
                     end
@@ -215,11 +219,19 @@ module ase_normals (
                     state <= WAIT;
                 end
                 FETCH: begin
-                    state <= point == 6'd63 ? SLOPE : WAIT;
+                    if (point == 6'd63) begin
+                        state <= SLOPE;
+                    end else begin
+                        state <= WAIT;
+                    end
                 end
                 WAIT: begin
                     if (mem_read_valid) begin
-                        state   <= filling ? FETCH : SLOPE;
+                        if (filling) begin
+                            state <= FETCH;
+                        end else begin
+                            state <= SLOPE;
+                        end
                         filling <= 1'b0;
                     end
                 end
@@ -244,7 +256,11 @@ module ase_normals (
                 DIVIDE_X: begin
                     if (divide_done) begin
                         point <= point + 6'd1;
-                        state <= point == 6'd63 ? IDLE : FETCH;
+                        if (point == 6'd63) begin
+                            state <= IDLE;
+                        end else begin
+                            state <= FETCH;
+                        end
                         done  <= point == 6'd63;
                     end
                 end

@@ -22,7 +22,7 @@ module ase_peak (
         .gated_clk   (gated_clk)
     );
 
-    // magnitude of row r, with the two earlier it in the column
+    // magnitude of row r and of the two rows before it
     logic [18:0] sample;
     logic [18:0] previous;
     logic [18:0] earlier;

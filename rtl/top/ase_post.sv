@@ -40,14 +40,31 @@ module ase_post #(
 
     localparam int HALF = (ENV_TAPS - 1) / 2;
 
-    // settings, copied when the envelope pass starts
-    logic               settings_clk;
-    logic [17:0]        threshold_q;
-    logic [4:0]         shift_q;
-    logic signed [15:0] coef_i_q [HALF+1];
-    logic signed [15:0] coef_q_q [1:HALF];
-    logic [6:0]         tolerance_q;
-    logic [15:0]        lambda_q;
+    // settings, copied when the envelope pass starts, the filter coefficients as
+    // their Booth digits
+    logic        settings_clk;
+    logic [17:0] threshold_q;
+    logic [4:0]  shift_q;
+    logic [23:0] digits_i [HALF+1];
+    logic [23:0] digits_q [1:HALF];
+    logic [23:0] decoded_i [HALF+1];
+    logic [23:0] decoded_q [1:HALF];
+    logic [6:0]  tolerance_q;
+    logic [15:0] lambda_q;
+
+    for (genvar k = 0; k <= HALF; k++) begin : g_digits_i
+        ase_booth_digits u_digits (
+            .coef   (coef_i[k]),
+            .digits (decoded_i[k])
+        );
+    end
+
+    for (genvar k = 1; k <= HALF; k++) begin : g_digits_q
+        ase_booth_digits u_digits (
+            .coef   (coef_q[k]),
+            .digits (decoded_q[k])
+        );
+    end
 
     ase_clock_gate u_settings_gate (
         .clk         (clk),
@@ -61,10 +78,10 @@ module ase_post #(
         shift_q     <= env_shift;
         tolerance_q <= med_tol;
         lambda_q    <= lambda;
-        coef_i_q[0] <= coef_i[0];
+        digits_i[0] <= decoded_i[0];
         for (int k = 1; k <= HALF; k++) begin
-            coef_i_q[k] <= coef_i[k];
-            coef_q_q[k] <= coef_q[k];
+            digits_i[k] <= decoded_i[k];
+            digits_q[k] <= decoded_q[k];
         end
     end
 
@@ -77,8 +94,8 @@ module ase_post #(
         .scan_en    (scan_en),
         .start      (start),
         .shift      (shift_q),
-        .coef_i     (coef_i_q),
-        .coef_q     (coef_q_q),
+        .digits_i   (digits_i),
+        .digits_q   (digits_q),
         .busy       (env_busy),
         .remaining  (env_remaining),
         .image_read (image_read),
@@ -456,7 +473,13 @@ module ase_post #(
                                   || (read_valid[1] && read_client[1] == CLIENT_READBACK)
                                   || readback_return;
 
-    assert property (@(posedge clk) start |-> !busy);
-    assert property (@(posedge clk) surf_read |-> !readback_outstanding);
+    always_ff @(posedge clk) begin
+        if (start) begin
+            assert (!busy);
+        end
+        if (surf_read) begin
+            assert (!readback_outstanding);
+        end
+    end
 
 endmodule

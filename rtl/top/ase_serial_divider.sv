@@ -12,7 +12,7 @@ module ase_serial_divider #(
     output logic [QUOTIENT_WIDTH-1:0] quotient
 );
 
-    // restoring division, one quotient bit a cycle. The caller guarantees
+    // restoring division, one quotient bit a cycle. the caller guarantees
     // dividend < divisor * 2^QUOTIENT_WIDTH, so the upper part starts below the divisor.
     localparam int UPPER_WIDTH   = DIVIDEND_WIDTH - QUOTIENT_WIDTH;
     localparam int COMPARE_WIDTH = UPPER_WIDTH > DIVISOR_WIDTH ? UPPER_WIDTH : DIVISOR_WIDTH;

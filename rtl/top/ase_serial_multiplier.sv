@@ -9,24 +9,41 @@ module ase_serial_multiplier (
     output logic signed [39:0] result
 );
 
-    // four multiplier bits a cycle from the bottom, the top digit signed, then one
-    // cycle to round the product to the nearest at the given shift, halves up
+    // one radix-4 Booth digit a cycle from the bottom, then one cycle to round
+    // the product to the nearest at the given shift, halves up. each digit is
+    // decoded a cycle ahead to keep the decode out of the adder's path.
     logic signed [39:0] operand;
     logic [39:0]        digits;
     logic [5:0]         shift_q;
     logic signed [40:0] high;
     logic [39:0]        low;
-    logic [3:0]         steps;
+    logic [4:0]         steps;
     logic               running;
     logic               rounding;
 
-    logic signed [4:0]  digit;
-    logic signed [44:0] partial;
-    logic signed [44:0] sum;
+    logic               next_high;
+    logic               next_middle;
+    logic               next_low;
+    logic               negative;
+    logic               single;
+    logic               double;
+    logic [42:0]        partial;
+    logic signed [42:0] sum;
 
-    assign digit   = {steps == 4'd9 && digits[3], digits[3:0]};
-    assign partial = 45'(operand) * 45'(digit);
-    assign sum     = 45'(high) + partial;
+    assign next_high   = start ? multiplier[1] : digits[3];
+    assign next_middle = start ? multiplier[0] : digits[2];
+    assign next_low    = start ? 1'b0 : digits[1];
+
+    always_ff @(posedge clk) begin
+        if (start || running) begin
+            negative <= next_high && !(next_middle && next_low);
+            single   <= next_middle ^ next_low;
+            double   <= (next_high && !next_middle && !next_low) || (!next_high && next_middle && next_low);
+        end
+    end
+
+    assign partial = (single ? 43'(operand) : (double ? 43'(operand) << 1 : 43'd0)) ^ {43{negative}};
+    assign sum     = 43'(high) + $signed(partial) + 43'(negative);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -36,13 +53,13 @@ module ase_serial_multiplier (
             steps    <= '0;
         end else begin
             done     <= rounding;
-            rounding <= running && steps == 4'd9;
+            rounding <= running && steps == 5'd19;
             if (start) begin
                 running <= 1'b1;
                 steps   <= '0;
             end else if (running) begin
-                steps   <= steps + 4'd1;
-                running <= steps != 4'd9;
+                steps   <= steps + 5'd1;
+                running <= steps != 5'd19;
             end
         end
     end
@@ -54,9 +71,9 @@ module ase_serial_multiplier (
             shift_q <= shift;
             high    <= '0;
         end else if (running) begin
-            digits <= digits >> 4;
-            high   <= sum[44:4];
-            low    <= {sum[3:0], low[39:4]};
+            digits <= digits >> 2;
+            high   <= sum[42:2];
+            low    <= {sum[1:0], low[39:2]};
         end
     end
 

@@ -10,7 +10,7 @@ module ase_serial_root #(
 );
 
     // restoring square root, one root bit a cycle from the top pair of bits down.
-    // The remainder stays below 2^ROOT_WIDTH until the last step, whose remainder is dropped.
+    // the remainder stays below 2^ROOT_WIDTH until the last step, whose remainder is dropped.
     localparam int ROOT_WIDTH = WIDTH / 2;
 
     logic [WIDTH-1:0]      pending;

@@ -20,20 +20,20 @@ module ase_spline (
 
     typedef enum logic [4:0] {
         IDLE,
-        MU_ISSUE,
+        MU_START,
         MU_WAIT,
         ROW,
-        E1_ISSUE,
+        E1_START,
         E1_WAIT,
-        D_ISSUE,
+        D_START,
         D_WAIT,
-        DATA_ISSUE,
-        DATA_WAIT,
-        Y_ISSUE,
+        Y_START,
         Y_WAIT,
-        U_ISSUE,
+        DATA_START,
+        DATA_WAIT,
+        U_START,
         U_WAIT,
-        TAIL_ISSUE,
+        TAIL_START,
         TAIL_WAIT,
         FACTOR_WRITE,
         BACK_READ,
@@ -172,24 +172,18 @@ module ase_spline (
         end
     end
 
-    // forward pass values, fraction bits as in the specification
+    // forward pass values, with e2_i = r_(i-2) read straight from r_second
     logic [31:0]        mu;
     logic signed [35:0] t;
-    logic signed [35:0] diagonal;
     logic signed [31:0] e1;
     logic signed [31:0] e1_previous;
-    logic signed [31:0] e2;
     logic signed [35:0] d;
-    logic signed [39:0] data;
     logic signed [39:0] y;
-    logic signed [36:0] u;
     logic signed [36:0] u_previous;
     logic signed [36:0] u_second;
     logic [31:0]        r;
     logic [31:0]        r_previous;
     logic [31:0]        r_second;
-    logic signed [31:0] u_62;
-    logic signed [31:0] u_63;
 
     // stored fields
     logic signed [22:0] u_rounded;
@@ -198,8 +192,8 @@ module ase_spline (
     logic signed [21:0] field_u;
 
     assign field_e1  = 21'((33'(e1) + 33'sd1024) >>> 11);
-    assign field_e2  = 21'((31'(e2) + 31'd512) >> 10);
-    assign u_rounded = 23'((38'(u) + 38'sd16384) >>> 15);
+    assign field_e2  = 21'((31'(r_second) + 31'd512) >> 10);
+    assign u_rounded = 23'((38'(u_previous) + 38'sd16384) >>> 15);
 
     always_comb begin
         if (row >= 6'd62) begin
@@ -220,14 +214,13 @@ module ase_spline (
     logic signed [20:0] e1_next;
     logic [20:0]        e2_next;
     logic [20:0]        e2_second;
-    logic signed [20:0] e1_here;
-    logic [20:0]        e2_here;
     logic signed [21:0] u_here;
     logic signed [33:0] partial;
     logic signed [24:0] f_rounded;
     logic signed [15:0] surface;
 
     assign f_rounded = 25'((33'(f) + 33'sd128) >>> 8);
+    assign u_here    = mem_read_data[63:42];
 
     always_comb begin
         if (f_rounded > 25'sd32767) begin
@@ -256,31 +249,31 @@ module ase_spline (
         divisor         = 36'(d);
         divide_negative = 1'b0;
         case (state)
-            MU_ISSUE: begin
+            MU_START: begin
                 divide_request = 1'b1;
                 dividend       = 66'd1 << 39;
                 divisor        = lambda < 16'h0100 ? 36'h100 : 36'(lambda);
             end
-            E1_ISSUE: begin
+            E1_START: begin
                 multiply_start  = row != 6'd63;
                 divide_request  = row == 6'd63;
                 dividend        = 66'(t_magnitude) << 31;
                 divide_negative = t[35];
             end
-            D_ISSUE: begin
+            D_START: begin
                 multiply_start = 1'b1;
                 multiplier     = 40'(e1);
                 multiply_shift = 6'd30;
             end
-            DATA_ISSUE: begin
+            DATA_START: begin
                 multiply_start = 1'b1;
                 multiplicand   = 40'($signed(mu));
                 multiplier     = 40'($signed({1'b0, depth}));
                 multiply_shift = 6'd0;
-                divide_request = row <= 6'd61;
             end
-            Y_ISSUE: begin
+            Y_START: begin
                 multiply_start = 1'b1;
+                divide_request = row <= 6'd61;
                 if (row == 6'd63) begin
                     multiplicand   = y;
                     multiplier     = 40'(e1);
@@ -289,13 +282,13 @@ module ase_spline (
                     multiplier = 40'(u_previous);
                 end
             end
-            U_ISSUE: begin
+            U_START: begin
                 multiply_start = divided;
                 multiplicand   = y;
                 multiplier     = 40'($signed(magnitude[31:0]));
                 multiply_shift = 6'd30;
             end
-            TAIL_ISSUE: begin
+            TAIL_START: begin
                 divide_request  = 1'b1;
                 dividend        = 66'(y_magnitude) << 19;
                 divide_negative = y[39];
@@ -339,11 +332,11 @@ module ase_spline (
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state <= MU_ISSUE;
+                        state <= MU_START;
                         row   <= '0;
                     end
                 end
-                MU_ISSUE: begin
+                MU_START: begin
                     state <= MU_WAIT;
                 end
                 MU_WAIT: begin
@@ -352,41 +345,45 @@ module ase_spline (
                     end
                 end
                 ROW: begin
-                    state <= E1_ISSUE;
+                    state <= E1_START;
                 end
-                E1_ISSUE: begin
+                E1_START: begin
                     state <= E1_WAIT;
                 end
                 E1_WAIT: begin
                     if (row == 6'd63 ? divided : multiply_done) begin
-                        state <= D_ISSUE;
+                        state <= D_START;
                     end
                 end
-                D_ISSUE: begin
+                D_START: begin
                     state <= D_WAIT;
                 end
                 D_WAIT: begin
                     if (multiply_done) begin
-                        state <= DATA_ISSUE;
+                        state <= Y_START;
                     end
                 end
-                DATA_ISSUE: begin
-                    state <= DATA_WAIT;
-                end
-                DATA_WAIT: begin
-                    if (multiply_done) begin
-                        state <= Y_ISSUE;
-                    end
-                end
-                Y_ISSUE: begin
+                Y_START: begin
                     state <= Y_WAIT;
                 end
                 Y_WAIT: begin
                     if (multiply_done) begin
-                        state <= row <= 6'd61 ? U_ISSUE : TAIL_ISSUE;
+                        state <= DATA_START;
                     end
                 end
-                U_ISSUE: begin
+                DATA_START: begin
+                    state <= DATA_WAIT;
+                end
+                DATA_WAIT: begin
+                    if (multiply_done) begin
+                        if (row <= 6'd61) begin
+                            state <= U_START;
+                        end else begin
+                            state <= TAIL_START;
+                        end
+                    end
+                end
+                U_START: begin
                     if (divided) begin
                         state <= U_WAIT;
                     end
@@ -396,7 +393,7 @@ module ase_spline (
                         state <= FACTOR_WRITE;
                     end
                 end
-                TAIL_ISSUE: begin
+                TAIL_START: begin
                     state <= TAIL_WAIT;
                 end
                 TAIL_WAIT: begin
@@ -417,12 +414,20 @@ module ase_spline (
                 end
                 BACK_WAIT: begin
                     if (mem_read_valid) begin
-                        state <= row == 6'd63 ? SURFACE_WRITE : BACK_FIRST;
+                        if (row == 6'd63) begin
+                            state <= SURFACE_WRITE;
+                        end else begin
+                            state <= BACK_FIRST;
+                        end
                     end
                 end
                 BACK_FIRST: begin
                     if (multiply_done) begin
-                        state <= row == 6'd62 ? SURFACE_WRITE : BACK_SECOND;
+                        if (row == 6'd62) begin
+                            state <= SURFACE_WRITE;
+                        end else begin
+                            state <= BACK_SECOND;
+                        end
                     end
                 end
                 BACK_SECOND: begin
@@ -446,7 +451,9 @@ module ase_spline (
         end
     end
 
-    // forward pass registers
+    // forward and backward pass registers, each loaded when its step finishes.
+    // y is built from its two products, the one with y_62 first, because row 63
+    // multiplies y_62 before y_63 replaces it.
     always_ff @(posedge gated_clk) begin
         case (state)
             IDLE: begin
@@ -460,74 +467,73 @@ module ase_spline (
                 mu <= magnitude[31:0];
             end
             ROW: begin
-                t        <= (36'(penalty_first) <<< 32) - (36'(e1_previous) <<< 2);
-                diagonal <= (36'(penalty_diagonal) << 32) + (weight ? 36'(mu) << 2 : 36'd0);
-                e2       <= $signed(r_second);
+                t <= (36'(penalty_first) <<< 32) - (36'(e1_previous) <<< 2);
             end
             E1_WAIT: begin
-                e1 <= row == 6'd63 ? e1_last : product[31:0];
+                if (row == 6'd63) begin
+                    e1 <= e1_last;
+                end else if (multiply_done) begin
+                    e1 <= product[31:0];
+                end
             end
             D_WAIT: begin
-                d <= diagonal - 36'(product) - (36'(e2) <<< 2);
-            end
-            DATA_WAIT: begin
-                data <= weight ? product : '0;
+                if (multiply_done) begin
+                    d <= (36'(penalty_diagonal) << 32) + (weight ? 36'(mu) << 2 : 36'd0) - 36'(product) - (36'(r_second) << 2);
+                end
             end
             Y_WAIT: begin
-                y <= data - product - 40'(u_second);
+                if (multiply_done) begin
+                    y <= -product - 40'(u_second);
+                end
             end
-            U_ISSUE: begin
+            DATA_WAIT: begin
+                if (multiply_done && weight) begin
+                    y <= y + product;
+                end
+            end
+            U_START: begin
                 r <= magnitude[31:0];
             end
             U_WAIT: begin
-                u <= product[36:0];
+                if (multiply_done) begin
+                    u_second   <= u_previous;
+                    u_previous <= product[36:0];
+                end
             end
             TAIL_WAIT: begin
                 if (row == 6'd62) begin
-                    u_62 <= tail;
+                    f_next <= tail;
                 end else begin
-                    u_63 <= tail;
+                    f <= tail;
                 end
             end
             FACTOR_WRITE: begin
                 e1_previous <= e1;
                 r_second    <= r_previous;
                 r_previous  <= r;
-                u_second    <= u_previous;
-                u_previous  <= u;
-            end
-            default: begin
-            end
-        endcase
-    end
-
-    // backward pass registers
-    always_ff @(posedge gated_clk) begin
-        case (state)
-            BACK_WAIT: begin
-                e1_here <= mem_read_data[20:0];
-                e2_here <= mem_read_data[41:21];
-                u_here  <= mem_read_data[63:42];
-                if (row == 6'd63) begin
-                    f <= u_63;
+                if (row >= 6'd62) begin
+                    u_second   <= u_previous;
+                    u_previous <= '0;
                 end
             end
             BACK_FIRST: begin
-                if (row == 6'd62) begin
-                    f <= u_62 - product[31:0];
-                end else begin
+                if (multiply_done && row == 6'd62) begin
+                    f <= f_second - product[31:0];
+                end else if (multiply_done) begin
                     partial <= (34'(u_here) <<< 1) - 34'(product);
                 end
             end
             BACK_SECOND: begin
-                f <= 32'(partial - 34'(product));
+                if (multiply_done) begin
+                    f <= 32'(partial - 34'(product));
+                end
             end
             SURFACE_WRITE: begin
                 f_second  <= f_next;
                 f_next    <= f;
                 e2_second <= e2_next;
-                e2_next   <= e2_here;
-                e1_next   <= e1_here;
+                e2_next   <= mem_read_data[41:21];
+                e1_next   <= mem_read_data[20:0];
             end
             default: begin
             end

@@ -16,10 +16,10 @@ module ase_stream (
     input  logic        srf_ready
 );
 
-    // words issued and not yet seen taken: the output register and two skid
-    // entries. A transfer is counted one cycle late, so srf_ready only has to
-    // reach the output and skid registers.
-    localparam int CREDITS = 3;
+    // credits for words requested and not yet seen taken: the output and skid
+    // registers. a transfer is counted one cycle late, so srf_ready only has to
+    // reach the output registers and the skid register's state.
+    localparam int CREDITS = 2;
 
     logic gated_clk;
 
@@ -30,25 +30,25 @@ module ase_stream (
         .gated_clk   (gated_clk)
     );
 
-    // read issue
-    logic [6:0] issued;
+    // read requests
+    logic [6:0] requested;
     logic [1:0] credit;
     logic       taken;
     logic       last_taken;
 
-    assign mem_request = active && !issued[6] && credit != 2'(CREDITS);
-    assign mem_address = issued[5:0];
+    assign mem_request = active && !requested[6] && credit != 2'(CREDITS);
+    assign mem_address = requested[5:0];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             active     <= 1'b0;
-            issued     <= '0;
+            requested  <= '0;
             credit     <= '0;
             taken      <= 1'b0;
             last_taken <= 1'b0;
         end else if (start) begin
             active     <= 1'b1;
-            issued     <= '0;
+            requested  <= '0;
             credit     <= '0;
             taken      <= 1'b0;
             last_taken <= 1'b0;
@@ -56,7 +56,7 @@ module ase_stream (
             taken      <= srf_valid && srf_ready;
             last_taken <= srf_valid && srf_ready && srf_last;
             if (mem_request && mem_grant) begin
-                issued <= issued + 7'd1;
+                requested <= requested + 7'd1;
             end
             credit <= credit + 2'(mem_request && mem_grant) - 2'(taken);
             if (last_taken) begin
@@ -80,36 +80,28 @@ module ase_stream (
         end
     end
 
-    // skid entries, entry 0 is the oldest
-    logic [64:0] skid [2];
-    logic [1:0]  held;
+    // skid register, filled while the output register waits
+    logic [64:0] skid;
+    logic        held;
     logic        advance;
     logic        pop;
-    logic [64:0] incoming;
 
-    assign incoming = {returned == 6'd63, mem_read_data};
-    assign advance  = !srf_valid || srf_ready;
-    assign pop      = advance && held != 2'd0;
+    assign advance = !srf_valid || srf_ready;
+    assign pop     = advance && held;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            held <= '0;
+            held <= 1'b0;
         end else if (start) begin
-            held <= '0;
-        end else begin
-            held <= held + 2'(mem_read_valid) - 2'(pop);
+            held <= 1'b0;
+        end else if (mem_read_valid || pop) begin
+            held <= mem_read_valid;
         end
     end
 
     always_ff @(posedge gated_clk) begin
-        if (pop) begin
-            skid[0] <= skid[1];
-        end
-
-        if (mem_read_valid && (held == 2'd0 || (held == 2'd1 && pop))) begin
-            skid[0] <= incoming;
-        end else if (mem_read_valid) begin
-            skid[1] <= incoming;
+        if (mem_read_valid) begin
+            skid <= {returned == 6'd63, mem_read_data};
         end
     end
 
@@ -119,20 +111,20 @@ module ase_stream (
             srf_valid <= 1'b0;
             srf_last  <= 1'b0;
         end else if (advance) begin
-            srf_valid <= held != 2'd0;
-            srf_last  <= held != 2'd0 && skid[0][64];
+            srf_valid <= held;
+            srf_last  <= held && skid[64];
         end
     end
 
     always_ff @(posedge gated_clk) begin
         if (pop) begin
-            srf_data <= skid[0][63:0];
+            srf_data <= skid[63:0];
         end
     end
 
-    // a word can only arrive while a skid entry is free or one leaves
+    // a word can only arrive while the skid register is free or empties
     always_ff @(posedge gated_clk) begin
-        if (mem_read_valid && held == 2'd2) begin
+        if (mem_read_valid && held) begin
             assert (pop);
         end
     end

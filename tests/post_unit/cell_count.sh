@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Quick generic-flow cell count of ase_post at the slow corner, the factor SRAM a black box.
-# Usage: cell_count.sh [ENV_TAPS ...]
+# cell_count.sh [ENV_TAPS ...]: generic yosys mapping at the slow corner, the factor SRAM a black box
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,14 +9,10 @@ SRAM_LIB=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm
 mkdir -p "$BUILD"
 export TMPDIR=/tmp
 
-FILES=(
-    "$ROOT/rtl/common/ase_pkg.sv"
-    "$ROOT/rtl/common/ase_clock_gate.sv"
-    "$ROOT/rtl/common/ase_sram_64x64.sv"
-)
-for name in sum_tree envelope peak column_ring median serial_root serial_divider serial_multiplier spline normals stream post; do
-    FILES+=("$ROOT/rtl/top/ase_$name.sv")
-done
+FILES=()
+while read -r file; do
+    FILES+=("$ROOT/$file")
+done < "$ROOT/tests/post_unit/files.f"
 
 for taps in "${@:-11 15 23}"; do
     yosys -q -l "$BUILD/ase_post_$taps.log" -p "

@@ -292,6 +292,49 @@ def post_case(name, rng, taps, styles, repeat=False):
     write_lines(os.path.join(folder, "status.hex"), status, 2)
 
 
+def spline_case(name, rng, count):
+    """Random solved frames for the spline alone: every factor word and every depth."""
+    lambdas = []
+    ring = []
+    factors = []
+    depths = []
+    while len(lambdas) < count:
+        density = rng.choice((0.05, 0.2, 0.5, 0.9, 1.0))
+        weights = [1 if rng.random() < density else 0 for _ in range(COLUMNS)]
+        style = rng.randint(0, 3)
+        if style == 0:
+            depth = [rng.randint(0, 95) for _ in range(COLUMNS)]
+        elif style == 1:
+            depth = [0 if x % 2 else 95 for x in range(COLUMNS)]
+        elif style == 2:
+            step = rng.randint(0, 63)
+            depth = [10 if x < step else 85 for x in range(COLUMNS)]
+        else:
+            phase = rng.uniform(0, 2 * math.pi)
+            depth = [int(47 + 47 * math.sin(phase + x / rng.uniform(2, 20))) for x in range(COLUMNS)]
+        lambda_value = rng.choice((rng.randint(0, 0x100), rng.randint(0x100, 0xFFFF), 0xFFFF, 0x100))
+        if not ase_model.spline_solvable(weights):
+            continue
+        try:
+            words, tail = ase_model.spline_factor(weights, depth, lambda_value)[:2]
+            f = ase_model.spline_back(words, tail)
+        except OverflowError:
+            continue
+        lambdas.append(lambda_value)
+        found = [w | (rng.random() < 0.3) for w in weights]
+        ring += [depth[x] | found[x] << 7 | weights[x] << 8 for x in range(COLUMNS)]
+        factors += words
+        depths += [sat((v + 128) >> 8, -32768, 32767) for v in f]
+    folder = os.path.join(args.output, name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "frames.hex"), [count], 4)
+    write_lines(os.path.join(folder, "lambda.hex"), lambdas, 4)
+    write_lines(os.path.join(folder, "ring.hex"), ring, 3)
+    write_lines(os.path.join(folder, "factors.hex"), factors, 16)
+    write_lines(os.path.join(folder, "depths.hex"), depths, 4)
+    print(f"{name}: {count} frames")
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--output", required=True)
 parser.add_argument("--seed", type=int, default=1)
@@ -308,3 +351,4 @@ post_case("post_skipped", generator, 15, ["none", "single", "narrow", "alternate
 for taps in (11, 23):
     post_case(f"post_{taps}", generator, taps, ["smooth", "narrow"])
 post_case("post_wrap", generator, 15, ["single"] * 130, repeat=True)
+spline_case("spline_random", generator, 300)

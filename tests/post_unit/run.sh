@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit testbenches of the post-processing block. Usage: run.sh [--corrupt]
+# run.sh --corrupt flips one expected value in every case, and every check must then fail
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,40 +9,32 @@ PLUSARGS=""
 if [ "${1:-}" = "--corrupt" ]; then
     PLUSARGS="+corrupt"
 fi
-mkdir -p "$BUILD/stub"
-
-# SQRT_LATENCY comes from ase_pkg once the top defines it
-PACKAGE=$ROOT/rtl/common/ase_pkg.sv
-if ! grep -q SQRT_LATENCY "$PACKAGE"; then
-    sed 's/^endpackage/    localparam int SQRT_LATENCY = 20;\n\nendpackage/' "$PACKAGE" > "$BUILD/stub/ase_pkg.sv"
-    PACKAGE=$BUILD/stub/ase_pkg.sv
-fi
+mkdir -p "$BUILD"
 
 python3 "$ROOT/tests/post_unit/post_reference.py" --output "$BUILD/vectors" > "$BUILD/vectors.log"
 cat "$BUILD/vectors.log"
 
-RTL=(
-    "$PACKAGE"
-    "$ROOT/tb/cells/sg13g2_slgcp_1.v"
-    "$ROOT/rtl/common/ase_clock_gate.sv"
-    "$ROOT/rtl/common/ase_sram_64x64.sv"
-    "$ROOT/rtl/top/ase_sum_tree.sv"
-    "$ROOT/rtl/top/ase_envelope.sv"
-    "$ROOT/rtl/top/ase_peak.sv"
-    "$ROOT/rtl/top/ase_column_ring.sv"
-    "$ROOT/rtl/top/ase_median.sv"
-    "$ROOT/rtl/top/ase_serial_root.sv"
-    "$ROOT/rtl/top/ase_serial_divider.sv"
-    "$ROOT/rtl/top/ase_serial_multiplier.sv"
-    "$ROOT/rtl/top/ase_spline.sv"
-    "$ROOT/rtl/top/ase_normals.sv"
-    "$ROOT/rtl/top/ase_stream.sv"
-    "$ROOT/rtl/top/ase_post.sv"
-)
+# compile order, the package first
+RTL=("$ROOT/tb/cells/sg13g2_slgcp_1.v")
+while read -r file; do
+    RTL+=("$ROOT/$file")
+done < "$ROOT/tests/post_unit/files.f"
 SRAM=(
     "$FLOW_HOME/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
+
+# lint, at the smallest, planned and largest filter
+for taps in 11 15 23; do
+    if verilator --lint-only -Wall +define+FUNCTIONAL --top-module ase_post -GENV_TAPS=$taps \
+        "$ROOT/tests/post_unit/lint.vlt" "${RTL[@]}" "${SRAM[@]}" > "$BUILD/lint_$taps.log" 2>&1; then
+        echo "PASS lint ENV_TAPS $taps"
+    else
+        grep -E "^%" "$BUILD/lint_$taps.log" | head -10
+        echo "FAILED: lint ENV_TAPS $taps"
+        exit 1
+    fi
+done
 
 build() {
     local name=$1
@@ -77,6 +69,9 @@ for case in "$BUILD"/vectors/normals_*; do
     check "$BUILD/obj_normals/sim_normals" +case="$case" $PLUSARGS
 done
 
+build spline --top-module tb_spline "${RTL[@]}" "$ROOT/tests/post_unit/tb_spline.sv"
+check "$BUILD/obj_spline/sim_spline" +case="$BUILD/vectors/spline_random" $PLUSARGS
+
 build post_15 --top-module tb_post -GTAPS=15 "${RTL[@]}" "${SRAM[@]}" "$ROOT/tests/post_unit/tb_post.sv"
 for mode in 0 1 2 3 4; do
     check "$BUILD/obj_post_15/sim_post_15" +case="$BUILD/vectors/post_solved" +ready=$mode $PLUSARGS
@@ -90,6 +85,11 @@ for taps in 11 23; do
     build "post_$taps" --top-module tb_post -GTAPS=$taps "${RTL[@]}" "${SRAM[@]}" "$ROOT/tests/post_unit/tb_post.sv"
     check "$BUILD/obj_post_$taps/sim_post_$taps" +case="$BUILD/vectors/post_$taps" +ready=3 $PLUSARGS
 done
+
+# four-state run of one case, to show that nothing unknown reaches a result
+iverilog -g2012 -DFUNCTIONAL -o "$BUILD/icarus_post_11.vvp" -P tb_post.TAPS=11 -s tb_post "${RTL[@]}" "${SRAM[@]}" \
+    "$ROOT/tests/post_unit/tb_post.sv" > "$BUILD/build_icarus.log" 2>&1 || { tail -20 "$BUILD/build_icarus.log"; exit 1; }
+check vvp -n "$BUILD/icarus_post_11.vvp" +case="$BUILD/vectors/post_11" +ready=1 $PLUSARGS
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,9 +5,8 @@ module tb_front;
     parameter int TAPS = 15;
 
     localparam int HALF    = (TAPS - 1) / 2;
-    localparam int LEVELS  = $clog2(HALF + 1);
     localparam int LATENCY = ase_pkg::SQRT_LATENCY;
-    localparam int PASS    = 6144 + 10 + HALF + LEVELS + LATENCY;
+    localparam int PASS    = 6144 + 11 + HALF + LATENCY;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -27,8 +26,24 @@ module tb_front;
     logic        [17:0] threshold;
     logic        [4:0]  shift;
     logic        [6:0]  tolerance;
-    logic signed [15:0] coef_i [HALF+1];
-    logic signed [15:0] coef_q [1:HALF];
+    logic [15:0]        coef_i [HALF+1];
+    logic [15:0]        coef_q [1:HALF];
+    logic [23:0]        digits_i [HALF+1];
+    logic [23:0]        digits_q [1:HALF];
+
+    for (genvar k = 0; k <= HALF; k++) begin : g_digits_i
+        ase_booth_digits u_digits (
+            .coef   (coef_i[k]),
+            .digits (digits_i[k])
+        );
+    end
+
+    for (genvar k = 1; k <= HALF; k++) begin : g_digits_q
+        ase_booth_digits u_digits (
+            .coef   (coef_q[k]),
+            .digits (digits_q[k])
+        );
+    end
 
     logic        start = 1'b0;
     logic        busy;
@@ -50,8 +65,8 @@ module tb_front;
         .scan_en    (1'b0),
         .start      (start),
         .shift      (shift),
-        .coef_i     (coef_i),
-        .coef_q     (coef_q),
+        .digits_i   (digits_i),
+        .digits_q   (digits_q),
         .busy       (busy),
         .remaining  (remaining),
         .image_read (image_read),

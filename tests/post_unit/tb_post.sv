@@ -5,9 +5,8 @@ module tb_post;
     parameter int TAPS = 15;
 
     localparam int HALF    = (TAPS - 1) / 2;
-    localparam int LEVELS  = $clog2(HALF + 1);
     localparam int LATENCY = ase_pkg::SQRT_LATENCY;
-    localparam int PASS    = 6144 + 10 + HALF + LEVELS + LATENCY;
+    localparam int PASS    = 6144 + 11 + HALF + LATENCY;
     localparam int MAX_FRAMES = 130;
 
     logic clk = 1'b0;

@@ -1,0 +1,48 @@
+module ase_product_sum #(
+    parameter int COUNT = 2,
+    parameter int WIDTH = 34
+) (
+    input  logic                    clk,
+    input  logic [23:0]             digits [COUNT],
+    input  logic signed [16:0]      data [COUNT],
+    output logic signed [WIDTH-1:0] sum
+);
+
+    // eight radix-4 Booth digits of each coefficient, decoded when the settings are copied
+    localparam int DIGITS = 8;
+
+    // a negative row is added as its ones' complement plus one, so every row
+    // fits 18 bits. rows go in with their sign bits inverted, which keeps them
+    // unextended, and one constant takes back the inverted signs.
+    localparam longint ROW_BIAS   = longint'(COUNT) * 21845 * (longint'(1) << 17);
+    localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-ROW_BIAS);
+
+    logic [WIDTH-1:0] total;
+
+    always_comb begin
+        total = CORRECTION;
+        for (int k = 0; k < COUNT; k++) begin
+            for (int j = 0; j < DIGITS; j++) begin
+                logic        negative;
+                logic        single;
+                logic        double;
+                logic [17:0] magnitude;
+                logic [17:0] row;
+
+                negative = digits[k][3*j];
+                single   = digits[k][3*j+1];
+                double   = digits[k][3*j+2];
+
+                magnitude = single ? 18'(data[k]) : (double ? 18'(data[k]) << 1 : 18'd0);
+                row       = magnitude ^ {18{negative}};
+                row[17]   = !row[17];
+                total     = total + (WIDTH'(row) << (2 * j)) + (WIDTH'(negative) << (2 * j));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sum <= total;
+    end
+
+endmodule

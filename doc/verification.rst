@@ -65,6 +65,17 @@ outputs below 2^16, and ``THRESHOLD`` is set where most columns are found within
 The point cases use point reflectors instead, at most two a transmit, and a threshold between the wanted columns
 and all others.
 
+The surface words see the filter and the magnitude only through the first peak of each column, so with the
+full-scale pair and its large ``ENV_SHIFT`` a small arithmetic error seldom moves a result. The ``coefficients``
+case therefore uses the same pair scaled to 64, with every coefficient moved to the nearest value whose two lowest
+bits are set. Positive and negative values then use every bit position across the taps. In frame 0 ``ENV_SHIFT``
+is 1 and ``THRESHOLD`` is set to the largest magnitude of one column, the first level in the order of the usual
+score at which inverting any one bit of any coefficient changes the frame's surface words. Frame 1 inverts every
+bit of every coefficient, which changes the sign of the filter but hardly its envelope, and sets its threshold in
+the same way, so each coefficient bit is seen at both values. Frame 2 keeps those coefficients and raises
+``ENV_SHIFT`` until every magnitude is below 128, where an error of a few LSB in a square moves a peak, with the
+usual threshold.
+
 .. list-table::
    :header-rows: 1
 
@@ -113,14 +124,22 @@ and all others.
    * - ``settings``
      - 3 x 2
      - no
-     - Writes during capture: in frame 0 transmit 1, ``ROW_BASE`` (from frame 1) and ``LAMBDA`` (from frame 0);
-       in frame 1 transmit 0, ``MED_TOL`` and ``THRESHOLD`` (from frame 1); in frame 1 transmit 1, ``TX_ELEM`` and
-       ``GATE_START`` (from frame 2). Moving any of them one frame later, or one frame earlier where that reaches
-       another frame, changes the surface words.
+     - Writes during capture: ``ROW_BASE`` in frame 0 transmit 0 (from frame 1), ``LAMBDA`` in frame 0 transmit 1
+       (from frame 0), and in frame 1 transmit 0 ``TX_ELEM`` and ``GATE_START`` (from frame 2) followed by
+       ``MED_TOL`` and ``THRESHOLD`` (from frame 1). Transmit 1 of frames 0 and 1 must still be imaged with the
+       settings copied at the frame's first transmit. Moving any write one frame later, or one frame earlier where
+       that reaches another frame, changes the surface words, and so does imaging transmit 1 of frame 1 with the
+       new elements.
    * - ``backpressure``
      - 3 x 1
      - no
      - Plain single-transmit frames for the run in which the testbench stalls the surface stream.
+   * - ``coefficients``
+     - 3 x 1
+     - no
+     - Transmit element 32 with the scaled filters above, 31, 40 and 31 columns found. Inverting any of the 240
+       coefficient bits changes the words of frame 0, and likewise of frame 1. The settings of frames 1 and 2
+       are written during their own capture.
 
 Reference model
 ---------------
@@ -135,7 +154,11 @@ resets or timing. ``tests/test_model.py`` (pytest) checks it:
 * the normals against the exact unit normal for every slope from -65,535 to 65,535, within 1 LSB;
 * the surface word layout and the noise register;
 * that the committed cases equal a fresh generation, their outcomes above, and that the ``settings`` case
-  changes when any of its timed writes is applied a frame early or late.
+  changes when any of its timed writes is applied a frame early or late, or when frame 1 takes its new elements
+  for its transmit 1;
+* that in the ``coefficients`` case every coefficient has its two lowest bits set in frame 0 and is inverted in
+  frame 1, that inverting any bit of any coefficient changes the words of either frame, and that the magnitudes of
+  frame 2 are below 128.
 
 
 Testbench
@@ -184,12 +207,15 @@ Every run makes these checks throughout:
      - ``smp_ready``, ``srf_valid`` and ``srf_last`` are low within 0.5 ns of the fall of ``rst_n`` and stay low
        while it is low.
 
+The interface gives no rate for the surface stream, so the cycles between the words of a frame are not checked.
+
 At the end of each case the testbench waits for every frame to be streamed and then reads ``STATUS`` (busy bits
 clear, the frames streamed, and the ``skipped`` flag and accepted points of the last frame as ``surface.hex``
 gives them), reads the surface buffer back (128 items, then 0 at address 128) against the last frame's words,
 and compares ``ERROR`` with the model. Where a run asks for the image, the 3,072 image words are read back from
-``RB_ADDR`` = 0 and compared with ``image.hex``, followed by the address past the image (0) and an odd address
-(read as the even one below it). A watchdog stops every run that overruns its cycle budget.
+``RB_ADDR`` = 0 and compared with ``image.hex``. ``RB_ADDR`` must then read 6,144, two reads past the image must
+return 0 and leave it at 6,148, and two reads from an odd address (each read as the even one below it) must leave
+it 4 higher. A watchdog stops every run that overruns its cycle budget.
 
 Imaging time
 ~~~~~~~~~~~~
@@ -206,8 +232,8 @@ Runs
 ~~~~
 
 Each run is one entry of the bench's plusargs in ``design.json``. The cycles are those of ``clk`` to the end of
-the run. The seconds are Verilator wall-clock times on RTL built with ``--assert``, one run at a time: 23.6 s for
-all ten, and 33 s in an earlier run while other builds loaded the machine.
+the run. The seconds are Verilator wall-clock times on RTL built with ``--assert``, one run at a time: 22.8 s for
+all ten, measured while other builds loaded the machine.
 
 .. list-table::
    :header-rows: 1
@@ -219,33 +245,36 @@ all ten, and 33 s in an earlier run while other builds loaded the machine.
    * - ``+test=workload +case=workload``
      - Three frames of four transmits sent as soon as ``smp_ready`` allows, every word compared, imaging time
        measured over 9 transmits.
-     - 347,819
-     - 3.8
+     - 351,807
+     - 4.0
    * - ``+test=frames +case=single +readback=1``
      - Four single-transmit frames back to back, then the image read back.
-     - 262,093
-     - 3.0
+     - 266,249
+     - 3.1
    * - ``+test=backpressure +case=backpressure``
      - ``srf_ready`` low after 1 to 6 words of each frame until ``STATUS`` shows the next frame imaged and
-       waiting, then 1,000 cycles more (``smp_ready`` must stay low, no envelope pass may run), then random.
-       The last frame is stalled for 3,000 cycles.
-     - 113,525
-     - 1.4
+       waiting, then 1,000 cycles more (``smp_ready`` must stay low, no envelope pass may run). The last frame is
+       stalled for 3,000 cycles. After the stall ``srf_ready`` is random in frame 0 and toggles every cycle in
+       frame 1. In frame 2 it is high for one cycle after each stall of 1 to 40 cycles, and stays low for 200
+       cycles more while the last word is offered.
+     - 118,930
+     - 1.2
    * - ``+test=settings +case=settings``
      - The writes of ``regs.hex`` during capture, and besides them: reads of ``ID``, ``STATUS`` and the settings
        during every capture; every imaging setting written with other values and restored during every imaging;
        ``THRESHOLD``, ``ENV_SHIFT``, ``MED_TOL``, ``LAMBDA`` and three coefficients likewise during every envelope
-       pass; a refused image read during every imaging (0, ``ERROR.READBACK``, ``RB_ADDR`` advanced by 2).
+       pass; a refused image read during every imaging (0, ``ERROR.READBACK``, ``RB_ADDR`` advanced by 2),
+       followed by a read past the image, which must return 0 without a refusal and advance ``RB_ADDR`` by 2.
        Before the first frame, writes to addresses without a register and to the read-only registers.
-     - 194,361
-     - 3.3
+     - 198,349
+     - 2.0
    * - ``+test=resets +case=single``
      - ``rst_n`` alone during capture (the remaining beats still sent), during imaging (with a write held over
        the reset) and during streaming (asserted with ``clk`` stopped), each followed by a register access in the
        first ``reg_clk`` cycle after the reset; ``reg_rst_n`` alone while ``reg_ack`` is high during imaging,
        followed by an access in the first ``reg_clk`` cycle; then a frame that must stream complete.
-     - 103,338
-     - 1.1
+     - 111,262
+     - 1.0
    * - ``+test=minreset +seed=1``
      - Six minimum-length resets (3 cycles of their own clock) after random traffic on all ports: ``rst_n``
        alone, ``reg_rst_n`` alone and both. Then each reset asserted in every ``clk`` cycle of a register
@@ -253,26 +282,26 @@ all ten, and 33 s in an earlier run while other builds loaded the machine.
        ``reg_rst_n`` and both on writes. After each reset a register is written and read back and ``smp_ready``
        must rise within 40 cycles of ``CTRL.RUN``.
      - 43,691
-     - 0.5
+     - 0.3
    * - ``+test=frames +case=impulse +readback=1``
      - One transmit, image compared.
-     - 168,966
-     - 2.6
+     - 173,132
+     - 1.6
    * - ``+test=frames +case=edges +readback=1``
      - One frame of two transmits, image compared.
-     - 195,618
-     - 3.1
-   * - ``+test=frames +case=none_found,one_point,two_points,alternating``
-     - The four cases in turn, with a core reset between them.
-     - 248,255
-     - 3.7
+     - 199,784
+     - 2.9
+   * - ``+test=frames +case=none_found,one_point,two_points,alternating,coefficients``
+     - The five cases in turn, with a core reset between them.
+     - 369,292
+     - 4.9
    * - ``+test=errors +case=single``
      - 16 beats while ``smp_ready`` is low; a transmit with ``smp_first`` again on beat 600, followed by 600
        more beats (``FIRST`` and ``DROPPED``, and the frame must equal the case's frame 0); a whole transmit
        offered during imaging; a transmit with an extra beat in the cycle after every 97th beat and gaps of 2 to
        4 cycles (``SPACING`` alone, and the frame must equal frame 1); then a plain transmit.
-     - 109,067
-     - 1.2
+     - 113,055
+     - 1.8
 
 The register accesses set the length of the runs with an image, because each read of ``RB_DATA`` takes about 33
 ``clk`` cycles from ``reg_req`` to the fall of ``reg_ack``.

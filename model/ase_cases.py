@@ -29,13 +29,13 @@ def wavelet():
     return values
 
 
-def filter_coefficients(taps):
+def filter_coefficients(taps, scale=2048):
     """Hann-windowed analytic band-pass at the wavelet's frequency in cycles per row."""
     half = (taps - 1) // 2
     frequency = WAVELET_CYCLES / WAVELET_LENGTH * SAMPLES_PER_ROW
     window = np.hanning(taps + 2)[1:-1]
-    coef_i = [int(round(2048 * window[half + k] * math.cos(2 * math.pi * frequency * k))) for k in range(half + 1)]
-    coef_q = [0] + [int(round(2048 * window[half + k] * math.sin(2 * math.pi * frequency * k)))
+    coef_i = [int(round(scale * window[half + k] * math.cos(2 * math.pi * frequency * k))) for k in range(half + 1)]
+    coef_q = [0] + [int(round(scale * window[half + k] * math.sin(2 * math.pi * frequency * k)))
                     for k in range(1, half + 1)]
     return coef_i, coef_q
 
@@ -164,6 +164,22 @@ def threshold_for(magnitude, truth):
     return best[1]
 
 
+def coarse_filter(taps):
+    """The pair at a scale of 64, each coefficient moved to the nearest value with its two lowest bits set."""
+    coef_i, coef_q = filter_coefficients(taps, 64)
+    return [c + (-1, 2, 1, 0)[c % 4] for c in coef_i], [0] + [c + (-1, 2, 1, 0)[c % 4] for c in coef_q[1:]]
+
+
+def coefficient_flips(post):
+    """Every coefficient with one of its 16 bits inverted."""
+    for name in ("coef_i", "coef_q"):
+        for k in range(1 if name == "coef_q" else 0, len(post[name])):
+            for bit in range(16):
+                values = list(post[name])
+                values[k] = model.signed(values[k] ^ (1 << bit), 16)
+                yield name, k, bit, dict(post, **{name: values})
+
+
 def base_post(taps, lambda_reg=0x0400, med_tol=3):
     coef_i, coef_q = filter_coefficients(taps)
     return {"env_taps": taps, "threshold": 0, "env_shift": 0, "coef_i": coef_i, "coef_q": coef_q,
@@ -272,6 +288,61 @@ def points_case(name, taps, groups, seed, lambda_reg=0x0400, med_tol=3, elements
     return Case(name, 1, len(groups), setup_writes(setup, post, len(groups)), echoes, False, taps)
 
 
+def bit_threshold(image, post, truth):
+    """A column's largest magnitude as the threshold, so that a change of one LSB there moves the result.
+
+    Levels are tried in the order of threshold_for's score until inverting any coefficient bit changes the words.
+    """
+    magnitude = model.envelope(image, post)
+    ranked = []
+    for level in sorted(set(int(v) for v in magnitude.max(axis=0))):
+        depth, found = model.first_peaks(magnitude, level)
+        good = sum(1 for x in range(model.COLUMNS) if found[x] and abs(depth[x] - truth[x]) <= 2)
+        ranked.append((2 * good - sum(found), level))
+    for _, level in sorted(ranked, reverse=True):
+        trial = dict(post, threshold=level)
+        words = model.post_process(image, trial, 0)[0]
+        if all(model.post_process(image, flipped, 0)[0] != words for *_, flipped in coefficient_flips(trial)):
+            return level
+    raise ValueError("no threshold shows every coefficient bit")
+
+
+def coefficients_case(taps):
+    rng = np.random.default_rng(11)
+    wave = wavelet()
+    setup = standard_setup([32])
+    echoes = [surface_echoes(setup, profile(f), 32, rng) for f in range(3)]
+    truth = [[row_of_depth(setup, profile(f)(x)) for x in range(model.COLUMNS)] for f in range(3)]
+
+    # frame 0: the scaled pair
+    image = frame_image(setup, echoes[:1], wave)
+    post = base_post(taps)
+    post["coef_i"], post["coef_q"] = coarse_filter(taps)
+    post["env_shift"] = shift_for(image, post)
+    post["threshold"] = bit_threshold(image, post, truth[0])
+    writes = setup_writes(setup, post, 1)
+
+    # frame 1: every coefficient inverted, which leaves the envelope nearly as it was, so that each bit is seen
+    # at both values
+    image = frame_image(setup, echoes[1:2], wave)
+    post["coef_i"] = [~c for c in post["coef_i"]]
+    post["coef_q"] = [0] + [~c for c in post["coef_q"][1:]]
+    post["env_shift"] = shift_for(image, post)
+    post["threshold"] = bit_threshold(image, post, truth[1])
+    writes += [(4, model.COEF_I + k, c & 0xFFFF) for k, c in enumerate(post["coef_i"])]
+    writes += [(4, model.COEF_Q + k, c & 0xFFFF) for k, c in enumerate(post["coef_q"]) if k > 0]
+    writes += [(4, model.ENV_SHIFT, post["env_shift"]), (4, model.THRESHOLD, post["threshold"])]
+
+    # frame 2: the filter outputs shifted until every magnitude is below 128, where an error of a few LSB in a
+    # square moves a peak
+    image = frame_image(setup, echoes[2:], wave)
+    while model.envelope(image, post).max() >= 128:
+        post["env_shift"] += 1
+    threshold = threshold_for(model.envelope(image, post), truth[2])
+    writes += [(8, model.ENV_SHIFT, post["env_shift"]), (8, model.THRESHOLD, threshold)]
+    return Case("coefficients", 3, 1, writes, echoes, False, taps)
+
+
 def settings_case(taps):
     rng = np.random.default_rng(9)
     wave = wavelet()
@@ -285,14 +356,13 @@ def settings_case(taps):
     post["threshold"] = threshold_for(model.envelope(first, post), truth)
     writes = setup_writes(setup, post, 2)
 
-    # frame 0 transmit 1: deeper rows for imaging from frame 1, a stiffer spline from frame 0
-    writes += [(1, model.ROW_BASE, ROW_BASE + 16 * 8), (1, model.LAMBDA, 0x4000)]
+    # frame 0: deeper rows for imaging from frame 1, then a stiffer spline from frame 0
+    writes += [(0, model.ROW_BASE, ROW_BASE + 16 * 8), (1, model.LAMBDA, 0x4000)]
 
-    # frame 1 transmit 0: a tighter median test and a lower threshold from frame 1
-    writes += [(4, model.MED_TOL, 1), (4, model.THRESHOLD, post["threshold"] * 3 // 4)]
-
-    # frame 1 transmit 1: swapped transmit elements and a later gate for frame 2
-    writes += [(5, model.TX_ELEM, elements_word(elements[::-1])), (5, model.GATE_START, GATE_START + 20)]
+    # frame 1 transmit 0: swapped transmit elements and a later gate for frame 2, so transmit 1 of frame 1 must
+    # still use element 48; a tighter median test and a lower threshold from frame 1
+    writes += [(4, model.TX_ELEM, elements_word(elements[::-1])), (4, model.GATE_START, GATE_START + 20),
+               (4, model.MED_TOL, 1), (4, model.THRESHOLD, post["threshold"] * 3 // 4)]
 
     timeline = [dict(setup), dict(setup, row_base=ROW_BASE + 16 * 8),
                 dict(setup, row_base=ROW_BASE + 16 * 8, tx_elem=elements[::-1] + [0, 0],
@@ -317,6 +387,7 @@ def build_cases(taps=model.ENV_TAPS):
                                            [(42, 30), (43, 80)]], 8, elements=[12, 12, 42, 42]),
         settings_case(taps),
         surface_case("backpressure", taps, [32], 3, False, 10),
+        coefficients_case(taps),
     ]
 
 

@@ -863,9 +863,14 @@ module ase_tb;
         end
         if (mismatches > 0)
             fail($sformatf("image readback: %0d of %0d words differ", mismatches, IMAGE_WORDS / 2));
+        expect_read(RB_ADDR, 32'(IMAGE_WORDS), "RB_ADDR after the image readback");
         expect_read(RB_DATA, 32'h0, "image readback past the last pixel");
+        expect_read(RB_DATA, 32'h0, "second read past the last pixel");
+        expect_read(RB_ADDR, 32'(IMAGE_WORDS + 4), "RB_ADDR after two reads past the image");
         reg_write(RB_ADDR, 32'(96 * 5 + 7));
         expect_read(RB_DATA, {image_file[96 * 5 + 7][15:0], image_file[96 * 5 + 6][15:0]}, "odd image address");
+        expect_read(RB_DATA, {image_file[96 * 5 + 9][15:0], image_file[96 * 5 + 8][15:0]}, "odd image address + 2");
+        expect_read(RB_ADDR, 32'(96 * 5 + 11), "RB_ADDR after two reads from an odd address");
     endtask
 
     // runs
@@ -979,7 +984,8 @@ module ase_tb;
         end
     endtask
 
-    // srf_ready: a few words of each frame, a long stall until the next frame is imaged and waits, then random
+    // srf_ready: a few words of each frame, a long stall until the next frame is imaged and waits, then by frame
+    // random, toggling every cycle, or high for one cycle after stalls of 1 to 40 cycles and low at the last word
     task automatic backpressure_control(input int frames);
         for (int frame = 0; frame < frames; frame++) begin
             int words;
@@ -1020,7 +1026,19 @@ module ase_tb;
                 if (received_frames > frame)
                     break;
                 do begin
-                    srf_ready <= random32() % 2 == 0;
+                    case (frame % 3)
+                        0: srf_ready <= random32() % 2 == 0;
+                        1: srf_ready <= !srf_ready;
+                        default: begin
+                            srf_ready <= 1'b0;
+                            repeat (random_range(1, 40))
+                                @(negedge clk);
+                            if (srf_valid && srf_last)
+                                repeat (200)
+                                    @(negedge clk);
+                            srf_ready <= 1'b1;
+                        end
+                    endcase
                     @(negedge clk);
                 end while (received_frames == frame && received_points == point);
             end
@@ -1111,7 +1129,13 @@ module ase_tb;
         expect_read(RB_ADDR, address + 2, "RB_ADDR after a refused readback");
         check_error("after a refused readback");
         reg_write(ERROR, 32'(READBACK));
-        check_error("after clearing READBACK");
+
+        // addresses past the image are never refused
+        address = 32'(IMAGE_WORDS + random_range(0, 1000) * 2 + random_range(0, 1));
+        reg_write(RB_ADDR, address);
+        expect_read(RB_DATA, 32'h0, "read past the image during imaging");
+        expect_read(RB_ADDR, address + 2, "RB_ADDR after a read past the image");
+        check_error("after clearing READBACK and a read past the image");
     endtask
 
     task automatic probe_envelope();

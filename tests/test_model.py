@@ -324,3 +324,57 @@ def test_settings_copy_rules_show(fresh):
             assert words != expected, (address, when, new_when)
             moved += 1
     assert moved == 11
+
+
+def test_settings_frame_keeps_its_elements(fresh):
+    # transmit 1 of frame 1 imaged with the elements written during transmit 0 must change the frame's words
+    case = fresh["settings"][0]
+    expected, _, _ = model.run_case(case.frames, case.tx_per_frame, case.writes, ase_cases.wavelet(),
+                                    case.echoes)
+    registers = model.Registers()
+    for when, address, data in case.writes:
+        if when == 0xFFFF or when < 4:
+            registers.write(address, data)
+    copied = registers.imaging()
+    for when, address, data in case.writes:
+        if when == 4:
+            registers.write(address, data)
+    written = dict(copied, tx_elem=registers.imaging()["tx_elem"])
+    assert written["tx_elem"][1] != copied["tx_elem"][1]
+
+    def frame_words(second):
+        image = sum(model.image_transmit(model.transmit_samples(ase_cases.wavelet(), case.echoes[2 + t]),
+                                         (copied, second)[t], t) for t in range(2))
+        return model.post_process(image, registers.post(), 1)[0]
+
+    assert frame_words(copied) == expected[64:128]
+    assert frame_words(written) != expected[64:128]
+
+
+def test_coefficients_case_shows_every_bit(fresh):
+    case, _, _ = fresh["coefficients"]
+    registers = model.Registers(case.taps)
+    posts = []
+    images = []
+    for frame in range(3):
+        for when, address, data in case.writes:
+            if when == (0xFFFF if frame == 0 else 4 * frame):
+                registers.write(address, data)
+        posts.append(registers.post())
+        images.append(ase_cases.frame_image(ase_cases.standard_setup([32]), case.echoes[frame:frame + 1],
+                                            ase_cases.wavelet()))
+
+    # frame 0 has the two lowest bits of every coefficient set, and frame 1 inverts every bit
+    first, second = [p["coef_i"] + p["coef_q"][1:] for p in posts[:2]]
+    assert all(c & 3 == 3 for c in first)
+    assert all(b == ~a for a, b in zip(first, second))
+
+    for frame in (0, 1):
+        expected = model.post_process(images[frame], posts[frame], frame)[0]
+        flips = 0
+        for name, k, bit, flipped in ase_cases.coefficient_flips(posts[frame]):
+            assert model.post_process(images[frame], flipped, frame)[0] != expected, (frame, name, k, bit)
+            flips += 1
+        assert flips == 16 * case.taps
+
+    assert model.envelope(images[2], posts[2]).max() < 128

@@ -2,29 +2,43 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 PYTHON ?= python3
-THREADS ?= 4
+SIGNOFF_CORES ?= 6
 
-.PHONY: help test ci model-test xprop bench signoff-quick early check-cells clean
+.PHONY: help test model-test unit xprop function-top function-part top-early-synth signoff clean
 
 help:
 	@echo "make test        the checks that CI runs"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
--include flow/ase_part/flow.mk
--include flow/ase_top/flow.mk
+include flow/ase_part/flow.mk
+include flow/ase_top/flow.mk
 
 # checks without layout
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+unit:
+	bash tests/part/run.sh 1
+	bash tests/top_unit/run.sh
+	bash tests/post_unit/run.sh
+
 xprop:
 	bash tests/xprop/run.sh
 
-bench:
-	signoff run signoff/ase_top.toml --only lock,design,bench --out build/signoff/ase_top.bench
-	signoff run signoff/ase_part.toml --only lock,design,bench --out build/signoff/ase_part.bench
+function-top:
+	signoff run signoff/ase_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_top.function
 
-test: model-test xprop bench
+function-part:
+	signoff run signoff/ase_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_part.function
+
+# everything CI runs, layout up to the partition's placement and the top's early sign-off
+test: model-test unit xprop function-top function-part part-ci top-synth top-early-synth
+
+top-early-synth: build/ase_top/synth/1_synth.odb
+	signoff run signoff/ase_top.toml --early build/ase_top/synth/1_synth.v --out build/signoff/ase_top.early_synth
+
+# full rebuild and sign-off of every level
+signoff: part-signoff top-place top-check top-early
 
 clean:
 	rm -rf build/*

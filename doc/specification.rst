@@ -35,8 +35,12 @@ Levels
 The partition is hardened once and placed four times. Partition ``p`` takes channels ``16p`` to ``16p+15``. The
 top holds the register port, the sample input, the sequencer, the delay generator with the shared square root,
 the image and its combine, and the post-processing chain (envelope, peak, median, spline, normals, stream). The
-envelope filter length ``ENV_TAPS`` is the top's sizing parameter (odd, 11 to 23, 15 planned), because the filter
-has one multiplier for each tap and throughput does not depend on it.
+envelope filter length ``ENV_TAPS`` is the top's sizing parameter (odd, 11 to 23), because the filter has one
+multiplier for each tap and throughput does not depend on it. It is set to 11, the length that brings the top's
+own cell count nearest the planned 17,000. At the first synthesis the post-processing block alone took 27,582
+cells at 11 taps, 32,775 at 15 and 43,132 at 23 (about 1,300 cells a tap, most of them partial-product adders),
+so the top's own logic is about 37,500 cells at 11 taps, more than twice the estimate. The partition took 6,170
+logic cells against 14,000. The counts are recorded in ``runs/``.
 
 Data flow and cycle budget
 --------------------------

@@ -48,7 +48,7 @@ from a 16-bit Galois shift register that starts at ``seed`` and is stepped once 
 then XOR with 0xB400 if the bit shifted out was 1). ``noise(s)`` is the register's low three bits less 4 after
 ``s + 1`` steps. With a seed of 0, ``noise(s)`` is 0.
 
-The cases are written for ``ENV_TAPS`` = 15, and ``regs.hex`` sets every register that the case relies on,
+The cases are written for ``ENV_TAPS`` = 11, and ``regs.hex`` sets every register that the case relies on,
 including ``CTRL`` with ``TX_COUNT`` and ``RUN``. ``python3 model/ase_cases.py`` writes them again (``--env-taps``
 for another filter length), and the model's test fails if the committed files differ from a fresh generation.
 

@@ -1,5 +1,5 @@
 module ase_top #(
-    parameter int ENV_TAPS = 15
+    parameter int ENV_TAPS = 11
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -39,9 +39,9 @@ module ase_tb;
     // ports
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
     logic reg_clk = 1'b0;
-    logic reg_rst_n = 1'b0;
+    logic reg_rst_n = 1'b1;
     logic smp_valid = 1'b0;
     logic smp_first = 1'b0;
     logic [511:0] smp_data = '0;
@@ -889,11 +889,16 @@ module ase_tb;
         $display("test %s, case %s, clk period %0.3f ns, seed %0d", test_name, case_list, clk_period_ns, seed);
     endtask
 
+    // the resets start high and fall after time 0, so that the asynchronous reset acts on a falling edge
+    // even when the registers come up at random
     task automatic power_on();
+        #1;
         rst_n = 1'b0;
         reg_rst_n = 1'b0;
+
+        // registers that come up at random see a reset held from the start only at their first clock edge
         repeat (2)
-            @(negedge clk);
+            @(negedge reg_clk);
         checking = 1'b1;
         fork
             release_core_reset(6);

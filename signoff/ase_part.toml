@@ -2,12 +2,16 @@ include = "signoff/ase_part.limits.toml"
 design = "designs/ase_part.json"
 
 [files]
-synth = "build/ase_part/1_synth.v"
-odb = "build/ase_part/6_final.odb"
-gds = "build/ase_part/6_final.gds"
+synth = "build/ase_part/synth/1_synth.v"
+odb = "build/ase_part/9_final.odb"
+gds = "build/ase_part/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the factor SRAM of the top, which the top's bench instantiates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[mode]]
 name = "func"

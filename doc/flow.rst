@@ -37,6 +37,22 @@ Partition stages
      - ``part-place``
      - ``flow/ase_part/place.tcl``, ``scan_stitch.tcl``
      - ``build/ase_part/5_place.odb``, ``5_place.v``
+   * - Clock tree
+     - ``part-cts``
+     - ``flow/ase_part/cts.tcl``, then ``cts_repair.tcl``
+     - ``build/ase_part/6_1_tree.odb``, then ``6_cts.odb``, ``6_cts.v``
+   * - Global route, antenna diodes and fill
+     - ``part-global-route``
+     - ``flow/ase_part/global_route.tcl``
+     - ``build/ase_part/7_global_route.odb``
+   * - Detailed route
+     - ``part-route``
+     - ``flow/ase_part/route.tcl``
+     - ``build/ase_part/8_route.odb``
+   * - Final layout and extraction
+     - ``part-finish``
+     - ``flow/ase_part/finish.tcl``, ``stream.py``
+     - ``build/ase_part/9_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
 
 The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/common/common.mk``. Further targets:
 
@@ -48,8 +64,9 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``tech``
      - Generates the technology set-up into ``build/common/tech``.
    * - ``part-views``
-     - Writes the partition's abstract LEF and its ``func`` timing views at the slow and fast corners into
-       ``build/ase_part/views``, from the placed database, one corner a session and without input drivers.
+     - Writes the partition's abstract LEF and its ``func`` timing views at the slow, typical and fast corners
+       (``ase_part_slow.lib``, ``ase_part_typ.lib``, ``ase_part_fast.lib``) into ``build/ase_part/views``, from the
+       final database and its extracted parasitics, one corner a session and without input drivers.
    * - ``part-check``
      - Runs ``scripts/check_cells.py`` on the synthesized and placed netlists and ``scripts/check_floorplan_part.py``
        on the placed database.
@@ -57,6 +74,12 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
      - Runs ``signoff run signoff/ase_part.toml --early`` on the placed database.
    * - ``part-ci``
      - ``part-place``, ``part-check`` and ``part-early``, as CI runs them.
+   * - ``part-scan-shift``
+     - Runs ``scripts/scan_shift_part.py`` on the final netlist (see `Scan shift simulation`_).
+   * - ``part-rc``
+     - Runs ``scripts/rc_correlation.py`` on the global-route and final tables (see `RC correlation`_).
+   * - ``part-signoff``
+     - Builds the GDS, runs ``part-scan-shift`` and ``part-rc``, then ``signoff run signoff/ase_part.toml``.
    * - ``part-clean``
      - Removes ``build/ase_part``.
 
@@ -68,6 +91,8 @@ decide. The flow repeats exactly: two runs from an empty build folder gave ident
 Every tool run uses 4 threads (``ASE_THREADS``).
 
 The flow from synthesis through placement takes about 35 s for the partition at 4 threads, well inside a CI job.
+The clock tree and global route take about a minute together, detailed routing about 7 minutes and the final
+stage with extraction and the GDS about 20 s.
 
 Technology set-up
 -----------------
@@ -298,11 +323,16 @@ Power grid
 ~~~~~~~~~~
 
 Metal1 rails follow the rows and reach TopMetal1 straps (2.2 um wide, 75.6 um pitch, vertical) through via stacks.
-TopMetal1 carries the partition's supply pins, which the top joins from TopMetal2. The banks' supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4 over the whole bank, so Metal5 straps (2.0 um wide, 20.16 um
-pitch, horizontal) cross each bank and connect them to TopMetal1. Metal5 is not strapped in the band: a strap there
-blocks the rail stacks of the other supply for about 15 um around it, and pdngen then leaves those rails
-unconnected (PDN-0179).
+TopMetal1 carries the partition's supply pins, which the top joins from TopMetal2. Metal5 straps (2.0 um wide,
+horizontal) cross the whole core, the banks included, and join TopMetal1 at every crossing. Over the banks they
+pick up the supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), which run upright on Metal4 over the whole bank,
+through a macro grid that holds only the Metal4 to Metal5 connection.
+
+Every Metal5 strap must lie midway between two rails. Where a strap covers a rail, pdngen cannot put that rail's
+stack to TopMetal1 through it and leaves the rail unconnected (PDN-0179, run record "Partition power grid across
+the band"). The rails are 3.78 um apart and alternate between the supplies, so the pitch is six
+rows (22.68 um) and the first ``VDD`` strap is 1.5 rows (5.67 um) above the core edge. ``VSS`` follows half a pitch
+later, again between two rails. The straps take 4 um of each 22.68 um of Metal5, or 18% of its tracks.
 
 Scan
 ----
@@ -340,27 +370,199 @@ grid layers, routing layers at or below the locked top layer, every register a s
 chains that hold every scan register and differ in length by at most one, and the placement guard band below. On a
 database with one bank turned R0 and one scan input cut, it reported seven failures and status 1.
 
+Clock tree
+----------
+
+``cts.tcl`` builds the ``core_clk`` tree from the clock-tree list alone: ``sg13g2_buf_16`` at the roots and
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` below, leaf clusters of at most eight sinks (the Liberty fanout limit binds
+clock nets too) within 60 um, a buffer every 100 um on long runs and no dummy loads. It builds 30 trees: one for the banks and the clock gates
+(32 sinks), one for the ungated registers and one behind each of the 28 clock gates. The builder balances each bank against the registers with a private chain of
+delay buffers, which left every bank clocked after its read registers. The stage then takes buffers off the end of
+each bank's chain until the bank is clocked at least 0.15 ns ahead of its earliest read register. A buffer is worth about
+0.09 ns, and the final advances are 0.15 to 0.19 ns, well inside the 0.65 to 0.97 ns of positive setup that
+``A_REN``, ``A_MEN`` and ``A_WEN`` need. The advance gives the read path time and lowers the banks' hold requirement
+on ``A_DIN`` and ``A_BM``. ``build/ase_part/reports/cts_banks.rpt`` lists each bank's clock against its read
+registers.
+
+The SDC is read again once the tree is built, with ``::clock_tree_built`` set, so that the port budgets count from
+the mean clock arrival. Removing the bank buffers leaves stale tree data in that session (``repair_design`` then
+fails with a segmentation fault), so the repair after the tree runs in a session of its own, ``cts_repair.tcl``.
+It buffers every port, runs ``repair_design`` with 20% margins on the Liberty's slew and capacitance limits (the
+slow corner's extraction reads 1.12 times nominal capacitance) and setup repair to +0.10 ns, and then repairs hold
+to +0.06 ns at the slow and fast corners together, with only the cells of the hold list free. ``repair_design``
+also holds signal slews to 0.75 ns, a limit of the flow alone that the SDC does not carry. A weak gate on a long
+wire otherwise turns a small error of the wire estimate into a large error of delay (see `RC correlation`_).
+
+Routing
+-------
+
+``global_route.tcl`` applies the capacity adjustments of ``route_adjust.tcl`` and the partition's layer RC table
+(``flow/ase_part/layer_rc.tcl``, see `RC correlation`_) and routes on Metal2 to Metal5. It then repairs
+electrical limits, setup and hold on the global-route parasitics, incrementally, so that only changed nets are
+rerouted. Antenna diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with
+``sg13g2_fill_1`` to ``sg13g2_fill_8`` only: the kit's decap cells break its M1.b rule. The fill is in place before
+detailed routing, so the router sees every cell.
+
+``route.tcl`` runs the detailed router for up to 64 iterations and then ``check_antennas``. Where a net still breaks
+the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
+
+``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
+netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the
+kit's nominal rules and writes three SPEF files: nominal, and slow and fast with 1.12 and 0.88 times the
+capacitance, as sign-off uses them. ``stream.py`` streams the GDS with KLayout from the DEF, with the kit's cell and
+bank layouts merged in. The LEF files are given with absolute paths, because KLayout would look for them beside the
+DEF.
+
 Stage guard bands
-~~~~~~~~~~~~~~~~~
+-----------------
+
+Each stage repairs setup to its own guard band on the parasitics that it has, and the band narrows as the
+estimates improve. The placement band is checked by ``scripts/check_floorplan_part.py``, the later ones by the
+stage reports in ``build/ase_part/reports``.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Parasitics
      - Worst setup slack, slow corner
      - Reason
-   * - Placement (ideal clocks)
+   * - Placement
+     - placement estimate, ideal clocks
      - at least -0.42 ns
      - 5% of the period, which setup repair after the tree recovers
-   * - Clock tree (propagated clocks)
-     - at least 0 ns
-     - the tree's skew and latency are real from here on
+   * - Clock tree
+     - placement estimate, propagated clocks
+     - repaired to +0.10 ns, at least 0 ns
+     - routing still adds wire, most on the long broadcast and reset nets
    * - Global route
-     - at least 0 ns
-     - the RC correlation target holds the 500 worst endpoints within 0.25 ns of extracted slack, and on this
-       kit global-route estimates read pessimistic against extraction
+     - global route with the partition's layer RC table
+     - repaired to 0 ns, at least 0 ns
+     - the table is fitted to the slow corner's extraction, so no margin is added for the wire
 
-The final run compares every endpoint that met the global-route band with its sign-off slack.
+Hold is repaired at the slow and fast corners together to +0.06 ns after the tree and again after global routing.
+With +0.03 ns, the fast corner's extracted hold slack on the banks' ``A_BM`` pins came to -0.001 ns, because the
+fast corner's extraction reads 0.88 times nominal capacitance, below the global-route estimate.
+
+The final run gave these figures at the slow corner (hold is the worse of slow and fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - Hold (ns)
+     - Cell area (um2)
+   * - Placement
+     - 0.923
+     - -0.262 (not repaired)
+     - 176,249
+   * - Clock tree
+     - 1.057
+     - 0.047
+     - 209,953
+   * - Global route
+     - 0.993
+     - 0.058
+     - 210,739
+   * - Extracted, flow
+     - 0.964
+     - 0.015
+     - 210,739
+   * - Sign-off
+     - 0.964
+     - 0.034
+     - 210,810
+
+Every endpoint met the global-route band, and none fails sign-off. The worst endpoint lost 0.029 ns from global
+route to the flow's extraction, and sign-off read the same 0.964 ns at the slow corner with its own extraction.
+The fast corner's hold slack is 0.034 ns in sign-off and 0.015 ns in the flow.
+
+RC correlation
+--------------
+
+The platform's layer RC table is a fit over other designs. On this partition it read Metal5 at 40% of the
+extracted capacitance, because signal wires on Metal5 run beside the grid's 2 um straps, and Metal2 at 142%. The
+global-route slack of the worst endpoint was then 0.53 ns better than extracted. ``flow/ase_part/layer_rc.tcl``
+holds the partition's own table, fitted to the slow corner's extraction (1.12 times the kit's nominal rules) of the
+routed partition. Only the capacitance changes. It is read by the global-route stage alone, since placement and
+the clock tree use the platform's single-layer wire estimate. The fit and its check are in the run record
+"Partition RC correlation".
+
+``scripts/rc_correlation.py`` measures the correlation from four tables that the stages write into
+``build/ase_part/reports``: the wire capacitance and the route guides' length on each layer of every signal net
+with more than 100 um of guides, after global routing (``global_route_net_caps.txt``) and after extraction at the
+slow corner (``final_net_caps.txt``), and the setup slack of the worst 1,000 endpoints at the slow corner from
+both (``global_route_endpoints.txt``, ``final_endpoints.txt``). A net counts toward the layer that holds most of
+its guides. The script fails when a layer's total differs from extracted by more than 8%, or when one of the 500
+worst extracted endpoints differs from its global-route slack by more than 0.25 ns or is missing from the
+global-route list. It was seen to fail on the first routed partition, with the platform's table.
+
+On the final run every layer is within 8% (Metal2 +4.3%, Metal3 +0.1%, Metal4 -7.5%, Metal5 +0.9%), and 498 of
+the 500 worst endpoints are within 0.25 ns, with a mean difference of -0.001 ns. The two misses, -0.296 and
+-0.279 ns, are the test-enable pins of two clock gates, ends of the ``scan_en`` tree that no sign-off mode times.
+They are listed in ``signoff/pending``.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift_part.py`` checks the four chains on a gate-level netlist. It traces each chain from
+``scan_in[n]`` to ``scan_out[n]`` through the ``SCD`` inputs of the scan registers and any buffers or delay cells
+between them, and fails if a chain splits, loops or ends early, or if the chains do not hold every scan register.
+Then it shifts a pattern through all four chains at once in Icarus Verilog, with ``scan_en``, ``test_mode`` and
+``rst_n`` high and ``clk`` at 40 ns: ``0011010`` and then random bits, one chain length plus 71 bits a chain. Every
+scan output must repeat its input exactly one chain length later, and an unknown output counts as a miss. The
+cells are simulated from models that Yosys writes from the kit's typical Liberty, in which every register updates
+by a non-blocking assignment, so that the clock tree's zero-delay buffers cannot race the data. The clock gate
+(``sg13g2_slgcp_1``), which Yosys leaves out, has its own latch model in the script, and the banks take the kit's
+functional model.
+
+On the final netlist all four chains hold 428 registers, and 499 bits came out of each exactly 428 cycles after
+they went in. The script failed, with status 1, on two copies of that netlist: with the scan enable of one register
+of chain 1 tied low (499 output bits differed), and with the scan input of another cut (the trace stopped after
+406 registers).
+
+Sign-off
+--------
+
+``make part-signoff`` runs ``signoff run signoff/ase_part.toml`` on the final database and GDS after the two
+scripts above. The partition is tested in the top's testbench as ``dut.u_part0``, so the configuration also
+names the top's factor SRAM as a macro. Items that still fail are listed with their figures and causes in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Final run
+   * - Setup slack, slow corner, ``func``
+     - at least 0 ns
+     - 0.964 ns
+   * - Setup slack, slow corner, ``shift``
+     - at least 0 ns
+     - 18.02 ns
+   * - Hold slack, fast corner, both modes
+     - at least 0 ns
+     - 0.034 ns
+   * - Clock skew, clock slew at typical
+     - within the command's limits
+     - 0.284 ns, 124 ps
+   * - Static IR drop
+     - at most 1.0%
+     - 0.09% (1.08 mV)
+   * - DRC, LVS, antennas, router markers
+     - none
+     - none
+   * - Cell area, utilization over the core with the banks
+     -
+     - 210,810 um2, 80.8%
+
+The partition is not signed off: the last run ended ``SIGNOFF OPEN``, with 27 checks passed. Every check of the
+layout, timing, power and the decks passes. The gate
+simulation fails in all 20 runs on the synthesized netlist as on the final one, in the top's register port, and
+the structure check finds ``test_mode`` unread. Both stand in ``signoff/pending`` with their causes, as does the
+endpoint part of the RC correlation target.
 
 Use at the top level
 --------------------
@@ -377,8 +579,9 @@ The top's fragment includes ``flow/common/common.mk`` (guarded against a second 
 
 The top's SDC names ``scan_en`` and ``test_mode`` too, since ``ase_open`` frees their case analysis.
 
-The partition's views in ``build/ase_part/views`` come from the placed database with ideal clocks, so their
-clock-to-output and setup arcs carry no clock insertion delay. They serve the top's floorplan and placement until
-the partition has a clock tree. Each corner is written in a session of its own, because with both corners loaded
-the fast view takes the slow clock-to-output. The SDC's ``set_driving_cell`` is left out while they are written,
-because ``write_timing_model`` would count the clock port's driver into every arc.
+The partition's views in ``build/ase_part/views`` come from the final database with its extracted parasitics and
+built tree, so their clock-to-output and setup arcs carry the partition's clock insertion delay. The slow and fast
+views read the slow and fast SPEF (1.12 and 0.88 times nominal capacitance), the typical view the nominal one. Each
+corner is written in a session of its own, because with several corners loaded the fast view takes the slow
+clock-to-output. The SDC's ``set_driving_cell`` is left out while they are written, because ``write_timing_model``
+would count the clock port's driver into every arc.

@@ -5,3 +5,23 @@ part_placement_test_budget,17d8766,ase_part,placement,0.956,0.000,-0.239,,,17186
 part_synthesis_hierarchical,17d8766,ase_part,synthesis,,,,,,130170
 part_placement_strips,ba71b02,ase_part,placement,0.638,0.000,-0.242,,,176978
 part_placement_read_rows,ba71b02,ase_part,placement,0.923,0.000,-0.262,,,176249
+part_grid_metal5,442cf16,ase_part,placement,0.923,0.000,-0.262,,,176249
+part_cts_first,442cf16,ase_part,clock tree,0.797,0.000,0.008,,,210436
+part_cts_bank_lead,442cf16,ase_part,clock tree,0.754,0.000,0.029,,,208594
+part_cts_leaves,442cf16,ase_part,clock tree,0.794,0.000,0.025,,,203035
+part_route_first,442cf16,ase_part,global route,1.069,0.000,0.011,0,,204421
+part_route_first,442cf16,ase_part,extracted nominal,0.535,0.000,0.023,0,0,204421
+part_route_first,442cf16,ase_part,sign-off,0.058,0.000,0.006,0,0,204726
+part_route_margins,442cf16,ase_part,clock tree,0.802,0.000,0.025,,,204374
+part_route_margins,442cf16,ase_part,global route,0.995,0.000,0.018,0,,204817
+part_route_margins,442cf16,ase_part,extracted nominal,0.988,0.000,0.007,0,0,204817
+part_route_slow_rc,442cf16,ase_part,global route,0.899,0.000,0.018,0,,204839
+part_route_slow_rc,442cf16,ase_part,extracted,0.764,0.000,-0.001,0,0,204839
+part_route_hold,442cf16,ase_part,clock tree,0.802,0.000,0.047,,,205011
+part_route_hold,442cf16,ase_part,global route,0.901,0.000,0.053,0,,205916
+part_route_hold,442cf16,ase_part,extracted,0.943,0.000,0.011,0,0,205916
+part_route_hold,442cf16,ase_part,sign-off,0.895,0.000,0.029,0,0,206009
+part_route_slew,442cf16,ase_part,clock tree,1.057,0.000,0.047,,,209953
+part_route_slew,442cf16,ase_part,global route,0.993,0.000,0.058,0,,210739
+part_route_slew,442cf16,ase_part,extracted,0.964,0.000,0.015,0,0,210739
+part_route_slew,442cf16,ase_part,sign-off,0.964,0.000,0.034,0,0,210810

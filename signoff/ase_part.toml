@@ -53,3 +53,8 @@ output_pct = [0.0, 50.0]
 [[timing.macro_pin]]
 name = ["u_slice*/u_bank/u_macro/A_DOUT*"]
 reason = "the kit's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for 0.064 pF that no driven net meets; the SDC holds these pins to 0.064 pF"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer of its own; the test-mode reset bypass that test_mode selects sits in the top, and the port stays so that all five scan controls reach every partition alike"

@@ -51,22 +51,69 @@ $(eval $(call ase_stamp,$(PART_STAMPS)/place.sha,$(PART_BUILD)/4_grid.odb $(PART
 $(PART_BUILD)/5_place.odb: $(PART_STAMPS)/place.sha
 	$(call ase_openroad_stage,$(PART_DIR)/place.tcl,$(PART_BUILD)/4_grid.odb,$@,$(PART_REPORTS),$(PART_ENV))
 
-# Views for the top, from the placed partition with ideal clocks, one corner a session
-$(eval $(call ase_stamp,$(PART_STAMPS)/views.sha,$(PART_BUILD)/5_place.odb $(PART_DIR)/views.tcl $(PART_COMMON)))
+# clock tree, routing and the final layout, each from the database of the one before
+PART_STAGE_COMMON := $(PART_COMMON) $(PART_DIR)/report.tcl
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/cts.sha,$(PART_BUILD)/5_place.odb $(PART_DIR)/cts.tcl $(PART_STAGE_COMMON)))
+$(PART_BUILD)/6_1_tree.odb: $(PART_STAMPS)/cts.sha
+	$(call ase_openroad_stage,$(PART_DIR)/cts.tcl,$(PART_BUILD)/5_place.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/cts_repair.sha,$(PART_BUILD)/6_1_tree.odb $(PART_DIR)/cts_repair.tcl $(PART_STAGE_COMMON)))
+$(PART_BUILD)/6_cts.odb: $(PART_STAMPS)/cts_repair.sha
+	$(call ase_openroad_stage,$(PART_DIR)/cts_repair.tcl,$(PART_BUILD)/6_1_tree.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb $(PART_DIR)/global_route.tcl $(PART_DIR)/layer_rc.tcl $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(PART_BUILD)/7_global_route.odb: $(PART_STAMPS)/global_route.sha
+	$(call ase_openroad_stage,$(PART_DIR)/global_route.tcl,$(PART_BUILD)/6_cts.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/route.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/route.tcl $(PART_STAGE_COMMON)))
+$(PART_BUILD)/8_route.odb: $(PART_STAMPS)/route.sha
+	$(call ase_openroad_stage,$(PART_DIR)/route.tcl,$(PART_BUILD)/7_global_route.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The GDS is streamed by KLayout from the final DEF, with the kit's cell and bank layouts merged in.
+PART_GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(PART_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+PART_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(PART_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/finish.sha,$(PART_BUILD)/8_route.odb $(PART_DIR)/finish.tcl $(PART_DIR)/stream.py $(PART_STAGE_COMMON)))
+$(PART_BUILD)/9_final.odb: $(PART_STAMPS)/finish.sha
+	$(call ase_openroad_stage,$(PART_DIR)/finish.tcl,$(PART_BUILD)/8_route.odb,$@,$(PART_REPORTS),$(PART_ENV))
+
+$(PART_BUILD)/9_final.gds: $(PART_BUILD)/9_final.odb
+	$(KLAYOUT_PYTHON) $(PART_DIR)/stream.py --def $(PART_BUILD)/9_final.def --out $@.partial \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(PART_LEFS) --gds $(PART_GDS_SOURCES)
+	@mv $@.partial $@
+
+# Views for the top from the routed partition with its clock tree, one corner a session
+PART_VIEW_CORNERS := slow typ fast
+PART_TYP_VIEWS := $(foreach macro,$(PART_MACROS),$(macro)_typ_1p20V_25C)
+$(foreach view,$(PART_TYP_VIEWS),$(eval $(call ase_macro_lib,$(view))))
+PART_VIEW_ENV := $(PART_ENV) \
+                 ASE_TYP_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach view,$(PART_TYP_VIEWS),$(ASE_LIB_DIR)/$(view).lib)"
+
+$(eval $(call ase_stamp,$(PART_STAMPS)/views.sha,$(PART_BUILD)/9_final.odb $(PART_DIR)/views.tcl $(PART_STAGE_COMMON) $(foreach view,$(PART_TYP_VIEWS),$(ASE_LIB_DIR)/$(view).lib)))
 $(PART_BUILD)/views/ase_part.lef: $(PART_STAMPS)/views.sha
 	@mkdir -p $(PART_REPORTS)
-	for corner in slow fast; do \
-	  ASE_IN=$(PART_BUILD)/5_place.odb ASE_VIEWS=$(PART_BUILD)/views ASE_VIEW_CORNER=$$corner $(PART_ENV) \
+	for corner in $(PART_VIEW_CORNERS); do \
+	  ASE_IN=$(PART_BUILD)/9_final.odb ASE_SPEF=$(PART_BUILD)/9_final$$([ $$corner = typ ] || echo _$$corner).spef ASE_VIEWS=$(PART_BUILD)/views \
+	    ASE_VIEW_CORNER=$$corner $(PART_VIEW_ENV) \
 	    $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_REPORTS)/views_$$corner.log $(PART_DIR)/views.tcl \
 	    || exit 1; \
 	done
 
-.PHONY: part-synth part-floorplan part-scan part-grid part-place part-views part-check part-early part-ci part-clean
+.PHONY: part-synth part-floorplan part-scan part-grid part-place part-cts part-global-route part-route part-finish part-views \
+        part-check part-early part-ci part-signoff part-scan-shift part-rc part-clean
 part-synth: $(PART_BUILD)/synth/1_synth.odb
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-scan: $(PART_BUILD)/3_scan.odb
 part-grid: $(PART_BUILD)/4_grid.odb
 part-place: $(PART_BUILD)/5_place.odb
+part-cts: $(PART_BUILD)/6_cts.odb
+part-global-route: $(PART_BUILD)/7_global_route.odb
+part-route: $(PART_BUILD)/8_route.odb
+part-finish: $(PART_BUILD)/9_final.gds
 part-views: $(PART_BUILD)/views/ase_part.lef
 
 part-check: $(PART_BUILD)/5_place.odb
@@ -78,6 +125,16 @@ part-early: $(PART_BUILD)/5_place.odb
 	$(SIGNOFF) run signoff/ase_part.toml --early $(PART_BUILD)/5_place.odb
 
 part-ci: part-place part-check part-early
+
+# project's own checks on the routed partition, then the sign-off command in full
+part-scan-shift: $(PART_BUILD)/9_final.odb
+	$(PYTHON) $(ASE_ROOT)/scripts/scan_shift_part.py --netlist $(PART_BUILD)/9_final.v --out $(PART_BUILD)/scan_shift
+
+part-rc: $(PART_BUILD)/9_final.odb
+	$(PYTHON) $(ASE_ROOT)/scripts/rc_correlation.py --reports $(PART_REPORTS)
+
+part-signoff: $(PART_BUILD)/9_final.gds part-scan-shift part-rc
+	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_part.toml
 
 part-clean:
 	rm -rf $(PART_BUILD)

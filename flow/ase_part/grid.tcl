@@ -12,15 +12,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails reach the TopMetal1 straps through via stacks, and TopMetal1 carries the partition's supply pins,
-# which the top joins from TopMetal2. Metal5 straps are kept out of the band between the banks because each one
-# blocks the rail stacks of the other supply for about 15 um around it.
+# which the top joins from TopMetal2. Metal5 straps run across the whole core and join TopMetal1 at every crossing.
+# Each one lies midway between two rails: pdngen leaves a rail unconnected (PDN-0179) where a strap covers it,
+# because the strap takes the place of the rail's stack at TopMetal1. A pitch of six rows keeps every strap off
+# the rails.
 define_pdn_grid -name core -voltage_domains CORE -pins $part(supply_pin_layer)
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $part(metal5_width) -pitch $part(metal5_pitch) -offset $part(metal5_offset)
 add_pdn_stripe -grid core -layer TopMetal1 -width $part(topmetal1_width) -pitch $part(topmetal1_pitch) -offset [expr {$part(topmetal1_pitch) / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
-# The banks' supply pins run upright on Metal4 over their whole height, so Metal5 straps across each bank
-# pick them up and hand them to TopMetal1.
+# The banks' supply pins run upright on Metal4 over their whole height, so the Metal5 straps that cross each bank
+# pick them up.
 set bank_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -28,9 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name bank -macro -cells [lsort -unique $bank_masters] -grid_over_boundary
-add_pdn_stripe -grid bank -layer Metal5 -width $part(metal5_width) -pitch $part(metal5_pitch) -offset [expr {$part(metal5_pitch) / 2}]
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
-add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 
 pdngen
 

@@ -15,7 +15,8 @@ set part(scan_cells) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sd
 
 # power grid
 set part(supply_pin_layer) TopMetal1
-set part(metal5_pitch) 20.16
+set part(metal5_pitch) 22.68
+set part(metal5_offset) 5.67
 set part(metal5_width) 2.0
 set part(topmetal1_pitch) 75.6
 set part(topmetal1_width) 2.2
@@ -23,3 +24,25 @@ set part(topmetal1_width) 2.2
 # placement
 set part(place_density) 0.60
 set part(setup_guard) 0.42
+
+# clock tree
+set part(cts_cluster_size) 8
+set part(cts_cluster_diameter) 60
+set part(cts_buffer_distance) 100
+set part(bank_clock_advance) 0.15
+set part(max_slew) 0.75
+set part(slew_margin) 20
+set part(cap_margin) 20
+set part(setup_guard_cts) 0.10
+set part(hold_margin) 0.06
+
+# routing
+set part(setup_guard_global_route) 0.0
+set part(antenna_diode) sg13g2_antennanp
+set part(antenna_margin) 10
+set part(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set part(route_iterations) 64
+
+# extraction
+set part(rc_slow) 1.12
+set part(rc_fast) 0.88

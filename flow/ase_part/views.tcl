@@ -1,6 +1,6 @@
 source $::env(ASE_ROOT)/flow/common/stage.tcl
 
-# One corner a session. With both loaded, the fast view would take the slow clock-to-output and hide hold
+# One corner a session. With several loaded, the fast view would take the slow clock-to-output and hide hold
 # misses at the top.
 set corner $::env(ASE_VIEW_CORNER)
 define_corners $corner
@@ -12,13 +12,16 @@ source $::env(ASE_TECH_DIR)/route_layers.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # write_timing_model counts an input's driving cell into every arc, so the views are written without one
+set ::clock_tree_built 1
 rename set_driving_cell ase_set_driving_cell
 proc set_driving_cell {args} {}
 ase_read_sdc $::env(ASE_SDC)
 rename set_driving_cell {}
 rename ase_set_driving_cell set_driving_cell
 
-estimate_parasitics -placement
+# routed parasitics and the built tree, so the arcs carry the partition's clock latency
+read_spef $::env(ASE_SPEF)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ASE_VIEWS)

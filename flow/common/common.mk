@@ -60,6 +60,9 @@ $(ASE_TECH_DIR)/settings.tcl: $(ASE_ROOT)/build/common/stamps/tech.sha
 	$(OPENROAD) -exit -no_init -threads $(ASE_THREADS) $(ASE_ROOT)/flow/common/make_tech.tcl
 
 .PHONY: tech
+# the same run writes the tracks and the global-route adjustments
+$(ASE_TECH_DIR)/tracks.tcl $(ASE_TECH_DIR)/route_adjust.tcl: $(ASE_TECH_DIR)/settings.tcl
+
 tech: $(ASE_TECH_DIR)/settings.tcl
 
 endif

@@ -1,0 +1,89 @@
+Partition RC correlation
+========================
+
+Runs ``part_route_first``, ``part_route_margins``, ``part_route_slow_rc``, ``part_route_hold`` and
+``part_route_slew``, each from placement to the extracted final database, measured by
+``scripts/rc_correlation.py`` against the targets: per-layer wire capacitance within 8% of extracted over nets
+with more than 100 um of route, and the setup slack of the 500 worst endpoints within 0.25 ns of extracted.
+
+Platform table
+--------------
+
+With the platform's ``setRC.tcl``, the first routed partition missed both targets (extraction at nominal):
+
+.. code-block:: text
+
+   Metal2     1000          15860.4       11156.6    42.2%
+   Metal3     1057          31641.5       27945.0    13.2%
+   Metal4       37            834.4         673.6    23.9%
+   Metal5      633          27632.3       49058.8   -43.7%
+   endpoints 490: global route minus extracted slack, mean +0.236 ns, largest +1.017 ns at u_slice2/u_lane0/sample_index[1]$_DFF_P_/D
+   worst slack: global route 1.069 ns, extracted 0.535 ns
+
+The platform's table comes from a fit over other designs. Here Metal5 carries the grid's 2 um straps every
+11.34 um, so a signal wire on Metal5 has a wide grounded neighbour on one side or the other, and its extracted
+capacitance is 2.5 times the table's. A least-squares fit of each net's capacitance to its guide length on each
+layer gave, in fF/um, 0.083 (Metal2), 0.147 (Metal3), 0.056 (Metal4) and 0.190 (Metal5) for the extraction,
+against 0.115, 0.162, 0.102 and 0.076 for the global-route estimate of the same nets.
+
+Partition table
+---------------
+
+``flow/ase_part/layer_rc.tcl`` scales the platform's capacitance by the ratio of the two fits and is read by the
+global-route stage. The first version was fitted to the nominal extraction. Sign-off times the slow corner at 1.12
+times nominal capacitance, so the flow now writes slow and fast SPEF files with ``adjust_rc`` and the table is
+fitted to the slow one. One more step corrected each layer by the error left in the measured table.
+
+The endpoint misses sat on paths where a weak gate (``sg13g2_nor2_1``, ``sg13g2_nand3_1``, ``sg13g2_buf_1``) drives
+300 to 500 um of wire with slews of 1 to 1.4 ns, where an error of 20% in the wire turns into 0.3 ns of delay:
+
+.. code-block:: text
+
+   global route:  5    0.084    1.094    1.077    6.461 ^ u_slice0/_518_/Y (sg13g2_nor2_1)
+   extracted:     5    0.106    1.359    1.252    6.743 ^ u_slice0/_518_/Y (sg13g2_nor2_1)
+
+The repair stages therefore hold signal slews to 0.75 ns, a limit of the flow alone (the SDC is unchanged), which
+costs about 5,000 um2 of buffers and gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Metal2 / Metal3 / Metal4 / Metal5
+     - Largest endpoint difference (ns)
+     - Worst slack, global route / extracted (ns)
+   * - ``part_route_first``, platform table, nominal
+     - +42.2 / +13.2 / +23.9 / -43.7%
+     - +1.017
+     - 1.069 / 0.535
+   * - ``part_route_margins``, nominal fit
+     - +12.5 / +2.6 / -4.1 / +6.6%
+     - -0.582
+     - 0.995 / 0.988
+   * - ``part_route_slow_rc``, slow fit
+     - +4.8 / -1.8 / -8.6 / -0.3%
+     - +0.679
+     - 0.899 / 0.764
+   * - ``part_route_hold``, Metal4 corrected
+     - +5.2 / -0.7 / -5.6 / +0.6%
+     - +0.675
+     - 0.901 / 0.943
+   * - ``part_route_slew``, 0.75 ns slew limit
+     - +4.3 / +0.1 / -7.5 / +0.9%
+     - -0.296
+     - 0.993 / 0.964
+
+In ``part_route_slew`` every layer is within 8% and the mean endpoint difference is -0.001 ns. 498 of the 500
+endpoints are within 0.25 ns. The two that are not are the test-enable pins of two clock gates in ``u_slice1``:
+
+.. code-block:: text
+
+   -0.296 u_slice1/u_gate_chain/u_cell/SCE
+   -0.279 u_slice1/u_gate_shadow/u_cell/SCE
+
+Both are ends of the ``scan_en`` tree, which the flow times at the functional period only because it frees the
+test controls. ``scan_en`` is constant in both sign-off modes, so no sign-off path ends there, and the global route
+reads them pessimistic. The endpoint target stays missed by 0.046 ns and is listed as pending.
+
+Not checked: the per-layer table against the top level, which has no Metal5 grid in its own region and may need
+its own fit.

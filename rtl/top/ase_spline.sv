@@ -107,7 +107,28 @@ module ase_spline (
     logic        divide_done;
     logic [31:0] quotient;
 
-    assign overflow = {2'b0, dividend[65:32]} >= divisor;
+    // the request is registered before the divider starts, because the operand's
+    // negation and the overflow compare do not fit one cycle together
+    logic        launch;
+    logic [65:0] dividend_q;
+    logic [35:0] divisor_q;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            launch <= 1'b0;
+        end else begin
+            launch <= divide_request;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (divide_request) begin
+            dividend_q <= dividend;
+            divisor_q  <= divisor;
+        end
+    end
+
+    assign overflow = {2'b0, dividend_q[65:32]} >= divisor_q;
 
     ase_serial_divider #(
         .DIVIDEND_WIDTH (66),
@@ -116,9 +137,9 @@ module ase_spline (
     ) u_divider (
         .clk      (gated_clk),
         .rst_n    (rst_n),
-        .start    (divide_request && !overflow),
-        .dividend (dividend),
-        .divisor  (divisor),
+        .start    (launch && !overflow),
+        .dividend (dividend_q),
+        .divisor  (divisor_q),
         .done     (divide_done),
         .quotient (quotient)
     );
@@ -134,9 +155,12 @@ module ase_spline (
             saturated <= 1'b0;
             negative  <= 1'b0;
         end else if (divide_request) begin
+            divided   <= 1'b0;
+            saturated <= 1'b0;
+            negative  <= divide_negative;
+        end else if (launch) begin
             divided   <= overflow;
             saturated <= overflow;
-            negative  <= divide_negative;
         end else if (divide_done) begin
             divided <= 1'b1;
         end

@@ -103,6 +103,9 @@ $(PART_BUILD)/views/ase_part.lef: $(PART_STAMPS)/views.sha
 	    || exit 1; \
 	done
 
+# the same runs write the Liberty view of each corner
+$(foreach corner,slow typ fast,$(PART_BUILD)/views/ase_part_$(corner).lib): $(PART_BUILD)/views/ase_part.lef
+
 .PHONY: part-synth part-floorplan part-scan part-grid part-place part-cts part-global-route part-route part-finish part-views \
         part-check part-early part-ci part-signoff part-scan-shift part-rc part-clean
 part-synth: $(PART_BUILD)/synth/1_synth.odb

@@ -34,8 +34,8 @@ function-part:
 # everything CI runs, layout up to the partition's placement and the top's early sign-off
 test: model-test unit xprop function-top function-part part-ci top-synth top-early-synth
 
-top-early-synth: build/ase_top/synth/1_synth.odb
-	signoff run signoff/ase_top.toml --early build/ase_top/synth/1_synth.v --out build/signoff/ase_top.early_synth
+top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
+	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth
 
 # full rebuild and sign-off of every level
 signoff: part-signoff top-place top-check top-early

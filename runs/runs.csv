@@ -25,3 +25,4 @@ part_route_slew,442cf16,ase_part,clock tree,1.057,0.000,0.047,,,209953
 part_route_slew,442cf16,ase_part,global route,0.993,0.000,0.058,0,,210739
 part_route_slew,442cf16,ase_part,extracted,0.964,0.000,0.015,0,0,210739
 part_route_slew,442cf16,ase_part,sign-off,0.964,0.000,0.034,0,0,210810
+part_signoff_pass,a5edf2f,ase_part,sign-off,0.964,0.000,0.034,0,0,210810

@@ -319,3 +319,29 @@ applies each reset alone. From the end of the first 160 ns it checks ``smp_ready
 ``reg_ack`` and ``scan_out`` on every falling edge of either clock, and the read data of each read. The script
 exits with 1 when any of them is unknown, and with ``+bad_input`` (``reg_req`` left unknown after reset) it must
 fail.
+
+Mutants
+-------
+
+At the top level the bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (the run of
+``make function-top``). At the partition level it catches 28 of 30 and 19 of 20, one of them proved equivalent. The
+three survivors change nothing that the interface specifies, so no test of specified behaviour can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no specified behaviour changes
+   * - ``ase_part_issue.sv``: ``swap`` never reset
+     - A swap held through a core reset only copies the shadow chain into the chain. The chain and shadow are
+       undefined after a core reset, and the top always loads 64 shadow values and swaps before its first pixel.
+       A bench run with the reset placed on a swap strobe passed with the mutant in.
+   * - ``ase_part_slice.sv``: ``read_lane[0]`` of bank 3 inverted
+     - Lanes 0 and 1, and 2 and 3, are read in the other order within the pixel's slot. The partial sum adds all
+       four, so the result is the same.
+   * - ``ase_part_slice.sv``: ``|phase`` stuck at 1 in ``read_request``
+     - Extra bank reads in idle phases. A capture write takes the address first, and the extra read data is never
+       summed, because the slice's sum is cleared before the pixel's first lane is added.
+
+A mutant of the stream's fetch credit at the top once lowered the stream's rate without losing, repeating or
+reordering a word. The interface states no stream rate, so that case is not checked.

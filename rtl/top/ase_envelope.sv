@@ -23,7 +23,7 @@ module ase_envelope #(
     // pixels reach the delay line 5 cycles after start, then pre-add, products,
     // sum, saturate, square and sum, then the shared square root
     localparam int PIXELS      = ase_pkg::ROWS * ase_pkg::COLUMNS;
-    localparam int PASS_CYCLES = PIXELS + 11 + HALF + ase_pkg::SQRT_LATENCY;
+    localparam int PASS_CYCLES = PIXELS + 12 + HALF + ase_pkg::SQRT_LATENCY;
 
     logic gated_clk;
 
@@ -198,7 +198,7 @@ module ase_envelope #(
         end
     end
 
-    // Booth products, two to a group, each group summed in one stage
+    // Booth products, two to a group, each group summed in two stages
     localparam int PRODUCTS_I = HALF + 1;
     localparam int PRODUCTS_Q = HALF;
     localparam int GROUPS_I   = (PRODUCTS_I + 1) / 2;
@@ -266,11 +266,15 @@ module ase_envelope #(
         );
     end
 
+    logic product_valid;
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_valid <= 1'b0;
+            product_valid <= 1'b0;
+            group_valid   <= 1'b0;
         end else begin
-            group_valid <= pair_valid;
+            product_valid <= pair_valid;
+            group_valid   <= product_valid;
         end
     end
 

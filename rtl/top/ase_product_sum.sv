@@ -17,11 +17,15 @@ module ase_product_sum #(
     localparam longint ROW_BIAS   = longint'(COUNT) * 21845 * (longint'(1) << 17);
     localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-ROW_BIAS);
 
+    // each product's rows are summed in the first stage, the products and the
+    // correction in the second
+    logic [WIDTH-1:0] partial [COUNT];
+    logic [WIDTH-1:0] product [COUNT];
     logic [WIDTH-1:0] total;
 
     always_comb begin
-        total = CORRECTION;
         for (int k = 0; k < COUNT; k++) begin
+            partial[k] = '0;
             for (int j = 0; j < DIGITS; j++) begin
                 logic        negative;
                 logic        single;
@@ -33,11 +37,24 @@ module ase_product_sum #(
                 single   = digits[k][3*j+1];
                 double   = digits[k][3*j+2];
 
-                magnitude = single ? 18'(data[k]) : (double ? 18'(data[k]) << 1 : 18'd0);
-                row       = magnitude ^ {18{negative}};
-                row[17]   = !row[17];
-                total     = total + (WIDTH'(row) << (2 * j)) + (WIDTH'(negative) << (2 * j));
+                magnitude  = single ? 18'(data[k]) : (double ? 18'(data[k]) << 1 : 18'd0);
+                row        = magnitude ^ {18{negative}};
+                row[17]    = !row[17];
+                partial[k] = partial[k] + (WIDTH'(row) << (2 * j)) + (WIDTH'(negative) << (2 * j));
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < COUNT; k++) begin
+            product[k] <= partial[k];
+        end
+    end
+
+    always_comb begin
+        total = CORRECTION;
+        for (int k = 0; k < COUNT; k++) begin
+            total = total + product[k];
         end
     end
 

@@ -6,7 +6,7 @@ module tb_post;
 
     localparam int HALF    = (TAPS - 1) / 2;
     localparam int LATENCY = ase_pkg::SQRT_LATENCY;
-    localparam int PASS    = 6144 + 11 + HALF + LATENCY;
+    localparam int PASS    = 6144 + 12 + HALF + LATENCY;
     localparam int MAX_FRAMES = 130;
 
     logic clk = 1'b0;

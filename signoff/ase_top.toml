@@ -13,6 +13,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# the hardened partition, placed four times, with the views written from its routed database
+[[macro]]
+name = "ase_part"
+lef = "build/ase_part/views/ase_part.lef"
+gds = "build/ase_part/9_final.gds"
+lib = { slow = "build/ase_part/views/ase_part_slow.lib", typical = "build/ase_part/views/ase_part_typ.lib", fast = "build/ase_part/views/ase_part_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ase_top_func.sdc"]

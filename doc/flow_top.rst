@@ -36,9 +36,11 @@ written in a session with one corner loaded.
 Die
 ---
 
-The die is derived from its parts. The partition's size is read from its LEF, and every edge is snapped to the
-site grid across (0.48 um) and to the row grid down (3.78 um), so that the partitions' Metal3 pins fall on the
-top's tracks.
+The die is derived from its parts. The partition's size is read from its LEF (1,638.72 by 623.7 um for the
+current partition), and every edge is snapped to the site grid across (0.48 um) and to the row grid down
+(3.78 um), so that the partitions' Metal3 pins fall on the top's tracks. The width follows from the parts. The
+height follows from the 1.5:1 outline, and the north band takes what is left above the partitions, which must be
+at least its rows.
 
 .. list-table:: Across (west to east)
    :header-rows: 1
@@ -50,21 +52,21 @@ top's tracks.
      - 10.08
      - 21 sites. The grid has no core ring, so the margin only keeps the rows off the die edge.
    * - West partitions
-     - 1,640
+     - 1,638.72
      - Partition width, two capture banks side by side.
    * - Spine
-     - 200.32
+     - 200.16
      - About 480 signals run along the spine on Metal2 and Metal4. After the global router's adjustments
        (0.65 on Metal2, 0.15 on Metal4) those layers offer (1 - 0.65) / 0.48 + (1 - 0.15) / 0.48 = 2.5 tracks
        per um, so 480 signals need 192 um. The east column's origin is snapped up to the site grid.
    * - East partitions
-     - 1,640
+     - 1,638.72
      -
    * - Core margin
      - 10.08
      -
    * - Die
-     - 3,500.64
+     - 3,497.76
      -
 
 .. list-table:: Down (south to north)
@@ -77,24 +79,24 @@ top's tracks.
      - 11.34
      - Three rows.
    * - South partitions
-     - 820
+     - 623.7
      - Partition height, from its 52% utilization.
    * - Plain channel
      - 22.68
      - Six rows, the least row multiple over the two partition halos (10 um each). No cell is placed there. The
        limit is 40 um.
    * - North partitions
-     - 820
+     - 623.7
      -
    * - North band
-     - 642.68
-     - Below.
+     - 1,039.5
+     - The rest of the 1.5:1 outline, below.
    * - Core margin
      - 11.34
      -
    * - Die
-     - 2,328.48
-     - Snapped up to the row grid. The aspect is 1.503, long side north.
+     - 2,332.26
+     - 3,497.76 / 1.5, snapped up to the row grid. The aspect is 1.500, long side north.
 
 The north band holds, from north to south:
 
@@ -119,14 +121,21 @@ The north band holds, from north to south:
    * - Image bank 2 and factor SRAM
      - 191.34
      - MX, pins north, bank 2 west and the factor SRAM east of the spine column.
-   * - Foot
-     - 20
-     - The halos of bank 2 and of the north partitions.
+   * - Lower top logic
+     - 416.82
+     - The rest of the band, at least 20 um for the halos of bank 2 and of the north partitions. It joins the
+       head of the spine and holds most of the post-processing.
+
+The synthesized top has about three times the 17,000 logic cells of the plan, and its standard cells fill
+about 30% of the rows in the band and the spine at placement. A band cut down to its rows (about 653 um) would
+raise that to about 52% and give a die of 3,498 by 1,945 um, 1.8:1.
 
 Every SRAM keeps 10 um (its halo) from the spine column, so the column above the spine is free of SRAMs through the
-whole band and is 220 um wide there. The register port is at the band's west end, beside its pins, and the
-post-processing units lie east of the spine, beside the factor SRAM and the stream pins. Placement is guided
-by the pins and the macros, without fences.
+whole band and is 220 um wide there. Placement is guided only by the pins and the macros, without fences. The
+register port then lies at the band's west end, beside its pins, and the combiner, the delay generator and the
+boundary registers at the head of the spine. The spline, normals and stream units lie east of the spine, beside
+the factor SRAM and the stream pins, but the envelope filter, the largest unit, spreads west of the spine
+beside image bank 2. ``scripts/check_floorplan_top.py`` prints where each unit's registers lie.
 
 Floorplan
 ---------
@@ -206,7 +215,7 @@ Power grid
      - rails, 0.44 um
    * -
      - TopMetal1
-     - vertical, 2.2 um wide at a 75.6 um pitch, joined to the rails by stacked vias
+     - vertical, 2.2 um wide at a 37.8 um pitch, joined to the rails by stacked vias
    * -
      - TopMetal2
      - horizontal over the whole die, 8 um wide, 12 um between VDD and VSS, 60 um pitch; these are the top's
@@ -312,7 +321,7 @@ Placement
 
 Placement is timing-driven at the slow corner, with OCV, uncertainty and the scan paths in. Design repair runs
 with 20% slew and capacitance margins. Setup repair runs three times, each followed by legalization, the last
-round by sizing only, because legalizing the repaired cells at this density cost up to 1.4 ns. The placement
+round by sizing only, because legalizing the repaired cells has cost from 0.5 to 2 ns of setup. The placement
 guard band is -0.42 ns of worst setup slack. The stage writes the slack against the band to
 ``reports/place_slack.rpt`` and the 100 worst endpoints, with their startpoints and logic depth, to
 ``reports/place_worst_endpoints.rpt``. A miss of the band is reported but leaves the database in place for the

@@ -26,3 +26,7 @@ part_route_slew,442cf16,ase_part,global route,0.993,0.000,0.058,0,,210739
 part_route_slew,442cf16,ase_part,extracted,0.964,0.000,0.015,0,0,210739
 part_route_slew,442cf16,ase_part,sign-off,0.964,0.000,0.034,0,0,210810
 part_signoff_pass,a5edf2f,ase_part,sign-off,0.964,0.000,0.034,0,0,210810
+top_synthesis_15_taps,c9567c1,ase_top,synthesis,,,,,,
+top_placement_divider,9780bc9,ase_top,placement,-1.230,-129.818,-0.679,,,
+top_placement_products,7f1ca62,ase_top,placement,-0.566,-3.456,-0.671,,,
+top_placement_two_stage,0b5ec54,ase_top,placement,-0.083,-0.294,-0.615,,,

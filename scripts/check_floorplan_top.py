@@ -182,8 +182,8 @@ def main():
         name = inst.getName().replace('\\', '')
         if inst.findITerm('SCD') is None or '.' not in name:
             continue
-        parts = name.split('.')
-        unit = '.'.join(parts[:2]) if parts[0] == 'u_post' and len(parts) > 2 else parts[0]
+        fields = name.split('.')
+        unit = '.'.join(fields[:2]) if fields[0] == 'u_post' and len(fields) > 2 else fields[0]
         units.setdefault(unit, []).append(inst.getLocation()[0] / dbu)
     for unit, xs in sorted(units.items()):
         if len(xs) >= 50:
@@ -249,9 +249,24 @@ def main():
                 if box.isVia() or box.getTechLayer().getName() not in supply:
                     continue
                 supply[box.getTechLayer().getName()].append((box_um(box), net_name))
-    on_parts = [layer for layer in ('Metal5', 'TopMetal1') for box, _ in supply[layer]
-                if any(overlaps(box, part) for part in part_box.values())]
-    check.require(not on_parts, f'no top Metal5 or TopMetal1 strap over a partition ({len(on_parts)} found)')
+    # the partitions' own shapes on those layers, as their abstracts obstruct them
+    part_obstructions = {'Metal5': [], 'TopMetal1': []}
+    for inst in parts.values():
+        transform = inst.getTransform()
+        for obstruction in inst.getMaster().getObstructions():
+            layer = obstruction.getTechLayer()
+            if layer is None or layer.getName() not in part_obstructions:
+                continue
+            corners = [odb.Point(obstruction.xMin(), obstruction.yMin()), odb.Point(obstruction.xMax(), obstruction.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.x() / dbu for corner in corners)
+            ys = sorted(corner.y() / dbu for corner in corners)
+            part_obstructions[layer.getName()].append((xs[0], ys[0], xs[1], ys[1]))
+    check.require(all(part_obstructions.values()), 'the partition abstract obstructs Metal5 and TopMetal1')
+    on_parts = [layer for layer in part_obstructions for box, _ in supply[layer]
+                if any(overlaps(box, shape) for shape in part_obstructions[layer])]
+    check.require(not on_parts, f'no top Metal5 or TopMetal1 strap over a partition\'s shapes ({len(on_parts)} found)')
     check.require(any(overlaps(box, part_box['u_part0']) for box, _ in supply['TopMetal2']), 'TopMetal2 runs over the partitions')
     too_close = 0
     lines = sorted(supply['TopMetal2'], key=lambda item: item[0][1])

@@ -39,3 +39,10 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each released through its own two-stage synchronizer"
+
+# scan ports in functional mode: the flow times them at the core period, 40% of it outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

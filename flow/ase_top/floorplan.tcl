@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 set partitions [lmap item [lsort -dictionary -index 0 $partitions] {lindex $item 1}]
 set image_banks [lmap item [lsort -dictionary -index 0 $image_banks] {lindex $item 1}]
 if {[llength $partitions] != 4 || [llength $image_banks] != 3 || [llength $factor_sram] != 1} {
-  error "expected 4 partitions, 3 image banks and 1 factor SRAM, found [llength $partitions], [llength $image_banks] and [llength $factor_sram]"
+  ase_fail "expected 4 partitions, 3 image banks and 1 factor SRAM, found [llength $partitions], [llength $image_banks] and [llength $factor_sram]"
 }
 foreach inst $partitions index {0 1 2 3} {
   if {![string match "*u_part$index" [$inst getName]]} {
@@ -55,12 +55,17 @@ set halo 10.0
 set pin_strip 40.0
 set middle 200.0
 set band_foot 20.0
+set aspect 1.5
 
-set band [expr {$pin_strip + $bank_height + $middle + $bank_height + $band_foot}]
+# The band is at least its rows tall, and takes whatever height the 1.5:1 outline leaves above the partitions.
+# The surplus goes below image bank 2 and the factor SRAM, as top logic beside the head of the spine.
 set east_x [snap [expr {$margin + $part_width + $spine}] $column]
 set die_width [snap [expr {$east_x + $part_width + $margin}] $column]
-set die_height [snap [expr {2 * $margin_y + 2 * $part_height + $channel + $band}] $row]
-puts "floorplan: partition $part_width x $part_height, spine $spine, channel $channel, band $band"
+set stacked [expr {2 * $margin_y + 2 * $part_height + $channel + $pin_strip + 2 * $bank_height + $middle + $band_foot}]
+set die_height [snap [expr {max($stacked, $die_width / $aspect)}] $row]
+set band [expr {$die_height - 2 * $margin_y - 2 * $part_height - $channel}]
+puts "floorplan: partition $part_width x $part_height, spine $spine, channel $channel"
+puts "floorplan: band [format %.2f $band], of which [format %.2f [expr {$band - $pin_strip - 2 * $bank_height - $middle}]] below the SRAM rows"
 puts "floorplan: die $die_width x $die_height, aspect [format %.3f [expr {$die_width / $die_height}]]"
 
 initialize_floorplan -site $::tech(site) \

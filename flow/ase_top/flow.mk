@@ -49,7 +49,7 @@ $(eval $(call ase_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_BUILD)/synth/1_synth.o
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/floorplan.tcl,$(TOP_BUILD)/synth/1_synth.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/place.sha,$(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/place.tcl $(TOP_DIR)/scan.tcl $(TOP_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/place.sha,$(TOP_BUILD)/2_floorplan.odb $(TOP_DIR)/place.tcl $(TOP_DIR)/place_checks.tcl $(TOP_DIR)/scan.tcl $(TOP_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
 $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/place.tcl,$(TOP_BUILD)/2_floorplan.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 

@@ -7,3 +7,4 @@ set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$reg_outside -max 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+

@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top region: rails and TopMetal1 straps, TopMetal2 over the whole die
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# At a 75.6 um pitch the rails between the TopMetal1 straps dropped 2.3% against a budget of 2.0%, so the pitch
+# is halved.
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 # TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside them for over 50 um (TM2.bR).
 add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 12.0 -pitch 60.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

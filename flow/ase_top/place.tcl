@@ -18,7 +18,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
-# Legalizing the repaired cells at this density cost up to 1.4 ns, so setup is repaired again from each legal
+# Legalizing the repaired cells has cost from 0.5 to 2 ns of setup, so setup is repaired again from each legal
 # placement, the last round by sizing only so that legalization moves little.
 foreach sequence {{} {} {unbuffer sizeup swap}} {
   estimate_parasitics -placement

@@ -98,7 +98,7 @@ foreach clock {core_clk reg_clk} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
-    error "register [$inst getName] ($master) has no scan twin"
+    ase_fail "register [$inst getName] ($master) has no scan twin"
   }
 }
 
@@ -132,5 +132,5 @@ foreach inst [$block getInsts] {
   }
 }
 if {$stitched != $registers} {
-  error "scan: [expr {$registers - $stitched}] scan registers are in neither clock domain"
+  ase_fail "scan: [expr {$registers - $stitched}] scan registers are in neither clock domain"
 }

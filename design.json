@@ -58,7 +58,8 @@
   "model": "model/ase_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "ase_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF_CORES ?= 6
 
-.PHONY: help test model-test unit xprop function-top function-part top-early-synth signoff clean
+.PHONY: help test model-test unit xprop checks-test function-top function-part top-early-synth signoff clean
 
 help:
 	@echo "make test        the checks that CI runs"
@@ -25,6 +25,11 @@ unit:
 xprop:
 	bash tests/xprop/run.sh
 
+# the project's own layout checks, each on inputs that must fail and inputs that must pass
+checks-test:
+	$(KLAYOUT_PYTHON) tests/tm2_spacing/run.py
+	$(PYTHON) tests/ir_split/run.py
+
 function-top:
 	signoff run signoff/ase_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_top.function
 
@@ -32,7 +37,7 @@ function-part:
 	signoff run signoff/ase_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_part.function
 
 # everything CI runs, layout up to the partition's placement and the top's early sign-off
-test: model-test unit xprop function-top function-part part-ci top-synth top-early-synth
+test: model-test unit xprop checks-test function-top function-part part-ci top-synth top-early-synth
 
 top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
 	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth

@@ -337,3 +337,319 @@ later stages. The stage fails on any of these:
 ``scripts/check_floorplan_top.py`` then holds the placed database and the flow's settings to the targets above:
 die size and aspect, the partition array, spine and channel, the band and its SRAMs, keep-outs, pin edges, order
 and layers, the routing layers, the TopMetal2 spacing rule and the five chains, traced through any buffers.
+
+TopMetal2 spacing and IR split
+------------------------------
+
+Only the top draws TopMetal2, so the spacing rule is measured on the top alone. The rule is TM2.bR of the
+SG13G2 Layout Rules (section 5.25, TopMetal2): the minimum space of TopMetal2 lines is 5.00 um if at least one
+line is wider than 5.0 um and the parallel run is more than 50.0 um. It is not checked within inductor (IND)
+regions. Supply straps and rings are lines like any other. The kit's KLayout deck, run with its recommended rules
+on the test layouts below, marks TM2.bR only between a wide and a narrow line, and not between two wide lines,
+across a notch or between a ring and a strap, so the rule is measured by ``scripts/check_tm2_spacing.py``.
+
+The script reads a GDS with the KLayout module (layer 134/0, with layer 27/0 as IND) or an OpenROAD database
+under ``openroad -python``. From a database it takes every TopMetal2 shape of the supply wires and their vias,
+of signal wires, of block pins, and of the macros' pins and obstructions. The shapes are merged, and the parts
+wider than 5 um are found by shrinking by 2.5 um and growing back. From every edge of a wide part that borders
+space, the script looks outward to the nearest facing edges of any TopMetal2 shape, each of which hides the
+edges behind it. A facing pair whose common projection is longer than 50 um is a violation when its gap is below
+5 um. Every edge must be horizontal or vertical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Command
+   * - Final GDS
+     - ``python3 scripts/check_tm2_spacing.py build/ase_top/final/6_final.gds``
+   * - Placed or routed database
+     - ``openroad -python -exit scripts/check_tm2_spacing.py build/ase_top/3_place.odb``
+
+The script prints the number of shapes by source, the merged lines and the wide ones, the facing pairs checked,
+the closest gap over a run of more than 50 um, and every violation with its gap, its run and the space between
+the two lines as a box in um. It exits with status 1 on a violation, on a layout without TopMetal2 and on any
+error.
+
+``tests/tm2_spacing/run.py`` draws these layouts at run time into ``build/layout_checks/tm2_spacing`` and
+requires the outcome given. Lines are 8 um wide unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Layout
+     - Outcome
+   * - ``wide_gap_4``, ``vertical_gap_4``
+     - two lines 4 um apart over 60 um, horizontal and vertical
+     - one violation, gap 4 um over 60 um
+   * - ``wide_gap_5``, ``wide_gap_6``
+     - the same lines 5 um and 6 um apart
+     - pass
+   * - ``width_5``
+     - two lines exactly 5 um wide, 4 um apart over 100 um
+     - pass
+   * - ``one_wide``
+     - an 8 um and a 2 um line, 4 um apart over 60 um
+     - one violation
+   * - ``run_50``
+     - two lines 4 um apart, side by side for exactly 50 um
+     - pass
+   * - ``ring_and_strap``
+     - a ring of 200 by 200 um and a strap inside it, 4 um from the ring over 160 um
+     - one violation
+   * - ``notch``
+     - one U-shaped line whose arms are 3 um apart over 80 um
+     - one violation
+   * - ``inductor``
+     - ``wide_gap_4`` inside an IND region
+     - pass
+   * - ``no_topmetal2``
+     - a Metal1 shape only
+     - fail, no TopMetal2 shapes
+   * - ``odb_gap_4``, ``odb_gap_6``
+     - a database with VDD and VSS straps 4 um and 6 um apart over 60 um
+     - one violation, pass
+
+The static drop is shared as 1.0% of the supply inside a partition and 2.0% in the top, because a cell in a
+partition sees both drops. In the top's sign-off run each partition draws the power of its own run, so the top's
+figure covers the grid down to the partitions and the partition's figure the rest. ``scripts/ir_split.py`` takes
+the output folders of the two levels' full sign-off runs. From each ``report.json`` it reads the worst drop of
+every supply net, which is the item ``drop/NET`` of the check ``ir``. It holds each level to its share and the
+sum to 3.0%, and exits with status 1 on a miss, on a missing run, check, rail or figure, and when both folders
+hold runs of one design.
+
+.. code-block:: sh
+
+   python3 scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
+
+``tests/ir_split/run.py`` runs the script on the small reports in ``tests/cases/ir_split``. Good figures on both levels pass, and
+each of these fails: a top drop of 2.31% on VDD, a partition drop of 1.12% on VDD, a top folder without a run,
+a top run without VSS, an unparsable VDD figure, a top run without the check ``ir``, and the partition's run given
+as both levels.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Figures
+     - Outcome
+   * - TM2.bR
+     - ``build/ase_top/3_place.odb``
+     - 5,435 shapes (77 supply wires, 77 block pins, 5,281 via enclosures), 77 lines, all wider than 5 um, 76
+       facing pairs, closest 12.000 um
+     - pass
+   * - TM2.bR
+     - ``build/ase_top/final/6_final.gds``
+     - not built
+     - not run
+   * - IR split, VDD
+     - partition sign-off run, no top run with the check ``ir``
+     - partition 0.090%, top missing
+     - fail
+   * - IR split, VSS
+     - as above
+     - partition 0.078%, top missing
+     - fail
+
+Flat timing
+-----------
+
+The top's sign-off times each partition by its Liberty view, which hides the partition's registers and wires.
+``scripts/flat_timing.py`` times the die as one design instead. It reads the top's netlist and the partition's
+routed netlist (``build/ase_part/9_final.v``) under the four instances ``u_part0`` to ``u_part3``, reads the top's
+SPEF and then the partition's SPEF once for each copy (``read_spef -path u_partN``), and times every path from
+the top's registers into the partitions and back. Each mode and corner is one OpenSTA session of
+``scripts/flat_timing.tcl`` with two threads, and the sessions run one after another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Input
+     - Default
+   * - ``--top-netlist``
+     - netlist of ``ase_top``
+     - none
+   * - ``--top-spef``
+     - the top's SPEF, ``{corner}`` standing for ``slow`` or ``fast``
+     - none, the top's wires then being unannotated
+   * - ``--part-netlist``
+     - netlist of ``ase_part``
+     - ``build/ase_part/9_final.v``
+   * - ``--part-spef``, ``--copy-spef u_partN=FILE``
+     - the partition's SPEF for every copy, or for one copy
+     - ``build/ase_part/9_final_{corner}.spef``
+   * - ``--sdc MODE=FILE``
+     - constraints of a mode
+     - ``constraints/ase_top_func.sdc`` and ``constraints/ase_top_shift.sdc``
+
+The SPEF files must already be scaled for their corner, as the finishing stages of both levels write them. The
+libraries are the kit's standard cells at 1.08 V and 125 C or 1.32 V and -40 C, and the run-time copies of the
+SRAM views in ``build/common/lib``. Where no copy exists the kit's view is read, and the summary notes it. The SDC
+is read with ``::clock_tree_built`` set, and every clock is propagated.
+
+The top's SPEF must be read before the partitions' files. OpenSTA then joins each boundary net at the partition's
+pin: ``cap_valid`` on the placed top carried 0.1835 pF from the top's file and 0.0042 pF inside each copy, 0.2005
+pF in all. Read after them, the top's file replaces the parasitics of every boundary net, and 590 drivers were
+left partly annotated. The session runs in ``sta`` rather than ``openroad``, because OpenROAD linked flat has no
+instance for ``read_spef -path``, and linked with ``-hier`` it leaves the 49 output nets of each copy unannotated.
+
+Reports
+~~~~~~~
+
+Each session writes its reports to ``build/flat_timing/MODE_CORNER/``. The driver prints one line for each mode
+and corner and writes the lines to ``build/flat_timing/summary.txt``, ending with ``FLAT TIMING PASS`` or
+``FLAT TIMING FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``summary.txt``
+     - worst slack, total negative slack and violating endpoints for setup and hold, the boundary figures, the
+       annotation counts, the clock references of the port budgets, notes and failures
+   * - ``setup_paths.rpt``, ``hold_paths.rpt``
+     - the 10 worst paths of each kind, with the partition pins that they pass
+   * - ``boundary_setup_paths.rpt``, ``boundary_hold_paths.rpt``
+     - the 10 worst paths of each kind through a pin of a partition other than ``clk``
+   * - ``boundary.rpt``
+     - worst setup and hold slack through the inputs and through the outputs of each copy, with the path's ends
+   * - ``annotation.rpt``, ``check_setup.rpt``
+     - the drivers and loads without parasitics, and the findings of ``check_setup -verbose``
+   * - ``link.log``, ``spef.log``, ``sdc.log``
+     - the tool's messages while each input was read
+
+Setup includes recovery and clock-gating checks, and hold includes removal. A path crosses a boundary when it
+passes a partition's pin. That covers paths that start or end inside a partition with the other end outside, and
+paths from one partition to the next.
+
+The run exits with status 1 when any of these holds:
+
+* an input file is missing, or a SPEF names a design other than ``ase_top`` or ``ase_part`` as expected;
+* linking the netlists or reading a SPEF gives a warning;
+* a driver or a load inside a partition has no parasitics, or, with the top's SPEF given, one in the top (a
+  driver without loads is only counted);
+* ``read_sdc`` gives a warning or an error, after which the session stops;
+* ``check_setup`` finds anything but the missing input delays of ``rst_n`` and ``reg_rst_n``, which are bounded
+  by ``set_max_delay`` as in placement;
+* any endpoint misses setup or hold.
+
+Without the top's SPEF every figure is marked as unannotated, and the run fails, because its hold figures mean
+little. The clock tree of the top is balanced for its wires, and without them it showed 430 hold misses at the
+slow corner that the same netlist with estimated wires does not have.
+
+Constraints read flat
+~~~~~~~~~~~~~~~~~~~~~
+
+Some lines of the top's SDC match more, or mean more, when the partitions are netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - With the partition's view
+     - Flat
+   * - Port budgets, ``at_mean_arrival``
+     - mean clock arrival over the top's 7,077 ``core_clk`` registers
+     - mean over 13,941 registers, with the partitions'. With the clock tree and estimated top wires the mean
+       falls from 3.887 to 3.763 ns at the slow corner and from 1.857 to 1.792 ns at the fast one, and the budgets
+       move with it. ``reg_clk`` has no registers in the partitions.
+   * - ``set_max_capacitance`` on ``get_cells -filter "ref_name =~ RM_IHPSG13_*"``
+     - the four SRAMs of the top
+     - the same four in the hierarchical OpenSTA session. A netlist linked into one module (OpenROAD's
+       ``link_design``) matches all 20, with the 16 capture banks, at the 64 fF that the partition's own SDC
+       already sets.
+   * - ``set_max_delay 24.0 -from rst_n`` in ``shift``
+     - the path to each partition's ``rst_n`` pin, against its view
+     - every path on to the 62 reset registers of each copy, through the partition's own reset buffers
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - held at the partition's pins. The views were written in ``func``, so in ``shift`` they time the partition
+       by its functional arcs.
+     - carried into the partitions, so in ``shift`` their own scan paths are timed with ``scan_en`` high
+
+Running it
+~~~~~~~~~~
+
+On the routed top:
+
+.. code-block:: sh
+
+   python3 scripts/flat_timing.py --top-netlist build/ase_top/final/6_final.v \
+     --top-spef 'build/ase_top/final/6_final_{corner}.spef'
+
+``tests/flat_timing/run.py`` makes bad inputs from the real ones in ``build/flat_timing/test`` and requires each
+to fail for its own fault, in ``func`` at the slow corner (about a minute in all): an SDC that names the port ``srf_redy``, the SPEF of
+``u_part2`` cut after half its nets, a copy given a SPEF whose design is ``ase_top``, and a missing partition
+netlist. Each case also checks that the fault of another case is absent from its run.
+
+Results
+~~~~~~~
+
+The runs below used the top's netlist after its clock tree (``4_cts.v``) and the routed partition. The estimated
+top SPEF was written by ``estimate_parasitics -placement`` from ``4_cts.odb``, unscaled at both corners, so its
+figures are estimates. No run has used the routed top yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Top wires
+     - Setup WNS, TNS, violating (ns)
+     - Hold WNS, TNS, violating (ns)
+     - Boundary setup, hold (ns)
+   * - ``func``, slow
+     - estimated
+     - -0.784, -13.322, 58
+     - 0.068, 0, 0
+     - 1.363, 0.318
+   * - ``func``, fast
+     - estimated
+     - 2.991, 0, 0
+     - -0.047, -0.069, 2
+     - 4.038, -0.047
+   * - ``shift``, slow
+     - estimated
+     - 0.632, 0, 0
+     - 0.068, 0, 0
+     - 16.999, 0.318
+   * - ``shift``, fast
+     - estimated
+     - 4.994, 0, 0
+     - -0.047, -0.069, 2
+     - 20.925, -0.047
+   * - ``func``, slow
+     - unannotated
+     - 0.209, 0, 0
+     - -0.862, -80.905, 430
+     - 2.465, -0.110
+   * - ``func``, fast
+     - unannotated
+     - 3.514, 0, 0
+     - -0.432, -51.528, 638
+     - 4.305, -0.146
+   * - ``shift``, slow
+     - unannotated
+     - 4.786, 0, 0
+     - -0.862, -80.904, 430
+     - 19.524, -0.109
+   * - ``shift``, fast
+     - unannotated
+     - 6.852, 0, 0
+     - -0.432, -51.525, 638
+     - 22.311, -0.146
+
+The slow setup figures match the top's own clock tree stage (-0.784 and -13.325 ns), whose worst paths lie in the
+top. The fast hold miss at the boundary is flat-only: ``u_boundary2.part_cap_data[4]`` to
+``u_part2/u_capture/data[4]`` misses by 0.047 ns, while the top's stage, timing the partition by its view, found
+no hold slack below 0.026 ns at the fast corner. The launch and the capture clock part at the ``clk`` port, whose
+wire reaches the first buffer of the launch branch after 0.075 ns (early) and that of the capture branch after
+0.247 ns (late). Why the view gives at least 0.073 ns more slack on this path is not yet known.
+
+Every run also fails on the partition's inputs. Its ``9_final.v`` leaves out the antenna diodes
+(``sg13g2_antennanp``) that its SPEF still connects, so each copy gives 85 SPEF warnings, and the RC trees of two
+nets (driven by ``wire3337`` and ``wire3369``) break at the diode pins, leaving three loads a copy without
+parasitics. The diode has a Liberty model, so the netlist can keep it. The top's ``6_final.v`` leaves the diodes
+out in the same way.

@@ -26,6 +26,55 @@ The port budgets of the specification are counted from the mean clock arrival at
 clock tree must therefore deliver ``clk`` to the block's clock pin with the insertion delay that the block's
 Liberty view gives.
 
+Clock-domain crossings
+----------------------
+
+The register port is the only interface between ``clk`` and ``reg_clk``. The request and the acknowledge each
+pass through a two-stage synchronizer, and the address, write flag, write data and read data are held still in
+registers without reset while the handshake is busy, so no data bit is synchronized on its own. The reset pins are
+the only asynchronous inputs. The table lists every crossing, and the block's sign-off configuration lists each one
+with its scheme.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Request
+     - ``reg_clk``
+     - ``clk``
+     - Two-stage synchronizer
+   * - Acknowledge
+     - ``clk``
+     - ``reg_clk``
+     - Two-stage synchronizer
+   * - Address, write flag, write data
+     - ``reg_clk``
+     - ``clk``
+     - Held, read only while the synchronized request is high and the core is idle
+   * - Read data
+     - ``clk``
+     - ``reg_clk``
+     - Held, taken into ``reg_rdata`` in the cycle in which the synchronized acknowledge ends the access
+   * - ``rst_n``
+     - pin
+     - ``clk`` and ``reg_clk``
+     - Reset synchronizer in each domain. The one in ``reg_clk`` keeps ``reg_ack`` low while the core is in
+       reset.
+   * - ``reg_rst_n``
+     - pin
+     - ``reg_clk``
+     - Reset synchronizer
+
+The block's constraints bound every path between the two clocks to one ``clk`` period (8.333 ns, clock latency
+ignored) and check no hold on them. A flat timing run at chip level must keep that bound rather than cut the
+paths with clock groups or false paths, which would leave the crossings untimed.
+
+In shift mode ``test_mode`` hands both reset pins straight to the registers, so the chip's test controller must
+hold them inactive while it shifts.
+
 Power
 -----
 

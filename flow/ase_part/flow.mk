@@ -29,7 +29,10 @@ PART_ENV := ASE_SDC=$(PART_SDC) \
 $(eval $(call ase_stamp,$(PART_STAMPS)/synth.sha,$(PART_RTL) $(PART_DIR)/config.mk $(PART_SDC) $(ASE_ROOT)/constraints/ase_part_ports.sdc $(ASE_CELL_LISTS)))
 
 $(PART_BUILD)/synth/1_synth.odb: $(PART_STAMPS)/synth.sha
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_ORFS) NUM_CORES=$(ASE_THREADS) clean_synth synth
+	# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so a parallel make runs
+	# synthesis twice at once into the same results folder: its sub-make runs serially (-j 1).
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_ORFS) NUM_CORES=$(ASE_THREADS) clean_synth
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_DIR)/config.mk WORK_HOME=$(PART_ORFS) NUM_CORES=$(ASE_THREADS) synth
 	@mkdir -p $(dir $@)
 	cp $(PART_ORFS_RESULTS)/1_2_yosys.v $(PART_BUILD)/synth/1_synth.v
 	cp $(PART_ORFS_RESULTS)/1_synth.odb $@

@@ -38,7 +38,10 @@ TOP_ENV := ASE_SDC=$(TOP_FLOW_SDC) \
 $(eval $(call ase_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_DIR)/config.mk $(ASE_CELL_LISTS) $(ASE_PART_LEF) $(ASE_PART_SLOW_LIB)))
 
 $(TOP_BUILD)/synth/1_synth.odb: $(TOP_STAMPS)/synth.sha
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(ASE_THREADS) clean_synth synth
+	# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so a parallel make runs
+	# synthesis twice at once into the same results folder: its sub-make runs serially (-j 1).
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(ASE_THREADS) clean_synth
+	$(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(ASE_THREADS) synth
 	@mkdir -p $(dir $@) $(TOP_REPORTS)
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth/1_synth.v
 	$(PYTHON) $(TOP_DIR)/synth_cells.py $(TOP_BUILD)/synth/1_synth.v | tee $(TOP_REPORTS)/synth_cells.rpt
@@ -68,3 +71,68 @@ top-ci: top-place top-check top-early
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# clock tree, routing and the final layout, each from the database of the one before
+TOP_STAGE_COMMON := $(TOP_COMMON) $(ASE_ROOT)/flow/ase_part/report.tcl
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/cts.sha,$(TOP_BUILD)/3_place.odb $(TOP_DIR)/cts.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_STAMPS)/cts.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/cts.tcl,$(TOP_BUILD)/3_place.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/cts_repair.sha,$(TOP_BUILD)/4_1_tree.odb $(TOP_DIR)/cts_repair.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts_repair.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/cts_repair.tcl,$(TOP_BUILD)/4_1_tree.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(ASE_ROOT)/flow/ase_part/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_route.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/finish.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+# the GDS, with the kit's cells and SRAMs and the partition's own layout merged in
+TOP_GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(ASE_PART_LEF)
+$(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_DIR)/stream.py $(ASE_ROOT)/build/ase_part/9_final.gds
+	$(KLAYOUT_PYTHON) $(TOP_DIR)/stream.py --def $(TOP_BUILD)/final/6_final.def --out $@.partial \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map --lef $(TOP_LEFS) --gds $(TOP_GDS_SOURCES) \
+	  --block ase_part $(ASE_ROOT)/build/ase_part/9_final.gds
+	@mv $@.partial $@
+
+.PHONY: top-global-route top-route top-finish
+top-global-route: $(TOP_BUILD)/5_global_route.odb
+top-route: $(TOP_BUILD)/6_route.odb
+top-finish: $(TOP_BUILD)/final/6_final.gds
+
+# project's own checks on the routed top
+# The partition's flow netlist leaves out its antenna diodes, which its parasitics name, so flat timing reads a
+# netlist written again from the routed database with only the fill left out.
+$(ASE_ROOT)/build/ase_part/9_final_diodes.v: $(ASE_ROOT)/build/ase_part/9_final.odb
+	echo 'read_db $<; write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $@.partial' \
+	  | $(OPENROAD) -exit -no_init
+	@mv $@.partial $@
+
+.PHONY: top-flat-timing top-tm2-spacing top-rc top-ir-split top-signoff
+top-flat-timing: $(TOP_BUILD)/final/6_final.odb $(ASE_ROOT)/build/ase_part/9_final_diodes.v
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_BUILD)/final/6_final.v \
+	  --top-spef '$(TOP_BUILD)/final/6_final_{corner}.spef' --part-netlist $(ASE_ROOT)/build/ase_part/9_final_diodes.v \
+	  --part-spef '$(ASE_ROOT)/build/ase_part/9_final_{corner}.spef' --out build/flat_timing
+
+top-tm2-spacing: $(TOP_BUILD)/final/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TOP_BUILD)/final/6_final.gds
+
+top-rc: $(TOP_BUILD)/final/6_final.odb
+	$(PYTHON) scripts/rc_correlation.py --reports $(TOP_REPORTS)
+
+# the IR split reads both levels' sign-off runs
+top-ir-split:
+	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top

@@ -7,14 +7,19 @@ set reports $::env(ASE_REPORTS)
 file mkdir $reports
 
 # global placement
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# The band is a third full on average. At a target density of 0.70 its centre packed to over 70% in 100 um
+# tiles, and global routing had not removed the overflow after 35 extra rounds.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # scan chains follow the placement
 source $::env(ASE_ROOT)/flow/ase_top/scan.tcl
 global_connect
 
 # repair at the slow corner
+# The smallest buffers are kept out of electrical repair. On the reset and scan_en nets of several thousand
+# loads they formed chains of up to ten stages at 0.4 to 0.9 ns each.
 estimate_parasitics -placement
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 

@@ -1,0 +1,93 @@
+source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
+source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+set ::clock_tree_built 1
+top_open
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# partition antennas
+# The partition's abstract has no antenna areas, so the router cannot see the gates behind its inputs or the
+# gate area that a partition output drives at the top. A diode goes beside each partition input, just outside the
+# halo, and beside each top gate that a partition drives.
+proc add_diode {net x y} {
+  set name "partition_diode_[incr ::diode_count]"
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  $diode setLocation [ase_dbu $x] [ase_dbu $y]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+set diode_count 0
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "ase_part"} {
+    continue
+  }
+  set outline [$part getBBox]
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set y [ase_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+        set x [expr {[ase_microns [$outline xMin]] - 13.0}]
+      } else {
+        set x [expr {[ase_microns [$outline xMax]] + 12.0}]
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set location [[$load getInst] getLocation]
+          add_diode $net [ase_microns [lindex $location 0]] [ase_microns [lindex $location 1]]
+        }
+      }
+    }
+  }
+}
+detailed_placement
+global_connect
+puts "global_route: $diode_count diodes at the partitions' pins"
+
+# The capacity adjustments apply here only, so that placement saw the full tracks. The wire capacitance is the
+# partition's fit to extraction.
+source $::env(ASE_TECH_DIR)/route_adjust.tcl
+source $::env(ASE_ROOT)/flow/ase_part/layer_rc.tcl
+tee -variable routing {global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion.rpt -verbose}
+regexp {Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $routing found overflow
+
+estimate_parasitics -global_routing
+ase_report_stage global_route_before_repair [list "overflow $overflow"]
+tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -digits 3}
+
+# setup repair on the routed estimates, incremental so that only changed nets are rerouted
+global_route -start_incremental
+set_max_transition 0.75 [current_design]
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+ase_buffers_only hold
+repair_timing -hold -hold_margin 0.06
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# Fill goes in before detailed routing, with plain fill cells only, since decap cells break the kit's M1.b.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+top_check_constraints
+
+estimate_parasitics -global_routing
+ase_report_stage global_route [list "overflow $overflow"]
+ase_report_paths global_route
+ase_write_endpoints global_route
+ase_write_net_caps global_route
+ase_write

@@ -345,3 +345,95 @@ three survivors change nothing that the interface specifies, so no test of speci
 
 A mutant of the stream's fetch credit at the top once lowered the stream's rate without losing, repeating or
 reordering a word. The interface states no stream rate, so that case is not checked.
+
+Scan shift at the top
+---------------------
+
+``scripts/scan_shift_top.py`` checks the five scan chains of ``ase_top`` on its gate-level netlist, read together
+with the partition's netlist, which serves all four instances. It traces each chain from ``scan_in[k]`` to
+``scan_out[k]`` through the scan inputs (``SCD``) of the scan registers and any buffers, delay cells and inverters
+between them, across the partition ports. The script fails when:
+
+* a chain splits, loops, stops, or ends at another scan output;
+* chain k (0 to 3) does not run through a top segment and then through chain k of ``u_part0``, ``u_part1``,
+  ``u_part2`` and ``u_part3`` in that order, entering and leaving each at its ``scan_in[k]`` and ``scan_out[k]``, or
+  chain 4 leaves the top;
+* a register of chains 0 to 3 is not clocked from ``clk``, or a register of chain 4 from ``reg_clk``, through
+  buffers, inverters and clock gates;
+* a scan register is on no chain.
+
+The clocks are checked on the netlist because the simulation runs them in phase, where a register on the wrong
+clock would still shift.
+
+All five chains are then shifted at once in Icarus Verilog, with ``scan_en``, ``test_mode``, ``rst_n`` and
+``reg_rst_n`` high, every other input low, and ``clk`` and ``reg_clk`` at 40 ns. Each chain takes 256 bits of
+``0011`` repeated and then random bits (seed 1), for as many cycles as the longest chain plus 512. Every scan output
+must repeat its input exactly one chain length later (inverted where the chain holds an odd number of inverters),
+from the first cycle in which it can, so both 256-bit patterns pass every chain from end to end. An unknown
+output counts as a miss.
+
+The cells are simulated from models that Yosys writes from the kit's typical Liberty, with the clock gate model of
+``scripts/scan_shift_part.py``. Yosys gives every flip-flop a second state register for its inverted output, which
+no netlist pin uses, so the script removes it (``opt_clean``) and the simulation runs about twice as fast. The
+SRAMs hold no scan register and are empty stand-ins whose read data float. Only the cells that can change a shift
+are simulated: the scan registers and clock gates, and the fan-in of their scan input, scan enable, clock and reset
+pins and of the scan outputs. Data inputs and the clock gates' functional enables (``GATE``) are left undriven,
+so a register whose scan enable is not high takes an unknown value, and the chain fails. ``--whole-netlist``
+simulates every cell instead.
+
+The check is run as::
+
+   python3 scripts/scan_shift_top.py --netlist build/ase_top/final/6_final.v \
+       --part-netlist build/ase_part/9_final.v --out build/ase_top/scan_shift
+
+Every run below used the final partition netlist. Times are wall-clock, one run at a time on a machine that other
+builds loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top netlist
+     - Chains 0 to 3
+     - Chain 4
+     - Outcome
+     - Time
+   * - Placed (``3_place.v``)
+     - 3,480, 3,480, 3,480 and 3,481 registers (1,768 or 1,769 in the top, 428 in each partition)
+     - 80 registers
+     - 3,993 cycles, 5,964 output bits compared, none differs
+     - 113 s
+   * - Placed, ``--whole-netlist``
+     - as above
+     - as above
+     - as above
+     - 305 s
+   * - After clock tree synthesis (``4_cts.v``)
+     - as above
+     - as above
+     - as above
+     - 141 s
+
+The routed netlist (``final/6_final.v``) has not been checked yet.
+
+``tests/scan_shift/run.sh`` shows that the script fails on bad input. ``tests/scan_shift/break_netlist.py`` writes
+four broken copies of the top netlist under ``build/scan_shift_top/broken/``, and the test requires status 1 with
+the expected reason from each, and from a missing netlist of either level. On the placed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken input
+     - Outcome
+   * - Two neighbouring registers of chain 2 exchange their scan inputs
+     - 1 of 14,001 scan registers is on no chain (the first feeds itself)
+   * - ``u_part1.scan_in[1]`` and ``[2]`` exchanged
+     - Chain 1 ends at ``scan_out[2]`` after 3,480 registers
+   * - A register of chain 4 clocked by the ``clk`` tree
+     - Chain 4 register clocked from ``clk``, not ``reg_clk``
+   * - The scan enable of a register of chain 3 tied low
+     - 512 of 5,964 output bits differ (all of chain 3)
+   * - Top or partition netlist missing
+     - The missing file is named
+
+An inverter added on chain 0 by hand was traced as inverting, and the chain passed with its output inverted. That
+case is not part of the test.

@@ -121,7 +121,12 @@ $(ASE_ROOT)/build/ase_part/9_final_diodes.v: $(ASE_ROOT)/build/ase_part/9_final.
 	  | $(OPENROAD) -exit -no_init
 	@mv $@.partial $@
 
-.PHONY: top-flat-timing top-tm2-spacing top-rc top-ir-split top-signoff
+.PHONY: top-scan-shift top-flat-timing top-tm2-spacing top-rc top-ir-split top-signoff
+top-scan-shift: $(TOP_BUILD)/final/6_final.odb
+	$(PYTHON) scripts/scan_shift_top.py --netlist $(TOP_BUILD)/final/6_final.v \
+	  --part-netlist $(ASE_ROOT)/build/ase_part/9_final.v --out $(TOP_BUILD)/scan_shift
+	PYTHON=$(PYTHON) bash tests/scan_shift/run.sh $(TOP_BUILD)/final/6_final.v $(ASE_ROOT)/build/ase_part/9_final.v
+
 top-flat-timing: $(TOP_BUILD)/final/6_final.odb $(ASE_ROOT)/build/ase_part/9_final_diodes.v
 	$(PYTHON) scripts/flat_timing.py --top-netlist $(TOP_BUILD)/final/6_final.v \
 	  --top-spef '$(TOP_BUILD)/final/6_final_{corner}.spef' --part-netlist $(ASE_ROOT)/build/ase_part/9_final_diodes.v \

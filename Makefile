@@ -42,8 +42,8 @@ test: model-test unit xprop checks-test function-top function-part part-ci top-s
 top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
 	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth
 
-# full rebuild and sign-off of every level
-signoff: part-signoff top-place top-check top-early
+# full rebuild and sign-off of every level; the IR split reads both levels' runs
+signoff: part-signoff top-signoff
 
 clean:
 	rm -rf build/*

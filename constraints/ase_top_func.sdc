@@ -75,3 +75,11 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# The envelope filter's Booth digits are copied only when an envelope pass starts, and its pair stage holds nothing
+# valid in the cycle after that (an assertion in ase_envelope checks it in every bench run). The first products
+# that use new digits are therefore taken two cycles later, and hold stays at the launching edge.
+set coefficient_digits [get_cells u_post.digits_*]
+set product_rows [get_cells u_post.u_envelope.g_group_*.u_products.product*]
+set_multicycle_path 2 -setup -from $coefficient_digits -to $product_rows
+set_multicycle_path 1 -hold -from $coefficient_digits -to $product_rows

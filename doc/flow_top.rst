@@ -107,10 +107,12 @@ The north band holds, from north to south:
      - Height (um)
      - Contents
    * - Pin register strip
-     - 40
+     - 100
      - The 582 sample bus and stream registers under their pins. As scan registers (about 64 um2 each) they fill
        about 11 um of the 3,480 um edge at full density and about 22 um at half, and the banks' 10 um halo
-       comes on top.
+       comes on top. The banks obstruct Metal1 to Metal4, so every bit that crosses a bank row runs on Metal5
+       over it or on Metal3 and Metal5 in this strip. At 40 um, global routing overflowed across banks 0 and 1
+       (22,250 overflowed edges, 17,000 of them over the banks, run ``top_route_strip``).
    * - Image banks 0 and 1
      - 191.34
      - R0, pins south, either side of the spine column.
@@ -122,7 +124,7 @@ The north band holds, from north to south:
      - 191.34
      - MX, pins north, bank 2 west and the factor SRAM east of the spine column.
    * - Lower top logic
-     - 416.82
+     - 356.82
      - The rest of the band, at least 20 um for the halos of bank 2 and of the north partitions. It joins the
        head of the spine and holds most of the post-processing.
 
@@ -276,7 +278,7 @@ Every input is driven by ``sg13g2_buf_4``, every output loads 15 fF, and every m
 views give the data outputs a capacitance limit of 6.4e-14 pF, which is 64 fF written in farads, so the SDC holds
 those pins to 64 fF and the flow reads Liberty copies with the limit in picofarads.
 
-The exceptions are bounds, not false paths:
+The exceptions are bounds and one multicycle path:
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +296,12 @@ The exceptions are bounds, not false paths:
    * - Between ``core_clk`` and ``reg_clk``, both ways
      - 8.333 ns, no hold check
      - The register port's held data settle at least two destination cycles before they are sampled.
+   * - From the envelope filter's Booth digits (``u_post.digits_*``) to its product rows, ``func``
+     - two core periods for setup, hold at the launching edge
+     - The digits are loaded only when an envelope pass starts, and the pair stage is empty in the next cycle,
+       so no valid product is taken one cycle after a load. The assertion ``start |=> !pair_valid`` in
+       ``ase_envelope`` checks this in every bench run, and the bench fails when it is inverted. The path is 50
+       gates deep (8 Booth rows summed in one stage) and missed by 0.75 ns after the tree.
 
 The released core reset reaches the partitions' ``rst_n`` pins straight from the synchronizer and its test
 bypass, and its release is timed by the recovery and removal checks in the partitions' views.

@@ -103,31 +103,43 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 puts [format "cts: median register clock arrival %.3f ns" $target]
-set delay_cell [lindex $tree_cells 1]
+set delay_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
 set delay_count 0
+proc delay_gate {gate} {
+  set buffer_name "gate_delay_[incr ::delay_count]"
+  set buffer [odb::dbInst_create $::block $::delay_master $buffer_name]
+  set net [odb::dbNet_create $::block ${buffer_name}_clk]
+  $net setSigType CLOCK
+  set clock_iterm [$gate findITerm CLK]
+  set upper_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm X] connect $net
+  $clock_iterm connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# One buffer measures the step, and the rest of the shortfall is made up in one chain.
 dict for {gate_name pins} $branch_pins {
-  for {set step 0} {$step < 12} {incr step} {
-    set branch_mean [mean [lmap pin $pins {ase_clock_arrival $pin}]]
-    if {$branch_mean >= $target - 0.1} {
-      break
-    }
-    set gate [$block findInst $gate_name]
-    set upper_net [[$gate findITerm CLK] getNet]
-    set buffer_name "gate_delay_[incr delay_count]"
-    set net_name "${buffer_name}_clk"
-    make_net $net_name
-    make_instance $buffer_name $delay_cell
-    disconnect_pin [$upper_net getName] $gate_name/CLK
-    connect_pin [$upper_net getName] $buffer_name/A
-    connect_pin $net_name $buffer_name/X
-    connect_pin $net_name $gate_name/CLK
-    [$block findNet $net_name] setSigType CLOCK
-    set buffer [$block findInst $buffer_name]
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
+  set gate [$block findInst $gate_name]
+  set before [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+  set branch_mean $before
+  if {$before < $target - 0.1} {
+    delay_gate $gate
     estimate_parasitics -placement
+    set branch_mean [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+    set step [expr {max(0.02, $branch_mean - $before)}]
+    set more [expr {min(10, int(ceil(($target - 0.05 - $branch_mean) / $step)))}]
+    if {$more > 0} {
+      for {set count 0} {$count < $more} {incr count} {
+        delay_gate $gate
+      }
+      estimate_parasitics -placement
+      set branch_mean [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+    }
   }
-  puts [format "cts: %s branch of %d registers, mean arrival %.3f ns" $gate_name [llength $pins] $branch_mean]
+  puts [format "cts: %s branch of %d registers, mean arrival %.3f ns, was %.3f ns" $gate_name [llength $pins] $branch_mean $before]
 }
 detailed_placement
 estimate_parasitics -placement

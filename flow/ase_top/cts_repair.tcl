@@ -7,6 +7,74 @@ top_open
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# useful skew
+# Registers that miss setup because their leaf is clocked early, and that have time to spare on the paths they
+# launch, get their leaf cluster delayed by tree buffers in front of its leaf buffer.
+set tree_cells [ase_cell_list clock_tree]
+set skew_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
+set skew_count 0
+set block [ord::get_db_block]
+# A second round catches the leaves that one round of buffers left short.
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    set capture [get_property $path_end endpoint_clock_pin]
+    if {$capture eq "" || [get_name [get_property $path_end endpoint_clock]] ne "core_clk"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$capture instance]]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm Q] eq "NULL"} {
+      continue
+    }
+    set leaf_net [[$inst findITerm CLK] getNet]
+    dict set leaves [$leaf_net getName] [expr {min([get_property $path_end slack], [dict exists $leaves [$leaf_net getName]] ? [dict get $leaves [$leaf_net getName]] : 0.0)}]
+  }
+  dict for {leaf_name slack} $leaves {
+    set leaf_net [$block findNet $leaf_name]
+    set driver [[$leaf_net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $tree_cells} {
+      continue
+    }
+    # time to spare on every path that the cluster's registers launch
+    set spare 100.0
+    foreach iterm [$leaf_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set register [$iterm getInst]
+      foreach output {Q Q_N} {
+        set pin [get_pins -quiet [$register getName]/$output]
+        if {$pin ne ""} {
+          set spare [expr {min($spare, [get_property $pin slack_max])}]
+        }
+      }
+    }
+    set shift [expr {min(-$slack + 0.05, $spare - 0.15, 0.6)}]
+    if {$shift < 0.05} {
+      continue
+    }
+    set count [expr {int(ceil($shift / 0.1))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $skew_master "skew_delay_[incr skew_count]"]
+      set net [odb::dbNet_create $block "skew_delay_${skew_count}_clk"]
+      $net setSigType CLOCK
+      set input [$driver findITerm A]
+      set upper_net [$input getNet]
+      $input disconnect
+      [$buffer findITerm A] connect $upper_net
+      [$buffer findITerm X] connect $net
+      $input connect $net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "cts_repair: leaf %s slack %.3f ns, spare %.3f ns, %d buffers" $leaf_name $slack $spare $count]
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts_repair: $skew_count buffers for useful skew"
+
 # The flow's own slew limit keeps weak gates off long wires. The SDC sets none, so sign-off is not affected.
 set_max_transition 0.75 [current_design]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]

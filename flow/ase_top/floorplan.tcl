@@ -52,7 +52,9 @@ set margin_y 11.34
 set spine 200.0
 set channel [snap 20.0 $row]
 set halo 10.0
-set pin_strip 40.0
+# The north pins' bits can cross the SRAM rows only on Metal5, since the SRAMs obstruct Metal1 to Metal4. With a
+# 40 um strip above bank row A, global routing overflowed across the banks, so the strip is 100 um.
+set pin_strip 100.0
 set middle 200.0
 set band_foot 20.0
 set aspect 1.5

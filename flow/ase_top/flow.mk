@@ -141,3 +141,7 @@ top-rc: $(TOP_BUILD)/final/6_final.odb
 # the IR split reads both levels' sign-off runs
 top-ir-split:
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
+
+top-signoff: top-finish top-check top-scan-shift top-flat-timing top-tm2-spacing top-rc
+	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
+	$(MAKE) top-ir-split

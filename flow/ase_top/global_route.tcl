@@ -57,6 +57,13 @@ puts "global_route: $diode_count diodes at the partitions' pins"
 # partition's fit to extraction.
 source $::env(ASE_TECH_DIR)/route_adjust.tcl
 source $::env(ASE_ROOT)/flow/ase_part/layer_rc.tcl
+# The SRAMs obstruct Metal1 to Metal4, so every net that crosses a bank row runs on Metal5 over it or around it,
+# through the spine column or past the band's ends. With the partition's adjustments those detours overflowed
+# (7,500 edges, Metal2 and Metal4 beside the banks), so the top keeps more of every layer.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 tee -variable routing {global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion.rpt -verbose}
 regexp {Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $routing found overflow
 

@@ -198,6 +198,10 @@ module ase_envelope #(
         end
     end
 
+    // The products take the Booth digits under a two-cycle constraint. The digits change only with start, and the
+    // pair stage holds nothing valid in the cycle after it.
+    assert property (@(posedge clk) disable iff (!rst_n) start |=> !pair_valid);
+
     // Booth products, two to a group, each group summed in two stages
     localparam int PRODUCTS_I = HALF + 1;
     localparam int PRODUCTS_Q = HALF;

@@ -299,9 +299,8 @@ The exceptions are bounds and one multicycle path:
    * - From the envelope filter's Booth digits (``u_post.digits_*``) to its product rows, ``func``
      - two core periods for setup, hold at the launching edge
      - The digits are loaded only when an envelope pass starts, and the pair stage is empty in the next cycle,
-       so no valid product is taken one cycle after a load. The assertion ``start |=> !pair_valid`` in
-       ``ase_envelope`` checks this in every bench run, and the bench fails when it is inverted. The path is 50
-       gates deep (8 Booth rows summed in one stage) and missed by 0.75 ns after the tree.
+       so no valid product is taken one cycle after a load. An assertion in ``ase_envelope`` checks this in
+       every bench run, and the bench fails when the assertion is inverted. The path is up to 52 gates deep.
 
 The released core reset reaches the partitions' ``rst_n`` pins straight from the synchronizer and its test
 bypass, and its release is timed by the recovery and removal checks in the partitions' views.

@@ -90,6 +90,8 @@ $(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
+# detailed routing is most of the top's run time, so it gets eight threads, pinned like every other count
+$(TOP_BUILD)/6_route.odb: ASE_THREADS = 8
 $(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))

@@ -71,16 +71,16 @@ estimate_parasitics -global_routing
 ase_report_stage global_route_before_repair [list "overflow $overflow"]
 tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -digits 3}
 
-# setup repair on the routed estimates, incremental so that only changed nets are rerouted
-global_route -start_incremental
+# Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
+# while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.
 set_max_transition 0.75 [current_design]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -max_passes 50
 ase_buffers_only hold
 repair_timing -hold -hold_margin 0.06
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_repaired.rpt -verbose
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

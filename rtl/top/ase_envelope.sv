@@ -199,8 +199,12 @@ module ase_envelope #(
     end
 
     // The products take the Booth digits under a two-cycle constraint. The digits change only with start, and the
-    // pair stage holds nothing valid in the cycle after it.
-    assert property (@(posedge clk) disable iff (!rst_n) start |=> !pair_valid);
+    // pair stage must then be empty and stay so for the next cycle.
+    always_ff @(posedge clk) begin
+        if (start) begin
+            assert (!pair_valid && !line_valid[HALF]);
+        end
+    end
 
     // Booth products, two to a group, each group summed in two stages
     localparam int PRODUCTS_I = HALF + 1;

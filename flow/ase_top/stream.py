@@ -52,8 +52,7 @@ for name, gds in args.block:
     if target is None:
         sys.exit(f"block {name} is not placed in {args.top}")
     mapping = db.CellMapping()
-    mapping.from_names(target, block.cell(name))
-    created = mapping.create_missing_mapping(layout, block, block.cell(name))
+    created = mapping.from_names_full(target, block.cell(name))
     target.copy_tree_shapes(block.cell(name), mapping)
     print(f"block {name}: {len(created)} cells of its own")
 

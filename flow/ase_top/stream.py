@@ -38,23 +38,41 @@ for gds in args.gds:
     kit_cells.update(cell.name for cell in kit.each_cell())
     layout.read(gds)
 
-# A block's own layout maps the kit's cells by name. Its other cells, such as the vias that its router made,
-# may share a name with the top's but not its shapes, so they take the block's name as a prefix.
+# A block's own layout is placed into its cell with the kit's cells mapped by name. Its other cells, such as the
+# vias that its router made, may share a name with the top's but not its shapes, so they take the block's name as
+# a prefix.
 for name, gds in args.block:
     block = db.Layout()
     block.read(gds)
     if block.dbu != layout.dbu:
         sys.exit(f"{gds} has a database unit of {block.dbu}, the top {layout.dbu}")
-    for cell in list(block.each_cell()):
-        if cell.name != name and cell.name not in kit_cells:
-            cell.name = f"{name}_{cell.name}"
+    source = block.cell(name)
     target = layout.cell(name)
-    if target is None:
-        sys.exit(f"block {name} is not placed in {args.top}")
-    mapping = db.CellMapping()
-    created = mapping.from_names_full(target, block.cell(name))
-    target.copy_tree_shapes(block.cell(name), mapping)
-    print(f"block {name}: {len(created)} cells of its own")
+    if source is None or target is None:
+        sys.exit(f"block {name} is missing from {gds} or not placed in {args.top}")
+    layers = {index: layout.layer(block.get_info(index)) for index in block.layer_indexes()}
+    cells = {}
+    own = 0
+    for index in source.called_cells():
+        cell = block.cell(index)
+        if cell.name in kit_cells and layout.cell(cell.name) is not None:
+            cells[index] = layout.cell(cell.name).cell_index()
+            continue
+        if cell.child_cells():
+            sys.exit(f"cell {cell.name} of {gds} is neither the kit's nor a leaf")
+        copy = layout.create_cell(f"{name}_{cell.name}")
+        for index_from, index_to in layers.items():
+            copy.shapes(index_to).insert(cell.shapes(index_from))
+        cells[index] = copy.cell_index()
+        own += 1
+    target.clear()
+    for index_from, index_to in layers.items():
+        target.shapes(index_to).insert(source.shapes(index_from))
+    for instance in source.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = cells[instance.cell_index]
+        target.insert(array)
+    print(f"block {name}: {source.child_instances()} instances, {own} cells of its own")
 
 result = db.Layout()
 result.dbu = layout.dbu

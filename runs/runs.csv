@@ -30,3 +30,15 @@ top_synthesis_15_taps,c9567c1,ase_top,synthesis,,,,,,
 top_placement_divider,9780bc9,ase_top,placement,-1.230,-129.818,-0.679,,,
 top_placement_products,7f1ca62,ase_top,placement,-0.566,-3.456,-0.671,,,
 top_placement_two_stage,0b5ec54,ase_top,placement,-0.083,-0.294,-0.615,,,
+top_tree_first,c2dbacf,ase_top,placement,-0.320,-1.778,-0.655,,,
+top_tree_first,c2dbacf,ase_top,clock tree,-0.654,-11.821,0.047,,,1075709
+top_tree_balanced,c2dbacf,ase_top,placement,-0.406,-3.384,-0.681,,,
+top_tree_balanced,c2dbacf,ase_top,clock tree,-0.586,-9.523,0.031,,,1088283
+top_route_first,bbd5262,ase_top,placement,-0.908,-13.914,-0.671,,,
+top_route_first,bbd5262,ase_top,clock tree,-0.639,-11.242,0.028,,,1085198
+top_route_first,bbd5262,ase_top,global route,-1.051,-27.647,-0.070,0,,1124661
+top_route_first,bbd5262,ase_top,extracted,-0.890,-31.323,-0.130,0,0,1124661
+top_route_repaired,f443caa,ase_top,placement,-0.908,-13.914,-0.671,,,
+top_route_repaired,f443caa,ase_top,clock tree,-0.617,-5.550,0.049,,,1091917
+top_route_repaired,f443caa,ase_top,global route,-1.048,-26.539,-0.034,0,,1132899
+top_route_repaired,f443caa,ase_top,extracted,-1.005,-35.373,-0.256,0,0,1132899

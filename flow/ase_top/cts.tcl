@@ -26,10 +26,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock advance
-# Each SRAM is clocked at least 0.5 ns ahead of its read registers, which gives the read path that time and
-# lowers the SRAM's hold requirement on its address and data, while its address has several ns to spare. The
-# SRAM's clock pin moves up its delay chain one buffer at a time, and a buffer left without loads is removed.
-set sram_advance 0.5
+# Each SRAM is clocked at least 0.25 ns ahead of its read registers, which gives the read path that time and
+# lowers the SRAM's hold requirement on its address and data. At 0.5 ns the combine's write data into bank 0
+# missed setup by 0.89 ns after extraction, 0.85 ns of it clock skew. The SRAM's clock pin moves up its delay
+# chain one buffer at a time, and a buffer left without loads is removed.
+set sram_advance 0.25
 foreach sram [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
     continue

@@ -14,6 +14,17 @@ set tree_cells [ase_cell_list clock_tree]
 set skew_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
 set skew_count 0
 set block [ord::get_db_block]
+
+# Registers on port paths keep the tree's arrival, since the port budgets count from the mean arrival.
+set port_registers [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [[get_property $path_end startpoint] instance]] 1
+}
+puts "cts_repair: [dict size $port_registers] registers on port paths"
+
 # A second round catches the leaves that one round of buffers left short.
 for {set round 0} {$round < 2} {incr round} {
   set leaves [dict create]
@@ -42,6 +53,9 @@ for {set round 0} {$round < 2} {incr round} {
         continue
       }
       set register [$iterm getInst]
+      if {[dict exists $port_registers [$register getName]]} {
+        set spare -1.0
+      }
       foreach output {Q Q_N} {
         set pin [get_pins -quiet [$register getName]/$output]
         if {$pin ne ""} {
@@ -75,8 +89,43 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts_repair: $skew_count buffers for useful skew"
 
+# Clock-pin slew must stay under 150 ps at the typical corner. A leaf buffer whose sinks see more than 0.22 ns at
+# the slow corner, about that at typical, is sized up once.
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [lrange $tree_cells 0 end-1]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {$worst > 0.22} {
+    set master [[[$driver getInst] getMaster] getName]
+    replace_cell [[$driver getInst] getName] [lindex $tree_cells [expr {[lsearch $tree_cells $master] + 1}]]
+    incr resized
+  }
+}
+estimate_parasitics -placement
+puts "cts_repair: $resized clock buffers sized up for slew"
+
+# Every port that switches gets its own buffer, so that the block's edge sees one known load and driver.
+buffer_ports -inputs -outputs
+
 # The flow's own slew limit keeps weak gates off long wires. The SDC sets none, so sign-off is not affected.
+# The SRAMs' read data are held to 50 fF in the flow against the SDC's 64 fF, because extraction read up to
+# 67 fF where repair on estimates had left them under 64.
 set_max_transition 0.75 [current_design]
+set_max_capacitance 0.050 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 

@@ -86,12 +86,12 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts_repair.sha
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(ASE_ROOT)/flow/ase_part/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
 # detailed routing is most of the top's run time, so it gets eight threads, pinned like every other count
-$(TOP_BUILD)/6_route.odb: ASE_THREADS = 8
+$(TOP_BUILD)/6_route.odb: private ASE_THREADS = 8
 $(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))

@@ -54,9 +54,9 @@ global_connect
 puts "global_route: $diode_count diodes at the partitions' pins"
 
 # The capacity adjustments apply here only, so that placement saw the full tracks. The wire capacitance is the
-# partition's fit to extraction.
+# top's own fit to extraction.
 source $::env(ASE_TECH_DIR)/route_adjust.tcl
-source $::env(ASE_ROOT)/flow/ase_part/layer_rc.tcl
+source $::env(ASE_ROOT)/flow/ase_top/layer_rc.tcl
 # The SRAMs obstruct Metal1 to Metal4, so every net that crosses a bank row runs on Metal5 over it or around it,
 # through the spine column or past the band's ends. With the partition's adjustments those detours overflowed
 # (7,500 edges, Metal2 and Metal4 beside the banks), so the top keeps more of every layer.
@@ -74,16 +74,18 @@ tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {repor
 # Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
 # while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.
 set_max_transition 0.75 [current_design]
+set_max_capacitance 0.050 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -max_passes 50
+# Extraction read hold up to 0.13 ns worse than the global-route estimate, so hold is repaired with that margin.
 ase_buffers_only hold
-repair_timing -hold -hold_margin 0.06
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_repaired.rpt -verbose
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # Fill goes in before detailed routing, with plain fill cells only, since decap cells break the kit's M1.b.

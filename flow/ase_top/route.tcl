@@ -13,7 +13,7 @@ set violations [detailed_route_num_drvs]
 tee -variable antennas {check_antennas}
 if {![regexp {Found 0 net violations} $antennas]} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

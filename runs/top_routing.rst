@@ -1,0 +1,104 @@
+Top routing
+===========
+
+Run ``top_route_first``, ``make top-finish`` at 4 threads (detailed routing at 8) from the clock-tree database of
+``top_tree_skew``, then ``signoff run signoff/ase_top.toml -j 6`` on its final database and GDS.
+
+Global routing
+--------------
+
+Global routing of the first placements did not converge (35 extra rounds without an end). A trial route with
+``-allow_congestion`` gave the cause:
+
+.. code-block:: text
+
+   Metal2          296289        119536           40.34%             0 /  3 / 2682
+   Metal3          558734        224099           40.11%            10 /  0 / 7739
+   Metal5          922535        120287           13.04%             9 /  0 / 7394
+   Total          2535153        590919           23.31%            19 /  8 / 22250
+
+Usage was 23%, but 17,000 of the 22,250 overflowed edges had no capacity at all. They lay over image banks 0 and
+1 and the strip above them, because the SRAMs obstruct Metal1 to Metal4 and the sample bits must cross the bank
+row on Metal5 or around it. The strip became 100 um, placement spreads at 0.55, and the top keeps more of each
+layer than the partition (adjustments 0.4, 0.4, 0.05 and 0.05 on Metal2 to Metal5). The same trial then routed
+without overflow in 73 s, and so did the flow.
+
+Repair after global routing stopped in the incremental router (GRT-0228, an edge count past its limit on a net
+that setup repair had buffered). The repaired netlist is now routed again in full.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Other
+   * - Clock tree, repaired
+     - -0.639
+     - -11.24
+     - 0.028
+     -
+   * - Global route, before repair
+     - -2.067
+     - -85.69
+     - -0.456
+     - overflow 0
+   * - Global route, repaired
+     - -1.051
+     - -27.65
+     - -0.070
+     - overflow 0
+   * - Detailed route
+     -
+     -
+     -
+     - 0 violations, 1 antenna net, 23 minutes
+   * - Extracted
+     - -0.890
+     - -31.32
+     - -0.130
+     - 1,124,661 um2 of cells
+
+The worst extracted path runs from the image read registers through the combine into bank 0's write data
+(``u_image.read_bank[0][4]`` to ``u_image.u_bank0.u_macro/A_DIN[15]``). The bank is clocked 0.85 ns ahead of the
+launching register, the 0.5 ns advance and the tree's spread together, and the path also carries 0.98 ns of hold
+buffers. The next run lowers the advance to 0.25 ns.
+
+Sign-off
+--------
+
+Checks that pass on this layout: lock, design, size, bench, coverage, constrained, sdc, exceptions, and, apart
+from their stale pending rows, structure, crossings, equiv, placement, grid, parasitics, corners, power,
+routing, ir and macros. Misses:
+
+.. code-block:: text
+
+   antenna     _056521_ on Metal2 at place23293/A (ratio 202.76, at most 200.00)
+   electrical  A_DOUT[9] of bank 1 at 67.04 fF (at most 64); 138 ports meet logic with no buffer
+   slack       setup -0.890 ns (73 endpoints); hold -0.132 ns at fast (19 endpoints), -0.117 ns at slow
+   clocks      port_skew 1.83 ns at a port register behind useful skew; clock-pin slew 260 ps at typical (15 pins)
+
+The next run buffers every switching port, holds the SRAM outputs to 50 fF in the flow, repairs hold with a
+0.15 ns margin, keeps port registers out of the useful skew and sizes up leaf buffers whose sinks see over
+0.22 ns of slew at the slow corner.
+
+Own checks on this layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, five chains through the partitions
+     - pass, 3,480 to 3,481 registers in chains 0 to 3 and 80 in chain 4, 5,964 bits compared, 0 errors
+   * - TopMetal2 spacing (TM2.bR)
+     - pass, 76 pairs side by side for over 50 um, closest 12 um
+   * - Flat timing, both netlists, every copy's parasitics
+     - fail: func slow setup -0.890 ns, hold -0.117 ns (47 endpoints); func fast hold -0.068 ns (17)
+   * - RC correlation after global route
+     - fail: Metal4 -35.4%, Metal2 -8.2%; slack of the worst endpoints within +0.675 ns

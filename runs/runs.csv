@@ -38,7 +38,7 @@ top_route_first,bbd5262,ase_top,placement,-0.908,-13.914,-0.671,,,
 top_route_first,bbd5262,ase_top,clock tree,-0.639,-11.242,0.028,,,1085198
 top_route_first,bbd5262,ase_top,global route,-1.051,-27.647,-0.070,0,,1124661
 top_route_first,bbd5262,ase_top,extracted,-0.890,-31.323,-0.130,0,0,1124661
-top_route_repaired,f443caa,ase_top,placement,-0.908,-13.914,-0.671,,,
-top_route_repaired,f443caa,ase_top,clock tree,-0.617,-5.550,0.049,,,1091917
-top_route_repaired,f443caa,ase_top,global route,-1.048,-26.539,-0.034,0,,1132899
-top_route_repaired,f443caa,ase_top,extracted,-1.005,-35.373,-0.256,0,0,1132899
+top_route_repaired,03f99db,ase_top,placement,-0.908,-13.914,-0.671,,,
+top_route_repaired,03f99db,ase_top,clock tree,-0.617,-5.550,0.049,,,1091917
+top_route_repaired,03f99db,ase_top,global route,-1.048,-26.539,-0.034,0,,1132899
+top_route_repaired,03f99db,ase_top,extracted,-1.005,-35.373,-0.256,0,0,1132899

@@ -268,7 +268,8 @@ def fresh(tmp_path_factory):
 
 
 def test_case_files_match_generation(fresh):
-    committed = sorted(p.name for p in CASES.iterdir() if p.is_dir())
+    # ir_split holds the inputs of the IR split check's own test, not a model case
+    committed = sorted(p.name for p in CASES.iterdir() if p.is_dir() and p.name != "ir_split")
     assert committed == sorted(fresh)
     for name, (_, files, _) in fresh.items():
         assert sorted(p.name for p in (CASES / name).iterdir()) == sorted(files)

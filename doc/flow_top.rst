@@ -309,9 +309,17 @@ The flow itself reads ``flow/ase_top/flow.sdc``, which is the ``func`` file with
 input delay, so that placement and repair see the shift paths beside the functional ones. ``test_mode`` stays at
 0, because freed it would put every register's reset under the 4.167 ns bound of ``rst_n``.
 
-``core_clk`` enters above the spine and is to run as a trunk down the spine to the four partition clock pins,
-with the image banks and the factor SRAM clocked early against their read registers, within the setup of their
-enables. ``reg_clk`` gets a small tree at the band's west end. Both trees are built after placement.
+``core_clk`` enters above the spine. The tree is built after placement by ``flow/ase_top/cts.tcl`` with clusters
+of at most eight sinks, and the partitions' views give their own insertion delay (1.39 to 1.81 ns at the slow
+corner), so their clock pins are reached that much ahead of the top's registers. Two scripted steps follow the
+builder. Each SRAM's clock pin moves up its delay chain until it is 0.25 ns ahead of its read registers, and tree
+buffers go in front of every clock gate whose branch is more than 0.1 ns early against the median register.
+``flow/ase_top/cts_repair.tcl`` then delays early leaves whose registers miss setup and have time to spare on the
+paths they launch (never a register on a port path), and sizes up leaf buffers whose sinks see over 0.22 ns of
+slew at the slow corner. ``reg_clk`` gets its own small tree at the band's west end.
+
+Clock-tree, global-route and extracted figures of each run stand in ``runs/runs.csv``, and the stage guard bands
+are those of the partition (at least -0.42 ns at placement, 0 ns after the tree and after global routing).
 
 Scan
 ----
@@ -448,9 +456,9 @@ as both levels.
        facing pairs, closest 12.000 um
      - pass
    * - TM2.bR
-     - ``build/ase_top/final/6_final.gds``
-     - not built
-     - not run
+     - ``build/ase_top/final/6_final.gds``, run ``top_route_repaired``
+     - 5,435 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
+     - pass
    * - IR split, VDD
      - partition sign-off run, no top run with the check ``ir``
      - partition 0.090%, top missing
@@ -459,6 +467,26 @@ as both levels.
      - as above
      - partition 0.078%, top missing
      - fail
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+Neither level's SDC limits slew on clock paths (no ``set_max_transition -clock_path``), so the project measures
+no clock-pin slew of its own. The sign-off command reads clock-pin slew at the typical corner against 150 ps.
+
+Routing and finishing
+---------------------
+
+Global routing keeps more of each layer than the partition (adjustments 0.4, 0.4, 0.05 and 0.05 on Metal2 to
+Metal5), because the SRAMs obstruct Metal1 to Metal4 and every net that crosses a bank row runs over it on Metal5
+or around it. Wire capacitance for the estimates is the top's own fit to the extraction of its first routed run
+(``flow/ase_top/layer_rc.tcl``). Before routing, a diode goes beside each partition input and beside each top gate
+that a partition drives, since the partition's abstract carries no antenna areas. Repair after global routing
+buffers every switching port, holds the SRAMs' read data to 50 fF, repairs setup and then hold with a 0.15 ns
+margin, and routes the repaired netlist again in full, because the incremental router stopped on GRT-0228.
+Detailed routing runs at eight threads, followed by one round of antenna repair. ``flow/ase_top/finish.tcl``
+extracts both corners at 1.12 and 0.88 times the kit's nominal capacitance, and ``flow/ase_top/stream.py``
+writes the GDS with the kit's cells, the SRAMs and the partition's own layout merged in.
 
 Flat timing
 -----------
@@ -595,68 +623,36 @@ netlist. Each case also checks that the fault of another case is absent from its
 Results
 ~~~~~~~
 
-The runs below used the top's netlist after its clock tree (``4_cts.v``) and the routed partition. The estimated
-top SPEF was written by ``estimate_parasitics -placement`` from ``4_cts.odb``, unscaled at both corners, so its
-figures are estimates. No run has used the routed top yet.
+The runs below read the routed top of run ``top_route_repaired`` (``6_final.v`` with its slow and fast SPEF) and
+the routed partition, whose netlist is written again from its database with the antenna diodes kept
+(``make build/ase_part/9_final_diodes.v``), since its flow netlist leaves them out while its SPEF names them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Top wires
      - Setup WNS, TNS, violating (ns)
      - Hold WNS, TNS, violating (ns)
      - Boundary setup, hold (ns)
    * - ``func``, slow
-     - estimated
-     - -0.784, -13.322, 58
-     - 0.068, 0, 0
-     - 1.363, 0.318
+     - -1.005, -35.373, 92
+     - -1.096, -200.856, 543
+     - 0.606, -0.015
    * - ``func``, fast
-     - estimated
-     - 2.991, 0, 0
-     - -0.047, -0.069, 2
-     - 4.038, -0.047
+     - 3.319, 0, 0
+     - -0.421, -123.295, 529
+     - 3.705, -0.032
    * - ``shift``, slow
-     - estimated
-     - 0.632, 0, 0
-     - 0.068, 0, 0
-     - 16.999, 0.318
+     - 0.996, 0, 0
+     - -1.096, -200.857, 543
+     - 17.744, -0.016
    * - ``shift``, fast
-     - estimated
-     - 4.994, 0, 0
-     - -0.047, -0.069, 2
-     - 20.925, -0.047
-   * - ``func``, slow
-     - unannotated
-     - 0.209, 0, 0
-     - -0.862, -80.905, 430
-     - 2.465, -0.110
-   * - ``func``, fast
-     - unannotated
-     - 3.514, 0, 0
-     - -0.432, -51.528, 638
-     - 4.305, -0.146
-   * - ``shift``, slow
-     - unannotated
-     - 4.786, 0, 0
-     - -0.862, -80.904, 430
-     - 19.524, -0.109
-   * - ``shift``, fast
-     - unannotated
-     - 6.852, 0, 0
-     - -0.432, -51.525, 638
-     - 22.311, -0.146
+     - 5.775, 0, 0
+     - -0.421, -123.295, 529
+     - 21.638, -0.032
 
-The slow setup figures match the top's own clock tree stage (-0.784 and -13.325 ns), whose worst paths lie in the
-top. The fast hold miss at the boundary is flat-only: ``u_boundary2.part_cap_data[4]`` to
-``u_part2/u_capture/data[4]`` misses by 0.047 ns, while the top's stage, timing the partition by its view, found
-no hold slack below 0.026 ns at the fast corner. The launch and the capture clock part at the ``clk`` port, whose
-wire reaches the first buffer of the launch branch after 0.075 ns (early) and that of the capture branch after
-0.247 ns (late). Why the view gives at least 0.073 ns more slack on this path is not yet known.
-
-Every run also fails on the partition's inputs. Its ``9_final.v`` leaves out the antenna diodes
-(``sg13g2_antennanp``) that its SPEF still connects, so each copy gives 85 SPEF warnings, and the RC trees of two
-nets (driven by ``wire3337`` and ``wire3369``) break at the diode pins, leaving three loads a copy without
-parasitics. The diode has a Liberty model, so the netlist can keep it. The top's ``6_final.v`` leaves the diodes
-out in the same way.
+Setup matches the top's sign-off to the picosecond, since its worst paths lie in the top. Most hold misses start
+at input ports (``smp_data``, ``scan_in``). Their budgets count from the mean clock arrival, and flat, that mean
+takes in the partitions' registers too, so it moves and with it every input's hold requirement. The sign-off run,
+which times the partitions by their views, reads hold -0.671 ns at slow and -0.267 ns at fast on the same layout.
+The misses at the partition boundary are 0.015 to 0.032 ns.

@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-The block is handed over as one hardened top level, ``ase_top``, with the four ``ase_part`` copies inside it. The
-hand-off views are built by ``make handoff`` into ``build/handoff/``: GDS, LEF, Liberty for the slow, typical and
-fast corners, the netlist, SPEF for each corner and the SDC of each mode, for both levels.
+The block is handed over as one hardened top level, ``ase_top``, with the four ``ase_part`` copies inside it.
+``make top-finish`` writes the top's GDS, netlist, DEF and SPEF for each corner into ``build/ase_top/final/``, and
+the partition's LEF and Liberty views for the slow, typical and fast corners are in ``build/ase_part/views/``. The
+SDC of each mode is in ``constraints/``. The top's own LEF and Liberty views, and one target that gathers every
+view, are not written yet.
 
 Placement in the chip
 ---------------------

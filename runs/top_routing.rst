@@ -102,3 +102,46 @@ Own checks on this layout
      - fail: func slow setup -0.890 ns, hold -0.117 ns (47 endpoints); func fast hold -0.068 ns (17)
    * - RC correlation after global route
      - fail: Metal4 -35.4%, Metal2 -8.2%; slack of the worst endpoints within +0.675 ns
+
+Second routed run
+-----------------
+
+Run ``top_route_repaired``, the same placement with the changes listed above, the top's own layer capacitance
+fit from the first run's extraction, and the GDS stream fixed so that the partition's cell holds its instances.
+Global routing ran at eight threads here, inherited from the routing target. The flow now pins that count to
+the routing stage alone, so a rebuild at four threads may differ slightly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``top_route_first`` WNS / TNS (ns)
+     - ``top_route_repaired`` WNS / TNS (ns)
+   * - Clock tree, repaired
+     - -0.639 / -11.24
+     - -0.617 / -5.55
+   * - Global route, repaired
+     - -1.051 / -27.65
+     - -1.048 / -26.54
+   * - Extracted
+     - -0.890 / -31.32
+     - -1.005 / -35.37
+   * - Hold, sign-off, slow and fast
+     - -0.117 / -0.132
+     - -0.671 / -0.267
+   * - Antenna nets
+     - 1
+     - 4
+
+The lower SRAM advance did not help. The worst path is still the combine into bank 0's write data (-1.005 ns),
+so the tree's own spread, not the scripted advance, sets most of its skew. Hold got worse at the input ports and
+at ``scan_in[3]``'s chain head: its register was delayed by the useful skew because the search for port
+registers took only the 5,000 worst input paths, most of them from ``scan_en``. The port buffers, the GDS stream
+and the SRAM output limit took ``lvs`` and most of ``electrical`` to a pass, but three read-data pins still reach
+75.6 fF after extraction.
+
+Sign-off on this layout passes lock, design, size, placement, structure, crossings, equiv, grid, bench,
+parasitics, corners, constrained, macros, exceptions, sdc, coverage, power, routing, ir, gatesim and lvs. It
+misses slack, antenna, clocks, electrical and rtl (``signoff/pending``). The project's own checks: scan shift
+passes (5,964 bits, 0 errors), TopMetal2 spacing passes (closest 12 um), flat timing fails (func slow setup
+-1.005 ns, hold -1.096 ns), and RC correlation fails on Metal4 (-36.3%) and one endpoint (+0.662 ns).

@@ -123,7 +123,11 @@ $(ASE_ROOT)/build/ase_part/9_final_diodes.v: $(ASE_ROOT)/build/ase_part/9_final.
 	  | $(OPENROAD) -exit -no_init
 	@mv $@.partial $@
 
-.PHONY: top-scan-shift top-flat-timing top-tm2-spacing top-rc top-ir-split top-signoff
+.PHONY: top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-ir-split top-signoff
+top-cells: $(TOP_BUILD)/final/6_final.odb
+	$(PYTHON) scripts/check_cells.py $(TOP_BUILD)/synth/1_synth.v
+	$(PYTHON) scripts/check_cells.py $(TOP_BUILD)/final/6_final.v
+
 top-scan-shift: $(TOP_BUILD)/final/6_final.odb
 	$(PYTHON) scripts/scan_shift_top.py --netlist $(TOP_BUILD)/final/6_final.v \
 	  --part-netlist $(ASE_ROOT)/build/ase_part/9_final.v --out $(TOP_BUILD)/scan_shift
@@ -144,6 +148,6 @@ top-rc: $(TOP_BUILD)/final/6_final.odb
 top-ir-split:
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
 
-top-signoff: top-finish top-check top-scan-shift top-flat-timing top-tm2-spacing top-rc
+top-signoff: top-finish top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
 	$(MAKE) top-ir-split

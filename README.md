@@ -7,9 +7,10 @@ column, rejects outliers, smooths the profile with a weighted spline and streams
 normals. Four hardened partitions (`ase_part`, 16 channels and four capture banks each) sit under a top level
 (`ase_top`) with three image banks and the spline's factor memory.
 
-![Routed partition ase_part: four capture banks on the north and south edges, lanes and adder tree between them](doc/images/ase_part.png)
+![Routed top ase_top: four partitions in two rows either side of the spine, image banks and factor SRAM in the north band](doc/images/ase_top.png)
 
-The routed partition `ase_part` (1,638.72 x 623.70 um), from `scripts/layout_picture.py`.
+The routed top `ase_top` (3,497.76 x 2,332.26 um, run `top_route_repaired`), from `scripts/layout_picture.py`.
+The routed partition is in `doc/images/ase_part.png`.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking),
 `interface.rst` (ports, registers, protocols, resets), `processing.rst` (the arithmetic, bit for bit),
@@ -17,32 +18,38 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-The figures below come from commit a5edf2f for the partition (its full sign-off run) and from commit 0b5ec54 for
-the bench and the top's placement (run names from `runs/runs.csv`). The design is not signed off: the partition
-gives SIGNOFF PASS, and the top is synthesized and placed but has no clock tree, routing or GDS yet.
+The design is not signed off. The partition gives SIGNOFF PASS (commit a5edf2f, run `part_signoff_pass`). The
+top is routed to a GDS (commit 03f99db, run `top_route_repaired`, figures in `runs/runs.csv` and
+`runs/top_routing.rst`) and its full sign-off run misses five checks: setup by 1.0 ns and hold by up to 0.67 ns, four nets over
+the antenna ratio, three SRAM pins over their capacitance limit, clock slew and port skew at three pins, and the
+register comparison with the RTL. The bench
+figures come from the same commit.
 
 Closed: the specification, interface and processing definitions, the review table (`doc/design_review.rst`), the
-bit-exact reference model and ten case files, the whole RTL at full size (four partitions of 16 lanes and four
-capture banks, the top with three image banks and the factor SRAM), the self-checking testbench (ten runs), the
-partition from synthesis to a routed GDS with SIGNOFF PASS, and the top's synthesis and placement within the
-placement band.
+bit-exact reference model and ten case files, the whole RTL at full size, the self-checking testbench (ten runs),
+the partition from synthesis to a routed GDS with SIGNOFF PASS, and the top through scan, clock tree, global and
+detailed routing (0 router violations) to a GDS with a full sign-off report. The project's own checks run on the
+routed top: the scan shift simulation through all five chains and the partitions' own passes, the TopMetal2
+spacing check passes, and flat timing and RC correlation run and report misses.
 
-Open (each in `signoff/pending` with its figure and cause): the top's clock tree, routing, GDS, views and full
-sign-off; flat timing, the top's scan shift simulation, TopMetal2 spacing and RC correlation at the top; the
+Open (each in `signoff/pending` with its figure and cause): the top's setup and hold, antenna, electrical, clock
+and RTL-comparison checks; flat timing; the top's RC correlation on Metal4 and the stage guard bands; the
 partition's RC correlation (498 of 500 endpoints); the partition's aspect (2.63:1 against about 2:1, because its
-logic is 6,170 cells against the 14,000 estimated); the top's size (48,654 cells against 17,000 planned); RTL
-freeze, which is not declared.
+logic is 6,170 cells against the 14,000 estimated); the top's size (48,654 cells against 17,000 planned); the IR
+split; RTL freeze, which is not declared because the top's timing still calls for pipelining of the envelope
+products, the image combine's write path and the spline's divider paths.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.333 ns | partition +0.964 ns setup, +0.034 ns hold (sign-off); top -0.083 ns at placement | `part_signoff_pass`, `top_placement_two_stage` |
+| Core clock, slow corner, OCV | 8.333 ns | partition +0.964 ns setup, +0.034 ns hold; top -1.005 ns setup, -0.671 ns hold (sign-off) | `part_signoff_pass`, `top_route_repaired` |
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 | bench run `test=workload` |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement | `part_placement_read_rows` (open) |
-| Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um | `top_placement_two_stage` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.09% (sign-off); top 0.54% VDD, 0.79% VSS (flow estimate) | `part_signoff_pass` |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition: all layers within 7.5%, 498 of 500 endpoints | `part_rc_correlation` (open) |
+| Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um | `top_route_repaired` |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.09%; top 0.10% VDD, 0.07% VSS (sign-off, static) | `part_signoff_pass`, `top_route_repaired` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs | `top_route_repaired` |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition: within 7.5%, 498 of 500; top: Metal4 -36.3%, 499 of 500 | `part_rc_correlation`, `top_route_repaired` (open) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part_signoff_pass` |
-| Top sign-off | SIGNOFF PASS | lock, design, bench, coverage, mutants and early sign-off pass; layout not built | open |
+| Top sign-off | SIGNOFF PASS | 21 checks pass; slack, antenna, clocks, electrical and rtl miss; drc DRC_STATE | `top_route_repaired` (open) |
 | Cells | 14,000 partition, 17,000 top | 6,170 and 48,654 (ENV_TAPS 11) | `part_synthesis_hierarchical`, `top_placement_two_stage` |
 
 ## Tools
@@ -55,9 +62,9 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 
 | Command | What it does |
 |---|---|
-| `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. |
-| `make part-place`, `make top-place` | A level's flow through placement, stage by stage. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts. |
+| `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, the self-tests of the project's layout checks, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. |
+| `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing to its GDS, stage by stage. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (scan shift, flat timing, TopMetal2 spacing, RC correlation, IR split). |
 
 `build/` holds every generated file. Make it a link to a folder under `/var/cache` to keep results between
 sessions; a stage is redone when the content of its inputs changes.

@@ -460,13 +460,13 @@ as both levels.
      - 5,435 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
      - pass
    * - IR split, VDD
-     - partition sign-off run, no top run with the check ``ir``
-     - partition 0.090%, top missing
-     - fail
+     - sign-off runs of the partition and of the top (run ``top_route_repaired``)
+     - partition 0.090%, top 0.100%, together 0.190%
+     - pass
    * - IR split, VSS
      - as above
-     - partition 0.078%, top missing
-     - fail
+     - partition 0.078%, top 0.068%, together 0.147%
+     - pass
 
 Clock-pin slew
 ~~~~~~~~~~~~~~

@@ -140,8 +140,12 @@ registers took only the 5,000 worst input paths, most of them from ``scan_en``. 
 and the SRAM output limit took ``lvs`` and most of ``electrical`` to a pass, but three read-data pins still reach
 75.6 fF after extraction.
 
-Sign-off on this layout passes lock, design, size, placement, structure, crossings, equiv, grid, bench,
-parasitics, corners, constrained, macros, exceptions, sdc, coverage, power, routing, ir, gatesim and lvs. It
-misses slack, antenna, clocks, electrical and rtl (``signoff/pending``). The project's own checks: scan shift
+Sign-off on this layout (``signoff run signoff/ase_top.toml -j 6 --record``, 77 minutes, of which drc 62)
+passes lock, design, size, placement, structure, crossings, equiv, grid, bench, parasitics, corners,
+constrained, macros, exceptions, sdc, coverage, power, routing, ir, gatesim, mutants, goals and drc. lvs passed
+all its items but failed on a pending row that was no longer needed, and levels failed because the partition's
+sign-off run was older than the top's last RTL changes. The partition's run was redone (SIGNOFF PASS, 29 checks)
+and ``--only levels`` then passed. It misses slack, antenna, clocks, electrical and rtl (``signoff/pending``).
+The IR split passes: 0.19% on VDD and 0.15% on VSS for both levels together. The project's own checks: scan shift
 passes (5,964 bits, 0 errors), TopMetal2 spacing passes (closest 12 um), flat timing fails (func slow setup
 -1.005 ns, hold -1.096 ns), and RC correlation fails on Metal4 (-36.3%) and one endpoint (+0.662 ns).

@@ -18,12 +18,11 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-The design is not signed off. The partition gives SIGNOFF PASS (commit a5edf2f, run `part_signoff_pass`). The
-top is routed to a GDS (commit 03f99db, run `top_route_repaired`, figures in `runs/runs.csv` and
-`runs/top_routing.rst`) and its full sign-off run misses five checks: setup by 1.0 ns and hold by up to 0.67 ns, four nets over
-the antenna ratio, three SRAM pins over their capacitance limit, clock slew and port skew at three pins, and the
-register comparison with the RTL. The bench
-figures come from the same commit.
+The design is not signed off. The partition gives SIGNOFF PASS (run `part_signoff_pass` at commit a5edf2f, and
+again on this commit's RTL at the end of this session). The top is routed to a GDS (commit 03f99db, run `top_route_repaired`, figures in `runs/runs.csv` and
+`runs/top_routing.rst`), and its full sign-off run misses five checks: setup by 1.0 ns and hold by up to
+0.67 ns, four nets over the antenna ratio, three SRAM pins over their capacitance limit, clock slew and port
+skew at three pins, and the register comparison with the RTL. The bench figures come from the same run.
 
 Closed: the specification, interface and processing definitions, the review table (`doc/design_review.rst`), the
 bit-exact reference model and ten case files, the whole RTL at full size, the self-checking testbench (ten runs),
@@ -33,11 +32,12 @@ routed top: the scan shift simulation through all five chains and the partitions
 spacing check passes, and flat timing and RC correlation run and report misses.
 
 Open (each in `signoff/pending` with its figure and cause): the top's setup and hold, antenna, electrical, clock
-and RTL-comparison checks; flat timing; the top's RC correlation on Metal4 and the stage guard bands; the
-partition's RC correlation (498 of 500 endpoints); the partition's aspect (2.63:1 against about 2:1, because its
-logic is 6,170 cells against the 14,000 estimated); the top's size (48,654 cells against 17,000 planned); the IR
-split; RTL freeze, which is not declared because the top's timing still calls for pipelining of the envelope
-products, the image combine's write path and the spline's divider paths.
+and RTL-comparison checks; flat timing; the top's RC correlation on Metal4, its stage guard bands and its cell
+lists; the top's own LEF and Liberty views; the partition's RC correlation (498 of 500 endpoints); the
+partition's aspect (2.63:1 against about 2:1, because its logic is 6,170 cells against the 14,000 estimated); the
+top's size (48,654 cells against 17,000 planned); RTL freeze, which is not declared because the top's timing
+still calls for pipelining of the envelope products, the image combine's write path and the spline's divider
+paths.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,11 +45,11 @@ products, the image combine's write path and the spline's divider paths.
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 | bench run `test=workload` |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement | `part_placement_read_rows` (open) |
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um | `top_route_repaired` |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.09%; top 0.10% VDD, 0.07% VSS (sign-off, static) | `part_signoff_pass`, `top_route_repaired` |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.09%; top 0.10% VDD, 0.07% VSS; together 0.19% and 0.15% (sign-off, `make top-ir-split`) | `part_signoff_pass`, `top_route_repaired` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs | `top_route_repaired` |
 | RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition: within 7.5%, 498 of 500; top: Metal4 -36.3%, 499 of 500 | `part_rc_correlation`, `top_route_repaired` (open) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part_signoff_pass` |
-| Top sign-off | SIGNOFF PASS | 21 checks pass; slack, antenna, clocks, electrical and rtl miss; drc DRC_STATE | `top_route_repaired` (open) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, drc among them (62 minutes); lvs passes but for a stale pending row, and levels once the partition's run was redone; slack, antenna, clocks, electrical and rtl miss | `top_route_repaired` (open) |
 | Cells | 14,000 partition, 17,000 top | 6,170 and 48,654 (ENV_TAPS 11) | `part_synthesis_hierarchical`, `top_placement_two_stage` |
 
 ## Tools

@@ -149,3 +149,12 @@ and ``--only levels`` then passed. It misses slack, antenna, clocks, electrical 
 The IR split passes: 0.19% on VDD and 0.15% on VSS for both levels together. The project's own checks: scan shift
 passes (5,964 bits, 0 errors), TopMetal2 spacing passes (closest 12 um), flat timing fails (func slow setup
 -1.005 ns, hold -1.096 ns), and RC correlation fails on Metal4 (-36.3%) and one endpoint (+0.662 ns).
+
+Trial: Booth rows in two halves
+-------------------------------
+
+A trial run (``top_rows_trial``, not committed) summed each product's eight Booth rows as two registered halves
+of four, with the halves added in the second stage, so that the envelope's latency stayed the same. The post
+unit tests (30 of 30) and the bench passed on it. The envelope left the worst paths, but at global route the
+spline divider's quotient into ``f`` led at -1.175 ns (TNS -70.3 ns) against -1.051 ns for the committed RTL, so
+the change was not taken. Closing the top needs the spline's paths cut as well.

@@ -293,16 +293,33 @@ module ase_envelope #(
     logic signed [37:0] total_q;
     logic               sum_valid;
 
-    always_comb begin
-        total_i = '0;
-        total_q = '0;
-        for (int g = 0; g < GROUPS_I; g++) begin
-            total_i = total_i + 38'(group_i[g]);
-        end
-        for (int g = 0; g < GROUPS_Q; g++) begin
-            total_q = total_q + 38'(group_q[g]);
-        end
+    // the groups in carry-save form, then one carry-propagate add each
+    logic [37:0] wide_i [GROUPS_I];
+    logic [37:0] wide_q [GROUPS_Q];
+
+    for (genvar g = 0; g < GROUPS_I; g++) begin : g_wide_i
+        assign wide_i[g] = 38'(group_i[g]);
     end
+
+    for (genvar g = 0; g < GROUPS_Q; g++) begin : g_wide_q
+        assign wide_q[g] = 38'(group_q[g]);
+    end
+
+    ase_carry_save_sum #(
+        .COUNT (GROUPS_I),
+        .WIDTH (38)
+    ) u_total_i (
+        .operand (wide_i),
+        .sum     (total_i)
+    );
+
+    ase_carry_save_sum #(
+        .COUNT (GROUPS_Q),
+        .WIDTH (38)
+    ) u_total_q (
+        .operand (wide_q),
+        .sum     (total_q)
+    );
 
     always_ff @(posedge gated_clk) begin
         sum_i <= total_i;

@@ -23,8 +23,10 @@ module ase_image (
     import ase_pkg::PART_LATENCY;
 
     // pixel_issue comes one cycle ahead of pix_valid at the partitions, whose sum is in
-    // the boundary registers PART_LATENCY + 1 cycles after pix_valid
-    localparam int READ_AHEAD = PART_LATENCY - 1;
+    // the boundary registers PART_LATENCY + 1 cycles after pix_valid. The stored pixel is
+    // read three cycles ahead of its write: the read register holds the word one cycle
+    // before the write, and the stored field is registered from it in that cycle.
+    localparam int READ_AHEAD = PART_LATENCY - 2;
     localparam int WRITE_AT   = PART_LATENCY + 1;
 
     logic [WRITE_AT:1] issue_pipe;
@@ -50,7 +52,6 @@ module ase_image (
     logic [1:0]        read_bank [3];
 
     logic [1:0]        write_field;
-    logic              write_first;
     logic [63:0]       read_word;
     logic [15:0]       stored;
     logic [15:0]       operand [5];
@@ -99,10 +100,12 @@ module ase_image (
         end
     end
 
+    // the stored field is taken from the read register in the cycle of the write request,
+    // while row still names this pixel; the first transmit of a frame adds to zero
     always_ff @(posedge clk) begin
         if (pixel_write) begin
             write_field <= row[1:0];
-            write_first <= first_transmit;
+            stored      <= first_transmit ? 16'd0 : read_word[16*row[1:0] +: 16];
         end
     end
 
@@ -215,9 +218,8 @@ module ase_image (
     assign read_word = read_data[read_bank[2]];
     assign env_data  = read_word;
 
-    // combine: the stored pixel from the read register meets the four partial sums in
-    // the boundary registers, and the sum goes to the macro's data pins in the same cycle
-    assign stored = write_first ? 16'd0 : read_word[16*write_field +: 16];
+    // combine: the registered stored pixel meets the four partial sums in the boundary
+    // registers, and the sum goes to the macro's data pins in the same cycle
 
     for (genvar p = 0; p < 4; p++) begin : extend
         assign operand[p] = {{4{psum_data[p][11]}}, psum_data[p]};

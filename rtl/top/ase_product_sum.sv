@@ -18,14 +18,19 @@ module ase_product_sum #(
     localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-ROW_BIAS);
 
     // each product's rows are summed in the first stage, the products and the
-    // correction in the second
+    // correction in the second, both in carry-save form before one carry-propagate add.
+    // The eight negative-row increments sit at bits 0, 2, ..., 14 and never overlap, so
+    // they travel as one operand.
     logic [WIDTH-1:0] partial [COUNT];
     logic [WIDTH-1:0] product [COUNT];
+    logic [WIDTH-1:0] terms [COUNT+1];
     logic [WIDTH-1:0] total;
 
-    always_comb begin
-        for (int k = 0; k < COUNT; k++) begin
-            partial[k] = '0;
+    for (genvar k = 0; k < COUNT; k++) begin : g_rows
+        logic [WIDTH-1:0] rows [DIGITS+1];
+
+        always_comb begin
+            rows[DIGITS] = '0;
             for (int j = 0; j < DIGITS; j++) begin
                 logic        negative;
                 logic        single;
@@ -37,12 +42,21 @@ module ase_product_sum #(
                 single   = digits[k][3*j+1];
                 double   = digits[k][3*j+2];
 
-                magnitude  = single ? 18'(data[k]) : (double ? 18'(data[k]) << 1 : 18'd0);
-                row        = magnitude ^ {18{negative}};
-                row[17]    = !row[17];
-                partial[k] = partial[k] + (WIDTH'(row) << (2 * j)) + (WIDTH'(negative) << (2 * j));
+                magnitude = single ? 18'(data[k]) : (double ? 18'(data[k]) << 1 : 18'd0);
+                row       = magnitude ^ {18{negative}};
+                row[17]   = !row[17];
+                rows[j]   = WIDTH'(row) << (2 * j);
+                rows[DIGITS][2*j] = negative;
             end
         end
+
+        ase_carry_save_sum #(
+            .COUNT (DIGITS + 1),
+            .WIDTH (WIDTH)
+        ) u_rows (
+            .operand (rows),
+            .sum     (partial[k])
+        );
     end
 
     always_ff @(posedge clk) begin
@@ -52,11 +66,19 @@ module ase_product_sum #(
     end
 
     always_comb begin
-        total = CORRECTION;
+        terms[COUNT] = CORRECTION;
         for (int k = 0; k < COUNT; k++) begin
-            total = total + product[k];
+            terms[k] = product[k];
         end
     end
+
+    ase_carry_save_sum #(
+        .COUNT (COUNT + 1),
+        .WIDTH (WIDTH)
+    ) u_products (
+        .operand (terms),
+        .sum     (total)
+    );
 
     always_ff @(posedge clk) begin
         sum <= total;

@@ -2,6 +2,7 @@ rtl/common/ase_pkg.sv
 rtl/common/ase_clock_gate.sv
 rtl/common/ase_sram_64x64.sv
 rtl/top/ase_booth_digits.sv
+rtl/top/ase_carry_save_sum.sv
 rtl/top/ase_product_sum.sv
 rtl/top/ase_square.sv
 rtl/top/ase_envelope.sv

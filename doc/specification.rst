@@ -85,8 +85,10 @@ written, is budgeted as follows.
      - at most 24,640
 
 Combine. The top adds the four 12-bit partial sums and the stored pixel in one cycle. The stored word is read
-ahead, so that its read register's output meets the partial sums in the top's boundary registers, and the sum
-drives the image bank's data pins in the same cycle under a 16-bit mask. Each partition returns a pixel's partial
+three cycles ahead of the write, its pixel's 16-bit field is taken from the read register into a register of its
+own a cycle before the combine, and that register's output meets the partial sums in the top's boundary
+registers; the sum drives the image bank's data pins in the same cycle under a 16-bit mask. The bank and field
+selects thus stay off the combine's cycle, which holds only the carry-save rows and one carry-propagate adder. Each partition returns a pixel's partial
 sum exactly ``PART_LATENCY`` cycles after its issue, identically in all four copies, because the combine has no
 handshake. Image bank ``b`` holds rows ``32b`` to ``32b+31``, and a word holds four consecutive rows of one column,
 so the read-modify-writes of one row never share a word. A 16-bit pixel holds four transmits of 64 samples of

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+top_read_budgets -placement
 
 # useful skew
 # Registers that miss setup because their leaf is clocked early, and that have time to spare on the paths they
@@ -15,13 +16,19 @@ set skew_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
 set skew_count 0
 set block [ord::get_db_block]
 
-# Registers on port paths keep the tree's arrival, since the port budgets count from the mean arrival.
+# Registers on port paths keep the tree's arrival, since the port budgets count from the mean arrival: every
+# register that an input reaches or that reaches an output. The test controls and the resets, which reach nearly
+# every register, are left out. (Taken from the 5,000 worst input paths, most of them from scan_en, the search
+# missed the scan_in[3] chain head, whose leaf was then delayed by 2 ns.)
 set port_registers [dict create]
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+set data_inputs [get_ports -quiet {smp_* srf_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
 }
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-  dict set port_registers [get_full_name [[get_property $path_end startpoint] instance]] 1
+foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
 }
 puts "cts_repair: [dict size $port_registers] registers on port paths"
 
@@ -86,7 +93,7 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 detailed_placement
-estimate_parasitics -placement
+top_read_budgets -placement
 puts "cts_repair: $skew_count buffers for useful skew"
 
 # Clock-pin slew must stay under 150 ps at the typical corner. A leaf buffer whose sinks see more than 0.22 ns at
@@ -115,17 +122,19 @@ foreach net [$block getNets] {
     incr resized
   }
 }
-estimate_parasitics -placement
+top_read_budgets -placement
 puts "cts_repair: $resized clock buffers sized up for slew"
 
 # Every port that switches gets its own buffer, so that the block's edge sees one known load and driver.
 buffer_ports -inputs -outputs
 
 # The flow's own slew limit keeps weak gates off long wires. The SDC sets none, so sign-off is not affected.
-# The SRAMs' read data are held to 50 fF in the flow against the SDC's 64 fF, because extraction read up to
-# 67 fF where repair on estimates had left them under 64.
+# The SRAMs' read data are held to 40 fF in the flow against the SDC's 64 fF, because extraction read up to
+# 75.6 fF where repair on estimates had left them under 50 (run top_route_repaired), and their inputs to 0.5 ns
+# against the factor SRAM's 0.595 ns at the slow corner, which extraction read at 0.786 ns there.
 set_max_transition 0.75 [current_design]
-set_max_capacitance 0.050 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_transition 0.50 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 

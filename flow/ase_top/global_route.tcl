@@ -68,13 +68,15 @@ tee -variable routing {global_route -congestion_iterations 100 -congestion_repor
 regexp {Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $routing found overflow
 
 estimate_parasitics -global_routing
+top_read_budgets -global_routing
 ase_report_stage global_route_before_repair [list "overflow $overflow"]
 tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -digits 3}
 
 # Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
 # while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.
 set_max_transition 0.75 [current_design]
-set_max_capacitance 0.050 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_transition 0.50 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -max_passes 50
@@ -95,6 +97,7 @@ global_connect
 top_check_constraints
 
 estimate_parasitics -global_routing
+top_read_budgets -global_routing
 ase_report_stage global_route [list "overflow $overflow"]
 ase_report_paths global_route
 ase_write_endpoints global_route

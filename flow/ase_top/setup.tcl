@@ -34,3 +34,14 @@ proc top_check_constraints {} {
     ase_fail "check_setup is not clean: [lrange $kept 0 9]"
   }
 }
+
+# Port budgets count from the mean clock arrival, which the SDC measures when it is read. top_open reads it before
+# the tree's wires have parasitics, so each stage reads it again once they do; with the budgets of the first read,
+# repair left input hold misses of up to 0.46 ns that sign-off found (run top_route_repaired).
+proc top_read_budgets {args} {
+  ase_read_sdc $::env(ASE_SDC)
+  set_propagated_clock [all_clocks]
+  if {[llength $args]} {
+    estimate_parasitics {*}$args
+  }
+}

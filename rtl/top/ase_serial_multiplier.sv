@@ -9,8 +9,9 @@ module ase_serial_multiplier (
     output logic signed [39:0] result
 );
 
-    // one radix-4 Booth digit a cycle from the bottom, then one cycle to round
-    // the product to the nearest at the given shift, halves up. each digit is
+    // one radix-4 Booth digit a cycle from the bottom, then two cycles to round
+    // the product to the nearest at the given shift, halves up: the window is
+    // selected in the first and incremented in the second. each digit is
     // decoded a cycle ahead to keep the decode out of the adder's path.
     logic signed [39:0] operand;
     logic [39:0]        digits;
@@ -20,6 +21,7 @@ module ase_serial_multiplier (
     logic [4:0]         steps;
     logic               running;
     logic               rounding;
+    logic               finishing;
 
     logic               next_high;
     logic               next_middle;
@@ -47,13 +49,15 @@ module ase_serial_multiplier (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running  <= 1'b0;
-            rounding <= 1'b0;
-            done     <= 1'b0;
-            steps    <= '0;
+            running   <= 1'b0;
+            rounding  <= 1'b0;
+            finishing <= 1'b0;
+            done      <= 1'b0;
+            steps     <= '0;
         end else begin
-            done     <= rounding;
-            rounding <= running && steps == 5'd19;
+            done      <= finishing;
+            finishing <= rounding;
+            rounding  <= running && steps == 5'd19;
             if (start) begin
                 running <= 1'b1;
                 steps   <= '0;
@@ -80,6 +84,7 @@ module ase_serial_multiplier (
     // the product's bits from shift-1 up, plus one, then halved
     logic [71:0]        product;
     logic [40:0]        window;
+    logic [40:0]        window_q;
 
     assign product = {high[31:0], low};
 
@@ -95,7 +100,10 @@ module ase_serial_multiplier (
 
     always_ff @(posedge clk) begin
         if (rounding) begin
-            result <= 40'((window + 41'd1) >> 1);
+            window_q <= window;
+        end
+        if (finishing) begin
+            result <= 40'((window_q + 41'd1) >> 1);
         end
     end
 

@@ -107,24 +107,37 @@ module ase_spline (
     logic        divide_done;
     logic [31:0] quotient;
 
-    // the request is registered before the divider starts, because the operand's
-    // negation and the overflow compare do not fit one cycle together
+    // The request passes two registers before the divider starts: the signed operand
+    // is taken first and negated in the next cycle, and the overflow compare follows in
+    // the cycle after. Every step waits on divided, so the extra cycle needs no other change.
+    logic        dividend_negate;
+    logic        prepare;
     logic        launch;
+    logic [65:0] operand_q;
+    logic        negate_q;
+    logic [35:0] operand_divisor_q;
     logic [65:0] dividend_q;
     logic [35:0] divisor_q;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            launch <= 1'b0;
+            prepare <= 1'b0;
+            launch  <= 1'b0;
         end else begin
-            launch <= divide_request;
+            prepare <= divide_request;
+            launch  <= prepare;
         end
     end
 
     always_ff @(posedge gated_clk) begin
         if (divide_request) begin
-            dividend_q <= dividend;
-            divisor_q  <= divisor;
+            operand_q         <= dividend;
+            negate_q          <= dividend_negate;
+            operand_divisor_q <= divisor;
+        end
+        if (prepare) begin
+            dividend_q <= negate_q ? -operand_q : operand_q;
+            divisor_q  <= operand_divisor_q;
         end
     end
 
@@ -166,7 +179,11 @@ module ase_spline (
         end
     end
 
-    assign magnitude = ({1'b0, quotient} + 33'd1) >> 1;
+    // The rounded magnitude is registered. It is read only once divided is set, a cycle
+    // after the last quotient bit, and the quotient holds still until the next start.
+    always_ff @(posedge gated_clk) begin
+        magnitude <= ({1'b0, quotient} + 33'd1) >> 1;
+    end
 
     // e1_63 lies in [-2^31, 0], the tails u_62 and u_63 in 32 bits
     logic signed [31:0] e1_last;
@@ -208,6 +225,25 @@ module ase_spline (
     logic [31:0]        r;
     logic [31:0]        r_previous;
     logic [31:0]        r_second;
+
+    // the diagonal term in carry-save form: the two subtrahends enter inverted, and
+    // the constant 2 restores them
+    logic [35:0] diagonal_terms [5];
+    logic [35:0] diagonal;
+
+    assign diagonal_terms[0] = 36'(penalty_diagonal) << 32;
+    assign diagonal_terms[1] = weight ? 36'(mu) << 2 : 36'd0;
+    assign diagonal_terms[2] = ~36'(product);
+    assign diagonal_terms[3] = ~(36'(r_second) << 2);
+    assign diagonal_terms[4] = 36'd2;
+
+    ase_carry_save_sum #(
+        .COUNT (5),
+        .WIDTH (36)
+    ) u_diagonal (
+        .operand (diagonal_terms),
+        .sum     (diagonal)
+    );
 
     // stored fields
     logic signed [22:0] u_rounded;
@@ -257,12 +293,6 @@ module ase_spline (
     end
 
     // operands of each step
-    logic [35:0] t_magnitude;
-    logic [39:0] y_magnitude;
-
-    assign t_magnitude = t[35] ? 36'(-t) : 36'(t);
-    assign y_magnitude = y[39] ? 40'(-y) : 40'(y);
-
     always_comb begin
         multiply_start  = 1'b0;
         multiplicand    = 40'(t);
@@ -272,6 +302,7 @@ module ase_spline (
         dividend        = 66'd1 << 63;
         divisor         = 36'(d);
         divide_negative = 1'b0;
+        dividend_negate = 1'b0;
         case (state)
             MU_START: begin
                 divide_request = 1'b1;
@@ -281,8 +312,9 @@ module ase_spline (
             E1_START: begin
                 multiply_start  = row != 6'd63;
                 divide_request  = row == 6'd63;
-                dividend        = 66'(t_magnitude) << 31;
+                dividend        = 66'(t) << 31;
                 divide_negative = t[35];
+                dividend_negate = t[35];
             end
             D_START: begin
                 multiply_start = 1'b1;
@@ -314,8 +346,9 @@ module ase_spline (
             end
             TAIL_START: begin
                 divide_request  = 1'b1;
-                dividend        = 66'(y_magnitude) << 19;
+                dividend        = 66'(y) << 19;
                 divide_negative = y[39];
+                dividend_negate = y[39];
             end
             BACK_WAIT: begin
                 multiply_start = mem_read_valid && row != 6'd63;
@@ -502,7 +535,7 @@ module ase_spline (
             end
             D_WAIT: begin
                 if (multiply_done) begin
-                    d <= (36'(penalty_diagonal) << 32) + (weight ? 36'(mu) << 2 : 36'd0) - 36'(product) - (36'(r_second) << 2);
+                    d <= $signed(diagonal);
                 end
             end
             Y_WAIT: begin

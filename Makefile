@@ -43,7 +43,7 @@ top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
 	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth
 
 # full rebuild and sign-off of every level; the IR split reads both levels' runs
-signoff: part-signoff top-signoff
+signoff: part-signoff top-signoff handoff
 
 clean:
 	rm -rf build/*

@@ -22,10 +22,12 @@ set block [ord::get_db_block]
 # missed the scan_in[3] chain head, whose leaf was then delayed by 2 ns.)
 set port_registers [dict create]
 set data_inputs [get_ports -quiet {smp_* srf_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
-foreach pin [all_fanout -from $data_inputs -endpoints_only -flat] {
-  dict set port_registers [get_full_name [$pin instance]] 1
+foreach pin [sta::find_fanout_pins [sta::get_port_pins_error from $data_inputs] 1 1 0 0 0 0] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
 }
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+foreach pin [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0] {
   if {![$pin is_top_level_port]} {
     dict set port_registers [get_full_name [$pin instance]] 1
   }
@@ -130,11 +132,9 @@ buffer_ports -inputs -outputs
 
 # The flow's own slew limit keeps weak gates off long wires. The SDC sets none, so sign-off is not affected.
 # The SRAMs' read data are held to 40 fF in the flow against the SDC's 64 fF, because extraction read up to
-# 75.6 fF where repair on estimates had left them under 50 (run top_route_repaired), and their inputs to 0.5 ns
-# against the factor SRAM's 0.595 ns at the slow corner, which extraction read at 0.786 ns there.
+# 75.6 fF where repair on estimates had left them under 50 (run top_route_repaired).
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
-set_max_transition 0.50 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 20 -cap_margin 20
 

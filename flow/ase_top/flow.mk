@@ -151,3 +151,6 @@ top-ir-split:
 top-signoff: top-finish top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
 	$(MAKE) top-ir-split
+
+# hand-off views of the top and the gathered views of both levels
+include $(TOP_DIR)/views.mk

@@ -298,7 +298,8 @@ def main():
             cell = cells[master]
             if cell.clock_gate:
                 roles[path] = ('clock_gate', master)
-            elif cell.sequential:
+            elif cell.sequential or not cell.outputs:
+                # registers end the tree, and a cell with no output (an antenna diode) is a load on it
                 continue
             else:
                 roles[path] = ('clock_tree', master)

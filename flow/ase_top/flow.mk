@@ -96,9 +96,15 @@ $(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb 
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_route.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
+# ECO on the routed top: repair on extracted parasitics, then incremental routing
+$(TOP_BUILD)/6_eco.odb: private ASE_THREADS = 8
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco.sha,$(TOP_BUILD)/6_route.odb $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/eco.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/finish.sha
-	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_eco.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
 # the GDS, with the kit's cells and SRAMs and the partition's own layout merged in
 TOP_GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
@@ -110,9 +116,10 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_DIR)/stream
 	  --block ase_part $(ASE_ROOT)/build/ase_part/9_final.gds
 	@mv $@.partial $@
 
-.PHONY: top-global-route top-route top-finish
+.PHONY: top-global-route top-route top-eco top-finish
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/6_route.odb
+top-eco: $(TOP_BUILD)/6_eco.odb
 top-finish: $(TOP_BUILD)/final/6_final.gds
 
 # project's own checks on the routed top

@@ -1,0 +1,219 @@
+source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
+source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+set ::clock_tree_built 1
+top_open
+set_propagated_clock [all_clocks]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners, as the finishing stage writes them
+proc eco_extract {name} {
+  set base $::env(ASE_REPORTS)/$name
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${base}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef ${base}_fast.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
+# The budgets are measured again on the extracted tree, and the SPEF read once more, since a load that the SDC
+# sets after the SPEF is timed wrongly until then.
+eco_extract eco_before
+top_read_budgets
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ASE_REPORTS)/eco_before_$corner.spef
+}
+ase_report_stage eco_before
+ase_report_paths eco_before
+
+# every net's pins and their places, to find the nets that the repair touches
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# Repair on the extracted parasitics. Cells present now stay where they are; only new and resized cells are
+# legalised.
+remove_fillers
+set before [eco_net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+
+set_max_transition 0.75 [current_design]
+set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
+ase_buffers_only hold
+repair_timing -hold -hold_margin 0.05
+
+# Hold repair leaves some endpoints that it will not buffer (RSZ-0064), among them the boundary registers behind
+# the partitions' outputs. Each gets a delay cell in front of its pin, the longer one where the miss is large,
+# provided setup keeps twice the added delay.
+set patched 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.02] {
+      set pin [get_property $path_end endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set slack [get_property $path_end slack]
+      set name [get_full_name $pin]
+      if {![dict exists $pins $name] || [lindex [dict get $pins $name] 1] > $slack} {
+        dict set pins $name [list $pin $slack]
+      }
+    }
+  }
+  if {![dict size $pins]} {
+    break
+  }
+  dict for {name found} $pins {
+    lassign $found pin slack
+    set cell [expr {$slack < -0.15 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    set added [expr {$slack < -0.15 ? 1.2 : 0.5}]
+    if {[get_property $pin slack_max] < 2 * $added} {
+      continue
+    }
+    set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {ase_microns $value}]
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+      -buffer_name eco_hold_[incr patched] -net_name eco_hold_net_$patched
+  }
+}
+puts "eco: $patched delay cells on endpoints that hold repair left"
+
+set resized 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    incr resized
+  }
+}
+puts "eco: $resized cells resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net whose pins changed or moved are routed afresh
+set after [eco_net_pins]
+set touched 0
+dict for {name places} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets routed afresh"
+global_route -end_incremental -congestion_report_file $::env(ASE_REPORTS)/congestion_eco.rpt
+
+# The router can't read back some of its own wires from a database that was written and read again: segments
+# at the partitions' pins and the ports that it takes for diagonal (DRT-1010, 44 nets on run top_route_repaired).
+# Those nets lose their wires and are routed again from their guides.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    if {![catch {tee -variable messages {detailed_route -output_drc $::env(ASE_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1}}]} {
+      return [detailed_route_num_drvs]
+    }
+    set names {}
+    foreach line [split $messages "\n"] {
+      if {[regexp {DRT-1010\].* on net (\S+)\s*$} $line -> name]} {
+        lappend names $name
+      }
+    }
+    if {![llength $names]} {
+      ase_fail "detailed routing stopped: [lindex [split [string trim $messages] "\n"] end]"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        ase_fail "detailed routing named net $name, which the database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [llength $names] nets with unreadable wires routed again"
+  }
+  ase_fail "detailed routing still stops after ten attempts"
+}
+
+# The unreadable segments sit where wires meet the partitions' pins and the ports, and the router names them only
+# a few dozen at a time, so every net on such a pin loses its wires before the first attempt.
+set edge_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set on_edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_edge 1
+    }
+  }
+  if {$on_edge} {
+    odb::dbWire_destroy [$net getWire]
+    incr edge_nets
+  }
+}
+puts "eco: $edge_nets nets on partition pins and ports routed again"
+set violations [eco_detailed_route]
+
+# antennas, with the fill lifted for the diodes
+tee -variable antennas {check_antennas}
+for {set round 0} {$round < 2 && ![regexp {Found 0 net violations} $antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  set violations [eco_detailed_route]
+  tee -variable antennas {check_antennas}
+}
+regexp {Found (\d+) net violations} $antennas found antenna_nets
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# timing after the ECO comes from the finishing stage's extraction
+ase_report eco [list \
+  "hold_delay_cells $patched" \
+  "cells_resized $resized" \
+  "nets_rerouted $touched" \
+  "edge_nets_rerouted $edge_nets" \
+  "router_violations $violations" \
+  "antenna_nets $antenna_nets"]
+ase_write

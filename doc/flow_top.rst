@@ -479,14 +479,30 @@ Routing and finishing
 
 Global routing keeps more of each layer than the partition (adjustments 0.4, 0.4, 0.05 and 0.05 on Metal2 to
 Metal5), because the SRAMs obstruct Metal1 to Metal4 and every net that crosses a bank row runs over it on Metal5
-or around it. Wire capacitance for the estimates is the top's own fit to the extraction of its first routed run
-(``flow/ase_top/layer_rc.tcl``). Before routing, a diode goes beside each partition input and beside each top gate
-that a partition drives, since the partition's abstract carries no antenna areas. Repair after global routing
-buffers every switching port, holds the SRAMs' read data to 50 fF, repairs setup and then hold with a 0.15 ns
-margin, and routes the repaired netlist again in full, because the incremental router stopped on GRT-0228.
-Detailed routing runs at eight threads, followed by one round of antenna repair. ``flow/ase_top/finish.tcl``
-extracts both corners at 1.12 and 0.88 times the kit's nominal capacitance, and ``flow/ase_top/stream.py``
-writes the GDS with the kit's cells, the SRAMs and the partition's own layout merged in.
+or around it. Wire capacitance for the estimates is the top's own fit to the extraction of its first routed run, scaled a layer
+by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; Metal4 by 1.57). Before routing,
+a diode goes beside each partition input and beside each top gate that a partition drives, since the partition's
+abstract carries no antenna areas. Repair after global routing buffers every switching port, holds the SRAMs'
+read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and routes the repaired netlist again in
+full, because the incremental router stopped on GRT-0228. Hold buffers are kept out of setup repair there.
+Detailed routing runs at eight threads, followed by one round of antenna repair.
+
+The port budgets count from the mean clock arrival, which the SDC measures when it is read. Every stage after the
+tree therefore reads the SDC again once the tree's wires have parasitics (``top_read_budgets`` in
+``flow/ase_top/setup.tcl``). Read only before, the budgets were up to 0.46 ns off and left input hold misses that
+sign-off found.
+
+``flow/ase_top/eco.tcl`` (``make top-eco``) repairs the routed top on its own extraction, which
+``flow/ase_top/extract.tcl`` writes for both corners in a session of its own. Extraction in the ECO's session
+drops the router's patches from the wires, and the router then read the whole top back as unrouted (619,390
+violations in its first pass). The ECO reads the budgets again on the extracted tree, repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
+margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
+keeps twice the added delay. Only new and resized cells are legalized. Nets whose pins changed or moved lose
+their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
+segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
+after. ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
+capacitance, and ``flow/ase_top/stream.py`` writes the GDS with the kit's cells, the SRAMs and the partition's own
+layout merged in.
 
 Flat timing
 -----------

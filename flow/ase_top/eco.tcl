@@ -6,26 +6,19 @@ set_propagated_clock [all_clocks]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set block [ord::get_db_block]
 
-# extracted parasitics at both corners, as the finishing stage writes them
-proc eco_extract {name} {
-  set base $::env(ASE_REPORTS)/$name
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef ${base}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef ${base}_fast.spef
+# Parasitics come from the extraction stage's files. Extraction in this session would drop the router's patches
+# from the wires that the router reads back below.
+proc eco_read_parasitics {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner ${base}_$corner.spef
+    read_spef -corner $corner $::env(ASE_SPEF_[string toupper $corner])
   }
 }
 
 # The budgets are measured again on the extracted tree, and the SPEF read once more, since a load that the SDC
 # sets after the SPEF is timed wrongly until then.
-eco_extract eco_before
+eco_read_parasitics
 top_read_budgets
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ASE_REPORTS)/eco_before_$corner.spef
-}
+eco_read_parasitics
 ase_report_stage eco_before
 ase_report_paths eco_before
 
@@ -144,7 +137,7 @@ global_route -end_incremental -congestion_report_file $::env(ASE_REPORTS)/conges
 proc eco_detailed_route {} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 10} {incr attempt} {
-    if {![catch {tee -variable messages {detailed_route -output_drc $::env(ASE_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1}}]} {
+    if {![catch {tee -variable messages [list detailed_route -output_drc $::env(ASE_REPORTS)/eco_drc.rpt -droute_end_iter 64 -verbose 1]}]} {
       return [detailed_route_num_drvs]
     }
     set names {}

@@ -96,11 +96,19 @@ $(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb 
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
-# ECO on the routed top: repair on extracted parasitics, then incremental routing
+# ECO on the routed top: the routed top is extracted in a session of its own, then repaired on those
+# parasitics and routed again where it changed
+$(eval $(call ase_stamp,$(TOP_STAMPS)/extract.sha,$(TOP_BUILD)/6_route.odb $(TOP_DIR)/extract.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_route_slow.spef: $(TOP_STAMPS)/extract.sha
+	ASE_IN=$(TOP_BUILD)/6_route.odb ASE_SPEF_BASE=$(TOP_BUILD)/6_route $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/6_extract.log $(TOP_DIR)/extract.tcl
+$(TOP_BUILD)/6_route_fast.spef: $(TOP_BUILD)/6_route_slow.spef
+
 $(TOP_BUILD)/6_eco.odb: private ASE_THREADS = 8
-$(eval $(call ase_stamp,$(TOP_STAMPS)/eco.sha,$(TOP_BUILD)/6_route.odb $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco.sha,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/eco.sha
-	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV) \
+	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_route_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_route_fast.spef)
 
 $(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/finish.sha

@@ -51,6 +51,129 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Clock-pin slew must stay under 150 ps at typical, which the slow corner reads about 1.3 times higher. A tree
+# driver whose register sinks see more than 0.19 ns at the slow corner on the extracted wires is sized up once
+# (run top_route_pipelined: 272 ps at typical on a trunk net that also drives two antenna diodes and a register).
+set tree_cells [ase_cell_list clock_tree]
+set upsized [dict create]
+set slow_sinks {}
+proc eco_size_up {inst} {
+  upvar tree_cells tree_cells upsized upsized
+  set master [[$inst getMaster] getName]
+  set index [lsearch $tree_cells $master]
+  if {$index < 0 || $index == [llength $tree_cells] - 1 || [dict exists $upsized [$inst getName]]} {
+    return
+  }
+  replace_cell [$inst getName] [lindex $tree_cells [expr {$index + 1}]]
+  dict set upsized [$inst getName] $master
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set slow_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > 0.19} {
+          lappend slow_pins $pin
+        }
+      }
+    }
+  }
+  if {$worst > 0.19} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] eq [lindex $tree_cells end]} {
+      lappend slow_sinks {*}$slow_pins
+    } else {
+      eco_size_up $driver
+    }
+  }
+}
+puts "eco: [dict size $upsized] clock drivers sized up for slew"
+
+# A register whose driver is already the largest gets a leaf buffer of its own beside it (run
+# top_route_pipelined: a register on a trunk net, 236 ps at typical behind an sg13g2_buf_16).
+set leaf_buffers 0
+set leaf_master [[ord::get_db] findMaster [lindex $tree_cells 0]]
+foreach pin $slow_sinks {
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set clock_pin [$register findITerm [lindex [split [get_full_name $pin] /] end]]
+  set upper_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $leaf_master eco_clock_[incr leaf_buffers]]
+  set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+}
+puts "eco: $leaf_buffers registers given a leaf buffer of their own for slew"
+
+# Registers on port paths must lie within 0.5 ns of the mean clock arrival. The leaf drivers of those more than
+# 0.42 ns late at the slow corner are sized up once (5 registers 2 ps over the limit in run top_route_pipelined).
+set port_registers [dict create]
+set data_inputs [get_ports -quiet {smp_* srf_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+foreach pin [concat [sta::find_fanout_pins [sta::get_port_pins_error from $data_inputs] 1 1 0 0 0 0] \
+               [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+set before_skew [dict size $upsized]
+lassign [clock_arrival::measure core_clk] clock_name clock_pins clock_means
+set mean [dict get $clock_means slow]
+dict for {pin corners} $clock_pins {
+  if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  if {[dict get $corners slow] - $mean > 0.42e-9} {
+    set driver [[[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      eco_size_up [$driver getInst]
+    }
+  }
+}
+puts "eco: [expr {[dict size $upsized] - $before_skew}] leaf drivers of late port registers sized up"
+
+# Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
+# 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
+set moved 0
+set moved_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$load getLocation] load_x load_y
+    if {!$found || abs($pin_x - $load_x) + abs($pin_y - $load_y) < [ase_dbu 40]} {
+      continue
+    }
+    $load setLocation $pin_x $load_y
+    dict set moved_buffers [$load getName] 1
+    incr moved
+  }
+}
+puts "eco: $moved SRAM read-data buffers moved beside their pins"
+
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
@@ -101,7 +224,7 @@ dict for {name master} $masters {
   if {$inst eq "NULL"} {
     continue
   }
-  if {[[$inst getMaster] getName] eq $master} {
+  if {[[$inst getMaster] getName] eq $master && ![dict exists $moved_buffers $name]} {
     $inst setPlacementStatus LOCKED
   } else {
     incr resized

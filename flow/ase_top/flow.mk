@@ -110,9 +110,23 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/eco.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV) \
 	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_route_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_route_fast.spef)
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
+# A second round on the first round's extraction, with its reports in a folder of its own. The first round's
+# estimates for the nets that it changed were 0.08 ns short of their extraction (run top_route_pipelined).
+$(eval $(call ase_stamp,$(TOP_STAMPS)/extract_eco.sha,$(TOP_BUILD)/6_eco.odb $(TOP_DIR)/extract.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_eco_slow.spef: $(TOP_STAMPS)/extract_eco.sha
+	ASE_IN=$(TOP_BUILD)/6_eco.odb ASE_SPEF_BASE=$(TOP_BUILD)/6_eco $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/6_extract_eco.log $(TOP_DIR)/extract.tcl
+$(TOP_BUILD)/6_eco_fast.spef: $(TOP_BUILD)/6_eco_slow.spef
+
+$(TOP_BUILD)/6_eco2.odb: private ASE_THREADS = 8
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco2.sha,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco_slow.spef $(TOP_BUILD)/6_eco_fast.spef $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_eco2.odb: $(TOP_STAMPS)/eco2.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_eco.odb,$@,$(TOP_REPORTS)/eco2,$(TOP_ENV) \
+	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_eco_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_eco_fast.spef)
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco2.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/finish.sha
-	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_eco.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_eco2.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
 # the GDS, with the kit's cells and SRAMs and the partition's own layout merged in
 TOP_GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
@@ -127,7 +141,7 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_DIR)/stream
 .PHONY: top-global-route top-route top-eco top-finish
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/6_route.odb
-top-eco: $(TOP_BUILD)/6_eco.odb
+top-eco: $(TOP_BUILD)/6_eco2.odb
 top-finish: $(TOP_BUILD)/final/6_final.gds
 
 # project's own checks on the routed top

@@ -456,8 +456,8 @@ as both levels.
        facing pairs, closest 12.000 um
      - pass
    * - TM2.bR
-     - ``build/ase_top/final/6_final.gds``, run ``top_route_repaired``
-     - 5,435 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
+     - ``build/ase_top/final/6_final.gds``, run ``top_route_pipelined``
+     - 5,271 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
      - pass
    * - IR split, VDD
      - sign-off runs of the partition and of the top (run ``top_route_repaired``)
@@ -495,12 +495,17 @@ sign-off found.
 ``flow/ase_top/eco.tcl`` (``make top-eco``) repairs the routed top on its own extraction, which
 ``flow/ase_top/extract.tcl`` writes for both corners in a session of its own. Extraction in the ECO's session
 drops the router's patches from the wires, and the router then read the whole top back as unrouted (619,390
-violations in its first pass). The ECO reads the budgets again on the extracted tree, repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
+violations in its first pass). The ECO reads the budgets again on the extracted tree. It first sizes up each clock
+driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
+buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
+after the mean arrival, and moves each SRAM read-data buffer that repair placed more than 40 um away to beside its
+pin. It then repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
 margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
 keeps twice the added delay. Only new and resized cells are legalized. Nets whose pins changed or moved lose
 their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
 segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
-after. ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
+after. A second round runs the same script on the first round's extraction, because the first round's estimates
+for the nets that it changed fell short of their extraction (reports in ``reports/eco2``). ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
 capacitance, and ``flow/ase_top/stream.py`` writes the GDS with the kit's cells, the SRAMs and the partition's own
 layout merged in.
 
@@ -639,8 +644,8 @@ netlist. Each case also checks that the fault of another case is absent from its
 Results
 ~~~~~~~
 
-The runs below read the routed top of run ``top_route_repaired`` (``6_final.v`` with its slow and fast SPEF) and
-the routed partition, whose netlist is written again from its database with the antenna diodes kept
+The runs below read the routed top of run ``top_route_pipelined`` (``6_final.v`` with its slow and fast SPEF)
+and the routed partition, whose netlist is written again from its database with the antenna diodes kept
 (``make build/ase_part/9_final_diodes.v``), since its flow netlist leaves them out while its SPEF names them.
 
 .. list-table::
@@ -651,24 +656,24 @@ the routed partition, whose netlist is written again from its database with the 
      - Hold WNS, TNS, violating (ns)
      - Boundary setup, hold (ns)
    * - ``func``, slow
-     - -1.005, -35.373, 92
-     - -1.096, -200.856, 543
-     - 0.606, -0.015
+     - -0.035, -0.035, 1
+     - 0.025, 0, 0
+     - 0.640, 0.340
    * - ``func``, fast
-     - 3.319, 0, 0
-     - -0.421, -123.295, 529
-     - 3.705, -0.032
+     - 3.437, 0, 0
+     - -0.041, -0.057, 5
+     - 4.149, 0.131
    * - ``shift``, slow
-     - 0.996, 0, 0
-     - -1.096, -200.857, 543
-     - 17.744, -0.016
+     - 1.941, 0, 0
+     - 0.025, 0, 0
+     - 17.439, 0.340
    * - ``shift``, fast
-     - 5.775, 0, 0
-     - -0.421, -123.295, 529
-     - 21.638, -0.032
+     - 6.015, 0, 0
+     - -0.041, -0.057, 5
+     - 21.538, 0.131
 
-Setup matches the top's sign-off to the picosecond, since its worst paths lie in the top. Most hold misses start
-at input ports (``smp_data``, ``scan_in``). Their budgets count from the mean clock arrival, and flat, that mean
-takes in the partitions' registers too, so it moves and with it every input's hold requirement. The sign-off run,
-which times the partitions by their views, reads hold -0.671 ns at slow and -0.267 ns at fast on the same layout.
-The misses at the partition boundary are 0.015 to 0.032 ns.
+Setup matches the top's sign-off to the picosecond, since the worst path lies in the top. The hold misses start
+at input ports (``scan_in[2]``, ``smp_data``). Their budgets count from the mean clock arrival, and flat, that
+mean takes in the partitions' registers too, so it moves and with it every input's hold requirement. The sign-off
+run, which times the partitions by their views, meets hold at every corner on the same layout. The partition
+boundary meets setup and hold by at least 0.131 ns.

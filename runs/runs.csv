@@ -42,3 +42,10 @@ top_route_repaired,03f99db,ase_top,placement,-0.908,-13.914,-0.671,,,
 top_route_repaired,03f99db,ase_top,clock tree,-0.617,-5.550,0.049,,,1091917
 top_route_repaired,03f99db,ase_top,global route,-1.048,-26.539,-0.034,0,,1132899
 top_route_repaired,03f99db,ase_top,extracted,-1.005,-35.373,-0.256,0,0,1132899
+top_route_pipelined,92a892c,ase_top,placement,0.076,0.000,-0.681,,,
+top_route_pipelined,92a892c,ase_top,clock tree,-0.086,-0.086,0.043,,,1084886
+top_route_pipelined,92a892c,ase_top,global route,-0.177,-0.179,-0.262,0,,1125218
+top_route_pipelined,92a892c,ase_top,detailed route,,,,0,0,1125218
+top_route_pipelined,92a892c,ase_top,extracted before ECO,-0.166,-0.433,-0.427,0,0,1125218
+top_route_pipelined,92a892c,ase_top,extracted after ECO round 1,-0.054,-0.054,0.048,0,0,1126577
+top_route_pipelined,92a892c,ase_top,extracted after ECO round 2,-0.035,-0.035,0.057,0,0,1127002

@@ -501,7 +501,8 @@ buffer where the driver is already the largest, sizes up the leaf drivers of por
 after the mean arrival, and moves each SRAM read-data buffer that repair placed more than 40 um away to beside its
 pin. It then repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
 margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
-keeps twice the added delay. Only new and resized cells are legalized. Nets whose pins changed or moved lose
+keeps twice the added delay. A setup path within 0.05 ns of its limit that runs through a long hold delay cell
+gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. Only new and resized cells are legalized. Nets whose pins changed or moved lose
 their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
 segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
 after. A second round runs the same script on the first round's extraction, because the first round's estimates

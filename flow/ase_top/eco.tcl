@@ -218,6 +218,29 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $patched delay cells on endpoints that hold repair left"
 
+# A setup path within 0.05 ns of its limit that runs through a long hold delay cell gets the shortest one in its
+# place, where the hold slack through it keeps 0.35 ns. Setup repair read such a path met on its estimates in both
+# rounds of run top_route_pipelined, and extraction read it 0.035 ns short (an image bank's data pin behind two
+# sg13g2_dlygate4sd3_1, with 0.54 ns of hold slack at the fast corner).
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells [get_full_name [$pin instance]]]
+    if {[get_property $cell ref_name] ni {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}} {
+      continue
+    }
+    if {[get_property $pin slack_min] > 0.35} {
+      replace_cell [get_full_name [$pin instance]] sg13g2_dlygate4sd1_1
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped delay cells on setup misses made shorter"
+
 set resized 0
 dict for {name master} $masters {
   set inst [$block findInst $name]

@@ -1,0 +1,143 @@
+Top timing closure
+==================
+
+Run ``top_route_pipelined``: ``make top-finish`` from synthesis with the flow of commit 92a892c (4 threads,
+detailed routing and both ECO rounds at 8), then ``signoff run -j 8 --record signoff/ase_top.toml`` and the
+project's own scripts on its final database and GDS.
+
+Cause
+-----
+
+Run ``top_route_repaired`` missed setup by 1.005 ns and hold by 0.671 ns. Three groups of paths held the setup
+misses, 45 to 65 gates deep: the image combine (bank and field selects of the stored word, then the carry-save
+rows and the adder into the banks' data pins), the envelope's Booth products (eight rows added by a chain of
+adders) and the spline (operand negation into the divider, the rounded quotient's increment and negation, the
+multiplier's rounding increment). Synthesis maps with the area script, which recovers area on every path up to
+the depth of the longest one, so each of these also set the depth that shorter logic was allowed to grow to.
+
+The hold misses had a different cause. The port budgets count from the mean clock arrival, which the SDC measures
+when it is read, and the flow read it before the tree's wires had parasitics. Repair thus met budgets that were up
+to 0.46 ns off at the sample-bus inputs. The useful-skew step also looked for port registers among only the 5,000
+worst input paths, most of them from ``scan_en``, and delayed the ``scan_in[3]`` chain head by 2 ns.
+
+Fixes
+-----
+
+* The stored pixel's 16-bit field is registered from the read word a cycle ahead of the combine, which now reads
+  three cycles before the write. The combine's cycle holds only the carry-save rows and one adder, as the
+  specification asks.
+* Booth rows, group products and filter sums are reduced in carry-save form before one carry-propagate add
+  (``ase_carry_save_sum``).
+* The spline negates the divider's operand in a register stage of its own, registers the rounded quotient
+  magnitude, rounds the multiplier's product in two cycles and sums the diagonal term in carry-save form. The
+  longest solve grows from 10,634 to 11,080 cycles.
+* Each stage after the tree reads the SDC again once the tree's wires have parasitics. The useful-skew step takes
+  the fanout of every data input and the fanin of every output as port registers.
+* An ECO stage repairs the routed top on its own extraction (``flow/ase_top/extract.tcl``, ``eco.tcl``).
+
+The ECO first extracted in its own session. Extraction drops the router's patches from the wires, and the router
+then read the whole top back as unrouted:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 619390.
+   Short            21840      3 317132  24007      9  42072
+
+With the extraction in a session of its own, the same ECO routed to 0 violations in four passes. Before that, on
+the previous run's database, the router also stopped on segments at the partitions' pins and the ports that it
+can't read back from a stored database (DRT-1010 on 44 nets, more at each retry). Those 2,330 nets lose their
+wires in the ECO and are routed again from their guides.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS, slow and fast (ns)
+     - Other
+   * - Placement
+     - +0.076 (-0.908 before)
+     - 0
+     - -0.681
+     - band -0.42 ns met
+   * - Clock tree, repaired
+     - -0.086 (-0.617)
+     - -0.086
+     - +0.043, +0.051
+     -
+   * - Global route, before repair
+     - -0.747
+     - -8.006
+     - -0.695, -0.401
+     - overflow 0
+   * - Global route, repaired
+     - -0.177 (-1.048)
+     - -0.179
+     - -0.262, -0.216
+     - overflow 0
+   * - Detailed route
+     -
+     -
+     -
+     - 0 violations, 0 antenna nets, 22 minutes
+   * - Extracted, before the ECO
+     - -0.166
+     - -0.433
+     - -0.427, -0.181
+     - hold misses at the boundary registers behind the partitions' delay chain
+   * - ECO, first round
+     - +0.024 on its estimates
+     -
+     - +0.056
+     - 4 clock drivers and 26 leaf drivers sized up, 17 SRAM read-data buffers moved, 120 cells resized, 434
+       nets and 2,313 edge nets routed again, 0 violations, 0 antenna nets
+   * - Extracted, after the first round
+     - -0.054
+     - -0.054
+     - +0.149, +0.048
+     -
+   * - ECO, second round
+     - +0.03 on its estimates
+     -
+     -
+     - 1 register given its own leaf buffer, 18 leaf drivers sized up, 22 cells resized, 56 nets and 2,348 edge
+       nets routed again, 0 violations, 0 antenna nets
+   * - Extracted, after the second round (final)
+     - -0.035
+     - -0.035
+     - +0.160, +0.057
+     - 1,127,002 um2 of cells
+
+An earlier ECO without the clock and SRAM steps ended at +0.021 ns setup and +0.059 ns hold, and its sign-off run
+passed slack and antenna but missed clocks (clock-pin slew 272 ps at typical on a register of a trunk net with two
+antenna diodes, and five port registers 2 ps past 0.5 ns from the mean arrival) and electrical (71 fF on two
+factor-SRAM read-data pins, whose buffer repair had placed 210 um away). The clock and SRAM steps cured both, and
+cost the setup margin: the one path left, from a boundary register into image bank 2's data pin, runs through two
+``sg13g2_dlygate4sd3_1`` that hold repair put there against the bank's early clock. Setup repair in each round
+read it met on its estimates, and the extraction read it 0.035 ns short. A trial third round with one more step, which swaps
+such a delay cell for ``sg13g2_dlygate4sd1_1`` where 0.35 ns of hold slack remains, ran on the final database in a
+scratch folder (4 threads, 17 minutes): it swapped one cell, routed to 0 violations, and its own extraction read
+setup +0.034 ns (the bank pin +0.438 ns), hold +0.154 ns at slow and +0.056 ns at fast, in the flow's timing. The
+step is in ``flow/ase_top/eco.tcl`` since the commit after this run, and no sign-off has run on its result.
+
+The top's own logic is 48,850 cells at synthesis (7,327 registers).
+
+Own scripts on the final top: cell lists pass (the diode on a clock net is now counted as a load), the scan shift
+passes through all five chains, TopMetal2 spacing passes (closest 12 um), the floorplan check passes, and the
+top's views and the hand-off of both levels are written. Flat timing misses setup at slow by the sign-off's
+0.035 ns and hold at fast by 0.041 ns on 5 input-port paths (``scan_in[2]``, ``smp_data``), whose budgets count
+from the flat mean arrival; the boundary meets setup and hold by at least 0.131 ns. RC correlation fails: Metal2
+-19.1%, Metal3 -14.6% and Metal4 +36.8% against extraction, 499 of 500 endpoints within 0.25 ns
+(``u_regs.gate_start[8]/RESET_B`` +0.606 ns), and 32 nets that the ECO removed have no extracted capacitance. The
+layer scaling taken from the previous run did not carry over, since global routing assigns layers differently
+from run to run.
+
+Sign-off
+--------
+
+SIGNOFF_RESULT
+

@@ -460,12 +460,12 @@ as both levels.
      - 5,271 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
      - pass
    * - IR split, VDD
-     - sign-off runs of the partition and of the top (run ``top_route_repaired``)
-     - partition 0.090%, top 0.100%, together 0.190%
+     - sign-off runs of the partition and of the top (run ``top_route_pipelined``)
+     - partition 0.090%, top 0.061%, together 0.152%
      - pass
    * - IR split, VSS
      - as above
-     - partition 0.078%, top 0.068%, together 0.147%
+     - partition 0.078%, top 0.078%, together 0.156%
      - pass
 
 Clock-pin slew

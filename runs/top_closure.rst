@@ -139,5 +139,20 @@ from run to run.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run -j 8 --record signoff/ase_top.toml`` on the final database and GDS, 86 minutes:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 236 s
+         fail setup/func/slow_1p08V_125C: -0.035305 ns (at least 0), u_boundary2.psum_data[2]$_DFF_P_/Q to
+         u_image.u_bank2.u_macro/A_DIN[63]; 1 of 15725 endpoints miss
+   OPEN  rtl          4 of 6 items passed, 1166 s
+   PASS  drc          3 of 3 items passed, 3960 s
+   SIGNOFF OPEN ase_top (not signed off): 28 passed; open: rtl, slack
+
+Hold is met at every corner (+0.061 ns), and clocks, electrical, antenna, lvs, ir (0.061% on VDD, 0.078% on VSS),
+power (186.38 mW) and levels pass. The run wrote its figures to ``runs/signoff.csv``. The mutant check passed with
+two survivors, a carry bit of the centre tap's carry-save rows stuck at 0 and bit 0 of the normals' square-root
+step counter inverted, which the bench does not reach and which want better tests. The IR split with the
+partition's run passes (0.152% on VDD, 0.156% on VSS together).
 

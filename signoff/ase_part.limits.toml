@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 12400
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1022100

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 98000
 
 [limits]
 ir_drop_pct = 2.0
@@ -59,3 +59,7 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_imaging_cycles"
 max = 24640
+
+[[goal]]
+figure = "die_area_um2"
+max = 8157700

@@ -19,17 +19,32 @@ Levels
    * - Level
      - Module
      - Copies
+     - First estimate
+     - First synthesis
+     - RTL freeze
      - Planned cells
+     - Ceiling (``cells``)
+     - Outline (``die_area_um2``)
      - Sign-off configuration
    * - Partition
      - ``ase_part``
      - ``u_part0`` to ``u_part3``
      - 14,000
+     - 6,170
+     - 6,170
+     - 6,200
+     - 12,400
+     - 1,638.72 x 623.70 um, at most 1,022,100 um2
      - ``signoff/ase_part.toml``
    * - Top
      - ``ase_top``
      - 1
      - 17,000 of its own
+     - about 37,500 of its own
+     - 48,850 of its own
+     - 49,000 of its own
+     - 98,000
+     - 3,497.76 x 2,332.26 um, at most 8,157,700 um2
      - ``signoff/ase_top.toml``
 
 The partition is hardened once and placed four times. Partition ``p`` takes channels ``16p`` to ``16p+15``. The
@@ -40,7 +55,10 @@ multiplier for each tap and throughput does not depend on it. It is set to 11, t
 own cell count nearest the planned 17,000. At the first synthesis the post-processing block alone took 27,582
 cells at 11 taps, 32,775 at 15 and 43,132 at 23 (about 1,300 cells a tap, most of them partial-product adders),
 so the top's own logic is about 37,500 cells at 11 taps, more than twice the estimate. The partition took 6,170
-logic cells against 14,000. The counts are recorded in ``runs/``.
+logic cells against 14,000, and the timing work up to RTL freeze brought the top to 48,850. The four partitions and
+the top together hold about 73,500 cells, the total that the block was planned at, but split differently from the
+first estimates, so the planned sizes are corrected to these counts and the ceilings on ``cells`` are twice them.
+From RTL freeze each level's outline is held by a goal on its die area. The counts are recorded in ``runs/``.
 
 Data flow and cycle budget
 --------------------------
@@ -240,6 +258,39 @@ between them. Each bank's four lanes and read registers sit against that bank's 
 edge within the band, on Metal3. The width follows from two banks side by side (2 x 784.48 um plus margins), and
 the height from 52% standard-cell utilization, counted as standard-cell area at placement over the core less the
 macros and their halos.
+
+With this logic the partition cannot reach 2:1 at 52%. Synthesis gives 144,169 um2 of cells, scan adds 24,850 and
+repair is allowed 6%, so 179,160 um2 are expected at placement and need 344,540 um2 of free core. Each bank with
+its halos (30 um beside, 10 um along its pin edge) keeps 814.48 x 201.34 um, 655,950 um2 for the four. The
+arrangements of the four banks give these outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Core width
+     - Core height
+     - Aspect
+   * - Two side by side on the north and south edges (used)
+     - 1,629.12 um
+     - 616.14 um
+     - 2.63:1
+   * - Four in one column
+     - 814.48 um
+     - about 1,228 um
+     - about 1.5:1 (tall)
+   * - Four in one row
+     - 3,257.92 um
+     - about 307 um
+     - about 10.6:1
+   * - Turned 90 degrees, two on the west and two on the east edge
+     - about 614 um
+     - 1,629.12 um
+     - 2.65:1 (tall)
+
+A 2:1 outline with two banks side by side would need about 349,000 um2 of cells at placement, twice this logic, or
+a utilization of 27%. The used arrangement keeps each bank's lanes at its pin edge and the shortest delay chain, so
+the partition stays at 2.63:1 (1,638.72 x 623.70 um die), and the target is listed as open.
 
 Power
 -----

@@ -42,8 +42,10 @@ test: model-test unit xprop checks-test function-top function-part part-ci top-s
 top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
 	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth
 
-# full rebuild and sign-off of every level; the IR split reads both levels' runs
-signoff: part-signoff top-signoff handoff
+# Full rebuild and sign-off of every level. The IR split reads both levels' runs. A failing check stops none of
+# the others, and the target fails at the end if any did.
+signoff:
+	$(MAKE) -k part-signoff part-checks top-signoff top-checks handoff
 
 clean:
 	rm -rf build/*

@@ -611,9 +611,11 @@ Some lines of the top's SDC match more, or mean more, when the partitions are ne
      - Flat
    * - Port budgets, ``at_mean_arrival``
      - mean clock arrival over the top's 7,077 ``core_clk`` registers
-     - mean over 13,941 registers, with the partitions'. With the clock tree and estimated top wires the mean
-       falls from 3.887 to 3.763 ns at the slow corner and from 1.857 to 1.792 ns at the fast one, and the budgets
-       move with it. ``reg_clk`` has no registers in the partitions.
+     - the same mean. Read flat, ``at_mean_arrival`` would take in the partitions' registers as well (13,941 in
+       all) and move the mean from 3.887 to 3.763 ns at the slow corner and from 1.857 to 1.792 ns at the fast
+       one. The budgets are the top's interface, whose port registers all lie in the top, so the script reads the
+       mode's SDC through a copy that calls ``at_top_mean_arrival``, which takes the mean over the top's own
+       registers only.
    * - ``set_max_capacitance`` on ``get_cells -filter "ref_name =~ RM_IHPSG13_*"``
      - the four SRAMs of the top
      - the same four in the hierarchical OpenSTA session. A netlist linked into one module (OpenROAD's

@@ -212,9 +212,66 @@ if {$top_spef ne "" && $top_missing} {
 # so the two clocks need no common period.
 suppress_msg 1010
 
+# Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off, where the
+# partitions are seen through their views. Flat, at_mean_arrival would take in the partitions' registers too and
+# move every port's budget, so the mode's SDC is read through a copy that calls at_top_mean_arrival instead.
+proc at_top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[lindex [split [sta::get_full_name $pin] /] 0] in $::partitions} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {![dict size $times]} {
+    error "at_top_mean_arrival: $name reaches no register of the top"
+  }
+  set top_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    if {[lindex [split $label /] 0] in $::partitions} {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      if {[dict exists $top_means $corner]} {
+        set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+      }
+    }
+    lappend ranked [list $off $label $pin]
+  }
+  if {![llength $ranked]} {
+    error "at_top_mean_arrival: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+
+set source_file [open $::env(FLAT_SDC)]
+set sdc_text [read $source_file]
+close $source_file
+set calls [regsub -all {\mat_mean_arrival\M} $sdc_text at_top_mean_arrival sdc_text]
+figure sdc_mean_arrival_calls $calls
+set flat_sdc $reports/[file tail $::env(FLAT_SDC)]
+set flat_file [open $flat_sdc w]
+puts -nonewline $flat_file $sdc_text
+close $flat_file
+
 # The mode's constraints, after the tree so that port budgets count from the built clock.
 set ::clock_tree_built 1
-set text [captured sdc.log "read_sdc $::env(FLAT_SDC)"]
+set text [captured sdc.log "read_sdc $flat_sdc"]
 set sdc_warnings [warnings $text]
 figure sdc_warnings [llength $sdc_warnings]
 foreach line $sdc_warnings {
@@ -243,8 +300,7 @@ foreach line [split $text "\n"] {
 }
 figure check_setup_findings $findings
 
-# Port budgets count from the mean clock arrival over every register, which now includes the partitions'
-# registers. The mean over the top's own registers is what the top's sign-off sees.
+# mean arrival over every register and over the top's own, which the port budgets count from
 set latencies [::clock_arrival::latencies]
 foreach clock {core_clk reg_clk} {
   set means [lindex [::clock_arrival::measure $clock] 2]

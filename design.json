@@ -50,7 +50,7 @@
       "+test=minreset +seed=1",
       "+test=frames +case=impulse +readback=1",
       "+test=frames +case=edges +readback=1",
-      "+test=frames +case=none_found,one_point,two_points,alternating,coefficients",
+      "+test=frames +case=none_found,one_point,two_points,alternating,coefficients,silence",
       "+test=errors +case=single"
     ]
   },

@@ -140,6 +140,14 @@ usual threshold.
      - Transmit element 32 with the scaled filters above, 31, 40 and 31 columns found. Inverting any of the 240
        coefficient bits changes the words of frame 0, and likewise of frame 1. The settings of frames 1 and 2
        are written during their own capture.
+   * - ``silence``
+     - 2 x 1
+     - no
+     - Transmits without echoes or noise, so every pixel is 0, with ``ENV_SHIFT`` and ``THRESHOLD`` at 0. Frame 0
+       has the scaled pair of the ``coefficients`` case and frame 1 its inverse, written during the frame's
+       capture. Every product must be exactly 0 and no column is found. A negative Booth digit of a zero pixel
+       gives a row of ones that only its increment cancels, so the carries run through the whole width of the
+       product's adder rows, and because every other pixel is 0, a magnitude of 1 anywhere would be found.
 
 Reference model
 ---------------
@@ -232,8 +240,9 @@ Runs
 ~~~~
 
 Each run is one entry of the bench's plusargs in ``design.json``. The cycles are those of ``clk`` to the end of
-the run. The seconds are Verilator wall-clock times on RTL built with ``--assert``, one run at a time: 22.8 s for
-all ten, measured while other builds loaded the machine.
+the run. The seconds are wall-clock times of the bench as ``signoff run signoff/ase_top.toml --only bench,coverage``
+builds it (Verilator 5.046), one run at a time: 30.9 s for all ten, measured with a load average of about 1.5 from
+other jobs. That sign-off run reported 18.5 s of RTL simulation for the ten runs.
 
 .. list-table::
    :header-rows: 1
@@ -245,20 +254,20 @@ all ten, measured while other builds loaded the machine.
    * - ``+test=workload +case=workload``
      - Three frames of four transmits sent as soon as ``smp_ready`` allows, every word compared, imaging time
        measured over 9 transmits.
-     - 351,807
-     - 4.0
+     - 352,129
+     - 5.9
    * - ``+test=frames +case=single +readback=1``
      - Four single-transmit frames back to back, then the image read back.
-     - 266,249
-     - 3.1
+     - 266,571
+     - 4.0
    * - ``+test=backpressure +case=backpressure``
      - ``srf_ready`` low after 1 to 6 words of each frame until ``STATUS`` shows the next frame imaged and
        waiting, then 1,000 cycles more (``smp_ready`` must stay low, no envelope pass may run). The last frame is
        stalled for 3,000 cycles. After the stall ``srf_ready`` is random in frame 0 and toggles every cycle in
        frame 1. In frame 2 it is high for one cycle after each stall of 1 to 40 cycles, and stays low for 200
        cycles more while the last word is offered.
-     - 118,930
-     - 1.2
+     - 119,323
+     - 1.9
    * - ``+test=settings +case=settings``
      - The writes of ``regs.hex`` during capture, and besides them: reads of ``ID``, ``STATUS`` and the settings
        during every capture; every imaging setting written with other values and restored during every imaging;
@@ -266,42 +275,42 @@ all ten, measured while other builds loaded the machine.
        pass; a refused image read during every imaging (0, ``ERROR.READBACK``, ``RB_ADDR`` advanced by 2),
        followed by a read past the image, which must return 0 without a refusal and advance ``RB_ADDR`` by 2.
        Before the first frame, writes to addresses without a register and to the read-only registers.
-     - 198,349
-     - 2.0
+     - 198,536
+     - 2.9
    * - ``+test=resets +case=single``
      - ``rst_n`` alone during capture (the remaining beats still sent), during imaging (with a write held over
        the reset) and during streaming (asserted with ``clk`` stopped), each followed by a register access in the
        first ``reg_clk`` cycle after the reset; ``reg_rst_n`` alone while ``reg_ack`` is high during imaging,
        followed by an access in the first ``reg_clk`` cycle; then a frame that must stream complete.
-     - 111,262
-     - 1.0
+     - 111,627
+     - 1.7
    * - ``+test=minreset +seed=1``
      - Six minimum-length resets (3 cycles of their own clock) after random traffic on all ports: ``rst_n``
        alone, ``reg_rst_n`` alone and both. Then each reset asserted in every ``clk`` cycle of a register
        access, from ``reg_req`` to one cycle past the fall of ``reg_ack``: ``rst_n`` on writes and reads,
        ``reg_rst_n`` and both on writes. After each reset a register is written and read back and ``smp_ready``
        must rise within 40 cycles of ``CTRL.RUN``.
-     - 43,691
-     - 0.3
+     - 44,363
+     - 0.6
    * - ``+test=frames +case=impulse +readback=1``
      - One transmit, image compared.
-     - 173,132
-     - 1.6
+     - 173,453
+     - 2.3
    * - ``+test=frames +case=edges +readback=1``
      - One frame of two transmits, image compared.
-     - 199,784
-     - 2.9
-   * - ``+test=frames +case=none_found,one_point,two_points,alternating,coefficients``
-     - The five cases in turn, with a core reset between them.
-     - 369,292
-     - 4.9
+     - 200,111
+     - 3.0
+   * - ``+test=frames +case=none_found,one_point,two_points,alternating,coefficients,silence``
+     - The six cases in turn, with a core reset between them.
+     - 439,640
+     - 6.9
    * - ``+test=errors +case=single``
      - 16 beats while ``smp_ready`` is low; a transmit with ``smp_first`` again on beat 600, followed by 600
        more beats (``FIRST`` and ``DROPPED``, and the frame must equal the case's frame 0); a whole transmit
        offered during imaging; a transmit with an extra beat in the cycle after every 97th beat and gaps of 2 to
        4 cycles (``SPACING`` alone, and the frame must equal frame 1); then a plain transmit.
-     - 113,055
-     - 1.8
+     - 113,372
+     - 1.9
 
 The register accesses set the length of the runs with an image, because each read of ``RB_DATA`` takes about 33
 ``clk`` cycles from ``reg_req`` to the fall of ``reg_ack``.
@@ -323,15 +332,23 @@ fail.
 Mutants
 -------
 
-At the top level the bench catches 30 of 30 drawn mutants and 20 of 20 in control logic (the run of
-``make function-top``). At the partition level it catches 28 of 30 and 19 of 20, one of them proved equivalent. The
-three survivors change nothing that the interface specifies, so no test of specified behaviour can catch them:
+At the top level the bench catches 29 of 30 drawn mutants and 20 of 20 in control logic (``signoff run
+signoff/ase_top.toml --only mutants`` with the ``silence`` case in the bench). One more mutant of the first draw
+was proved equivalent and one was set aside, and two of the control draw were proved equivalent. At the partition
+level the run of ``make function-part`` catches 28 of 30 and 19 of 20, one of them proved equivalent. That run has
+its own list of bench runs, without the ``silence`` case, and was not repeated. The four survivors change nothing
+that the interface specifies, so no test of specified behaviour can catch them:
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Why no specified behaviour changes
+   * - ``ase_serial_root.sv`` (normals): ``steps[0]`` inverted on the hold path
+     - The step count toggles its lowest bit while the root is neither starting nor running. Every start loads
+       0 into it, and it is read only while the root runs, which follows a start without a gap, so the root and
+       ``done`` are unchanged. The proof was still undecided when its time ran out, and every bench run passed
+       with the change made by hand in a copy of the RTL.
    * - ``ase_part_issue.sv``: ``swap`` never reset
      - A swap held through a core reset only copies the shadow chain into the chain. The chain and shadow are
        undefined after a core reset, and the top always loads 64 shadow values and swaps before its first pixel.
@@ -345,6 +362,15 @@ three survivors change nothing that the interface specifies, so no test of speci
 
 A mutant of the stream's fetch credit at the top once lowered the stream's rate without losing, repeating or
 reordering a word. The interface states no stream rate, so that case is not checked.
+
+Before the ``silence`` case was added, the same draw left one more top mutant. In the last carry-save level of the
+centre tap's product (``ase_carry_save_sum.sv``, under ``g_group_i[0]``), bit 8 of the carry row lost its terms
+``a & b`` and ``a & c``. These terms can be 1 only when one of the centre coefficient's four lowest Booth digits is
+not zero. The full-scale pair has a centre coefficient of 2,048, whose rows are 0 below bit 10. The scaled pair of
+the ``coefficients`` case does set them in frames 1 and 2, but the error moves no first peak there. Frame 1 of
+``silence`` has a centre coefficient of -64 on zero pixels, which sets them in every pixel. With the mutation the
+in-phase sum is -256 throughout, and every column is found at row 95 instead of none. The draw above and a bench
+run on a copy of the RTL with the mutation made by hand both fail from the first word of that frame.
 
 Scan shift at the top
 ---------------------

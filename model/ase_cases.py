@@ -343,6 +343,29 @@ def coefficients_case(taps):
     return Case("coefficients", 3, 1, writes, echoes, False, taps)
 
 
+def silence_case(taps):
+    """Transmits of zero samples under the scaled pair of the coefficients case and then under its inverse.
+
+    Every product of a zero pixel must come out exactly zero. A negative Booth digit then leaves a row of ones
+    that only its increment cancels, so carries run through every column of the product's adder rows.
+    """
+    setup = standard_setup([32])
+    echoes = [[(0, 0, 0, 0, 0)] * model.CHANNELS for _ in range(2)]
+
+    post = base_post(taps)
+    post["coef_i"], post["coef_q"] = coarse_filter(taps)
+
+    # threshold 0 finds a pixel of any non-zero magnitude, because every other magnitude is zero
+    post["env_shift"] = 0
+    post["threshold"] = 0
+    writes = setup_writes(setup, post, 1)
+
+    # frame 1: every coefficient inverted, written during its capture
+    writes += [(4, model.COEF_I + k, ~c & 0xFFFF) for k, c in enumerate(post["coef_i"])]
+    writes += [(4, model.COEF_Q + k, ~c & 0xFFFF) for k, c in enumerate(post["coef_q"]) if k > 0]
+    return Case("silence", 2, 1, writes, echoes, False, taps)
+
+
 def settings_case(taps):
     rng = np.random.default_rng(9)
     wave = wavelet()
@@ -388,6 +411,7 @@ def build_cases(taps=model.ENV_TAPS):
         settings_case(taps),
         surface_case("backpressure", taps, [32], 3, False, 10),
         coefficients_case(taps),
+        silence_case(taps),
     ]
 
 

@@ -268,8 +268,8 @@ def fresh(tmp_path_factory):
 
 
 def test_case_files_match_generation(fresh):
-    # ir_split holds the inputs of the IR split check's own test, not a model case
-    committed = sorted(p.name for p in CASES.iterdir() if p.is_dir() and p.name != "ir_split")
+    # a model case has a meta.hex; the other folders hold the inputs of the layout checks' own tests
+    committed = sorted(p.name for p in CASES.iterdir() if (p / "meta.hex").exists())
     assert committed == sorted(fresh)
     for name, (_, files, _) in fresh.items():
         assert sorted(p.name for p in (CASES / name).iterdir()) == sorted(files)

@@ -222,7 +222,8 @@ puts "eco: $patched delay cells on endpoints that hold repair left"
 # place, where the hold slack through it keeps 0.35 ns. Setup repair read such a path met on its estimates in both
 # rounds of run top_route_pipelined, and extraction read it 0.035 ns short (an image bank's data pin behind two
 # sg13g2_dlygate4sd3_1, with 0.54 ns of hold slack at the fast corner).
-set swapped 0
+# The cells are gathered first, since a path found before a swap is no longer valid after it.
+set shortened {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -234,12 +235,14 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
       continue
     }
     if {[get_property $pin slack_min] > 0.35} {
-      replace_cell [get_full_name [$pin instance]] sg13g2_dlygate4sd1_1
-      incr swapped
+      dict set shortened [get_full_name [$pin instance]] 1
     }
   }
 }
-puts "eco: $swapped delay cells on setup misses made shorter"
+foreach name [dict keys $shortened] {
+  replace_cell $name sg13g2_dlygate4sd1_1
+}
+puts "eco: [dict size $shortened] delay cells on setup misses made shorter"
 
 set resized 0
 dict for {name master} $masters {

@@ -35,7 +35,7 @@ TOP_ENV := ASE_SDC=$(TOP_FLOW_SDC) \
 
 # Synthesis in ORFS, with the partition as a black box. The SDC is left out of the stamp, because synthesis
 # takes only the period from it and config.mk gives that.
-$(eval $(call ase_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_DIR)/synth_registers.tcl $(ASE_CELL_LISTS) $(ASE_PART_LEF) $(ASE_PART_SLOW_LIB)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_DIR)/config.mk $(ASE_CELL_LISTS) $(ASE_PART_LEF) $(ASE_PART_SLOW_LIB)))
 
 $(TOP_BUILD)/synth/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so a parallel make runs
@@ -177,12 +177,9 @@ top-rc: $(TOP_BUILD)/final/6_final.odb
 top-ir-split:
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
 
-top-signoff: top-finish
+top-signoff: top-finish top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
 	$(MAKE) top-ir-split
-
-.PHONY: top-checks
-top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
 
 # hand-off views of the top and the gathered views of both levels
 include $(TOP_DIR)/views.mk

@@ -177,9 +177,12 @@ top-rc: $(TOP_BUILD)/final/6_final.odb
 top-ir-split:
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
 
-top-signoff: top-finish top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
+top-signoff: top-finish
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
 	$(MAKE) top-ir-split
+
+.PHONY: top-checks
+top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
 
 # hand-off views of the top and the gathered views of both levels
 include $(TOP_DIR)/views.mk

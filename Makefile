@@ -29,6 +29,8 @@ xprop:
 checks-test:
 	$(KLAYOUT_PYTHON) tests/tm2_spacing/run.py
 	$(PYTHON) tests/ir_split/run.py
+	$(PYTHON) tests/rc_correlation/run.py
+	$(PYTHON) tests/stage_margins/run.py
 
 function-top:
 	signoff run signoff/ase_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_top.function

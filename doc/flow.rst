@@ -478,6 +478,60 @@ Every endpoint met the global-route band, and none fails sign-off. The worst end
 route to the flow's extraction, and sign-off read the same 0.964 ns at the slow corner with its own extraction.
 The fast corner's hold slack is 0.034 ns in sign-off and 0.015 ns in the flow.
 
+Band derivation
+~~~~~~~~~~~~~~~
+
+``scripts/stage_margins.py`` (``make part-margins``) takes the 500 worst endpoints of the flow's extracted timing
+(``final_endpoints.txt``, slow corner) and compares their setup slack at each stage with it. An endpoint's shift is
+its stage slack less its extracted slack, so a positive shift means that the stage was optimistic. The band
+proposed for a stage is the worst shift, rounded up to 0.05 ns. An endpoint missing from a stage's list of 1,000 a
+path group is given the list's 1,000th slack, which makes its shift a lower bound. The script fails when an
+endpoint that met the global-route band in use has negative extracted slack, and when a stage writes no endpoint
+list. ``tests/stage_margins/run.py`` (in ``make checks-test``) sees it pass on a good case and fail on an endpoint
+that met the global-route band with negative extracted slack, a missing placement list, an unreadable line, a
+placement list that is too short and a missing final list.
+
+Placement and the clock tree write no list yet, so ``make part-margins`` fails. It asks for ``ase_write_endpoints
+place`` in ``place.tcl`` (which must then source ``report.tcl``) and ``ase_write_endpoints cts`` in
+``cts_repair.tcl``. The figures of those two stages below come from a separate timing session on
+``5_place.odb`` and ``6_cts.odb`` with the stages' own parasitics, whose worst slacks (0.923 and 1.057 ns) equal
+the stage reports. The run is the clean build of 25 December 2026, commit 643f68a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Band in use (ns)
+     - Mean shift (ns)
+     - 95th percentile (ns)
+     - Worst shift (ns)
+     - Proposed band (ns)
+   * - Placement
+     - -0.42
+     - -0.020
+     - +0.389
+     - at least +0.891
+     - +0.90
+   * - Clock tree
+     - +0.10
+     - +0.074
+     - +0.696
+     - +0.766
+     - +0.80
+   * - Global route
+     - 0.00
+     - -0.001
+     - +0.102
+     - +0.219
+     - +0.25
+
+No endpoint has negative extracted slack, so none that met the global-route band fails. The worst slack was 1.057 ns
+after the tree and 0.993 ns at global route, so no setup repair after placement acted on these endpoints. The
+placement and clock-tree shifts are therefore the drift of paths left alone, and the bands in use at those stages
+rely on the repair that follows them. No repair follows global routing, so its band must cover the whole shift to
+extraction. The worst shift there, +0.219 ns on ``u_slice0/bank_address[0]``, exceeds the band of 0 ns in use, and a
+global-route band of 0.25 ns is proposed.
+
 RC correlation
 --------------
 
@@ -489,19 +543,121 @@ routed partition. Only the capacitance changes. It is read by the global-route s
 the clock tree use the platform's single-layer wire estimate. The fit and its check are in the run record
 "Partition RC correlation".
 
-``scripts/rc_correlation.py`` measures the correlation from four tables that the stages write into
-``build/ase_part/reports``: the wire capacitance and the route guides' length on each layer of every signal net
-with more than 100 um of guides, after global routing (``global_route_net_caps.txt``) and after extraction at the
-slow corner (``final_net_caps.txt``), and the setup slack of the worst 1,000 endpoints at the slow corner from
-both (``global_route_endpoints.txt``, ``final_endpoints.txt``). A net counts toward the layer that holds most of
-its guides. The script fails when a layer's total differs from extracted by more than 8%, or when one of the 500
-worst extracted endpoints differs from its global-route slack by more than 0.25 ns or is missing from the
-global-route list. It was seen to fail on the first routed partition, with the platform's table.
+Measurement
+~~~~~~~~~~~
 
-On the final run every layer is within 8% (Metal2 +4.3%, Metal3 +0.1%, Metal4 -7.5%, Metal5 +0.9%), and 498 of
-the 500 worst endpoints are within 0.25 ns, with a mean difference of -0.001 ns. The two misses, -0.296 and
--0.279 ns, are the test-enable pins of two clock gates, ends of the ``scan_en`` tree that no sign-off mode times.
-They are listed in ``signoff/pending``.
+``make part-rc`` runs two scripts on the finished partition. ``scripts/rc_layers.py`` (``openroad -python``) reads
+the global-route and final databases and the slow corner's SPEF, and writes ``reports/rc_nets.txt`` with one line
+for every signal net that has more than 100 um of route. The line holds the net's routed length on each layer and
+its vias from the final wires, its guide length on each layer, its summed resistance and total capacitance from the
+SPEF, and its estimate from ``global_route_net_caps.txt``. A guide's length is its long side less one gcell
+(7.2 um), which is the route from the centre of its first gcell to that of its last, so a via guide counts nothing.
+The SPEF's total of a net is its wire capacitance to ground and in coupling, without pin capacitance.
+
+``scripts/rc_correlation.py`` shares each net's extracted capacitance over its layers by routed length times the
+fitted capacitance a um of each layer (see below), and the net's global-route estimate (``estimate_parasitics
+-global_routing`` at the slow corner) by guide length times the table's capacitance a um. Each layer's sum must be
+within 8% of extracted. A layer that holds under 1% of the extracted capacitance is listed but not judged. A share
+by length alone ignores that Metal5 runs beside the grid's straps and would move capacitance from Metal5 to Metal2
+and Metal4 (Metal5 then reads +8.9%). The extractor's own segments cannot be read a layer, because one segment
+runs from node to node across vias and layers. The endpoint part is unchanged: each of the 500 worst extracted
+endpoints must be in the global-route list and within 0.25 ns of its slack there.
+
+The same script fits the layer table to the extraction. Each net's extracted capacitance is fitted to its routed
+length on each layer, and its summed resistance to its routed length on each layer and its vias on each cut layer,
+by non-negative least squares over the same nets. The capacitance fit has no via term, because the global-route
+estimate has no via capacitance, so each layer's figure takes in the capacitance of its vias. The script prints
+the result as ``set_layer_rc`` lines, with the fit's residual, the standard error of each capacitance and the error
+that the same nets would read with it.
+
+``tests/rc_correlation/run.py`` (in ``make checks-test``) runs the script on small cases in
+``tests/cases/rc_correlation``. It passes on the good case and fails, as expected, with a layer table 15% low on
+Metal3, an endpoint 0.31 ns off, a net without extraction, an unreadable field and missing endpoint lists.
+
+Results
+~~~~~~~
+
+The clean build of 25 December 2026, commit 643f68a, has 1,655 signal nets over 100 um, all with guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Guide length (um)
+     - Routed length (um)
+     - Estimate (fF)
+     - Extracted (fF)
+     - Error
+   * - Metal2
+     - 36,369
+     - 40,313
+     - 4,885
+     - 6,508
+     - -24.9%
+   * - Metal3
+     - 142,129
+     - 144,059
+     - 27,350
+     - 26,470
+     - +3.3%
+   * - Metal4
+     - 32,119
+     - 32,753
+     - 3,907
+     - 4,651
+     - -16.0%
+   * - Metal5
+     - 222,912
+     - 221,887
+     - 51,139
+     - 49,433
+     - +3.5%
+   * - All
+     - 433,529
+     - 439,012
+     - 87,281
+     - 87,062
+     - +0.3%
+
+The detailed router keeps the layers of global routing, except that routed Metal2 is 11% longer than its guides.
+The table in use fails on Metal2 and Metal4. It was fitted with each net's whole capacitance put into the layer
+that holds most of its guides, which is not a per-layer figure. The fit of this run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (kohm/um)
+     - Capacitance (pF/um)
+     - Capacitance in use (pF/um)
+   * - Metal2
+     - 4.378E-04
+     - 1.605E-04
+     - 1.215E-04
+   * - Metal3
+     - 4.401E-04
+     - 1.814E-04
+     - 1.807E-04
+   * - Metal4
+     - 4.360E-04
+     - 1.407E-04
+     - 1.163E-04
+   * - Metal5
+     - 4.400E-04
+     - 2.230E-04
+     - 2.247E-04
+
+Each via of Via1 to Via4 fits at 20 ohm. The capacitance residual is 9.7 fF rms, 18.5% of the mean net, because
+coupling depends on the neighbours. The standard errors are 4.9% on Metal2, 1.4% on Metal3, 5.7% on Metal4 and
+0.6% on Metal5. The resistance residual is 0.9 ohm rms (0.2%), since the kit's extraction rules
+give Metal2 to Metal5 the same 0.44 ohm/um. The platform's resistances in use are 1.4 to 5.8 times that. With the
+fitted capacitances the same nets read Metal2 -0.9%, Metal3 +3.7%, Metal4 +1.6% and Metal5 +2.7%.
+
+498 of the 500 worst endpoints are within 0.25 ns, with a mean difference of -0.001 ns. The worst slack is
+0.993 ns at global route and 0.964 ns extracted. The two misses, -0.296 and -0.279 ns, are the test-enable pins of
+two clock gates (``u_slice1/u_gate_chain`` and ``u_slice1/u_gate_shadow``), ends of the ``scan_en`` tree that no
+sign-off mode times, and they are listed in ``signoff/pending``. ``make part-rc`` therefore fails on this run, on
+Metal2, Metal4 and those two endpoints.
 
 Scan shift simulation
 ---------------------

@@ -510,6 +510,98 @@ for the nets that it changed fell short of their extraction (reports in ``report
 capacitance, and ``flow/ase_top/stream.py`` writes the GDS with the kit's cells, the SRAMs and the partition's own
 layout merged in.
 
+RC correlation
+~~~~~~~~~~~~~~
+
+``make top-rc`` measures the top as the partition is measured (see "RC correlation" in the implementation flow
+chapter), from ``5_global_route.odb``, ``final/6_final.odb`` and ``final/6_final_slow.spef``. The ECO rounds
+between global routing and the final database resize cells and route changed nets again, so nets are matched by
+name. A net that the ECO created has no guides and is left out, and the script gives the count.
+
+The final database of the clean build of 25 December 2026, commit 643f68a, was not yet written when these figures
+were taken. They compare global routing with the extraction of the routed database before the ECO
+(``6_route.odb``, ``6_route_slow.spef``), over 10,599 signal nets of more than 100 um, so the endpoint part is not
+measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Guide length (um)
+     - Routed length (um)
+     - Estimate (fF)
+     - Extracted (fF)
+     - Error
+   * - Metal2
+     - 573,879
+     - 586,547
+     - 67,607
+     - 98,363
+     - -31.3%
+   * - Metal3
+     - 1,024,427
+     - 1,046,982
+     - 162,193
+     - 190,333
+     - -14.8%
+   * - Metal4
+     - 545,083
+     - 560,205
+     - 165,277
+     - 115,825
+     - +42.7%
+   * - Metal5
+     - 877,802
+     - 870,093
+     - 168,875
+     - 186,384
+     - -9.4%
+
+Every layer is outside 8%. The table in use was scaled a layer by one run's ratios under the earlier measure, and
+Metal4 was raised by 1.57 where this measure finds it too high. The router keeps the layers of global routing
+within 3%. The fit over the same nets gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (kohm/um)
+     - Capacitance (pF/um)
+     - Capacitance in use (pF/um)
+   * - Metal2
+     - 4.366E-04
+     - 1.655E-04
+     - 1.085E-04
+   * - Metal3
+     - 4.402E-04
+     - 1.783E-04
+     - 1.487E-04
+   * - Metal4
+     - 4.386E-04
+     - 2.067E-04
+     - 3.003E-04
+   * - Metal5
+     - 4.394E-04
+     - 2.169E-04
+     - 1.899E-04
+
+Each via fits at 20 ohm. The capacitance residual is 14.1 fF rms (25.2% of the mean net), with standard errors
+of 1.0% or less on every layer. With the fitted table the same nets read Metal2 +4.8%, Metal3 +2.2%, Metal4 -1.8%
+and Metal5 +3.5%. Metal2, Metal3 and Metal5 fit within 4% of the partition's figures, while Metal4 reads 47%
+higher at the top.
+
+Stage margins
+~~~~~~~~~~~~~
+
+``make top-margins`` derives the bands as the partition's do (see "Stage guard bands" in the implementation flow
+chapter). The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``),
+and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl`` (0 ns).
+Placement lists only its 100 worst endpoints (``place_worst_endpoints.rpt``) and the clock-tree stage none, so the
+target fails until ``place.tcl`` sources ``flow/ase_part/report.tcl`` and calls ``ase_write_endpoints place``, and
+``cts_repair.tcl`` calls ``ase_write_endpoints cts``. Unlike the partition, the top repairs setup again in the ECO
+on extracted parasitics, so its global-route band need not cover the whole shift to extraction. No margins are
+given yet, because they need the final database.
+
 Flat timing
 -----------
 

@@ -137,14 +137,22 @@ part-scan-shift: $(PART_BUILD)/9_final.odb
 	$(PYTHON) $(ASE_ROOT)/scripts/scan_shift_part.py --netlist $(PART_BUILD)/9_final.v --out $(PART_BUILD)/scan_shift
 
 part-rc: $(PART_BUILD)/9_final.odb
-	$(PYTHON) $(ASE_ROOT)/scripts/rc_correlation.py --reports $(PART_REPORTS)
+	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/rc_layers.py --global-route $(PART_BUILD)/7_global_route.odb \
+	  --final $(PART_BUILD)/9_final.odb --spef $(PART_BUILD)/9_final_slow.spef \
+	  --estimates $(PART_REPORTS)/global_route_net_caps.txt --out $(PART_REPORTS)/rc_nets.txt
+	$(PYTHON) $(ASE_ROOT)/scripts/rc_correlation.py --nets $(PART_REPORTS)/rc_nets.txt \
+	  --layer-rc $(PART_DIR)/layer_rc.tcl --reports $(PART_REPORTS)
+
+.PHONY: part-margins
+part-margins: $(PART_BUILD)/9_final.odb
+	$(PYTHON) $(ASE_ROOT)/scripts/stage_margins.py --reports $(PART_REPORTS) --flow $(PART_DIR)
 
 # The sign-off command runs whether or not the project's own checks pass, and they run whether or not it passes.
 .PHONY: part-checks
 part-signoff: $(PART_BUILD)/9_final.gds $(PART_BUILD)/views/ase_part.lef
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_part.toml
 
-part-checks: part-scan-shift part-rc
+part-checks: part-scan-shift part-rc part-margins
 
 part-clean:
 	rm -rf $(PART_BUILD)

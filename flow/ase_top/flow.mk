@@ -171,7 +171,15 @@ top-tm2-spacing: $(TOP_BUILD)/final/6_final.gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TOP_BUILD)/final/6_final.gds
 
 top-rc: $(TOP_BUILD)/final/6_final.odb
-	$(PYTHON) scripts/rc_correlation.py --reports $(TOP_REPORTS)
+	$(OPENROAD) -python -exit scripts/rc_layers.py --global-route $(TOP_BUILD)/5_global_route.odb \
+	  --final $(TOP_BUILD)/final/6_final.odb --spef $(TOP_BUILD)/final/6_final_slow.spef \
+	  --estimates $(TOP_REPORTS)/global_route_net_caps.txt --out $(TOP_REPORTS)/rc_nets.txt
+	$(PYTHON) scripts/rc_correlation.py --nets $(TOP_REPORTS)/rc_nets.txt --layer-rc $(TOP_DIR)/layer_rc.tcl \
+	  --reports $(TOP_REPORTS)
+
+.PHONY: top-margins
+top-margins: $(TOP_BUILD)/final/6_final.odb
+	$(PYTHON) scripts/stage_margins.py --reports $(TOP_REPORTS) --flow $(TOP_DIR)
 
 # the IR split reads both levels' sign-off runs
 top-ir-split:
@@ -182,7 +190,7 @@ top-signoff: top-finish
 	$(MAKE) top-ir-split
 
 .PHONY: top-checks
-top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc
+top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-margins
 
 # hand-off views of the top and the gathered views of both levels
 include $(TOP_DIR)/views.mk

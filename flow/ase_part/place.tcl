@@ -141,6 +141,8 @@ ase_report place [list \
 
 tee -file $::env(ASE_REPORTS)/place_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 3}
 tee -file $::env(ASE_REPORTS)/place_paths.rpt -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -digits 3}
+source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+ase_write_endpoints place
 
 write_verilog [string map {.odb.partial .v} $::env(ASE_OUT)]
 ase_write

@@ -153,6 +153,7 @@ top_check_constraints
 estimate_parasitics -placement
 ase_report_stage cts
 ase_report_paths cts
+ase_write_endpoints cts
 
 write_verilog [string map {.odb.partial .v} $::env(ASE_OUT)]
 ase_write

@@ -59,6 +59,8 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
 }
 close $worst
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/place_hold_paths.rpt
+source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+ase_write_endpoints place
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

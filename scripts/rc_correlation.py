@@ -21,6 +21,9 @@ def read_layer_rc(path):
         for line in file:
             if not line.strip().startswith("set_layer_rc"):
                 continue
+            # via resistance has no part in the wire capacitance
+            if re.match(r"\s*set_layer_rc\s+-via\s+\S+\s+-resistance\s+[-+0-9.eE]+\s*$", line):
+                continue
             match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$", line)
             if not match:
                 raise Unreadable(f"{path}: unparsed line '{line.strip()}'")

@@ -31,6 +31,7 @@ checks-test:
 	$(PYTHON) tests/ir_split/run.py
 	$(PYTHON) tests/rc_correlation/run.py
 	$(PYTHON) tests/stage_margins/run.py
+	sh tests/handoff/run.sh
 
 function-top:
 	signoff run signoff/ase_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ase_top.function

@@ -1,91 +1,330 @@
 Integration notes
 =================
 
-The block is handed over as one hardened top level, ``ase_top``, with the four ``ase_part`` copies inside it.
-``make top-finish`` writes the top's GDS, netlist, DEF and SPEF for each corner into ``build/ase_top/final/``, and
-the partition's LEF and Liberty views for the slow, typical and fast corners are in ``build/ase_part/views/``. The
-SDC of each mode is in ``constraints/``. The top's own LEF and Liberty views, and one target that gathers every
-view, are not written yet.
+``ase_top`` is placed in the chip as one hard macro of 3,497.76 by 2,332.26 um. It holds the four ``ase_part``
+copies, the three image banks, the factor SRAM and the top logic, and it has one supply domain at 1.2 V. The chip
+sees only ``ase_top``. The partition's files are handed over as well, because the top's GDS and netlist instantiate
+them.
 
-Placement in the chip
----------------------
+Hand-off
+--------
 
-The sample bus and the surface stream are on the north edge, in the order of the acquisition block's and the
-focusing stage's pins, so both neighbours must sit north of the block. ``clk`` and ``rst_n`` enter on the north
-edge above the spine, the register port on the west edge, and the test ports on the south edge at the foot of the
-spine. Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry the block's grid, and the chip's grid must join
-the block's TopMetal2 straps.
-
-Clocks and resets
------------------
-
-``clk`` is the 120 MHz core clock and ``reg_clk`` the 25 MHz register port clock, asynchronous to it. Each reset
-is asserted asynchronously and released inside the block, so the chip's reset controller only needs to hold each
-one for at least three cycles of its own clock with that clock running. In test mode both synchronizers are
-bypassed, so the chip's test controller drives the resets directly.
-
-The port budgets of the specification are counted from the mean clock arrival at the port registers. The chip's
-clock tree must therefore deliver ``clk`` to the block's clock pin with the insertion delay that the block's
-Liberty view gives.
-
-Clock-domain crossings
-----------------------
-
-The register port is the only interface between ``clk`` and ``reg_clk``. The request and the acknowledge each
-pass through a two-stage synchronizer, and the address, write flag, write data and read data are held still in
-registers without reset while the handshake is busy, so no data bit is synchronized on its own. The reset pins are
-the only asynchronous inputs. The table lists every crossing, and the block's sign-off configuration lists each one
-with its scheme.
+``make handoff`` gathers both levels into ``build/handoff/ase_part`` and ``build/handoff/ase_top``. It checks every
+file before it copies any, and fails without leaving a hand-off when a file is missing, empty or older than the
+routed database it comes from (for a view, GDS or netlist the level's final database, for the parasitics and the
+top's netlist the database that the finishing stage read). ``MANIFEST.txt`` names the run, the commit and whether
+the checkout differed from it, the routed databases with their dates, and every file's SHA-256, size and the target
+that wrote it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
-     - From
-     - To
-     - Scheme
-   * - Request
-     - ``reg_clk``
-     - ``clk``
-     - Two-stage synchronizer
-   * - Acknowledge
-     - ``clk``
-     - ``reg_clk``
-     - Two-stage synchronizer
-   * - Address, write flag, write data
-     - ``reg_clk``
-     - ``clk``
-     - Held, read only while the synchronized request is high and the core is idle
-   * - Read data
-     - ``clk``
-     - ``reg_clk``
-     - Held, taken into ``reg_rdata`` in the cycle in which the synchronized acknowledge ends the access
-   * - ``rst_n``
-     - pin
-     - ``clk`` and ``reg_clk``
-     - Reset synchronizer in each domain. The one in ``reg_clk`` keeps ``reg_ack`` low while the core is in
-       reset.
-   * - ``reg_rst_n``
-     - pin
-     - ``reg_clk``
-     - Reset synchronizer
+   * - File (in each level's folder)
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout with the kit's cells and SRAMs merged in. The top's also holds the partition's.
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins, and obstructions on every layer the level uses
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing view of each corner, written from the routed database with its parasitics
+   * - ``LEVEL.v``
+     - Final netlist without fill cells. The antenna diodes are kept, since the parasitics name them.
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics, at 1.12, 1.00 and 0.88 times the kit's nominal capacitance
+   * - ``constraints/LEVEL_func.sdc``, ``_shift.sdc``
+     - Constraints of each mode. The partition's source ``constraints/ase_part_ports.sdc``, which is included.
 
-The block's constraints bound every path between the two clocks to one ``clk`` period (8.333 ns, clock latency
-ignored) and check no hold on them. A flat timing run at chip level must keep that bound rather than cut the
-paths with clock groups or false paths, which would leave the crossings untimed.
+.. list-table:: Corners
+   :header-rows: 1
 
-In shift mode ``test_mode`` hands both reset pins straight to the registers, so the chip's test controller must
-hold them inactive while it shifts.
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+
+Every SDC sources ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, which sets each
+port budget from the mean clock arrival at the block's registers. That file is named in the manifest with its
+checksum and is not copied.
+
+Outline and pins
+----------------
+
+The block must be placed in orientation R0, with its north edge toward the acquisition block and the focusing
+stage, because the north pins follow their pin order. The outline is 3,497.76 by 2,332.26 um with its origin at
+the lower left. The rows stop 10.08 um inside the east and west edges and 11.34 um inside the north and south
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Place (um)
+   * - North, west half
+     - Metal4
+     - ``smp_valid``, ``smp_first``, ``smp_ready``, then the sample bytes in channel order 0, 16, 32, 48, 1, 17,
+       33, 49 and so on, bit 0 of each byte first, up to ``smp_data[455]`` (channel 56, bit 7)
+     - x 66.24 to 1,736.64 at a pitch of 5.76, 291 pins
+   * - North, above the spine
+     - Metal4
+     - ``clk``, ``rst_n``
+     - x 1,744.32 and 1,753.92
+   * - North, east half
+     - Metal4
+     - the rest of the sample bytes from ``smp_data[72]`` (channel 9, bit 0) to ``smp_data[511]``, then
+       ``srf_valid``, ``srf_ready``, ``srf_last``, ``srf_data[0]`` to ``srf_data[63]``
+     - x 1,761.12 to 3,431.52 at a pitch of 5.76, 291 pins
+   * - West, south to north
+     - Metal3
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[7]``, ``reg_wdata[0]`` to
+       ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+     - y 1,609.86 to 1,992.90 at a pitch of 5.04, 77 pins
+   * - South, west to east
+     - Metal4
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
+     - x 1,722.72 to 1,775.52 at a pitch of 4.8, 12 pins
+
+Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of the clean build of commit
+643f68a, which every later stage keeps.
+
+The block uses Metal1 to Metal5 for signals, and TopMetal1 and TopMetal2 for its grid. Its abstract obstructs all
+seven layers over the outline, so no chip wire may cross the block, and chip routing must go around it.
 
 Power
 -----
 
-The block takes 1.2 V on ``VDD`` and ``VSS``. Its static IR-drop budget is 3% of the supply, of which 2.0% is used
-in the top and 1.0% inside each partition, measured from the block's TopMetal2 straps. The chip's grid must keep its
-own drop to the block's straps within what remains of the chip's budget.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supply
+     - ``VDD`` 1.2 V and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside.
+   * - Supply pins
+     - TopMetal2 straps running east to west, 8 um wide, x 10.08 to 3,487.68: 39 ``VSS`` (centres at y 21.34
+       + 60n) and 38 ``VDD`` (y 41.34 + 60n), 12 um apart
+   * - Grid below
+     - TopMetal1 straps 2.2 um wide at a 37.8 um pitch in the top's own region, Metal5 straps over the SRAMs,
+       Metal1 rails, and TopMetal2 to TopMetal1 vias onto each partition's TopMetal1 pins
+   * - Static drop budget
+     - 3% of the supply on each rail, shared as 1.0% inside a partition and 2.0% in the top, counted from the
+       TopMetal2 straps
+   * - Static drop measured (estimate)
+     - 0.152% on ``VDD`` and 0.156% on ``VSS``, both levels together (partition 0.090% and 0.078%, top 0.061%
+       and 0.078%; runs ``part_signoff_pass`` and ``top_route_pipelined``)
+   * - Power at the workload (estimate)
+     - 186.38 mW, about 155 mA (run ``top_route_pipelined``)
+
+The whole 3% lies inside the block, so the drop of the chip's own grid up to the straps must come out of the
+chip's budget. The chip's grid must join every strap. Because TopMetal2 is the kit's top metal and the block
+obstructs it, the joins must be made at the strap ends along the east and west edges. TopMetal2 lines wider than
+5 um must keep 5 um apart where they run side by side for over 50 um (the kit's TM2.bR), chip straps beside the
+block's included. The drop and power figures are estimates, because the SRAMs' currents come from their
+abstract Liberty models and the activity from one testbench workload.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``core_clk``
+     - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - 40 ns, asynchronous
+
+The clocks are balanced inside the block. The chip must time the block by its Liberty view, whose setup, hold and
+clock-to-output arcs are counted from the clock pins and include the block's insertion delay. The insertion delay
+of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view,
+and is listed below once the clean build's views have been checked against its database (``make
+top-view-check``).
+
+.. list-table:: Insertion delay, ``clk`` rising (ns)
+   :header-rows: 1
+
+   * - Level
+     - slow
+     - typ
+     - fast
+   * - ``ase_top``
+     - not yet written
+     - not yet written
+     - not yet written
+   * - ``ase_part``, inside the top
+     - 1.392 to 1.815
+     - 0.903 to 1.167
+     - 0.620 to 0.780
+
+The partition's figures are from its views of the clean build of commit 643f68a, which ``make part-view-check``
+found equal to its routed database with parasitics at every corner (600 figures a corner, largest difference
+0.7 ps against a tolerance of 20 ps).
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - Sample bus, in and out
+     - ``core_clk``
+     - 3.75 ns
+     - 16 ns
+   * - Surface stream, in and out
+     - ``core_clk``
+     - 3.3 ns
+     - 16 ns
+   * - Register port, in and out
+     - ``reg_clk``
+     - 20 ns
+     - 16 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``core_clk``
+     - 3.333 ns
+     - 16 ns
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``reg_clk``
+     - 16 ns
+     - 16 ns
+
+A budget is the largest external delay that the block was closed against, counted from the mean clock arrival at
+its registers. Every minimum external delay is 0 ns, every input is taken as driven by ``sg13g2_buf_4``, and every
+output as loaded with 15 fF. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns.
+
+The views are written without the on-chip variation derates (5%) of the constraints. The chip's derate applies to
+the view's delays but not to its setup and hold checks, so the block's own variation on the paths from its inputs
+is not in them. In the partition's views this variation comes to 230 ps of setup and 125 ps of hold on ``rst_n``,
+and up to 125 ps of setup and of hold on the other inputs, at the slow corner (53 to 90 ps at the fast corner,
+``make part-view-check``). The chip must allow that much margin at the block's inputs, or time the block from its
+netlist and parasitics.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - ``clk``
+     - 3 cycles of ``clk``, with ``clk`` running
+     - every core register, and with them capture, imaging, post-processing and streaming. ``smp_ready``,
+       ``srf_valid`` and ``srf_last`` fall at once. The image and surface buffer contents are undefined until
+       the next frame. A register access in progress is held until the core leaves reset.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 3 cycles of ``reg_clk``, with ``reg_clk`` running
+     - the register port's handshake. ``reg_ack`` falls at once and the access in progress is abandoned. The core
+       and its registers are not affected.
+
+Both resets are active low, asserted asynchronously, and released through a two-stage synchronizer in their own
+domain. They may be asserted and released in any order. The constraints bound the path from ``rst_n`` by
+4.167 ns and from ``reg_rst_n`` by 20 ns in ``func``, with no hold check, so the chip need not time the release.
+In test mode (``test_mode`` high) both synchronizers are bypassed and the pins act directly. The exact outcome of
+each reset at the ports is given in the Interface chapter, section Clocks and resets.
+
+Registers and crossings
+-----------------------
+
+The register map is given in the Interface chapter, section Register map, the readback of the image and the
+surface points in section Readback, and the handshake in section Register port. The register port is the only
+path between ``reg_clk`` and ``clk``. Its request and acknowledge pass through two-stage synchronizers, and its
+address, data and read data are held stable while they cross. The constraints bound every path between the two
+clocks to 8.333 ns with no hold check. A chip-level run must keep that bound rather than cut the paths with clock
+groups or false paths.
 
 Scan
 ----
 
-There are five scan chains. Chains 0 to 3 are clocked by ``clk`` and chain 4 by ``reg_clk``. ``scan_en`` selects
-shift, and ``test_mode`` bypasses the reset synchronizers. Both must be held at 0 in functional operation.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In, out
+     - Registers
+     - Order
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 3,523 (chain 0), 3,524 (chains 1 to 3)
+     - 1,811 or 1,812 top registers, then chain k of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``
+       (428 each)
+   * - 4
+     - ``reg_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 80
+     - top registers only
+
+The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of the clean build of
+commit 643f68a. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
+``clk`` and ``reg_clk`` at 40 ns. The longest chain thus loads in 3,524 cycles (141 us). ``scan_en`` is also the test
+enable of every clock gate. In functional operation ``scan_en`` and ``test_mode`` must be held low. The shift was
+simulated through all five chains on the routed top of run ``top_route_pipelined``
+(``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
+
+SRAM test
+---------
+
+The block holds 20 SRAMs: 16 capture banks (``RM_IHPSG13_1P_512x64_c2_bm_bist``, four in each partition), three
+image banks of the same macro and the factor SRAM (``RM_IHPSG13_1P_64x64_c2_bm_bist``). Every macro sits behind
+``ase_sram_512x64`` or ``ase_sram_64x64``, which tie its BIST port inactive (``A_BIST_EN``, ``A_BIST_CLK`` and every
+other ``A_BIST_*`` input low) and ``A_DLY`` high. No port reaches these pins, and the macros hold no scan
+registers. The image banks and the surface words can be read through the register port's readback when the block
+is idle. The capture banks and the factor words are reached only through the processing.
+
+Sign-off decks
+--------------
+
+The sign-off command runs the kit's KLayout DRC deck (main and extra rules) on each level's GDS and compares a
+Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as black boxes compared at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - DRC
+     - LVS
+     - Verdict
+   * - ``ase_part``
+     - ``part_signoff_pass``
+     - pass
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``top_route_pipelined``
+     - pass, 3 of 3 items, 66 minutes
+     - pass
+     - SIGNOFF OPEN, 28 checks pass. Setup misses by 0.035 ns on one path into image bank 2, and the
+       comparison of the final netlist with the RTL is open.
+
+Not run
+-------
+
+* the kit's density rules, and metal fill, which the chip must add;
+* sign-off, the hand-off and the top's view check on the clean build of commit 643f68a, whose top was still being
+  built when these notes were written;
+* ATPG, fault coverage and any SRAM test, since the BIST ports are tied off;
+* dynamic voltage drop and electromigration;
+* timing of the block in the chip, with the chip's clock tree and wires.

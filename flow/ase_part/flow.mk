@@ -152,7 +152,26 @@ part-margins: $(PART_BUILD)/9_final.odb
 part-signoff: $(PART_BUILD)/9_final.gds $(PART_BUILD)/views/ase_part.lef
 	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_part.toml
 
-part-checks: part-scan-shift part-rc part-margins
+part-checks: part-scan-shift part-rc part-margins part-view-check
 
 part-clean:
 	rm -rf $(PART_BUILD)
+
+# Each Liberty view against the routed database with its parasitics, one corner a session. Every corner runs, and
+# the target fails after the last if any missed.
+PART_VIEW_CHECK_INPUTS ?= $(PART_BUILD)/views/ase_part.lef
+PART_VIEW_CHECK_VIEWS ?= $(PART_BUILD)/views
+PART_VIEW_CHECK_REPORTS ?= $(PART_REPORTS)
+
+.PHONY: part-view-check
+part-view-check: $(PART_VIEW_CHECK_INPUTS)
+	@mkdir -p $(PART_VIEW_CHECK_REPORTS)
+	@status=0; \
+	for corner in $(PART_VIEW_CORNERS); do \
+	  ASE_IN=$(PART_BUILD)/9_final.odb ASE_SPEF=$(PART_BUILD)/9_final$$([ $$corner = typ ] || echo _$$corner).spef \
+	    ASE_VIEW=$(PART_VIEW_CHECK_VIEWS)/ase_part_$$corner.lib ASE_VIEW_CORNER=$$corner \
+	    ASE_REPORTS=$(PART_VIEW_CHECK_REPORTS) $(PART_VIEW_ENV) \
+	    $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_VIEW_CHECK_REPORTS)/view_check_$$corner.log \
+	    $(ASE_ROOT)/scripts/check_views.tcl || status=1; \
+	done; \
+	exit $$status

@@ -190,7 +190,7 @@ top-signoff: top-finish
 	$(MAKE) top-ir-split
 
 .PHONY: top-checks
-top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-margins
+top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-margins top-view-check
 
 # hand-off views of the top and the gathered views of both levels
 include $(TOP_DIR)/views.mk

@@ -34,51 +34,68 @@ $(TOP_VIEWS)/ase_top.lef: $(TOP_STAMPS)/views.sha
 # the same runs write the Liberty view of each corner
 $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/ase_top_$(corner).lib): $(TOP_VIEWS)/ase_top.lef
 
-# Hand-off of both levels. Every file is given as source=name, the name under build/handoff.
+# Each Liberty view against the routed top with its parasitics, one corner a session, as for the partition
+TOP_VIEW_CHECK_INPUTS ?= $(TOP_VIEWS)/ase_top.lef
+TOP_VIEW_CHECK_VIEWS ?= $(TOP_VIEWS)
+TOP_VIEW_CHECK_REPORTS ?= $(TOP_REPORTS)
+
+.PHONY: top-view-check
+top-view-check: $(TOP_VIEW_CHECK_INPUTS)
+	@mkdir -p $(TOP_VIEW_CHECK_REPORTS)
+	@status=0; \
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  ASE_IN=$(TOP_FINAL).odb ASE_SPEF=$(TOP_FINAL)$$([ $$corner = typ ] || echo _$$corner).spef \
+	    ASE_VIEW=$(TOP_VIEW_CHECK_VIEWS)/ase_top_$$corner.lib ASE_VIEW_CORNER=$$corner \
+	    ASE_REPORTS=$(TOP_VIEW_CHECK_REPORTS) $(TOP_VIEW_ENV) \
+	    $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_VIEW_CHECK_REPORTS)/view_check_$$corner.log \
+	    $(ASE_ROOT)/scripts/check_views.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off of both levels. Every file is given as source=name=producer=references: its name under
+# build/handoff, the make target and stage script that write it, and the files that it must not be older than.
 HANDOFF := $(ASE_ROOT)/build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+HANDOFF_RUN ?=
+comma := ,
 
 # every mode's SDC of level $(1), with the files that they source
 handoff_sdcs = $(sort $(foreach mode,$(HANDOFF_MODES),$(ASE_ROOT)/constraints/$(1)_$(mode).sdc) $(wildcard $(ASE_ROOT)/constraints/$(1)_*.sdc))
+handoff_sdc_files = $(foreach sdc,$(call handoff_sdcs,$(1)),$(sdc)=$(1)/constraints/$(notdir $(sdc))=repository=)
 
-# $(1) level, $(2) LEF and Liberty folder, $(3) final database without its suffix, $(4) netlist
-handoff_files = $(2)/$(1).lef=$(1)/$(1).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib=$(1)/$(1)_$(corner).lib) \
-                $(4)=$(1)/$(1).v \
-                $(foreach corner,$(HANDOFF_CORNERS),$(call final_spef,$(3),$(corner))=$(1)/$(1)_$(corner).spef) \
-                $(3).gds=$(1)/$(1).gds \
-                $(foreach sdc,$(call handoff_sdcs,$(1)),$(sdc)=$(1)/constraints/$(notdir $(sdc)))
+# The finish stage writes the netlist and parasitics before it moves its database into place, so they are dated
+# against the stage's input. The partition's flow netlist leaves out the antenna diodes, which its GDS holds and
+# its parasitics name, so the hand-off takes the netlist written again with them.
+PART_FINAL := $(PART_BUILD)/9_final
+HANDOFF_PART_FILES := \
+  $(PART_BUILD)/views/ase_part.lef=ase_part/ase_part.lef=part-views:flow/ase_part/views.tcl=$(PART_FINAL).odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PART_BUILD)/views/ase_part_$(corner).lib=ase_part/ase_part_$(corner).lib=part-views:flow/ase_part/views.tcl=$(PART_FINAL).odb) \
+  $(PART_FINAL)_diodes.v=ase_part/ase_part.v=build/ase_part/9_final_diodes.v=$(PART_FINAL).odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call final_spef,$(PART_FINAL),$(corner))=ase_part/ase_part_$(corner).spef=part-finish:flow/ase_part/finish.tcl=$(PART_BUILD)/8_route.odb) \
+  $(PART_FINAL).gds=ase_part/ase_part.gds=part-finish:flow/ase_part/stream.py=$(PART_FINAL).odb \
+  $(call handoff_sdc_files,ase_part)
 
-# The partition's flow netlist leaves out the antenna diodes, which its GDS holds and its parasitics name, so the
-# hand-off takes the netlist written again with them.
-HANDOFF_FILES := $(call handoff_files,ase_part,$(PART_BUILD)/views,$(PART_BUILD)/9_final,$(PART_BUILD)/9_final_diodes.v) \
-                 $(call handoff_files,ase_top,$(TOP_VIEWS),$(TOP_FINAL),$(TOP_FINAL).v)
-HANDOFF_NAMES := $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
+# The top's views read the partition's, and its GDS holds the partition's layout.
+HANDOFF_TOP_FILES := \
+  $(TOP_VIEWS)/ase_top.lef=ase_top/ase_top.lef=top-views:flow/ase_top/views.tcl=$(TOP_FINAL).odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/ase_top_$(corner).lib=ase_top/ase_top_$(corner).lib=top-views:flow/ase_top/views.tcl=$(TOP_FINAL).odb$(comma)$(ASE_PART_VIEWS)/ase_part_$(corner).lib) \
+  $(TOP_FINAL).v=ase_top/ase_top.v=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco2.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call final_spef,$(TOP_FINAL),$(corner))=ase_top/ase_top_$(corner).spef=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco2.odb) \
+  $(TOP_FINAL).gds=ase_top/ase_top.gds=top-finish:flow/ase_top/stream.py=$(TOP_FINAL).odb$(comma)$(PART_FINAL).gds \
+  $(call handoff_sdc_files,ase_top)
 
-HANDOFF_INPUTS := $(PART_BUILD)/9_final.gds $(PART_BUILD)/9_final_diodes.v $(PART_BUILD)/views/ase_part.lef \
+HANDOFF_FILES := $(HANDOFF_PART_FILES) $(HANDOFF_TOP_FILES)
+HANDOFF_DATABASES := ase_part=$(PART_FINAL).odb ase_top=$(TOP_FINAL).odb
+HANDOFF_INPUTS := $(PART_FINAL).gds $(PART_FINAL)_diodes.v $(PART_BUILD)/views/ase_part.lef \
                   $(TOP_FINAL).gds $(TOP_VIEWS)/ase_top.lef
 
-# Every file is checked before any is copied, and a missing or empty one fails the target with no hand-off left.
-# The partition's SDC files source constraints/ase_part_ports.sdc by that relative path, so each level keeps a
-# constraints folder and its SDC files are read from the level's folder.
+# Every file is checked before any is copied. A missing, empty or stale file fails the target and leaves no
+# hand-off, nor the one before. The partition's SDC files source constraints/ase_part_ports.sdc by that relative
+# path, so each level keeps a constraints folder and its SDC files are read from the level's folder.
 handoff: $(HANDOFF_INPUTS)
-	rm -rf $(HANDOFF)
-	@missing=0; \
-	for file in $(HANDOFF_FILES); do \
-	  source=$${file%%=*}; \
-	  [ -s $$source ] || { echo "handoff: missing or empty: $$source" >&2; missing=1; }; \
-	done; \
-	[ $$missing = 0 ] || { echo "handoff: incomplete, nothing written" >&2; exit 1; }
-	@for file in $(HANDOFF_FILES); do \
-	  name=$(HANDOFF)/$${file#*=}; \
-	  mkdir -p $$(dirname $$name) && cp $${file%%=*} $$name || exit 1; \
-	done
-	@cd $(HANDOFF) && for name in $(HANDOFF_NAMES); do \
-	  printf '%s  %12d  %s\n' $$(sha256sum $$name | cut -d ' ' -f 1) $$(stat -c %s $$name) $$name; \
-	done > MANIFEST.txt.partial
-	@mv $(HANDOFF)/MANIFEST.txt.partial $(HANDOFF)/MANIFEST.txt
-	@echo "handoff: $(words $(HANDOFF_NAMES)) files in $(HANDOFF)"
+	@$(PYTHON) $(ASE_ROOT)/scripts/handoff_manifest.py --out $(HANDOFF) --root $(ASE_ROOT) --run '$(HANDOFF_RUN)' \
+	  $(addprefix --database ,$(HANDOFF_DATABASES)) $(HANDOFF_FILES)
 
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)/ase_top.lef

@@ -11,9 +11,6 @@ read_db $::env(ASE_IN)
 source $::env(ASE_TECH_DIR)/route_layers.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The parasitics are read ahead of the SDC, so that the port budgets are measured on the routed tree.
-read_spef $::env(ASE_SPEF)
-
 # write_timing_model counts an input's driving cell into every arc, so the views are written without one
 set ::clock_tree_built 1
 rename set_driving_cell ase_set_driving_cell
@@ -21,6 +18,10 @@ proc set_driving_cell {args} {}
 ase_read_sdc $::env(ASE_SDC)
 rename set_driving_cell {}
 rename ase_set_driving_cell set_driving_cell
+
+# The parasitics are read after the SDC, since a load set after them is timed wrongly until they are read again,
+# which made every clock-to-output of the views 60 to 73 ps late. The views take no port budget.
+read_spef $::env(ASE_SPEF)
 
 # the built tree, so the arcs carry the top's clock latency
 set_propagated_clock [all_clocks]

@@ -1,0 +1,1 @@
+set_load 0.015 [all_outputs]

@@ -218,31 +218,24 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $patched delay cells on endpoints that hold repair left"
 
-# A setup path within 0.05 ns of its limit that runs through a long hold delay cell gets the shortest one in its
-# place, where the hold slack through it keeps 0.35 ns. Setup repair read such a path met on its estimates in both
-# rounds of run top_route_pipelined, and extraction read it 0.035 ns short (an image bank's data pin behind two
-# sg13g2_dlygate4sd3_1, with 0.54 ns of hold slack at the fast corner).
-# The cells are gathered first, since a path found before a swap is no longer valid after it.
+# A delay cell on a setup path within 0.05 ns of its limit is swapped for the shortest one where the hold slack
+# through it keeps 0.35 ns. Setup repair read such a path met on its estimates in both rounds of run
+# top_route_pipelined, and extraction read it 0.035 ns short (an image bank's data pin behind two
+# sg13g2_dlygate4sd3_1, with 0.54 ns of hold slack at the fast corner). The slacks are read at each cell's output,
+# since expanding the timer's paths after hold repair crashed OpenROAD (PathExpanded::expand).
 set shortened {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells [get_full_name [$pin instance]]]
-    if {[get_property $cell ref_name] ni {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}} {
-      continue
-    }
-    if {[get_property $pin slack_min] > 0.35} {
-      dict set shortened [get_full_name [$pin instance]] 1
+foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1} {
+  foreach cell [get_cells -quiet -filter "ref_name == $master"] {
+    set pin [get_pins [get_full_name $cell]/X]
+    if {[get_property $pin slack_max] < 0.05 && [get_property $pin slack_min] > 0.35} {
+      lappend shortened [get_full_name $cell]
     }
   }
 }
-foreach name [dict keys $shortened] {
+foreach name $shortened {
   replace_cell $name sg13g2_dlygate4sd1_1
 }
-puts "eco: [dict size $shortened] delay cells on setup misses made shorter"
+puts "eco: [llength $shortened] delay cells on setup misses made shorter"
 
 set resized 0
 dict for {name master} $masters {

@@ -495,7 +495,7 @@ Placement and the clock tree write no list yet, so ``make part-margins`` fails. 
 place`` in ``place.tcl`` (which must then source ``report.tcl``) and ``ase_write_endpoints cts`` in
 ``cts_repair.tcl``. The figures of those two stages below come from a separate timing session on
 ``5_place.odb`` and ``6_cts.odb`` with the stages' own parasitics, whose worst slacks (0.923 and 1.057 ns) equal
-the stage reports. The run is the clean build of 25 December 2026, commit 643f68a.
+the stage reports. The run is build ``clean_1`` (commit 643f68a), whose partition is identical, byte for byte, to that of build ``rel_1``.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +577,7 @@ Metal3, an endpoint 0.31 ns off, a net without extraction, an unreadable field a
 Results
 ~~~~~~~
 
-The clean build of 25 December 2026, commit 643f68a, has 1,655 signal nets over 100 um, all with guides:
+Build ``clean_1`` (commit 643f68a), whose partition is that of ``rel_1``, has 1,655 signal nets over 100 um, all with guides:
 
 .. list-table::
    :header-rows: 1

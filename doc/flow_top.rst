@@ -518,10 +518,8 @@ chapter), from ``5_global_route.odb``, ``final/6_final.odb`` and ``final/6_final
 between global routing and the final database resize cells and route changed nets again, so nets are matched by
 name. A net that the ECO created has no guides and is left out, and the script gives the count.
 
-The final database of the clean build of 25 December 2026, commit 643f68a, was not yet written when these figures
-were taken. They compare global routing with the extraction of the routed database before the ECO
-(``6_route.odb``, ``6_route_slow.spef``), over 10,599 signal nets of more than 100 um, so the endpoint part is not
-measured:
+Build ``rel_1`` has 10,603 signal nets over 100 um, 10,568 of them with guides (35 created by the ECO are left
+out):
 
 .. list-table::
    :header-rows: 1
@@ -533,33 +531,35 @@ measured:
      - Extracted (fF)
      - Error
    * - Metal2
-     - 573,879
-     - 586,547
-     - 67,607
-     - 98,363
-     - -31.3%
+     - 573,216
+     - 583,848
+     - 67,531
+     - 97,497
+     - -30.7%
    * - Metal3
-     - 1,024,427
-     - 1,046,982
-     - 162,193
-     - 190,333
-     - -14.8%
+     - 1,021,432
+     - 1,050,431
+     - 161,723
+     - 192,219
+     - -15.9%
    * - Metal4
-     - 545,083
-     - 560,205
-     - 165,277
-     - 115,825
-     - +42.7%
+     - 544,781
+     - 559,189
+     - 165,184
+     - 116,035
+     - +42.4%
    * - Metal5
-     - 877,802
-     - 870,093
-     - 168,875
-     - 186,384
-     - -9.4%
+     - 875,426
+     - 859,925
+     - 168,415
+     - 182,385
+     - -7.7%
 
-Every layer is outside 8%. The table in use was scaled a layer by one run's ratios under the earlier measure, and
-Metal4 was raised by 1.57 where this measure finds it too high. The router keeps the layers of global routing
-within 3%. The fit over the same nets gives:
+Metal2, Metal3 and Metal4 are outside 8%. The table in use was scaled a layer by one run's ratios under the earlier
+measure, and Metal4 was raised by 1.57 where this measure finds it too high. The router keeps the layers of global
+routing within 3%. Of the 500 worst endpoints, 499 shift by less than 0.25 ns. The miss is
+``u_regs.gate_start[8]/RESET_B`` (+0.606 ns), the end of a reset buffer tree that the ECO rebuilt. The fit over the
+same nets gives:
 
 .. list-table::
    :header-rows: 1
@@ -569,26 +569,27 @@ within 3%. The fit over the same nets gives:
      - Capacitance (pF/um)
      - Capacitance in use (pF/um)
    * - Metal2
-     - 4.366E-04
-     - 1.655E-04
+     - 4.357E-04
+     - 1.649E-04
      - 1.085E-04
    * - Metal3
-     - 4.402E-04
-     - 1.783E-04
+     - 4.404E-04
+     - 1.798E-04
      - 1.487E-04
    * - Metal4
-     - 4.386E-04
-     - 2.067E-04
+     - 4.387E-04
+     - 2.076E-04
      - 3.003E-04
    * - Metal5
-     - 4.394E-04
-     - 2.169E-04
+     - 4.396E-04
+     - 2.151E-04
      - 1.899E-04
 
-Each via fits at 20 ohm. The capacitance residual is 14.1 fF rms (25.2% of the mean net), with standard errors
-of 1.0% or less on every layer. With the fitted table the same nets read Metal2 +4.8%, Metal3 +2.2%, Metal4 -1.8%
-and Metal5 +3.5%. Metal2, Metal3 and Metal5 fit within 4% of the partition's figures, while Metal4 reads 47%
-higher at the top.
+Each via fits at 20 ohm, the tech LEF's figure. The capacitance residual is 14.1 fF rms (25.3% of the mean net),
+with standard errors of 1.0% or less on every layer. With the fitted table the same nets read Metal2 +5.2%, Metal3
++1.7%, Metal4 -1.6% and Metal5 +4.6%. Build ``rel_2`` ran with the fit of the routed database before the ECO
+(within 0.1% of these figures), and its global-route repair ended 0.54 ns worse than ``rel_1`` on a different
+netlist, so the fitted table is not the release's.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -596,11 +597,42 @@ Stage margins
 ``make top-margins`` derives the bands as the partition's do (see "Stage guard bands" in the implementation flow
 chapter). The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``),
 and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl`` (0 ns).
-Placement lists only its 100 worst endpoints (``place_worst_endpoints.rpt``) and the clock-tree stage none, so the
-target fails until ``place.tcl`` sources ``flow/ase_part/report.tcl`` and calls ``ase_write_endpoints place``, and
-``cts_repair.tcl`` calls ``ase_write_endpoints cts``. Unlike the partition, the top repairs setup again in the ECO
-on extracted parasitics, so its global-route band need not cover the whole shift to extraction. No margins are
-given yet, because they need the final database.
+Placement and the tree write their 1,000 worst endpoints (``place_endpoints.txt``, ``cts_endpoints.txt``). Build
+``rel_1`` ran before those lines, so its lists were written by timing its ``3_place.odb`` and ``4_cts.odb`` again
+with each stage's parasitics, databases identical to those of build ``clean_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Band in use (ns)
+     - Mean shift (ns)
+     - 95th percentile (ns)
+     - Worst shift (ns)
+     - Derived band (ns)
+   * - Placement
+     - -0.42
+     - +0.215
+     - +0.776
+     - at least +1.464
+     - +1.50
+   * - Clock tree
+     - +0.10
+     - +0.118
+     - +0.340
+     - +0.681
+     - +0.70
+   * - Global route
+     - 0
+     - -0.006
+     - +0.175
+     - +0.606
+     - +0.65
+
+The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints, and
+the derived band is the worst shift rounded up to 0.05 ns. No endpoint that met the global-route band fails
+sign-off, so the check passes. The top repairs setup again in the ECO on its extraction, which is how it meets
+sign-off with global route at -0.177 ns. The stages do not yet repair to the derived bands.
 
 Flat timing
 -----------

@@ -93,8 +93,7 @@ edges.
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
      - x 1,722.72 to 1,775.52 at a pitch of 4.8, 12 pins
 
-Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of the clean build of commit
-643f68a, which every later stage keeps.
+Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of build ``rel_1``, which every later stage keeps.
 
 The block uses Metal1 to Metal5 for signals, and TopMetal1 and TopMetal2 for its grid. Its abstract obstructs all
 seven layers over the outline, so no chip wire may cross the block, and chip routing must go around it.
@@ -152,9 +151,10 @@ Clocks and budgets
 
 The clocks are balanced inside the block. The chip must time the block by its Liberty view, whose setup, hold and
 clock-to-output arcs are counted from the clock pins and include the block's insertion delay. The insertion delay
-of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view,
-and is listed below once the clean build's views have been checked against its database (``make
-top-view-check``).
+of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view.
+The table gives the routed database's figures of build ``rel_1`` with its parasitics. ``make top-view-check`` found
+the view's maximum equal to them, but its minimum for ``clk`` lower by 43 ps (fast), 98 ps (typ) and 207 ps
+(slow). The cause is not yet found, so the chip should take the minimum from this table.
 
 .. list-table:: Insertion delay, ``clk`` rising (ns)
    :header-rows: 1
@@ -164,15 +164,15 @@ top-view-check``).
      - typ
      - fast
    * - ``ase_top``
-     - not yet written
-     - not yet written
-     - not yet written
+     - 1.324 to 4.590
+     - 0.832 to 2.970
+     - 0.529 to 2.015
    * - ``ase_part``, inside the top
      - 1.392 to 1.815
      - 0.903 to 1.167
      - 0.620 to 0.780
 
-The partition's figures are from its views of the clean build of commit 643f68a, which ``make part-view-check``
+The partition's figures are from its views of build ``rel_1``, which ``make part-view-check``
 found equal to its routed database with parasitics at every corner (600 figures a corner, largest difference
 0.7 ps against a tolerance of 20 ps).
 
@@ -276,12 +276,10 @@ Scan
      - 80
      - top registers only
 
-The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of the clean build of
-commit 643f68a. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
+The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of build ``rel_1``. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
 ``clk`` and ``reg_clk`` at 40 ns. The longest chain thus loads in 3,524 cycles (141 us). ``scan_en`` is also the test
 enable of every clock gate. In functional operation ``scan_en`` and ``test_mode`` must be held low. The shift was
-simulated through all five chains on the routed top of run ``top_route_pipelined``
-(``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
+simulated through all five chains on the routed top of build ``rel_1`` (``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
 
 SRAM test
 ---------

@@ -49,3 +49,19 @@ top_route_pipelined,92a892c,ase_top,detailed route,,,,0,0,1125218
 top_route_pipelined,92a892c,ase_top,extracted before ECO,-0.166,-0.433,-0.427,0,0,1125218
 top_route_pipelined,92a892c,ase_top,extracted after ECO round 1,-0.054,-0.054,0.048,0,0,1126577
 top_route_pipelined,92a892c,ase_top,extracted after ECO round 2,-0.035,-0.035,0.057,0,0,1127002
+clean_1,643f68a,ase_part,signed off,0.964,0.000,0.015,0,0,210739
+clean_1,643f68a,ase_top,placement,0.076,0.000,-0.681,,,
+clean_1,643f68a,ase_top,extracted before ECO,-0.166,-0.433,-0.427,0,0,1125218
+rel_1,4003643,ase_top,placement,-2.192,-85.744,-0.705,,,
+rel_1,b0218dd,ase_part,signed off,0.964,0.000,0.015,0,0,210739
+rel_1,b0218dd,ase_top,placement,0.076,0.000,-0.681,,,
+rel_1,b0218dd,ase_top,clock tree,-0.086,-0.086,0.043,,,1084886
+rel_1,b0218dd,ase_top,global route,-0.177,-0.179,-0.262,0,,1125218
+rel_1,b0218dd,ase_top,extracted before ECO,-0.166,-0.433,-0.427,0,0,1125218
+rel_1,b0218dd,ase_top,extracted after ECO round 1,0.034,0.000,0.048,0,0,1126575
+rel_1,b0218dd,ase_top,extracted after ECO round 2,0.034,0.000,0.057,0,0,1126991
+rel_2,625de15,ase_part,signed off,0.968,0.000,0.017,0,0,210717
+rel_2,73ee150,ase_top,placement,0.049,0.000,,,,
+rel_2,73ee150,ase_top,clock tree,0.091,0.000,0.028,,,1102330
+rel_2,73ee150,ase_top,global route,-0.720,-11.107,0.088,0,,1145284
+rel_2,73ee150,ase_top,extracted before ECO,-0.544,-1.136,0.035,0,0,

@@ -1,0 +1,148 @@
+Clean builds
+============
+
+Each build started from an empty build folder (``make signoff`` or ``make -j 2 signoff`` in a fresh checkout of
+the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Commit
+     - What it decided
+   * - ``clean_1``
+     - 643f68a
+     - The committed flow rebuilds: the partition gives SIGNOFF PASS (30 checks) with the new limits, and the top
+       places at +0.076 ns, routes with 0 overflow and extracts at -0.166 ns as before. Its first ECO round
+       crashed in the delay-cell swap (below).
+   * - ``rel_1``
+     - 4003643, then 516807f and b0218dd
+     - The top with its registers named as in the RTL placed at -2.192 ns (``runs/top_register_names.rst``), so
+       that synthesis was withdrawn. Restarted at 516807f with the stock synthesis, the same crash stopped the
+       ECO, and the build went on from its routed database with the fix of 73ee150 (b0218dd is 516807f with
+       that fix). Its databases up to the routed top are identical, byte for byte, to those of ``clean_1``. The
+       release commit has the same flow and RTL (941f08d), apart from report lines that write the placement's
+       and the tree's worst endpoints, which this build did not run.
+   * - ``rel_2``
+     - 65156b0, then 625de15, cf1e600 and 73ee150
+     - The spline's registered negation, the registers named as in the RTL and the fitted layer RC tables. Its
+       partition broke an antenna rule once (fixed in 625de15), its top's global route stopped with RSZ-3006
+       (fixed in cf1e600), and its ECO took the fix of 73ee150. It was stopped after the first ECO round,
+       because the top extracted at -0.544 ns and the round's repair ended at -0.489 ns.
+
+ECO crash
+---------
+
+The delay-cell swap of the first ECO round read each setup path's points after hold repair:
+
+.. code-block:: text
+
+   eco: 0 delay cells on endpoints that hold repair left
+   Signal 11 received
+    3# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
+    4# sta::PathExpanded::PathExpanded(sta::Path const*, sta::StaState const*) in /usr/local/bin/openroad.bin
+    5# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >)
+
+Gathering the cells before swapping any (d06411d) did not help, since the crash came on the first path. The step
+now reads the setup and hold slack at each delay cell's output (73ee150), which needs no path expansion. On the
+routed top of ``rel_1`` it picked 6 of 3,676 delay cells, two of them the cells in front of image bank 2's
+``A_DIN[63]``, in 48 seconds.
+
+Partition antenna
+-----------------
+
+``rel_2``'s partition ended its one round of antenna repair with a net still over the ratio, and the sign-off
+failed on it:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 25 s
+           fail nets: 1 nets break an antenna rule: u_slice3/u_lane0/net3434 on Metal3 at u_slice3/u_lane0/_247_/A0
+           (ratio 257.67, at most 200.00)
+
+The route stage now repeats the repair up to three rounds and fails if a net is still over. The rebuilt partition
+has 0 antenna nets and gives SIGNOFF PASS (30 checks).
+
+Top global route
+----------------
+
+With the new netlist, electrical repair at global route stopped on a net that drives a hold buffer, which the stage
+held fixed through both repairs:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'hold25827/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_post.tolerance_q\[0\]
+
+The hold buffers are now held only through setup repair, the step that had sized them to cells off the hold list.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_1`` (release)
+     - ``rel_2``
+   * - Partition sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Partition setup, hold (extracted)
+     - +0.964, +0.015 ns
+     - +0.968, +0.017 ns
+   * - Partition wire capacitance a layer, Metal2 to Metal5
+     - -24.9%, +3.3%, -16.0%, +3.5%
+     - -3.0%, +4.8%, +4.8%, +4.3%
+   * - Partition endpoints within 0.25 ns
+     - 498 of 500 (``SCE`` of two clock gates, -0.296 ns)
+     - 499 of 500 (``u_slice2/bank_address[4]``, -0.573 ns)
+   * - Top placement, tree, global route
+     - +0.076, -0.086, -0.177 ns
+     - +0.049, +0.091, -0.720 ns
+   * - Top extracted before the ECO
+     - -0.166 ns
+     - -0.544 ns
+   * - Top after the ECO
+     - +0.034 ns, hold +0.150 and +0.057 ns
+     - -0.489 ns after the first round's repair, not extracted
+   * - ``rtl`` on the routed top
+     - FAIL (stock synthesis, 525 RTL registers without partner in the earlier run)
+     - PASS, 7 of 7, on the first ECO round's database (``signoff run --only rtl``)
+
+``rel_2`` shows that both the register names and the fitted partition table work on routed databases. Its top
+missed setup on the envelope's Booth products (``g_group_i[2].u_products.product[1][31]`` at -0.720 ns after
+global route), which ``rel_1`` met. The two builds differ in the top's netlist and in the table that global-route
+repair timed with, and no build yet separates the two causes.
+
+Image bank 2's data pin
+-----------------------
+
+The last setup miss of run ``top_route_pipelined`` reached ``u_image.u_bank2.u_macro/A_DIN[63]`` through two
+``sg13g2_dlygate4sd3_1`` (``hold25018``, ``hold25028``). Both came from hold repair after the tree, on placement
+parasitics: ``4_cts.odb`` already holds them and a third in front (``hold25017``), 1,508 hold buffers in all,
+after a worst hold of -0.856 ns at the bank's ``A_ADDR[1]``. The bank's clock arrives after the combine's
+registers (1.849 ns against 1.697 ns at the fast corner), and the macro's data pins need 0.38 ns of hold there and
+0.98 ns at the slow corner. At that stage the path kept +0.433 ns of fast hold slack with the three cells, so
+repair put in about one cell more than the pin needed, and extraction added more (+0.571 ns with two cells). The
+ECO's swap step now gives such a cell the shortest delay where 0.35 ns of hold slack stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``A_DIN[63]``, ``rel_1``
+     - Setup, slow
+     - Hold, fast
+     - Cells in front of the pin
+   * - Routed, extracted before the ECO
+     - -0.166 ns
+     - +0.571 ns
+     - ``dlygate4sd3_1``, ``dlygate4sd3_1``
+   * - Final
+     - +0.263 ns
+     - +0.377 ns
+     - ``dlygate4sd3_1``, ``dlygate4sd1_1``
+
+The figures are OpenROAD's on the flow's constraints (``scan_en`` free) with the extracted parasitics of each
+database. The cause, hold repair after the tree on placement estimates, stays in the flow. Repairing hold only after
+global routing, or after the tree with a smaller margin, has not been tried.

@@ -77,9 +77,16 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-scan-shift``
      - Runs ``scripts/scan_shift_part.py`` on the final netlist (see `Scan shift simulation`_).
    * - ``part-rc``
-     - Runs ``scripts/rc_correlation.py`` on the global-route and final tables (see `RC correlation`_).
+     - Runs ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the global-route and final databases
+       (see `RC correlation`_).
+   * - ``part-margins``
+     - Runs ``scripts/stage_margins.py`` on the stages' endpoint lists (see `Band derivation`_).
+   * - ``part-view-check``
+     - Runs ``scripts/check_views.tcl`` on each timing view against the final database, one corner a session.
    * - ``part-signoff``
-     - Builds the GDS, runs ``part-scan-shift`` and ``part-rc``, then ``signoff run signoff/ase_part.toml``.
+     - Builds the GDS and the views, then runs ``signoff run signoff/ase_part.toml``.
+   * - ``part-checks``
+     - ``part-scan-shift``, ``part-rc``, ``part-margins`` and ``part-view-check``.
    * - ``part-clean``
      - Removes ``build/ase_part``.
 
@@ -491,11 +498,10 @@ list. ``tests/stage_margins/run.py`` (in ``make checks-test``) sees it pass on a
 that met the global-route band with negative extracted slack, a missing placement list, an unreadable line, a
 placement list that is too short and a missing final list.
 
-Placement and the clock tree write no list yet, so ``make part-margins`` fails. It asks for ``ase_write_endpoints
-place`` in ``place.tcl`` (which must then source ``report.tcl``) and ``ase_write_endpoints cts`` in
-``cts_repair.tcl``. The figures of those two stages below come from a separate timing session on
-``5_place.odb`` and ``6_cts.odb`` with the stages' own parasitics, whose worst slacks (0.923 and 1.057 ns) equal
-the stage reports. The run is build ``clean_1`` (commit 643f68a), whose partition is identical, byte for byte, to that of build ``rel_1``.
+Placement and the clock tree write their lists (``place_endpoints.txt``, ``cts_endpoints.txt``) from commit
+65156b0 on. The builds below ran before that, so the figures of those two stages come from a separate timing
+session on ``5_place.odb`` and ``6_cts.odb`` with the stages' own parasitics, whose worst slacks (0.923 and 1.057
+ns) equal the stage reports. The run is build ``clean_1`` (commit 643f68a), whose partition is identical, byte for byte, to that of build ``rel_1``.
 
 .. list-table::
    :header-rows: 1

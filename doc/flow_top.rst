@@ -28,6 +28,22 @@ threads, and writes its database only when it has succeeded.
    * - ``make top-early``
      - ``signoff run signoff/ase_top.toml --early`` on the placed database
      - the sign-off command's verdict
+   * - ``make top-cts``, ``top-global-route``, ``top-route``
+     - clock tree with its repair, global route with repair and antennas, detailed route
+     - ``4_cts.odb``, ``5_global_route.odb``, ``6_route.odb`` and its extraction
+   * - ``make top-eco``, ``top-finish``
+     - two ECO rounds on the extraction, then extraction at three corners and the GDS
+     - ``6_eco.odb``, ``6_eco2.odb``, ``final/6_final.odb``, ``.gds``, ``.v`` and SPEF
+   * - ``make top-views``
+     - LEF and Liberty views at slow, typical and fast, one corner a session
+     - ``build/ase_top/views/``
+   * - ``make top-signoff``
+     - ``signoff run signoff/ase_top.toml`` on the finished top, then ``top-ir-split``
+     - the verdict in ``build/signoff/ase_top``, and the IR split of both levels
+   * - ``make top-checks``
+     - ``top-check``, ``top-cells``, ``top-scan-shift``, ``top-flat-timing``, ``top-tm2-spacing``, ``top-rc``,
+       ``top-margins`` and ``top-view-check``
+     - a pass or fail line from each script
 
 The partition views are taken from ``ASE_PART_LEF``, ``ASE_PART_SLOW_LIB`` and ``ASE_PART_FAST_LIB``, by default
 ``build/ase_part/views/ase_part.lef``, ``ase_part_slow.lib`` and ``ase_part_fast.lib``. Each timing view must be

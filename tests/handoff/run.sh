@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${HANDOFF_TEST_BUILD:-$root/build/layout_checks/handoff}
 cases=$root/tests/cases/handoff
 inputs=$build/inputs
+# the manifest script names a file under the checkout by its relative path and any other in full
+shown=${inputs#*/build/}
 failed=0
 
 # databases first, everything made from them an hour later
@@ -30,7 +32,7 @@ entries() {
     [ "$1" = no_ports ] || echo "$inputs/constraints/ase_dummy_ports.sdc=$level/constraints/ase_dummy_ports.sdc=repository="
 }
 
-# $1 case, $2 expected exit status, $3 expected text in the output
+# $1 case, $2 expected exit status, $3 expected text in the output (an extended regular expression)
 run_case() {
     files=$(entries "$1" | tr '\n' ' ')
     make -s -C "$root" handoff HANDOFF="$build/handoff" HANDOFF_RUN=dummy HANDOFF_INPUTS= \
@@ -38,7 +40,7 @@ run_case() {
     status=$?
     result=ok
     [ $status -eq "$2" ] || result=FAIL
-    grep -qF "$3" "$build/$1.log" || result=FAIL
+    grep -qE "$3" "$build/$1.log" || result=FAIL
     if [ "$2" -ne 0 ] && [ -e "$build/handoff" ]; then
         echo "      a hand-off was left behind"
         result=FAIL
@@ -77,19 +79,19 @@ echo "ok  manifest: $copies of 7 checksums and sizes match the copies"
 
 prepare
 : > "$inputs/ase_dummy_slow.lib"
-run_case empty_view 2 "empty: $inputs/ase_dummy_slow.lib"
+run_case empty_view 2 "empty: (.*/)?$shown/ase_dummy_slow\.lib"
 
 prepare
 rm "$inputs/netlist.txt"
-run_case missing_netlist 2 "missing: $inputs/netlist.txt"
+run_case missing_netlist 2 "missing: (.*/)?$shown/netlist\.txt"
 
 prepare
 touch -d '2026-01-01 09:30' "$inputs/ase_dummy_slow.lib"
-run_case stale_view 2 "stale: $inputs/ase_dummy_slow.lib"
+run_case stale_view 2 "stale: (.*/)?$shown/ase_dummy_slow\.lib"
 
 prepare
 touch -d '2026-01-01 08:00' "$inputs/parasitics.txt"
-run_case stale_parasitics 2 "stale: $inputs/parasitics.txt"
+run_case stale_parasitics 2 "stale: (.*/)?$shown/parasitics\.txt"
 
 prepare
 run_case no_ports 2 "not handed off: ase_dummy/constraints/ase_dummy_ports.sdc"

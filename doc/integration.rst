@@ -119,9 +119,9 @@ Power
        TopMetal2 straps
    * - Static drop measured (estimate)
      - 0.152% on ``VDD`` and 0.156% on ``VSS``, both levels together (partition 0.090% and 0.078%, top 0.061%
-       and 0.078%; runs ``part_signoff_pass`` and ``top_route_pipelined``)
+       and 0.078%; build ``rel_1``)
    * - Power at the workload (estimate)
-     - 186.38 mW, about 155 mA (run ``top_route_pipelined``)
+     - 186.38 mW, about 155 mA (build ``rel_1``)
 
 The whole 3% lies inside the block, so the drop of the chip's own grid up to the straps must come out of the
 chip's budget. The chip's grid must join every strap. Because TopMetal2 is the kit's top metal and the block
@@ -306,23 +306,24 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - LVS
      - Verdict
    * - ``ase_part``
-     - ``part_signoff_pass``
-     - pass
+     - ``rel_1``
+     - pass, 3 of 3 items
      - pass
      - SIGNOFF PASS, 29 checks
    * - ``ase_top``
-     - ``top_route_pipelined``
-     - pass, 3 of 3 items, 66 minutes
+     - ``rel_1``
      - pass
-     - SIGNOFF OPEN, 28 checks pass. Setup misses by 0.035 ns on one path into image bank 2, and the
-       comparison of the final netlist with the RTL is open.
+     - pass
+     - SIGNOFF OPEN, 29 checks pass. The comparison of the final netlist with the RTL is open, because synthesis
+       merges intended copies and joins memory words. Equivalence with the synthesized netlist and the gate-level
+       runs of the testbench pass.
 
 Not run
 -------
 
 * the kit's density rules, and metal fill, which the chip must add;
-* sign-off, the hand-off and the top's view check on the clean build of commit 643f68a, whose top was still being
-  built when these notes were written;
+* one uninterrupted ``make signoff`` from an empty build folder: build ``rel_1`` was restarted from the stages
+  that changed, and its own checks, views and hand-off were run by hand on its databases;
 * ATPG, fault coverage and any SRAM test, since the BIST ports are tied off;
 * dynamic voltage drop and electromigration;
 * timing of the block in the chip, with the chip's clock tree and wires.

@@ -61,7 +61,7 @@ failed on it:
            (ratio 257.67, at most 200.00)
 
 The route stage now repeats the repair up to three rounds and fails if a net is still over. The rebuilt partition
-has 0 antenna nets and gives SIGNOFF PASS (30 checks).
+has 0 antenna nets and gives SIGNOFF PASS (29 checks).
 
 Top global route
 ----------------
@@ -86,8 +86,8 @@ Results
      - ``rel_1`` (release)
      - ``rel_2``
    * - Partition sign-off
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
    * - Partition setup, hold (extracted)
      - +0.964, +0.015 ns
      - +0.968, +0.017 ns
@@ -146,3 +146,22 @@ ECO's swap step now gives such a cell the shortest delay where 0.35 ns of hold s
 The figures are OpenROAD's on the flow's constraints (``scan_en`` free) with the extracted parasitics of each
 database. The cause, hold repair after the tree on placement estimates, stays in the flow. Repairing hold only after
 global routing, or after the tree with a smaller margin, has not been tried.
+
+Sign-off of ``rel_1``
+---------------------
+
+Both levels were signed off with ``signoff run --record`` (``-j 8`` at the top, ``-j 4`` at the partition) from a
+checkout of commit 48501cb with the build's databases. The first top run, from the build's own checkout, passed
+every timing item but failed ``slack`` on the stale pending row for the top's setup, and was stopped once that
+was seen.
+
+.. code-block:: text
+
+   SIGNOFF PASS ase_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN ase_top (not signed off): 29 passed; open: rtl; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks on the same databases, run by hand with the scripts of that commit: floorplan, cell
+lists, scan shift (five chains, and six broken inputs caught), flat timing (``func`` and ``shift`` at both
+corners, hold at least +0.015 ns), TopMetal2 spacing (closest 12 um), IR split (0.152% and 0.156%) and the stage
+margins of both levels pass. RC correlation fails at both levels, and the top's view check fails on the minimum
+insertion delay of ``clk``. The hand-off (23 files) was gathered with ``make handoff HANDOFF_RUN=rel_1``.

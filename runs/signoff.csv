@@ -7,23 +7,23 @@ ase_part,excepted_endpoints,0
 ase_part,exceptions,4
 ase_part,hold_slack_ns,0.03428
 ase_part,period_ns,8.333
-ase_part,power_mw,38.5124
+ase_part,power_mw,38.4579
 ase_part,setup_slack_ns,0.964337
 ase_part,synth_cells,6343
 ase_part,timed_endpoints,8246
 ase_part,wire_length_um,688863
 ase_top,bench_imaging_cycles,24606
-ase_top,cell_area_um2,1.13138e+06
+ase_top,cell_area_um2,1.13137e+06
 ase_top,core_area_um2,8.0318e+06
 ase_top,die_area_um2,8.15769e+06
 ase_top,excepted_endpoints,4384
 ase_top,exceptions,22
-ase_top,hold_slack_ns,0.061164
+ase_top,hold_slack_ns,0.058909
 ase_top,max_delays_ns,56.5
 ase_top,multicycles,3
 ase_top,period_ns,8.333
-ase_top,power_mw,186.38
-ase_top,setup_slack_ns,-0.035305
+ase_top,power_mw,186.381
+ase_top,setup_slack_ns,0.034087
 ase_top,synth_cells,101580
 ase_top,timed_endpoints,33379
-ase_top,wire_length_um,4.5303e+06
+ase_top,wire_length_um,4.53021e+06

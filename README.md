@@ -7,10 +7,11 @@ column, rejects outliers, smooths the profile with a weighted spline and streams
 normals. Four hardened partitions (`ase_part`, 16 channels and four capture banks each) sit under a top level
 (`ase_top`) with three image banks and the spline's factor memory.
 
-![Routed top ase_top: four partitions in two rows either side of the spine, image banks and factor SRAM in the north band](doc/images/ase_top.png)
+![Routed top ase_top: four partitions in two rows below the north band, with the image banks and the factor SRAM in the band and the spine between the partition columns](doc/images/ase_top.png)
 
-The routed top `ase_top` (3,497.76 x 2,332.26 um, run `top_route_pipelined`), from `scripts/layout_picture.py`.
-The routed partition is in `doc/images/ase_part.png`.
+The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_1`, drawn by `scripts/layout_picture.py`: SRAMs
+in orange, partitions outlined in blue, placed cells in grey, pins in red. The partition is in
+`doc/images/ase_part.png`.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking),
 `interface.rst` (ports, registers, protocols, resets), `processing.rst` (the arithmetic, bit for bit),
@@ -18,47 +19,47 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-The design is not signed off. The partition gives SIGNOFF PASS on the current RTL (29 checks, run
-`part_signoff_pass`, redone on the RTL of commit b769405). The top is routed to a GDS (run `top_route_pipelined`, flow at
-commit 92a892c, figures in `runs/runs.csv` and `runs/top_closure.rst`), and its full sign-off run (`signoff run -j 8 --record`) gives
-SIGNOFF OPEN with two checks open: setup misses by 0.035 ns at one image-bank data pin, and the register comparison with
-the RTL finds registers that flat synthesis named apart from it. Every other check passes, among them hold,
-clocks, electrical, antenna, drc and lvs. The bench figures come from the same run.
+The design is not signed off. The figures below come from build `rel_1`: the flow and RTL of commit 941f08d,
+built from an empty build folder (its records are in `runs/clean_builds.rst`, with the restarts that it took). Its
+sign-off runs (`signoff run --record`, figures in `runs/signoff.csv`) and the project's own checks ran from a
+checkout of commit 48501cb, which changes no input of the flow. The partition gives SIGNOFF PASS (29 checks). The
+top gives SIGNOFF OPEN, with 29 checks passing and only `rtl` open. Setup and hold are met at every corner and
+mode, and DRC, LVS, antennas, clocks, electrical rules and IR drop pass. The register comparison with the RTL
+(`rtl`) stays open, because the stock synthesis merges intended copies and joins memory words into wide registers.
+A synthesis that keeps the RTL's registers passes `rtl` on a routed top (build `rel_2`), but that top missed setup
+by 0.489 ns after its first ECO round, so the release keeps the stock synthesis. No release has been named.
 
-RTL freeze is declared at commit b769405: the RTL that run `top_route_pipelined` implements. The partition's
-outline at 52% utilization is 1,638.72 x 623.70 um, and the top's die is 3,497.76 x 2,332.26 um (8.158 mm2).
+RTL freeze is at commit b769405, and the RTL of the release is that RTL. The partition's outline is 1,638.72 x
+623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2), both within the locked die-area goals.
 
-Closed: the specification, interface and processing definitions, the review table (`doc/design_review.rst`), the
-bit-exact reference model and ten case files, the whole RTL at full size, the self-checking testbench (ten runs),
-the partition from synthesis to a routed GDS with SIGNOFF PASS and its hand-off views, and the top through scan,
-clock tree, global and detailed routing and two ECO rounds on its own extraction to a GDS with 0 router
-violations and 0 antenna nets, its hand-off views (`make top-views`) and the gathered hand-off of both levels
-(`make handoff`). Placement meets its band at both levels (top +0.076 ns against -0.42). The project's own checks
-on the routed top: the scan shift through all five chains, TopMetal2 spacing, the floorplan check and the cell
-lists pass.
+Closed: the specification, interface and processing definitions, the review table, the bit-exact reference model
+and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
+last one changing no output), both levels from synthesis to GDS with their hand-off views, and these project
+checks on build `rel_1`: floorplan, cell lists, scan shift through all five chains, flat timing in both modes at
+both corners, TopMetal2 spacing, the stage-margin check at both levels and the Liberty views against the routed
+partition.
 
-Open (each in `signoff/pending` with its figure and cause): the top's setup (-0.035 ns, one path through two hold
-delay cells) and RTL comparison; flat timing (the same setup miss, and hold at fast by 0.041 ns on five
-input-port paths whose budgets count from the flat mean arrival); the top's RC correlation and its clock-tree and
-global-route guard bands; the partition's RC correlation (498 of 500 endpoints); the partition's aspect (2.63:1
-against about 2:1, because its logic is 6,170 cells against the 14,000 estimated); the top's size (48,850 cells
-against 17,000 planned). A delay-cell swap step, committed after the run (commit 69af649), closed the setup path
-in a trial third ECO round (+0.034 ns in the flow's timing) and has not been signed off. Two mutants of the top's
-draw survive (a carry bit of the envelope's centre-tap rows, the normals' square-root step counter) and want
-better tests.
+Open (each in `signoff/pending` with its figure and cause): the top's `rtl` comparison; RC correlation at both
+levels (the per-layer wire capacitance at global route misses 8% on Metal2 and Metal4, and one or two of the 500
+worst endpoints shift by more than 0.25 ns); the top's clock-tree and global-route bands, which the flow does not
+yet repair to; the partition's aspect (2.63:1, derived in the specification's floorplan section); the top's
+Liberty views, which give `clk` a minimum insertion delay up to 207 ps below the routed database (slow corner),
+with every port arc within 0.5 ps. Not yet run: one uninterrupted `make signoff` from an empty build folder, which
+a release needs.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, OCV | 8.333 ns | partition +0.964 ns setup, +0.034 ns hold; top -0.035 ns setup (one endpoint), hold met at every corner (sign-off) | `part_signoff_pass`, `top_route_pipelined` |
-| Imaging time of a transmit | at most 24,640 cycles | 24,606 | bench run `test=workload` |
-| Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement | `part_placement_read_rows` (open) |
-| Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um | `top_route_pipelined` |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.09%; top 0.061% VDD, 0.078% VSS; together 0.152% and 0.156% (sign-off, `make top-ir-split`) | `part_signoff_pass`, `top_route_pipelined` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs | `top_route_pipelined` |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition: within 7.5%, 498 of 500; top: Metal2 -19.1%, Metal3 -14.6%, Metal4 +36.8%, 499 of 500 | `part_rc_correlation`, `top_route_pipelined` (open) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `part_signoff_pass` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, drc (66 minutes), lvs, hold, clocks, electrical and antenna among them; slack (-0.035 ns) and rtl open |  `top_route_pipelined` (open) |
-| Cells | 14,000 partition, 17,000 top | 6,170 and 48,850 (ENV_TAPS 11) | `part_synthesis_hierarchical`, `top_route_pipelined` |
+| Target | Specification | Measured (build `rel_1`) |
+|---|---|---|
+| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.964 ns setup, +0.015 ns hold; top +0.034 ns setup, +0.150 ns hold slow, +0.057 ns fast (flow); sign-off slack PASS at both levels |
+| Imaging time of a transmit | at most 24,640 cycles | 24,606 (bench run `test=workload`) |
+| Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement (open) |
+| Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.061% and 0.078%; together 0.152% and 0.156% (`scripts/ir_split.py`) |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -24.9%, Metal4 -16.0%, 498 of 500; top Metal2 -30.7%, Metal3 -15.9%, Metal4 +42.4%, 499 of 500 (open) |
+| Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; derived bands in `doc/flow.rst` and `doc/flow_top.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (drc, lvs, slack, clocks, electrical, antenna, ir among them); `rtl` open |
+| Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 48,850 logic cells |
 
 ## Tools
 
@@ -68,15 +69,15 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 
 ## Use
 
-| Command | What it does |
-|---|---|
-| `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, the self-tests of the project's layout checks, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. |
-| `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. |
-| `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (LEF, Liberty, netlist, SPEF, GDS, SDC) with a manifest in `build/handoff`. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the project's own scripts (scan shift, flat timing, TopMetal2 spacing, RC correlation, IR split) and the hand-off. |
+| Command | What it does | Time on the 15-core machine |
+|---|---|---|
+| `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, the self-tests of the project's layout checks, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. | about 30 minutes with `-j 3` |
+| `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. | partition 10 minutes to GDS; top about 100 minutes to GDS |
+| `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with a manifest in `build/handoff`. | a few minutes |
+| `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation, stage margins, view checks, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. | about four hours |
 
 `build/` holds every generated file. Make it a link to a folder under `/var/cache` to keep results between
-sessions; a stage is redone when the content of its inputs changes.
+sessions. A stage is redone when the content of its inputs changes, and a stage script's content is one of them.
 
 ## Layout of the repository
 
@@ -85,9 +86,9 @@ sessions; a stage is redone when the content of its inputs changes.
 | `rtl/` | SystemVerilog: `common/` (package and wrappers of the SRAMs, clock gate and synchronizers), `part/`, `top/` |
 | `tb/` | The top-level testbench, whose runs serve both levels |
 | `model/` | The bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | Case files, unit testbenches, the four-state run and the model's tests |
+| `tests/` | Case files, unit testbenches, the four-state run, the model's tests and the self-tests of the layout checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Technology set-up, cell lists, and each level's synthesis settings and OpenROAD stages |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks, the hand-off manifest and the layout picture |
 | `signoff/` | Sign-off configurations, the locked limits and the list of open items |
 | `runs/` | The table of runs and a record of each run that decided something |

@@ -49,6 +49,15 @@ The partition views are taken from ``ASE_PART_LEF``, ``ASE_PART_SLOW_LIB`` and `
 ``build/ase_part/views/ase_part.lef``, ``ase_part_slow.lib`` and ``ase_part_fast.lib``. Each timing view must be
 written in a session with one corner loaded.
 
+The top's own views are written the same way, one corner a session and without the SDC's driving cells.
+``write_timing_model`` finds the earliest and latest sink of ``clk`` with the partitions' insertion delay counted,
+but writes only the delay to the partition's clock pin, so ``flow/ase_top/views.tcl`` writes the clock tree paths
+again from ``report_clock_latency -include_internal_latency``. On build ``rel_1`` this moved the minimum for ``clk``
+from 0.485 to 1.105 ns at the fast corner and from 1.117 to 2.509 ns at the slow corner. ``scripts/check_views.tcl``
+reads the insertion delay the same way, so it cannot catch an error of that report. Flat timing of both netlists
+reads the earliest sink (an SRAM clock pin inside ``u_part3``) 41 ps later at the fast corner and 113 ps later at
+the slow corner, because a partition's view gives its tree as one figure, taken without the slew at its clock pin.
+
 Die
 ---
 

@@ -151,10 +151,13 @@ Clocks and budgets
 
 The clocks are balanced inside the block. The chip must time the block by its Liberty view, whose setup, hold and
 clock-to-output arcs are counted from the clock pins and include the block's insertion delay. The insertion delay
-of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view.
-The table gives the routed database's figures of build ``rel_1`` with its parasitics. ``make top-view-check`` found
-the view's maximum equal to them, but its minimum for ``clk`` lower by 43 ps (fast), 98 ps (typ) and 207 ps
-(slow). The cause is not yet found, so the chip should take the minimum from this table.
+of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view,
+counted to the sequential sinks inside the partitions too. The table gives the figures of build ``rel_1``, from
+views written by the current ``flow/ase_top/views.tcl`` on its final database, which ``scripts/check_views.tcl``
+found equal to the database at every corner. The views of the ``rel_1`` hand-off were written before that script
+counted the partitions' trees, and give a minimum of 0.485 ns (fast) to 1.117 ns (slow), which is too low. Flat
+timing of both netlists puts the earliest sink 41 ps (fast) to 113 ps (slow) later than the table, because a
+partition's view gives its tree as one figure, taken without the slew at its clock pin.
 
 .. list-table:: Insertion delay, ``clk`` rising (ns)
    :header-rows: 1
@@ -164,9 +167,9 @@ the view's maximum equal to them, but its minimum for ``clk`` lower by 43 ps (fa
      - typ
      - fast
    * - ``ase_top``
-     - 1.324 to 4.590
-     - 0.832 to 2.970
-     - 0.529 to 2.015
+     - 2.509 to 4.590
+     - 1.637 to 2.970
+     - 1.105 to 2.015
    * - ``ase_part``, inside the top
      - 1.392 to 1.815
      - 0.903 to 1.167

@@ -26,8 +26,15 @@ checkout of commit 48501cb, which changes no input of the flow. The partition gi
 top gives SIGNOFF OPEN, with 29 checks passing and only `rtl` open. Setup and hold are met at every corner and
 mode, and DRC, LVS, antennas, clocks, electrical rules and IR drop pass. The register comparison with the RTL
 (`rtl`) stays open, because the stock synthesis merges intended copies and joins memory words into wide registers.
-A synthesis that keeps the RTL's registers passes `rtl` on a routed top (build `rel_2`), but that top missed setup
-by 0.489 ns after its first ECO round, so the release keeps the stock synthesis. No release has been named.
+
+A synthesis that keeps the RTL's registers passes `rtl` on a routed top, and build `rel_3` (branch `rel3`) took it
+further. Its top placed the envelope's product registers across image bank 0 from their multiplier. An ECO step
+that moves such registers beside their logic, and one that gives a register still short of setup a later clock
+through leaf buffers of its own, brought that top to setup +0.035 ns, and its sign-off passed `rtl` (7 of 7) and
+`slack` (39 of 39). The same sign-off failed `clocks` on port skew (0.889 ns against 0.5 ns at the slow corner,
+from the tree built for that netlist) and `electrical` on one SRAM read pin (72.7 fF against 64 fF). An ECO step
+that fed late leaves from earlier tree nets made other leaves later (0.845 ns), so `rel_3` is not the release and
+its records are in `runs/clean_builds.rst`. No release has been named.
 
 RTL freeze is at commit b769405, and the RTL of the release is that RTL. The partition's outline is 1,638.72 x
 623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2), both within the locked die-area goals.
@@ -36,16 +43,21 @@ Closed: the specification, interface and processing definitions, the review tabl
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
 last one changing no output), both levels from synthesis to GDS with their hand-off views, and these project
 checks on build `rel_1`: floorplan, cell lists, scan shift through all five chains, flat timing in both modes at
-both corners, TopMetal2 spacing, the stage-margin check at both levels and the Liberty views against the routed
-partition.
+both corners, TopMetal2 spacing, the stage-margin check at both levels, and the Liberty views against the routed
+partition and, written by the current script, against the routed top.
 
 Open (each in `signoff/pending` with its figure and cause): the top's `rtl` comparison; RC correlation at both
 levels (the per-layer wire capacitance at global route misses 8% on Metal2 and Metal4, and one or two of the 500
 worst endpoints shift by more than 0.25 ns); the top's clock-tree and global-route bands, which the flow does not
-yet repair to; the partition's aspect (2.63:1, derived in the specification's floorplan section); the top's
-Liberty views, which give `clk` a minimum insertion delay up to 207 ps below the routed database (slow corner),
-with every port arc within 0.5 ps. Not yet run: one uninterrupted `make signoff` from an empty build folder, which
-a release needs.
+yet repair to; the partition's aspect (2.63:1, derived in the specification's floorplan section). Not yet run: one
+uninterrupted `make signoff` from an empty build folder, which a release needs.
+
+The top's Liberty views now count the partitions' clock trees in the minimum insertion delay of `clk`, which
+`write_timing_model` had left out (0.485 ns written for 1.105 ns at the fast corner of `rel_1`). Views written by
+the current script on `rel_1`'s final database pass the view check at every corner. The check reads the same
+latency report as the script, and flat timing puts the earliest sink 41 to 113 ps later than the views, since a
+partition's view gives its tree as one figure without the slew at its clock pin. The `rel_1` hand-off still holds
+the earlier views.
 
 | Target | Specification | Measured (build `rel_1`) |
 |---|---|---|

@@ -30,11 +30,12 @@ mode, and DRC, LVS, antennas, clocks, electrical rules and IR drop pass. The reg
 A synthesis that keeps the RTL's registers passes `rtl` on a routed top, and build `rel_3` (branch `rel3`) took it
 further. Its top placed the envelope's product registers across image bank 0 from their multiplier. An ECO step
 that moves such registers beside their logic, and one that gives a register still short of setup a later clock
-through leaf buffers of its own, brought that top to setup +0.035 ns, and its sign-off passed `rtl` (7 of 7) and
-`slack` (39 of 39). The same sign-off failed `clocks` on port skew (0.889 ns against 0.5 ns at the slow corner,
-from the tree built for that netlist) and `electrical` on one SRAM read pin (72.7 fF against 64 fF). An ECO step
-that fed late leaves from earlier tree nets made other leaves later (0.845 ns), so `rel_3` is not the release and
-its records are in `runs/clean_builds.rst`. No release has been named.
+through leaf buffers of its own, brought that top to setup +0.024 ns. Its sign-off gave SIGNOFF FAIL with 28
+checks passing, `rtl` (7 of 7), `slack`, `electrical`, `drc` and `lvs` among them. It failed `clocks` on port skew
+(0.916 ns against 0.5 ns at the slow corner, 83 of 588 port registers over), which comes from the tree built for
+that netlist, and `structure` on two allowed unread inputs that the new synthesis reads. An ECO step that fed late
+leaves from earlier tree nets made other leaves later (0.556 to 0.845 ns). So `rel_3` is not the release, and its
+records are in `runs/clean_builds.rst`. No release has been named.
 
 RTL freeze is at commit b769405, and the RTL of the release is that RTL. The partition's outline is 1,638.72 x
 623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2), both within the locked die-area goals.

@@ -221,7 +221,7 @@ with its surface word once the backward pass has read it for the last time.
 The operands of ``d``, ``t``, ``y`` and ``u`` are wider than 32 bits. The result does not depend on how a product
 is split. The forward pass needs one division a row and three more for rows 62 and 63. The spline unit forms every
 product on one serial multiplier, one radix-4 Booth digit a cycle, and every quotient on one divider that gives
-one quotient bit a cycle, so a solve takes at most 11,080 cycles. The normals then take 4,995 cycles.
+one quotient bit a cycle, so a solve takes at most 11,084 cycles. The normals then take 4,995 cycles.
 
 Accuracy
 ~~~~~~~~

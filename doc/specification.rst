@@ -115,7 +115,7 @@ so the read-modify-writes of one row never share a word. A 16-bit pixel holds fo
 Post-processing. After a frame's last transmit the envelope pass reads each column (24 words), filters it with
 the ``ENV_TAPS`` quadrature pair at one output a cycle, forms the magnitude through the shared square root and
 finds the first local maximum over the threshold. The pass holds the image and the square root for exactly
-6,144 + 12 + h + ``SQRT_LATENCY`` cycles (6,175 at 11 taps). The median test takes 132 cycles, the spline's serial solve at most 11,080 and the normals 4,995, so a frame's last surface
+6,144 + 12 + h + ``SQRT_LATENCY`` cycles (6,175 at 11 taps). The median test takes 132 cycles, the spline's serial solve at most 11,084 and the normals 4,995, so a frame's last surface
 word leaves about 22,550 cycles after its envelope pass starts. That is well inside the shortest frame interval of
 about 31,000 cycles (one-transmit frames), so the post-processing chain never holds back a frame while the stream
 is accepted.

@@ -150,7 +150,7 @@ part-margins: $(PART_BUILD)/9_final.odb
 # The sign-off command runs whether or not the project's own checks pass, and they run whether or not it passes.
 .PHONY: part-checks
 part-signoff: $(PART_BUILD)/9_final.gds $(PART_BUILD)/views/ase_part.lef
-	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_part.toml
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/ase_part.toml
 
 part-checks: part-scan-shift part-rc part-margins part-view-check
 

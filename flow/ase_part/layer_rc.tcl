@@ -1,8 +1,12 @@
-# Wire capacitance in pF/um for global-route estimates, fitted to the kit's extraction of the routed partition at
-# the slow corner (1.12 times nominal) over every net with more than 100 um of route. The platform's table is a fit
-# over other designs and reads Metal5 at 40% of extracted here, where signal wires on Metal5 run beside the 2 um
-# straps of the grid. Resistance stays the platform's.
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.215E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.807E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.163E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.247E-04
+# Wire resistance and capacitance a layer for global-route estimates, in kohm/um and pF/um. The values are the
+# non-negative least-squares fit that scripts/rc_correlation.py prints: each net's extracted wire capacitance
+# (slow corner, 1.12 times nominal) and resistance against its routed length a layer, and its via count for
+# resistance, over the 1,655 nets above 100 um of the routed partition of the clean build of 25 December 2026.
+# The earlier table had the platform's resistance, 1.4 to 5.8 times the extraction's.
+set_layer_rc -layer Metal2 -resistance 4.37789E-04 -capacitance 1.6048E-04
+set_layer_rc -layer Metal3 -resistance 4.40120E-04 -capacitance 1.8135E-04
+set_layer_rc -layer Metal4 -resistance 4.35958E-04 -capacitance 1.4069E-04
+set_layer_rc -layer Metal5 -resistance 4.40031E-04 -capacitance 2.2302E-04
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 2.00E-02
+}

@@ -36,4 +36,8 @@ override export DONT_USE_CELLS := $(shell awk '!/^\#/ && NF {print $$1}' $(ASE_R
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_REPEATABLE_BUILD = 1
+# Registers keep the RTL's names, copies and state encoding, so that the comparison with the RTL can pair
+# them. Recoded state machines (u_delay.product_target) were left without a partner.
+export SYNTH_CANONICALIZE_TCL = $(ASE_ROOT)/flow/ase_top/synth_registers.tcl
+export SYNTH_ARGS = -nofsm
 export NUM_CORES = 4

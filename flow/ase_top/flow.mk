@@ -35,7 +35,7 @@ TOP_ENV := ASE_SDC=$(TOP_FLOW_SDC) \
 
 # Synthesis in ORFS, with the partition as a black box. The SDC is left out of the stamp, because synthesis
 # takes only the period from it and config.mk gives that.
-$(eval $(call ase_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_DIR)/config.mk $(ASE_CELL_LISTS) $(ASE_PART_LEF) $(ASE_PART_SLOW_LIB)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_DIR)/config.mk $(TOP_DIR)/synth_registers.tcl $(ASE_CELL_LISTS) $(ASE_PART_LEF) $(ASE_PART_SLOW_LIB)))
 
 $(TOP_BUILD)/synth/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one recipe, so a parallel make runs
@@ -186,7 +186,7 @@ top-ir-split:
 	$(PYTHON) scripts/ir_split.py --partition build/signoff/ase_part --top build/signoff/ase_top
 
 top-signoff: top-finish
-	$(SIGNOFF) run -j $(ASE_THREADS) signoff/ase_top.toml
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/ase_top.toml
 	$(MAKE) top-ir-split
 
 .PHONY: top-checks

@@ -17,6 +17,10 @@ YOSYS ?= yosys
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
+# sign-off cores, and --record to write a release run's figures to runs/signoff.csv
+SIGNOFF_THREADS ?= $(ASE_THREADS)
+SIGNOFF_RUN_ARGS ?=
+
 ASE_STDCELL_LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ASE_STDCELL_LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 ASE_CELL_LISTS := $(wildcard $(ASE_ROOT)/flow/common/*.list)

@@ -109,7 +109,7 @@ module ase_spline (
 
     // The request passes two registers before the divider starts: the signed operand
     // is taken first and negated in the next cycle, and the overflow compare follows in
-    // the cycle after. Every step waits on divided, so the extra cycle needs no other change.
+    // the cycle after. Every step waits on the division, so the extra cycle needs no other change.
     logic        dividend_negate;
     logic        prepare;
     logic        launch;
@@ -188,6 +188,9 @@ module ase_spline (
     // e1_63 lies in [-2^31, 0], the tails u_62 and u_63 in 32 bits
     logic signed [31:0] e1_last;
     logic signed [31:0] tail;
+    logic signed [31:0] e1_last_q;
+    logic signed [31:0] tail_q;
+    logic               result_ready;
 
     always_comb begin
         if (!negative || magnitude == 33'd0) begin
@@ -210,6 +213,21 @@ module ase_spline (
             tail = 32'sh7FFF_FFFF;
         end else begin
             tail = $signed(magnitude[31:0]);
+        end
+    end
+
+    // The negated magnitude is registered too, and every step waits on result_ready, a
+    // cycle after divided, so the negation has a cycle of its own.
+    always_ff @(posedge gated_clk) begin
+        e1_last_q <= e1_last;
+        tail_q    <= tail;
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_ready <= 1'b0;
+        end else begin
+            result_ready <= divided && !divide_request;
         end
     end
 
@@ -339,7 +357,7 @@ module ase_spline (
                 end
             end
             U_START: begin
-                multiply_start = divided;
+                multiply_start = result_ready;
                 multiplicand   = y;
                 multiplier     = 40'($signed(magnitude[31:0]));
                 multiply_shift = 6'd30;
@@ -397,7 +415,7 @@ module ase_spline (
                     state <= MU_WAIT;
                 end
                 MU_WAIT: begin
-                    if (divided) begin
+                    if (result_ready) begin
                         state <= ROW;
                     end
                 end
@@ -408,7 +426,7 @@ module ase_spline (
                     state <= E1_WAIT;
                 end
                 E1_WAIT: begin
-                    if (row == 6'd63 ? divided : multiply_done) begin
+                    if (row == 6'd63 ? result_ready : multiply_done) begin
                         state <= D_START;
                     end
                 end
@@ -441,7 +459,7 @@ module ase_spline (
                     end
                 end
                 U_START: begin
-                    if (divided) begin
+                    if (result_ready) begin
                         state <= U_WAIT;
                     end
                 end
@@ -454,7 +472,7 @@ module ase_spline (
                     state <= TAIL_WAIT;
                 end
                 TAIL_WAIT: begin
-                    if (divided) begin
+                    if (result_ready) begin
                         state <= FACTOR_WRITE;
                     end
                 end
@@ -528,7 +546,7 @@ module ase_spline (
             end
             E1_WAIT: begin
                 if (row == 6'd63) begin
-                    e1 <= e1_last;
+                    e1 <= e1_last_q;
                 end else if (multiply_done) begin
                     e1 <= product[31:0];
                 end
@@ -559,9 +577,9 @@ module ase_spline (
             end
             TAIL_WAIT: begin
                 if (row == 6'd62) begin
-                    f_next <= tail;
+                    f_next <= tail_q;
                 end else begin
-                    f <= tail;
+                    f <= tail_q;
                 end
             end
             FACTOR_WRITE: begin

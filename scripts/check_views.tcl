@@ -117,9 +117,12 @@ proc output_delay {port edge clock side} {
   return $found
 }
 
-# insertion delay of a clock, {rise min max fall min max}, from the report of its latency
+# Insertion delay of a clock, {rise min max fall min max}, to its sequential sinks, those inside the partitions
+# included. Without -include_internal_latency the report stops at each partition's clock pin, and its earliest
+# sink then depends on the order in which the pins are visited (u_part0/clk at 0.528 ns where u_part3/clk is at
+# 0.485 ns in rel_1 at the fast corner).
 proc insertion_delays {clock} {
-  tee -variable text -quiet "report_clock_latency -clock [get_name $clock] -digits 5"
+  tee -variable text -quiet "report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 5"
   set found {}
   set edge ""
   foreach line [split $text \n] {

@@ -28,7 +28,73 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ASE_VIEWS)
-write_timing_model -library_name ase_top_$corner $::env(ASE_VIEWS)/ase_top_$corner.lib
+set view $::env(ASE_VIEWS)/ase_top_$corner.lib
+write_timing_model -library_name ase_top_$corner $view
+
+# write_timing_model finds the earliest and latest sink of a clock with the partitions' own insertion delay, but
+# writes only the delay to the partition's clock pin (0.485 ns for 1.105 ns at the fast corner of build rel_1). The
+# clock tree paths are written again from the latency report, which counts the partitions' trees.
+proc insertion_delays {clock} {
+  tee -variable text -quiet "report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 5"
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+      set edges "$from $to"
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> low high]} {
+      dict set found $edges min $low
+      dict set found $edges max $high
+    }
+  }
+  return $found
+}
+
+# The report runs after write_timing_model, since a report ahead of it moved some clock-to-output arcs of the
+# fast view by up to 30 ps. It is taken without the derates, which write_timing_model leaves out too.
+unset_timing_derate
+set insertion {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set insertion [get_full_name $source] [insertion_delays $clock]
+  }
+}
+
+set file [open $view]
+set lines [split [read -nonewline $file] \n]
+close $file
+set pin ""
+set sense ""
+set side ""
+set replaced 0
+set rewritten {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set side ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set side ""
+  } elseif {[regexp {^\s*timing_sense : (positive|negative)_unate;} $line -> sense]} {
+  } elseif {[regexp {^\s*timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+  } elseif {$side ne "" && [regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> to]} {
+    set from $to
+    if {$sense eq "negative"} {
+      set from [expr {$to eq "rise" ? "fall" : "rise"}]
+    }
+    set edges "$from $to"
+  } elseif {$side ne "" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
+    if {![dict exists $insertion $pin $edges $side]} {
+      ase_fail "$view: no $side insertion delay of $pin from $edges in the latency report"
+    }
+    set line "$head[dict get $insertion $pin $edges $side]$tail"
+    incr replaced
+  }
+  lappend rewritten $line
+}
+if {$replaced == 0} {
+  ase_fail "$view: no clock tree path to rewrite"
+}
+set file [open $view w]
+puts $file [join $rewritten \n]
+close $file
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ASE_VIEWS)/ase_top.lef
 }

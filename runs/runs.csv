@@ -65,3 +65,7 @@ rel_2,73ee150,ase_top,placement,0.049,0.000,,,,
 rel_2,73ee150,ase_top,clock tree,0.091,0.000,0.028,,,1102330
 rel_2,73ee150,ase_top,global route,-0.720,-11.107,0.088,0,,1145284
 rel_2,73ee150,ase_top,extracted before ECO,-0.544,-1.136,0.035,0,0,
+rel_2t,73ee150,ase_top,global route before repair,-1.732,-15.033,-0.429,0,,1102330
+rel_2t,73ee150,ase_top,global route,-0.229,-0.382,-0.400,0,,1147320
+rel_2t,73ee150,ase_top,extracted before ECO,-0.641,-4.684,-0.319,0,0,1147320
+rel_2t,73ee150,ase_top,extracted after ECO round 1,-0.529,-0.898,0.035,0,0,1150683

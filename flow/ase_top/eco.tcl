@@ -104,7 +104,8 @@ foreach pin $slow_sinks {
   set register [sta::sta_to_db_inst [$pin instance]]
   set clock_pin [$register findITerm [lindex [split [get_full_name $pin] /] end]]
   set upper_net [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block $leaf_master eco_clock_[incr leaf_buffers]]
+  while {[$block findInst eco_clock_[incr leaf_buffers]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
   set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
   $net setSigType CLOCK
   $clock_pin disconnect
@@ -114,7 +115,7 @@ foreach pin $slow_sinks {
   $buffer setLocation {*}[$register getLocation]
   $buffer setPlacementStatus PLACED
 }
-puts "eco: $leaf_buffers registers given a leaf buffer of their own for slew"
+puts "eco: [llength $slow_sinks] registers given a leaf buffer of their own for slew"
 
 # Registers on port paths must lie within 0.5 ns of the mean clock arrival. The leaf drivers of those more than
 # 0.42 ns late at the slow corner are sized up once (5 registers 2 ps over the limit in run top_route_pipelined).
@@ -363,6 +364,52 @@ foreach name $shortened {
   replace_cell $name sg13g2_dlygate4sd1_1
 }
 puts "eco: [llength $shortened] delay cells on setup misses made shorter"
+
+# A register still short of setup whose output paths and data hold keep room takes its clock through leaf
+# buffers of its own, one for each 0.1 ns it lacks and at most three. In build rel_3 the relocated envelope products
+# were left -0.141 ns short on a multiplier of 35 levels, which sizing had already shortened, with over 5 ns to
+# spare on their outputs.
+set skewed 0
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach miss $misses {
+  lassign $miss pin slack
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set name [get_full_name [$pin instance]]
+  if {[$register findITerm Q] eq "NULL" || [string match eco_clock_net_* [[[$register findITerm CLK] getNet] getName]]} {
+    continue
+  }
+  set stages [expr {min(3, int(ceil((0.05 - $slack) / 0.1)))}]
+  set output_slack [get_property [get_pins $name/Q] slack_max]
+  set hold_slack [get_property $pin slack_min]
+  if {$output_slack < 0.1 * $stages + 0.5 || $hold_slack < 0.1 * $stages + 0.2} {
+    puts [format "eco: %s kept on its leaf, output slack %.3f ns, hold slack %.3f ns" $name $output_slack $hold_slack]
+    continue
+  }
+  set clock_pin [$register findITerm CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set upper_net [$clock_pin getNet]
+    while {[$block findInst eco_clock_[incr leaf_buffers]] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
+    set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm X] connect $net
+    $clock_pin connect $net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  incr skewed
+  puts [format "eco: %s clocked through %d leaf buffers of its own, slack %.3f ns, output slack %.3f ns, hold slack %.3f ns" \
+    $name $stages $slack $output_slack $hold_slack]
+}
+puts "eco: $skewed registers given a later clock"
 
 set resized 0
 dict for {name master} $masters {

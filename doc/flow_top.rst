@@ -515,10 +515,20 @@ violations in its first pass). The ECO reads the budgets again on the extracted 
 driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
 buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
 after the mean arrival, and moves each SRAM read-data buffer that repair placed more than 40 um away to beside its
-pin. It then repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
+pin. A register on a setup miss whose data comes from logic more than 150 um away moves beside that logic and
+takes the latest leaf of its own clock branch within 150 um, provided its output paths keep 0.3 ns after the
+clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put the envelope's multiplier north of
+image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
+(0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). It then repairs slew,
+capacitance, setup (0.03 ns margin) and hold (0.05 ns
 margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
 keeps twice the added delay. A setup path within 0.05 ns of its limit that runs through a long hold delay cell
-gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. Only new and resized cells are legalized. Nets whose pins changed or moved lose
+gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. A register that is still short
+of setup takes its clock through leaf buffers of its own (``sg13g2_buf_4``), one for each 0.1 ns it lacks and at
+most three, where its output paths keep 0.5 ns and its data hold 0.2 ns beyond the added delay. This is useful skew
+on a path that repair can no longer shorten (the relocated products of build ``rel_3`` ended the second round at
+-0.124 ns on a multiplier of 35 levels, with over 5 ns to spare on their outputs). Only new, moved and resized
+cells are legalized. Nets whose pins changed or moved lose
 their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
 segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
 after. A second round runs the same script on the first round's extraction, because the first round's estimates

@@ -30,6 +30,32 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        (fixed in cf1e600), and its ECO took the fix of 73ee150. It was stopped after the first ECO round,
        because the top extracted at -0.544 ns and the round's repair ended at -0.489 ns.
 
+``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
+``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
+
+Netlist or table
+----------------
+
+With ``rel_1``'s table, ``rel_2``'s netlist started global-route repair at -1.732 ns, against -0.747 ns for
+``rel_1``'s netlist and -2.199 ns for ``rel_2``'s netlist with the fitted table. Placement and the tree time with the
+platform's wire model and read the new netlist better than the old (+0.091 against -0.086 ns after the tree), so
+the netlist loses its margin between the tree and global route, and the table adds about 0.47 ns to the estimate.
+Repair reached -0.229 ns, but extraction read -0.641 ns on the same path, and two ECO rounds left -0.529 ns.
+
+.. code-block:: text
+
+   Fanout      Cap     Slew    Delay     Time   Description
+        1    0.021    0.100    0.125   12.387 ^ _130895_/Y (sg13g2_nand2_2)
+        1    0.308    0.107    0.172   12.559 ^ wire26435/X (sg13g2_buf_16)
+                      0.319    0.158   12.717 ^ u_post.u_envelope.g_group_i[2].u_products.product[1][31]$_DFF_P_/D
+                                       -0.641   slack (VIOLATED)
+
+The 35 gates of the multiplier from ``pair_sum[5][9]`` lie north of image bank 0 (y = 2,241 to 2,310 um, the bank
+spans 2,030 to 2,221 um), while the product register sits south of it at y = 2,007 um. The last net crosses the
+bank row, which obstructs Metal1 to Metal4, and detours round it (0.308 pF behind an ``sg13g2_buf_16``). The
+register's output has 5.6 ns to spare, so the ECO now moves such a register beside its logic and gives it a leaf of
+its own clock branch there (commit 4934c64).
+
 ECO crash
 ---------
 

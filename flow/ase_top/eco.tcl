@@ -143,10 +143,81 @@ dict for {pin corners} $clock_pins {
 }
 puts "eco: [expr {[dict size $upsized] - $before_skew}] leaf drivers of late port registers sized up"
 
+# A leaf of the ungated register tree whose port registers still come more than 0.42 ns after the mean takes its
+# clock from an earlier net of that tree within 500 um, one that brings them to between 0.35 ns before and 0.25 ns
+# after the mean. Leaves behind clock gates keep their branch. In build rel_3 the sample
+# registers' leaves in the north band came up to 0.89 ns late at the slow corner, five branch levels below the
+# mean, where sizing gains only tens of picoseconds.
+set late_leaves [dict create]
+dict for {pin corners} $clock_pins {
+  if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  set lateness [expr {([dict get $corners slow] - $mean) * 1e9}]
+  set driver [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  if {$lateness <= 0.42 || [$driver getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf [[$driver getFirstOutput] getInst]
+  if {![string match *_clk_regs [$leaf getName]]} {
+    continue
+  }
+  if {![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $lateness} {
+    dict set late_leaves [$leaf getName] $lateness
+  }
+}
+set sources {}
+if {[dict size $late_leaves]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match *clk_regs [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} {
+      continue
+    }
+    set load [lsearch -inline -not [$net getITerms] [$net getFirstOutput]]
+    set arrival [ase_clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    lappend sources [list $net $arrival {*}[$driver getLocation]]
+  }
+}
+set rehung 0
+dict for {name lateness} $late_leaves {
+  set leaf [$block findInst $name]
+  set input [$leaf findITerm A]
+  set target [expr {[ase_clock_arrival [get_pins $name/A]] - $lateness + 0.1}]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set best ""
+  foreach source $sources {
+    lassign $source net arrival x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$net eq [$input getNet] || [llength [$net getITerms]] > 8 || $arrival - $target > 0.15 ||
+        $target - $arrival > 0.45 || $distance > [ase_dbu 500]} {
+      continue
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: leaf %s stays, %.3f ns late, no net near %.3f ns within 500 um" $name $lateness $target]
+    continue
+  }
+  $input disconnect
+  $input connect $best
+  incr rehung
+  puts [format "eco: leaf %s, %.3f ns late, fed from %s at %.3f ns, %.0f um away" $name $lateness [$best getName] \
+    $best_arrival [ase_microns $best_distance]]
+}
+puts "eco: $rehung leaves of late port registers fed from earlier nets"
+
 # Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
 set moved 0
 set moved_buffers [dict create]
+set read_buffers 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -160,12 +231,24 @@ foreach inst [$block getInsts] {
       continue
     }
     set load [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      continue
-    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$load getLocation] load_x load_y
     if {!$found || abs($pin_x - $load_x) + abs($pin_y - $load_y) < [ase_dbu 40]} {
+      continue
+    }
+
+    # a register loaded straight from the pin gets a buffer beside the pin (image bank 0's A_DOUT[4] read 72.7 fF
+    # against 64 fF in build rel_3, with its register 267 um along the bank's edge)
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set load_pin [get_pins [$load getName]/[[[lindex $loads 0] getMTerm] getName]]
+      if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < [ase_dbu 120] || [get_property $load_pin slack_max] < 0.3} {
+        continue
+      }
+      while {[$block findInst eco_read_[incr read_buffers]] ne "NULL"} {}
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load_pin] \
+        -location [list [ase_microns $pin_x] [ase_microns $pin_y]] -buffer_name eco_read_$read_buffers \
+        -net_name eco_read_net_$read_buffers
+      incr moved
       continue
     }
     $load setLocation $pin_x $load_y
@@ -173,7 +256,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: $moved SRAM read-data buffers moved beside their pins"
+puts "eco: $moved SRAM read-data pins given their first load beside them"
 
 # A register whose data comes from logic on the far side of a bank row moves beside that logic, where the paths
 # from its output keep room for the crossing. In build rel_2t the placer put the envelope's multiplier north of

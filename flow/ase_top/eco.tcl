@@ -177,10 +177,31 @@ if {[dict size $late_leaves]} {
       continue
     }
     set load [lsearch -inline -not [$net getITerms] [$net getFirstOutput]]
+    if {$load eq ""} {
+      continue
+    }
     set arrival [ase_clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
     lappend sources [list $net $arrival {*}[$driver getLocation]]
   }
 }
+
+# a tree buffer left without loads goes, and so on up the tree
+proc eco_drop_unloaded {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$upper eq "NULL"} {
+      return
+    }
+    set net $upper
+  }
+}
+
 set rehung 0
 dict for {name lateness} $late_leaves {
   set leaf [$block findInst $name]
@@ -205,8 +226,10 @@ dict for {name lateness} $late_leaves {
     puts [format "eco: leaf %s stays, %.3f ns late, no net near %.3f ns within 500 um" $name $lateness $target]
     continue
   }
+  set old_net [$input getNet]
   $input disconnect
   $input connect $best
+  eco_drop_unloaded $old_net
   incr rehung
   puts [format "eco: leaf %s, %.3f ns late, fed from %s at %.3f ns, %.0f um away" $name $lateness [$best getName] \
     $best_arrival [ase_microns $best_distance]]

@@ -514,8 +514,13 @@ drops the router's patches from the wires, and the router then read the whole to
 violations in its first pass). The ECO reads the budgets again on the extracted tree. It first sizes up each clock
 driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
 buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
-after the mean arrival, and moves each SRAM read-data buffer that repair placed more than 40 um away to beside its
-pin. A register on a setup miss whose data comes from logic more than 150 um away moves beside that logic and
+after the mean arrival. A leaf of the ungated register tree whose port registers are still more than 0.42 ns late
+is then fed from an earlier net of that tree within 500 um, chosen to bring them between 0.35 ns before and
+0.25 ns after the mean, and a tree buffer left without loads is removed. The tree that the clock-tree stage built
+for ``rel_3``'s netlist hung the sample registers of the north band up to 0.89 ns late, five branch levels deep,
+where sizing gained only tens of picoseconds. Each SRAM read-data buffer that repair placed more than 40 um away
+moves to beside its pin, and a register loaded straight from a read pin more than 120 um away gets a buffer there
+(image bank 0's ``A_DOUT[4]`` read 72.7 fF against 64 fF in ``rel_3``, its register 267 um along the bank's edge). A register on a setup miss whose data comes from logic more than 150 um away moves beside that logic and
 takes the latest leaf of its own clock branch within 150 um, provided its output paths keep 0.3 ns after the
 clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put the envelope's multiplier north of
 image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank

@@ -29,6 +29,11 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        partition broke an antenna rule once (fixed in 625de15), its top's global route stopped with RSZ-3006
        (fixed in cf1e600), and its ECO took the fix of 73ee150. It was stopped after the first ECO round,
        because the top extracted at -0.544 ns and the round's repair ended at -0.489 ns.
+   * - ``rel_3``
+     - 6fb21f4, then 4934c64, 9afa168, f61d9bd, 91871df and 573e3cc
+     - ``rel_2``'s spline, synthesis and partition table with ``rel_1``'s top table. Up to the routed top it
+       repeated ``rel_2t`` figure for figure. Its ECO was run four times, each with the ECO steps that the last
+       run showed to be missing (below); the partition's flow and every top stage before the ECO ran once.
 
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
@@ -140,6 +145,79 @@ Results
 missed setup on the envelope's Booth products (``g_group_i[2].u_products.product[1][31]`` at -0.720 ns after
 global route), which ``rel_1`` met. The two builds differ in the top's netlist and in the table that global-route
 repair timed with, and no build yet separates the two causes.
+
+ECO of ``rel_3``
+---------------
+
+``rel_3``'s ECO ran four times on the same routed top (``6_route.odb``, extracted at -0.641 ns), each time with
+the steps that the run before had shown to be missing. Each run is both rounds of ``flow/ase_top/eco.tcl``, the
+finish stage and, where it got that far, the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO run
+     - Commit
+     - Added step
+     - Result
+   * - 1
+     - 4934c64
+     - Registers moved beside their logic (10 registers, 186 to 524 um)
+     - After round 1 extracted -0.141 ns on ``g_group_i[2].product[1][31]``; round 2's repair ended at -0.124 ns
+       on a multiplier of 35 levels. Stopped.
+   * - 2
+     - 9afa168, then the ECO as of f61d9bd
+     - Up to three leaf buffers of a register's own for 0.1 ns each it lacks
+     - Finished at setup +0.035 ns, hold +0.113 and +0.026 ns (flow). Sign-off: ``rtl`` 7 of 7, ``slack`` 39
+       of 39, but ``clocks`` failed on port skew (0.889 ns at the slow corner against 0.5, 240 of 588 port
+       registers over) and ``electrical`` on image bank 0's ``A_DOUT[4]`` (72.7 fF against 64). Stopped.
+   * - 3
+     - 91871df
+     - Late leaves of the register tree fed from earlier nets; a buffer beside each SRAM read pin whose register
+       lies over 120 um away
+     - Round 1 fed 37 leaves from earlier nets and buffered 118 SRAM read pins, and extracted at -0.027 ns, hold
+       -0.105 ns. Round 2 stopped on a clock net that the first round had left without loads. Stopped.
+   * - 4
+     - 573e3cc
+     - A tree buffer left without loads is removed, and such nets are no sources
+     - Finished at setup +0.024 ns and hold +0.081 and +0.018 ns (flow). Sign-off below.
+
+The port skew comes from the tree that the clock-tree stage built for this netlist. The sample registers in the
+north band hang five branch levels below the tree's mean arrival, behind wires of up to 0.236 pF, and the ECO's
+upsizing of their leaf drivers (70 drivers) gained only tens of picoseconds. ``rel_1``'s top passed port skew
+with 0.487 ns. The SRAM pin drove its register 267 um along the bank's lower edge without a buffer.
+Both ECO rounds reroute every net on an SRAM pin (DRT-1010), and the second round's route of that net was longer
+than the first's.
+
+Feeding a late leaf from an earlier net did not hold. The fourth run's first round fed 37 leaves, and its second
+round measured other leaves of the sample registers up to 0.845 ns late (``clkbuf_leaf_17_clk_regs``), against
+0.556 ns before the first round. The step chose each source net by its arrival before the change and gave some
+sources up to seven new loads and 400 um of new wire, which delayed every leaf that the source already drove. A
+tree for these registers that meets port skew needs either a step that inserts its own branch buffers, or a
+clock-tree stage that balances the port registers against the mean, and neither has been written.
+
+The fourth run's sign-off (``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`` in the build's
+checkout, commit 573e3cc) was read before its DRC had finished, and was then stopped with the session. Of the top's
+checks that had ended, 25 passed, among them ``rtl`` (7 of 7), ``slack`` (39 of 39), ``electrical`` (19 of 19),
+``lvs``, ``equiv``, ``gatesim``, ``antenna`` and ``ir``, and two failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 423 s
+           fail port_skew/func/slow_1p08V_125C/core_clk: 0.91591 ns (at most 0.5), u_sample.lower_q[65]$_DFF_P_/CLK
+           at 5.195, mean 4.279; 83 of 588 port registers over
+   FAIL  structure    6 of 7 items passed, 111 s
+           fail listed: 2 [[allow]] names that match no finding: unread_input reg_wdata[22], unread_input
+           reg_wdata[23]
+
+The second failure is the configuration's: the synthesis that keeps every register reads the two register-port
+bits that the stock synthesis left unread, so their entries under ``[[allow]]`` would go with it. The partition's
+sign-off of the same run gave SIGNOFF PASS (29 checks), and its per-layer wire capacitance at global route read
+-3.0%, +4.8%, +4.8% and +4.3% of extraction with the fitted table, while one of the 500 worst endpoints
+(``u_slice2/bank_address[4]``, 2.4 ns to spare) shifted by -0.573 ns.
+
+``rel_3``'s commits are on the branch ``rel3``. The main line keeps the flow and RTL of ``rel_1``, whose top misses
+only ``rtl``, and takes from ``rel_3`` the views' clock tree paths (commit b802b56) and these records.
 
 Image bank 2's data pin
 -----------------------

@@ -69,3 +69,9 @@ rel_2t,73ee150,ase_top,global route before repair,-1.732,-15.033,-0.429,0,,11023
 rel_2t,73ee150,ase_top,global route,-0.229,-0.382,-0.400,0,,1147320
 rel_2t,73ee150,ase_top,extracted before ECO,-0.641,-4.684,-0.319,0,0,1147320
 rel_2t,73ee150,ase_top,extracted after ECO round 1,-0.529,-0.898,0.035,0,0,1150683
+rel_3,4934c64,ase_top,extracted after ECO round 1 (run 1),-0.141,-0.396,0.030,0,0,1150682
+rel_3,f61d9bd,ase_top,extracted after ECO round 1 (run 2),-0.023,-0.033,0.044,0,0,1150798
+rel_3,f61d9bd,ase_top,final (run 2),0.035,0.000,0.026,0,0,1152500
+rel_3,91871df,ase_top,extracted after ECO round 1 (run 3),-0.027,-0.038,-0.015,0,0,1151420
+rel_3,573e3cc,ase_top,extracted after ECO round 1 (run 4),-0.027,-0.027,-0.005,0,0,1151309
+rel_3,573e3cc,ase_top,final (run 4),0.024,0.000,0.018,0,0,1153568

@@ -84,5 +84,5 @@ reason = "the platform's Liberty for both SRAMs gives A_DOUT a max_capacitance o
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register map has no writable field in bits 23:22 or 31:30, so these write data bits are ignored"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no writable field in bits 31:30, so these write data bits are ignored; bits 23:22 reach registers that synthesis keeps with the RTL's names"

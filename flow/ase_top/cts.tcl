@@ -4,6 +4,62 @@ top_open
 
 set block [ord::get_db_block]
 
+# north band
+# The sample registers sit in the band between the upper bank row and the die's top edge, and most of them are
+# on port paths, which must stay within 0.5 ns of the mean clock arrival. Built as part of the register tree, their
+# branches came from buffers south of the bank row and crossed it; the router took those wires round the banks
+# (1.9 mm for a 0.5 mm span, 0.40 pF against 0.20 estimated), and the band's registers extracted 0.5 to 0.9 ns
+# after the mean (build rel_3). The band's registers get a tree of their own, rooted at the top of the spine
+# column that runs between the banks to the clock pin, so that none of its wires crosses a bank; so does every
+# clock gate whose registers lie in the band, which moves beside that root. Both roots take their clock from a
+# tree net after the tree is built (below).
+set bank_top 0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+}
+set clock_net [$block findNet clk]
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found spine_x die_top
+set north_y [expr {$bank_top + [ase_dbu 30]}]
+set north_master [[ord::get_db] findMaster [lindex [ase_cell_list clock_tree] end]]
+set north_root [odb::dbInst_create $block $north_master north_clock_root]
+set north_net [odb::dbNet_create $block north_clk]
+$north_net setSigType CLOCK
+[$north_root findITerm A] connect $clock_net
+[$north_root findITerm X] connect $north_net
+$north_root setLocation $spine_x $north_y
+$north_root setPlacementStatus PLACED
+set north_registers {}
+set north_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$inst eq $north_root || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {$master eq "sg13g2_slgcp_1"} {
+    # a gate whose registers lie mostly in the band
+    set in_band 0
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    foreach sink $sinks {
+      if {[lindex [[$sink getInst] getLocation] 1] > $bank_top} {
+        incr in_band
+      }
+    }
+    if {2 * $in_band > [llength $sinks] - 1} {
+      lappend north_gates $inst
+      $inst setLocation [expr {$spine_x + [ase_dbu 10]}] $north_y
+    }
+  } elseif {[lindex [$inst getLocation] 1] > $bank_top} {
+    $iterm disconnect
+    $iterm connect $north_net
+    lappend north_registers [$inst getName]
+  }
+}
+detailed_placement
+puts "cts: [llength $north_registers] registers in the north band on north_clk, [llength $north_gates] clock gates moved to the band: [lmap gate $north_gates {$gate getName}]"
+
 # clock tree
 # The partitions' views carry their own tree as min and max clock-tree paths, so the builder reaches each
 # partition's clock pin that much ahead of the top's registers. Clusters hold at most eight sinks, the Liberty's
@@ -24,6 +80,174 @@ set ::clock_tree_built 1
 ase_read_sdc $::env(ASE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
+}
+
+# north band taps
+# Each root of the band (north_clock_root, and the clock pin of each gate moved there) takes its clock from the
+# latest ungated tree net within 800 um that leaves its registers' mean arrival at most 0.03 ns after the mean over
+# all registers, which the port budgets count from, and whose wire can run past the macros. Tree buffers in front
+# of the root make up the rest. A tree buffer left without loads is removed, up the tree.
+proc drop_unloaded {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$upper eq "NULL"} {
+      return
+    }
+    set net $upper
+  }
+}
+proc register_pins {net {depth 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || $depth > 20} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm Q] ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[set output [$inst findITerm X]] ne "NULL" || [set output [$inst findITerm GCLK]] ne "NULL"} {
+      if {[$output getNet] ne "NULL"} {
+        lappend pins {*}[register_pins [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $pins
+}
+set north_pins [list [$north_root findITerm A]]
+foreach gate $north_gates {
+  lappend north_pins [$gate findITerm CLK]
+}
+# whether a wire from one point to another can run as an L past every macro, either way round
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc segment_clear {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 0
+    }
+  }
+  return 1
+}
+proc path_clear {x0 y0 x1 y1} {
+  return [expr {([segment_clear $x0 $y0 $x1 $y0] && [segment_clear $x1 $y0 $x1 $y1]) ||
+                ([segment_clear $x0 $y0 $x0 $y1] && [segment_clear $x0 $y1 $x1 $y1])}]
+}
+
+# whether a clock net lies behind a clock gate
+proc gated_net {net} {
+  for {set level 0} {$level < 60} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+  }
+  return 1
+}
+set delay_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
+set delay_count 0
+# a tree buffer in front of a clock pin, beside its cell
+proc delay_pin {iterm} {
+  set buffer_name "gate_delay_[incr ::delay_count]"
+  set buffer [odb::dbInst_create $::block $::delay_master $buffer_name]
+  set net [odb::dbNet_create $::block ${buffer_name}_clk]
+  $net setSigType CLOCK
+  set upper_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $upper_net
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+foreach root_pin $north_pins {
+  set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
+  set target [expr {[dict get [lindex [clock_arrival::measure core_clk] 2] slow] * 1e9}]
+  set output [expr {[[$root_pin getInst] findITerm X] ne "NULL" ? "X" : "GCLK"}]
+  set pins [register_pins [[[$root_pin getInst] findITerm $output] getNet]]
+  set before [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+  set root_arrival [ase_clock_arrival [get_pins $root_name]]
+  set depth [expr {$before - $root_arrival}]
+  lassign [[$root_pin getInst] getLocation] root_x root_y
+  # the latest ungated tree net near the root that does not bring its registers past the mean; tree buffers in
+  # front of the root make up the rest
+  set best ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || $net eq [$root_pin getNet]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    if {abs($x - $root_x) + abs($y - $root_y) > [ase_dbu 800] || ![path_clear $x $y $root_x $root_y]} {
+      continue
+    }
+    set load [lsearch -inline -not [$net getITerms] [$net getFirstOutput]]
+    set arrival [ase_clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    # earlier than the root's present clock, so that the tap is no net of the root's own branch
+    if {$arrival > $root_arrival - 0.05 || $arrival + $depth > $target + 0.03 || [gated_net $net]} {
+      continue
+    }
+    if {$best eq "" || $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: %s keeps its clock, its registers at %.3f ns against a mean of %.3f ns" $root_name $before $target]
+    continue
+  }
+  set old_net [$root_pin getNet]
+  $root_pin disconnect
+  $root_pin connect $best
+  drop_unloaded $old_net
+  estimate_parasitics -placement
+  set tapped [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+  set after $tapped
+  set buffers 0
+  if {$after < $target - 0.05} {
+    delay_pin $root_pin
+    incr buffers
+    estimate_parasitics -placement
+    set after [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+    set step [expr {max(0.02, $after - $tapped)}]
+    set more [expr {min(10, int(round(($target - $after) / $step)))}]
+    if {$more > 0} {
+      for {set count 0} {$count < $more} {incr count} {
+        delay_pin $root_pin
+      }
+      incr buffers $more
+      estimate_parasitics -placement
+      set after [mean [lmap pin $pins {ase_clock_arrival $pin}]]
+    }
+  }
+  puts [format "cts: %s on %s (%.3f ns) and %d buffers, %d registers at %.3f ns, were %.3f ns, mean of all registers %.3f ns" \
+    $root_name [$best getName] $best_arrival $buffers [llength $pins] $after $before $target]
+}
 
 # SRAM clock advance
 # Each SRAM is clocked at least 0.25 ns ahead of its read registers, which gives the read path that time and
@@ -85,9 +309,6 @@ proc gate_of {clock_pin} {
   }
   return ""
 }
-proc mean {values} {
-  return [expr {[tcl::mathfunc::double [expr [join $values +]]] / [llength $values]}]
-}
 
 set branch_pins [dict create]
 set register_arrivals {}
@@ -104,8 +325,6 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 set register_arrivals [lsort -real $register_arrivals]
 set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
 puts [format "cts: median register clock arrival %.3f ns" $target]
-set delay_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
-set delay_count 0
 proc delay_gate {gate} {
   set buffer_name "gate_delay_[incr ::delay_count]"
   set buffer [odb::dbInst_create $::block $::delay_master $buffer_name]
@@ -144,7 +363,7 @@ dict for {gate_name pins} $branch_pins {
 }
 detailed_placement
 estimate_parasitics -placement
-puts "cts: $delay_count buffers in front of clock gates"
+puts "cts: $delay_count buffers in front of clock gates and the north band's roots"
 
 # clock arrival at each macro against the registers it talks to
 set lines {}

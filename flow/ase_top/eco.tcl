@@ -143,99 +143,6 @@ dict for {pin corners} $clock_pins {
 }
 puts "eco: [expr {[dict size $upsized] - $before_skew}] leaf drivers of late port registers sized up"
 
-# A leaf of the ungated register tree whose port registers still come more than 0.42 ns after the mean takes its
-# clock from an earlier net of that tree within 500 um, one that brings them to between 0.35 ns before and 0.25 ns
-# after the mean. Leaves behind clock gates keep their branch. In build rel_3 the sample
-# registers' leaves in the north band came up to 0.89 ns late at the slow corner, five branch levels below the
-# mean, where sizing gains only tens of picoseconds.
-set late_leaves [dict create]
-dict for {pin corners} $clock_pins {
-  if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
-    continue
-  }
-  set lateness [expr {([dict get $corners slow] - $mean) * 1e9}]
-  set driver [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
-  if {$lateness <= 0.42 || [$driver getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set leaf [[$driver getFirstOutput] getInst]
-  if {![string match *_clk_regs [$leaf getName]]} {
-    continue
-  }
-  if {![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName]] < $lateness} {
-    dict set late_leaves [$leaf getName] $lateness
-  }
-}
-set sources {}
-if {[dict size $late_leaves]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match *clk_regs [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]]} {
-      continue
-    }
-    set load [lsearch -inline -not [$net getITerms] [$net getFirstOutput]]
-    if {$load eq ""} {
-      continue
-    }
-    set arrival [ase_clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-    lappend sources [list $net $arrival {*}[$driver getLocation]]
-  }
-}
-
-# a tree buffer left without loads goes, and so on up the tree
-proc eco_drop_unloaded {net} {
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return
-    }
-    set upper [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    if {$upper eq "NULL"} {
-      return
-    }
-    set net $upper
-  }
-}
-
-set rehung 0
-dict for {name lateness} $late_leaves {
-  set leaf [$block findInst $name]
-  set input [$leaf findITerm A]
-  set target [expr {[ase_clock_arrival [get_pins $name/A]] - $lateness + 0.1}]
-  lassign [$leaf getLocation] leaf_x leaf_y
-  set best ""
-  foreach source $sources {
-    lassign $source net arrival x y
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    if {$net eq [$input getNet] || [llength [$net getITerms]] > 8 || $arrival - $target > 0.15 ||
-        $target - $arrival > 0.45 || $distance > [ase_dbu 500]} {
-      continue
-    }
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    puts [format "eco: leaf %s stays, %.3f ns late, no net near %.3f ns within 500 um" $name $lateness $target]
-    continue
-  }
-  set old_net [$input getNet]
-  $input disconnect
-  $input connect $best
-  eco_drop_unloaded $old_net
-  incr rehung
-  puts [format "eco: leaf %s, %.3f ns late, fed from %s at %.3f ns, %.0f um away" $name $lateness [$best getName] \
-    $best_arrival [ase_microns $best_distance]]
-}
-puts "eco: $rehung leaves of late port registers fed from earlier nets"
-
 # Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
 set moved 0
@@ -347,7 +254,9 @@ foreach miss $misses {
   }
   set register [sta::sta_to_db_inst [$pin instance]]
   set logic [eco_logic_driver [$register findITerm D]]
-  if {$logic eq "" || [$register findITerm Q] eq "NULL" || [dict exists $moved_buffers [$register getName]]} {
+  # registers on port paths keep their clock, which the port budgets count from
+  if {$logic eq "" || [$register findITerm Q] eq "NULL" || [dict exists $moved_buffers [$register getName]] ||
+      [dict exists $port_registers [get_full_name [$pin instance]]]} {
     continue
   }
   lassign [$register getLocation] register_x register_y
@@ -411,8 +320,14 @@ puts "eco: $relocated registers moved beside the logic that drives them"
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# Hold buffers keep their cells, as at global route: electrical repair's sizing is undone behind a buffer of
+# its own, and setup repair leaves them alone (the delay cells on setup misses are shortened below).
+set hold_masters [top_hold_masters]
 repair_design -slew_margin 10 -cap_margin 10
+top_restore_hold_cells $hold_masters
+set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
+unset_dont_touch [get_cells -quiet hold*]
 ase_buffers_only hold
 repair_timing -hold -hold_margin 0.05
 
@@ -487,7 +402,8 @@ foreach miss $misses {
   }
   set register [sta::sta_to_db_inst [$pin instance]]
   set name [get_full_name [$pin instance]]
-  if {[$register findITerm Q] eq "NULL" || [string match eco_clock_net_* [[[$register findITerm CLK] getNet] getName]]} {
+  if {[$register findITerm Q] eq "NULL" || [string match eco_clock_net_* [[[$register findITerm CLK] getNet] getName]] ||
+      [dict exists $port_registers $name]} {
     continue
   }
   set stages [expr {min(3, int(ceil((0.05 - $slack) / 0.1)))}]

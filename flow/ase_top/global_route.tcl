@@ -79,8 +79,11 @@ set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ 
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 # Hold buffers keep their cell through setup repair, which sized 27 of them up to sg13g2_buf_4 (run
 # top_route_repaired), a cell that hold.list does not name. Electrical repair and hold repair need them free, since
-# both buffer in front of them (RSZ-3006 on a net that drives a hold buffer, clean build rel_2).
+# both buffer in front of them (RSZ-3006 on a net that drives a hold buffer, clean build rel_2); the hold buffers
+# that electrical repair sizes up are restored behind a buffer of their own (top_restore_hold_cells).
+set hold_masters [top_hold_masters]
 repair_design -slew_margin 20 -cap_margin 20
+top_restore_hold_cells $hold_masters
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -max_passes 50
 unset_dont_touch [get_cells -quiet hold*]

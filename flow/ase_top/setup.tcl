@@ -45,3 +45,47 @@ proc top_read_budgets {args} {
     estimate_parasitics {*}$args
   }
 }
+
+# Hold buffers keep a cell from hold.list. Electrical repair sizes some of them up to drive their wires (build
+# rel_3: four, to sg13g2_buf_4, at global route and in the ECO), so repair is bracketed: the masters are taken
+# before it, and each hold buffer that it sized up goes back to its cell and drives a buffer of the size that repair
+# chose, which takes over its loads.
+proc top_hold_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+proc top_restore_hold_cells {masters} {
+  set hold_cells [ase_cell_list hold]
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] in $hold_cells} {
+      continue
+    }
+    set sized [[$inst getMaster] getName]
+    set net [[$inst findITerm X] getNet]
+    if {[llength [$net getBTerms]]} {
+      ase_fail "hold buffer $name, sized up to $sized, drives a port"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    replace_cell $name $master
+    while {[$block findInst hold_drive_[incr ::top_hold_drives]] ne "NULL"} {}
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $sized -load_pins $loads -location [list [ase_microns $x] [ase_microns $y]] \
+      -buffer_name hold_drive_$::top_hold_drives -net_name hold_drive_net_$::top_hold_drives
+    incr restored
+  }
+  puts "hold cells: $restored that repair sized up are restored, each with a buffer for its loads"
+}
+set ::top_hold_drives 0

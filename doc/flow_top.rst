@@ -523,11 +523,26 @@ drops the router's patches from the wires, and the router then read the whole to
 violations in its first pass). The ECO reads the budgets again on the extracted tree. It first sizes up each clock
 driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
 buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
-after the mean arrival, and moves each SRAM read-data buffer that repair placed more than 40 um away to beside its
-pin. It then repairs slew, capacitance, setup (0.03 ns margin) and hold (0.05 ns
+after the mean arrival. A leaf of the ungated register tree whose port registers are still more than 0.42 ns late
+is then fed from an earlier net of that tree within 500 um, chosen to bring them between 0.35 ns before and
+0.25 ns after the mean, and a tree buffer left without loads is removed. The tree that the clock-tree stage built
+for ``rel_3``'s netlist hung the sample registers of the north band up to 0.89 ns late, five branch levels deep,
+where sizing gained only tens of picoseconds. Each SRAM read-data buffer that repair placed more than 40 um away
+moves to beside its pin, and a register loaded straight from a read pin more than 120 um away gets a buffer there
+(image bank 0's ``A_DOUT[4]`` read 72.7 fF against 64 fF in ``rel_3``, its register 267 um along the bank's edge). A register on a setup miss whose data comes from logic more than 150 um away moves beside that logic and
+takes the latest leaf of its own clock branch within 150 um, provided its output paths keep 0.3 ns after the
+clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put the envelope's multiplier north of
+image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
+(0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). It then repairs slew,
+capacitance, setup (0.03 ns margin) and hold (0.05 ns
 margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
 keeps twice the added delay. A setup path within 0.05 ns of its limit that runs through a long hold delay cell
-gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. Only new and resized cells are legalized. Nets whose pins changed or moved lose
+gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. A register that is still short
+of setup takes its clock through leaf buffers of its own (``sg13g2_buf_4``), one for each 0.1 ns it lacks and at
+most three, where its output paths keep 0.5 ns and its data hold 0.2 ns beyond the added delay. This is useful skew
+on a path that repair can no longer shorten (the relocated products of build ``rel_3`` ended the second round at
+-0.124 ns on a multiplier of 35 levels, with over 5 ns to spare on their outputs). Only new, moved and resized
+cells are legalized. Nets whose pins changed or moved lose
 their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
 segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
 after. A second round runs the same script on the first round's extraction, because the first round's estimates

@@ -104,7 +104,8 @@ foreach pin $slow_sinks {
   set register [sta::sta_to_db_inst [$pin instance]]
   set clock_pin [$register findITerm [lindex [split [get_full_name $pin] /] end]]
   set upper_net [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block $leaf_master eco_clock_[incr leaf_buffers]]
+  while {[$block findInst eco_clock_[incr leaf_buffers]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
   set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
   $net setSigType CLOCK
   $clock_pin disconnect
@@ -114,7 +115,7 @@ foreach pin $slow_sinks {
   $buffer setLocation {*}[$register getLocation]
   $buffer setPlacementStatus PLACED
 }
-puts "eco: $leaf_buffers registers given a leaf buffer of their own for slew"
+puts "eco: [llength $slow_sinks] registers given a leaf buffer of their own for slew"
 
 # Registers on port paths must lie within 0.5 ns of the mean clock arrival. The leaf drivers of those more than
 # 0.42 ns late at the slow corner are sized up once (5 registers 2 ps over the limit in run top_route_pipelined).
@@ -146,6 +147,7 @@ puts "eco: [expr {[dict size $upsized] - $before_skew}] leaf drivers of late por
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
 set moved 0
 set moved_buffers [dict create]
+set read_buffers 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -159,12 +161,24 @@ foreach inst [$block getInsts] {
       continue
     }
     set load [[lindex $loads 0] getInst]
-    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
-      continue
-    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$load getLocation] load_x load_y
     if {!$found || abs($pin_x - $load_x) + abs($pin_y - $load_y) < [ase_dbu 40]} {
+      continue
+    }
+
+    # a register loaded straight from the pin gets a buffer beside the pin (image bank 0's A_DOUT[4] read 72.7 fF
+    # against 64 fF in build rel_3, with its register 267 um along the bank's edge)
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      set load_pin [get_pins [$load getName]/[[[lindex $loads 0] getMTerm] getName]]
+      if {abs($pin_x - $load_x) + abs($pin_y - $load_y) < [ase_dbu 120] || [get_property $load_pin slack_max] < 0.3} {
+        continue
+      }
+      while {[$block findInst eco_read_[incr read_buffers]] ne "NULL"} {}
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $load_pin] \
+        -location [list [ase_microns $pin_x] [ase_microns $pin_y]] -buffer_name eco_read_$read_buffers \
+        -net_name eco_read_net_$read_buffers
+      incr moved
       continue
     }
     $load setLocation $pin_x $load_y
@@ -172,13 +186,148 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: $moved SRAM read-data buffers moved beside their pins"
+puts "eco: $moved SRAM read-data pins given their first load beside them"
+
+# A register whose data comes from logic on the far side of a bank row moves beside that logic, where the paths
+# from its output keep room for the crossing. In build rel_2t the placer put the envelope's multiplier north of
+# image bank 0 and its product registers south of it, and the last net of the multiplier detoured round the bank
+# (0.31 pF, -0.64 ns extracted), which no sizing repairs. The register takes the nearest leaf of its own clock
+# branch, so the tree's sinks stay within the fanout limit of eight.
+proc eco_logic_driver {iterm} {
+  for {set step 0} {$step < 10} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+proc eco_clock_branch {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      incr registers
+    }
+  }
+  if {$registers && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+
+set relocated 0
+set branches [dict create]
+# the path ends are read first, since timing the clock arrivals below frees them
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach miss $misses {
+  lassign $miss pin slack
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set logic [eco_logic_driver [$register findITerm D]]
+  # registers on port paths keep their clock, which the port budgets count from
+  if {$logic eq "" || [$register findITerm Q] eq "NULL" || [dict exists $moved_buffers [$register getName]] ||
+      [dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  lassign [$register getLocation] register_x register_y
+  lassign [$logic getLocation] logic_x logic_y
+  if {abs($register_x - $logic_x) + abs($register_y - $logic_y) < [ase_dbu 150]} {
+    continue
+  }
+
+  # the latest leaf of the same branch within 150 um, so the capture does not come earlier
+  set clock_pin [$register findITerm CLK]
+  set branch [eco_clock_branch [$clock_pin getNet]]
+  set name [get_full_name [$pin instance]]
+  set old_arrival [ase_clock_arrival [get_pins $name/CLK]]
+  set best ""
+  foreach net $leaf_nets {
+    if {$net eq [$clock_pin getNet] || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $logic_x) + abs($driver_y - $logic_y) > [ase_dbu 150]} {
+      continue
+    }
+    if {![dict exists $branches [$net getName]]} {
+      dict set branches [$net getName] [eco_clock_branch $net]
+    }
+    if {[dict get $branches [$net getName]] ne $branch} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
+        set arrival [ase_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$best eq "" || $arrival > $new_arrival} {
+          set best $net
+          set new_arrival $arrival
+        }
+        break
+      }
+    }
+  }
+  if {$best eq "" || $new_arrival < $old_arrival - 0.05} {
+    continue
+  }
+
+  # the output's paths take the later clock of the new leaf and about 0.5 ns for the crossing
+  set output_slack [get_property [get_pins $name/Q] slack_max]
+  if {$output_slack - ($new_arrival - $old_arrival) - 0.5 < 0.3} {
+    puts [format "eco: %s kept, output slack %.3f ns, clock %+.3f ns" $name $output_slack [expr {$new_arrival - $old_arrival}]]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  $register setLocation $logic_x $logic_y
+  dict set moved_buffers [$register getName] 1
+  incr relocated
+  puts [format "eco: %s moved %.0f um to its logic, slack %.3f ns, output slack %.3f ns, clock %+.3f ns" $name \
+    [ase_microns [expr {abs($register_x - $logic_x) + abs($register_y - $logic_y)}]] $slack \
+    $output_slack [expr {$new_arrival - $old_arrival}]]
+}
+puts "eco: $relocated registers moved beside the logic that drives them"
 
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+# Hold buffers keep their cells, as at global route: electrical repair's sizing is undone behind a buffer of
+# its own, and setup repair leaves them alone (the delay cells on setup misses are shortened below).
+set hold_masters [top_hold_masters]
 repair_design -slew_margin 10 -cap_margin 10
+top_restore_hold_cells $hold_masters
+set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
+unset_dont_touch [get_cells -quiet hold*]
 ase_buffers_only hold
 repair_timing -hold -hold_margin 0.05
 
@@ -236,6 +385,53 @@ foreach name $shortened {
   replace_cell $name sg13g2_dlygate4sd1_1
 }
 puts "eco: [llength $shortened] delay cells on setup misses made shorter"
+
+# A register still short of setup whose output paths and data hold keep room takes its clock through leaf
+# buffers of its own, one for each 0.1 ns it lacks and at most three. In build rel_3 the relocated envelope products
+# were left -0.141 ns short on a multiplier of 35 levels, which sizing had already shortened, with over 5 ns to
+# spare on their outputs.
+set skewed 0
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach miss $misses {
+  lassign $miss pin slack
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set name [get_full_name [$pin instance]]
+  if {[$register findITerm Q] eq "NULL" || [string match eco_clock_net_* [[[$register findITerm CLK] getNet] getName]] ||
+      [dict exists $port_registers $name]} {
+    continue
+  }
+  set stages [expr {min(3, int(ceil((0.05 - $slack) / 0.1)))}]
+  set output_slack [get_property [get_pins $name/Q] slack_max]
+  set hold_slack [get_property $pin slack_min]
+  if {$output_slack < 0.1 * $stages + 0.5 || $hold_slack < 0.1 * $stages + 0.2} {
+    puts [format "eco: %s kept on its leaf, output slack %.3f ns, hold slack %.3f ns" $name $output_slack $hold_slack]
+    continue
+  }
+  set clock_pin [$register findITerm CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set upper_net [$clock_pin getNet]
+    while {[$block findInst eco_clock_[incr leaf_buffers]] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
+    set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm X] connect $net
+    $clock_pin connect $net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  incr skewed
+  puts [format "eco: %s clocked through %d leaf buffers of its own, slack %.3f ns, output slack %.3f ns, hold slack %.3f ns" \
+    $name $stages $slack $output_slack $hold_slack]
+}
+puts "eco: $skewed registers given a later clock"
 
 set resized 0
 dict for {name master} $masters {

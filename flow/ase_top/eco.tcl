@@ -143,6 +143,92 @@ dict for {pin corners} $clock_pins {
 }
 puts "eco: [expr {[dict size $upsized] - $before_skew}] leaf drivers of late port registers sized up"
 
+# A port register still more than 0.45 ns after the mean moves its clock pin to an earlier net of an ungated branch
+# whose driver lies within 150 um, one that brings it no later than 0.3 ns after the mean: at most three such
+# registers a net, and no net past eight sinks. In build rel_4 the register tree outside the north band extracted
+# 0.3 ns later against the mean than the tree stage had estimated, and four port registers on it came 0.50 to
+# 0.53 ns late (u_sample.smp_ready among them), where sizing gains tens of picoseconds. (Feeding whole leaves from
+# earlier nets, up to seven on one net and 400 um away, made the nets' other leaves later in build rel_3.)
+proc eco_gated_net {net} {
+  for {set level 0} {$level < 60} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 1
+    }
+  }
+  return 1
+}
+set late_registers {}
+dict for {pin corners} $clock_pins {
+  set lateness [expr {([dict get $corners slow] - $mean) * 1e9}]
+  if {$lateness > 0.45 && [dict exists $port_registers [get_full_name [$pin instance]]]} {
+    lappend late_registers [list [$pin instance] [get_full_name [$pin instance]] $lateness]
+  }
+}
+set early_nets {}
+if {[llength $late_registers]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [eco_gated_net $net]} {
+      continue
+    }
+    set load [lsearch -inline -not [$net getITerms] [$net getFirstOutput]]
+    if {$load eq ""} {
+      continue
+    }
+    set arrival [ase_clock_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    lappend early_nets [list $net [expr {$arrival - $mean * 1e9}] {*}[$driver getLocation]]
+  }
+}
+set rehung 0
+set added [dict create]
+foreach late $late_registers {
+  lassign $late instance name lateness
+  set register [sta::sta_to_db_inst $instance]
+  set clock_pin [$register findITerm CLK]
+  # the earlier clock comes off the setup slack of the register's data
+  set data_slack [get_property [$instance find_pin D] slack_max]
+  lassign [$register getLocation] register_x register_y
+  set best ""
+  foreach early $early_nets {
+    lassign $early net offset x y
+    set count [expr {[dict exists $added [$net getName]] ? [dict get $added [$net getName]] : 0}]
+    if {$net eq [$clock_pin getNet] || $offset > 0.3 || $offset < -0.3 || $count >= 3 ||
+        $data_slack < $lateness - $offset + 0.2 ||
+        [llength [$net getITerms]] + $count >= 9 ||
+        abs($x - $register_x) + abs($y - $register_y) > [ase_dbu 150]} {
+      continue
+    }
+    if {$best eq "" || $offset > $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: port register %s stays, %.3f ns after the mean, no earlier net within 150 um" $name $lateness]
+    continue
+  }
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict incr added [$best getName]
+  incr rehung
+  puts [format "eco: port register %s, %.3f ns after the mean, clocked from %s (%+.3f ns)" $name $lateness \
+    [$best getName] $best_offset]
+}
+puts "eco: $rehung late port registers clocked from earlier nets"
+
 # Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
 set moved 0

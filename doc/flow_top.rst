@@ -336,9 +336,24 @@ input delay, so that placement and repair see the shift paths beside the functio
 
 ``core_clk`` enters above the spine. The tree is built after placement by ``flow/ase_top/cts.tcl`` with clusters
 of at most eight sinks, and the partitions' views give their own insertion delay (1.39 to 1.81 ns at the slow
-corner), so their clock pins are reached that much ahead of the top's registers. Two scripted steps follow the
-builder. Each SRAM's clock pin moves up its delay chain until it is 0.25 ns ahead of its read registers, and tree
-buffers go in front of every clock gate whose branch is more than 0.1 ns early against the median register.
+corner), so their clock pins are reached that much ahead of the top's registers.
+
+The north band, between the upper bank row and the die's top edge, holds the sample registers, and most of them
+are on port paths, which sign-off holds within 0.5 ns of the mean clock arrival. Built as part of the register
+tree, their branches came from buffers south of the bank row. The router took those wires round the banks
+(1.9 mm of wire for a span of 0.5 mm, 0.40 pF against 0.20 pF estimated at placement), and in build ``rel_3`` the
+band's port registers extracted 0.5 to 0.9 ns after the mean, while the tree stage had estimated at most 0.36 ns.
+Before the builder runs, every register in the band that hangs on ``clk`` directly moves to a net of its own
+(``north_clk``) behind a root buffer at the top of the spine column, and every clock gate whose registers lie
+mostly in the band moves beside that root (the sample registers' gate). The builder then gives each its own tree
+inside the band, so that no branch crosses a bank. After the builder, each of these roots takes its clock from the
+latest ungated tree net within 800 um whose wire can run past the macros and that brings its registers' mean
+arrival no later than 0.03 ns after the mean over all registers, and tree buffers in front of the root make up the
+rest.
+
+Two more scripted steps follow. Each SRAM's clock pin moves up its delay chain until it is 0.25 ns ahead of its
+read registers, and tree buffers go in front of every clock gate whose branch is more than 0.1 ns early against
+the median register.
 ``flow/ase_top/cts_repair.tcl`` then delays early leaves whose registers miss setup and have time to spare on the
 paths they launch (never a register on a port path), and sizes up leaf buffers whose sinks see over 0.22 ns of
 slew at the slow corner. ``reg_clk`` gets its own small tree at the band's west end.
@@ -505,12 +520,19 @@ Routing and finishing
 Global routing keeps more of each layer than the partition (adjustments 0.4, 0.4, 0.05 and 0.05 on Metal2 to
 Metal5), because the SRAMs obstruct Metal1 to Metal4 and every net that crosses a bank row runs over it on Metal5
 or around it. Wire capacitance for the estimates is the top's own fit to the extraction of its first routed run, scaled a layer
-by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; Metal4 by 1.57). Before routing,
+by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; Metal4 by 1.57) up to build
+``rel_3``. Since then the table is the non-negative least-squares fit of ``scripts/rc_correlation.py`` to the
+extraction of the routed top of 25 December 2026 (resistance, capacitance and via resistance a layer), see "RC
+correlation" below. Before routing,
 a diode goes beside each partition input and beside each top gate that a partition drives, since the partition's
 abstract carries no antenna areas. Repair after global routing buffers every switching port, holds the SRAMs'
 read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and routes the repaired netlist again in
 full, because the incremental router stopped on GRT-0228. Hold buffers are kept out of setup repair there.
-Detailed routing runs at eight threads, followed by one round of antenna repair.
+Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4`` in build ``rel_3``,
+at global route and in the ECO), and ``hold.list`` does not name that cell, so each such buffer goes back to the
+cell it had and drives a buffer of the size that repair chose, which takes over its loads
+(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by one
+round of antenna repair.
 
 The port budgets count from the mean clock arrival, which the SDC measures when it is read. Every stage after the
 tree therefore reads the SDC again once the tree's wires have parasitics (``top_read_budgets`` in
@@ -523,18 +545,22 @@ drops the router's patches from the wires, and the router then read the whole to
 violations in its first pass). The ECO reads the budgets again on the extracted tree. It first sizes up each clock
 driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
 buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
-after the mean arrival. A leaf of the ungated register tree whose port registers are still more than 0.42 ns late
-is then fed from an earlier net of that tree within 500 um, chosen to bring them between 0.35 ns before and
-0.25 ns after the mean, and a tree buffer left without loads is removed. The tree that the clock-tree stage built
-for ``rel_3``'s netlist hung the sample registers of the north band up to 0.89 ns late, five branch levels deep,
-where sizing gained only tens of picoseconds. Each SRAM read-data buffer that repair placed more than 40 um away
+after the mean arrival, and moves the clock pin of each port register still more than 0.45 ns after the mean to an
+ungated tree net within 150 um that brings it no later than 0.3 ns after the mean (at most three registers a net,
+none past eight sinks, and only where the register's data keeps 0.2 ns of setup beyond the earlier clock). On build
+``rel_4``'s routed top, the register tree outside the north band extracted 0.3 ns later against the mean than the
+tree stage had estimated, and four port registers on it came 0.50 to 0.53 ns late. (Build ``rel_3``'s ECO also fed
+whole leaves from earlier nets of the tree. The new loads
+made the sources' other leaves later, up to 0.845 ns past the mean against 0.556 ns before, so that step was
+removed once the north band got its own tree.) Each SRAM read-data buffer that repair placed more than 40 um away
 moves to beside its pin, and a register loaded straight from a read pin more than 120 um away gets a buffer there
 (image bank 0's ``A_DOUT[4]`` read 72.7 fF against 64 fF in ``rel_3``, its register 267 um along the bank's edge). A register on a setup miss whose data comes from logic more than 150 um away moves beside that logic and
 takes the latest leaf of its own clock branch within 150 um, provided its output paths keep 0.3 ns after the
 clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put the envelope's multiplier north of
 image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
-(0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). It then repairs slew,
-capacitance, setup (0.03 ns margin) and hold (0.05 ns
+(0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). Registers on port paths
+are never moved this way, nor given the later clock below, since the port budgets count from the mean arrival.
+It then repairs slew, capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
 margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
 keeps twice the added delay. A setup path within 0.05 ns of its limit that runs through a long hold delay cell
 gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. A register that is still short

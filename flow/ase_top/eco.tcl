@@ -409,8 +409,50 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 # Hold buffers keep their cells, as at global route: electrical repair's sizing is undone behind a buffer of
 # its own, and setup repair leaves them alone (the delay cells on setup misses are shortened below).
 set hold_masters [top_hold_masters]
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired with a 20% margin, as at global route, so SRAM inputs reach 80% of their slow view's limit
+# (0.5952 ns). With 10% a net repaired to the limit came back longer from rerouting and antenna diodes: in build
+# rel_4 a sg13g2_buf_4 reached four data pins of three banks through 0.27 pF of wire at 0.66 ns, and sign-off
+# failed electrical on them. (The SDC cannot hold single pins to a slew limit; set_max_transition takes ports.)
+repair_design -slew_margin 20 -cap_margin 10
 top_restore_hold_cells $hold_masters
+
+# Nets that repair creates have no parasitics in this session, so a buffer that repair put in front of SRAM
+# inputs over a new net whose pins span more than 300 um becomes at least sg13g2_buf_8, and sg13g2_buf_16 beyond
+# 600 um. In round 2 of build rel_4's ECO, fanout repair put a sg13g2_buf_4 in front of eight loads spread over
+# 800 um (an antenna diode of round 1 had made them nine), and its net extracted at 0.27 pF, 0.66 ns at image bank
+# 1's A_DIN[8] against 0.5952. Nets that were there before repair are held to the slew margin above.
+set sram_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $before [$net getName]] || ![regexp {^sg13g2_buf_(1|2|4|8)$} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [ase_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set size [expr {$span > 600 ? 16 : ($span > 300 ? 8 : 0)}]
+    if {$size && [string range [[$driver getMaster] getName] 11 end] < $size} {
+      replace_cell [$driver getName] sg13g2_buf_$size
+      incr sram_drivers
+      puts [format "eco: %s drives SRAM inputs over %.0f um, now sg13g2_buf_%d" [$driver getName] $span $size]
+    }
+  }
+}
+puts "eco: $sram_drivers buffers in front of SRAM inputs sized up for their span"
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
 unset_dont_touch [get_cells -quiet hold*]

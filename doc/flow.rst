@@ -665,6 +665,15 @@ two clock gates (``u_slice1/u_gate_chain`` and ``u_slice1/u_gate_shadow``), ends
 sign-off mode times, and they are listed in ``signoff/pending``. ``make part-rc`` therefore fails on this run, on
 Metal2, Metal4 and those two endpoints.
 
+The table in ``flow/ase_part/layer_rc.tcl`` has been this fit since build ``rel_2``. On build ``rel_5`` (1,657 nets
+over 100 um, all with guides) it reads Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8% and Metal5 +4.3%, every layer
+within 8% (a fit of that run would read +0.2% to +4.1% on the same nets). 499 of the 500 worst endpoints are
+within 0.25 ns (mean difference -0.021 ns). The miss is ``u_slice2/bank_address[4]`` (2.401 ns at global route,
+2.974 ns extracted): its path runs through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) on
+short nets, whose global-route length comes in whole 7.2 um gcells, so each reads 10 to 85% more capacitance than
+extracted (``u_slice2/_538_/Y`` 37 against 20 fF), which a table fitted on nets over 100 um does not model.
+``make part-rc`` fails on that endpoint, and the item stays in ``signoff/pending``.
+
 Scan shift simulation
 ---------------------
 
@@ -697,19 +706,19 @@ names the top's factor SRAM as a macro. Items that still fail are listed with th
 
    * - Figure
      - Target
-     - Final run
+     - Build ``rel_5``
    * - Setup slack, slow corner, ``func``
      - at least 0 ns
-     - 0.964 ns
+     - 0.968 ns
    * - Setup slack, slow corner, ``shift``
      - at least 0 ns
-     - 18.02 ns
+     - 18.21 ns
    * - Hold slack, fast corner, both modes
      - at least 0 ns
-     - 0.034 ns
+     - 0.036 ns
    * - Clock skew, clock slew at typical
      - within the command's limits
-     - 0.284 ns, 124 ps
+     - 0.283 ns, 114 ps
    * - Static IR drop
      - at most 1.0%
      - 0.09% (1.08 mV)
@@ -718,13 +727,11 @@ names the top's factor SRAM as a macro. Items that still fail are listed with th
      - none
    * - Cell area, utilization over the core with the banks
      -
-     - 210,810 um2, 80.8%
+     - 210,831 um2, 80.8%
 
-The partition is not signed off: the last run ended ``SIGNOFF OPEN``, with 27 checks passed. Every check of the
-layout, timing, power and the decks passes. The gate
-simulation fails in all 20 runs on the synthesized netlist as on the final one, in the top's register port, and
-the structure check finds ``test_mode`` unread. Both stand in ``signoff/pending`` with their causes, as does the
-endpoint part of the RC correlation target.
+The partition is signed off: build ``rel_5``'s run ended ``SIGNOFF PASS`` with 29 checks passed (frozen, rebuilt,
+levels, faults and record not applicable). The endpoint part of the RC correlation target stays open in
+``signoff/pending``, as does the aspect.
 
 Use at the top level
 --------------------

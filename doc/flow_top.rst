@@ -496,8 +496,9 @@ as both levels.
        facing pairs, closest 12.000 um
      - pass
    * - TM2.bR
-     - ``build/ase_top/final/6_final.gds``, run ``top_route_pipelined``
-     - 5,271 shapes, 77 lines wider than 5 um, 76 pairs side by side for over 50 um, closest 12.000 um
+     - ``build/ase_top/final/6_final.gds``, build ``rel_5``
+     - 5,435 shapes merged to 5,271, 77 lines wider than 5 um, 5,178 facing pairs, 76 side by side for over
+       50 um, closest 12.000 um
      - pass
    * - IR split, VDD
      - sign-off runs of the partition and of the top (run ``top_route_pipelined``)
@@ -560,8 +561,13 @@ clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put
 image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
 (0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). Registers on port paths
 are never moved this way, nor given the later clock below, since the port budgets count from the mean arrival.
-It then repairs slew, capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
-margin, hold cells only), and puts a delay cell in front of each endpoint that hold repair leaves, where setup
+It then repairs slew (20% margin, as at global route, so that SRAM inputs reach 80% of their slow view's limit of
+0.5952 ns), capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
+margin, hold cells only). Nets that repair creates carry no parasitics in the ECO's session, so a buffer that it
+puts in front of SRAM inputs over a new net whose pins span more than 300 um becomes ``sg13g2_buf_8``, and
+``sg13g2_buf_16`` beyond 600 um: in build ``rel_4``'s second round, fanout repair had put a ``sg13g2_buf_4`` before
+eight loads over 800 um, and its net extracted at 0.27 pF and 0.66 ns on four SRAM data pins. The ECO then puts a
+delay cell in front of each endpoint that hold repair leaves, where setup
 keeps twice the added delay. A setup path within 0.05 ns of its limit that runs through a long hold delay cell
 gets ``sg13g2_dlygate4sd1_1`` in its place where 0.35 ns of hold slack remains. A register that is still short
 of setup takes its clock through leaf buffers of its own (``sg13g2_buf_4``), one for each 0.1 ns it lacks and at
@@ -584,8 +590,10 @@ chapter), from ``5_global_route.odb``, ``final/6_final.odb`` and ``final/6_final
 between global routing and the final database resize cells and route changed nets again, so nets are matched by
 name. A net that the ECO created has no guides and is left out, and the script gives the count.
 
-Build ``rel_1`` has 10,603 signal nets over 100 um, 10,568 of them with guides (35 created by the ECO are left
-out):
+Build ``rel_1``, with the earlier table (one run's ratios, Metal4 raised by 1.57), read Metal2 -30.7%, Metal3
+-15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The table now in ``flow/ase_top/layer_rc.tcl`` is the fit
+to that extraction. Build ``rel_5`` has 10,675 signal nets over 100 um, 10,568 of them with guides (107 created by
+the ECO are left out):
 
 .. list-table::
    :header-rows: 1
@@ -597,65 +605,42 @@ out):
      - Extracted (fF)
      - Error
    * - Metal2
-     - 573,216
-     - 583,848
-     - 67,531
-     - 97,497
-     - -30.7%
+     - 581,444
+     - 596,379
+     - 105,079
+     - 100,560
+     - +4.5%
    * - Metal3
-     - 1,021,432
-     - 1,050,431
-     - 161,723
-     - 192,219
-     - -15.9%
+     - 1,046,089
+     - 1,078,311
+     - 200,989
+     - 197,125
+     - +2.0%
    * - Metal4
-     - 544,781
-     - 559,189
-     - 165,184
-     - 116,035
-     - +42.4%
+     - 535,034
+     - 546,908
+     - 112,527
+     - 114,418
+     - -1.7%
    * - Metal5
-     - 875,426
-     - 859,925
-     - 168,415
-     - 182,385
-     - -7.7%
+     - 898,632
+     - 883,623
+     - 198,353
+     - 182,811
+     - +8.5%
 
-Metal2, Metal3 and Metal4 are outside 8%. The table in use was scaled a layer by one run's ratios under the earlier
-measure, and Metal4 was raised by 1.57 where this measure finds it too high. The router keeps the layers of global
-routing within 3%. Of the 500 worst endpoints, 499 shift by less than 0.25 ns. The miss is
-``u_regs.gate_start[8]/RESET_B`` (+0.606 ns), the end of a reset buffer tree that the ECO rebuilt. The fit over the
-same nets gives:
+Metal5 is outside 8% (``rel_4``, whose ECO differed, read +7.9%), so the fit of the earlier netlist's extraction
+has not held on the netlist that keeps the RTL's registers. The router keeps the layers of global routing within
+3.1%. The fit over ``rel_5``'s nets gives Metal2 1.672E-04, Metal3 1.804E-04, Metal4 2.098E-04 and Metal5
+2.069E-04 pF/um (resistance 4.36E-04 to 4.40E-04 kohm/um, vias 20 ohm; residual 14.7 fF rms, 26.2% of the mean
+net), with which the same nets read +5.6%, +3.2%, -0.2% and +3.5%; it has not been run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Resistance (kohm/um)
-     - Capacitance (pF/um)
-     - Capacitance in use (pF/um)
-   * - Metal2
-     - 4.357E-04
-     - 1.649E-04
-     - 1.085E-04
-   * - Metal3
-     - 4.404E-04
-     - 1.798E-04
-     - 1.487E-04
-   * - Metal4
-     - 4.387E-04
-     - 2.076E-04
-     - 3.003E-04
-   * - Metal5
-     - 4.396E-04
-     - 2.151E-04
-     - 1.899E-04
-
-Each via fits at 20 ohm, the tech LEF's figure. The capacitance residual is 14.1 fF rms (25.3% of the mean net),
-with standard errors of 1.0% or less on every layer. With the fitted table the same nets read Metal2 +5.2%, Metal3
-+1.7%, Metal4 -1.6% and Metal5 +4.6%. Build ``rel_2`` ran with the fit of the routed database before the ECO
-(within 0.1% of these figures), and its global-route repair ended 0.54 ns worse than ``rel_1`` on a different
-netlist, so the fitted table is not the release's.
+The endpoints miss. Over the 500 worst endpoints, global route reads setup 0.414 ns worse than sign-off on average
+and 0.876 ns worse at ``u_delay.sqrt_arg[35]``. The ECO lies between the two, but it is not the cause: that path
+reads 0.100 ns at global route and 0.899 ns on the routed top's own extraction before the ECO, and every one of its
+30 short nets is 10 to 40% heavier at global route (``place18102/X`` 0.091 against 0.066 pF). A short net's
+global-route length comes in whole 7.2 um gcells, and the table, fitted on nets over 100 um, does not model it.
+The partition shows the same on one endpoint.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -663,9 +648,8 @@ Stage margins
 ``make top-margins`` derives the bands as the partition's do (see "Stage guard bands" in the implementation flow
 chapter). The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``),
 and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl`` (0 ns).
-Placement and the tree write their 1,000 worst endpoints (``place_endpoints.txt``, ``cts_endpoints.txt``). Build
-``rel_1`` ran before those lines, so its lists were written by timing its ``3_place.odb`` and ``4_cts.odb`` again
-with each stage's parasitics, databases identical to those of build ``clean_1``.
+Placement and the tree write their 1,000 worst endpoints (``place_endpoints.txt``, ``cts_endpoints.txt``). The
+figures are those of build ``rel_5``'s ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -678,27 +662,29 @@ with each stage's parasitics, databases identical to those of build ``clean_1``.
      - Derived band (ns)
    * - Placement
      - -0.42
-     - +0.215
-     - +0.776
-     - at least +1.464
-     - +1.50
+     - +0.080
+     - +0.664
+     - at least +1.119
+     - +1.15
    * - Clock tree
      - +0.10
-     - +0.118
-     - +0.340
-     - +0.681
-     - +0.70
+     - +0.005
+     - +0.440
+     - at least +0.992
+     - +1.00
    * - Global route
      - 0
-     - -0.006
-     - +0.175
-     - +0.606
-     - +0.65
+     - -0.414
+     - +0.013
+     - +0.118
+     - +0.15
 
 The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints, and
-the derived band is the worst shift rounded up to 0.05 ns. No endpoint that met the global-route band fails
-sign-off, so the check passes. The top repairs setup again in the ECO on its extraction, which is how it meets
-sign-off with global route at -0.177 ns. The stages do not yet repair to the derived bands.
+the derived band is the worst shift rounded up to 0.05 ns ("at least" where some of the final worst endpoints are
+missing from the stage's list). No endpoint that met the global-route band fails sign-off, so the check passes.
+The top repairs setup again in the ECO on its extraction, which is how it meets sign-off with global route at
+-0.578 ns; global route also reads the top's short nets pessimistic (mean shift -0.414 ns, see "RC correlation").
+The stages do not yet repair to the derived bands.
 
 Flat timing
 -----------
@@ -837,9 +823,10 @@ netlist. Each case also checks that the fault of another case is absent from its
 Results
 ~~~~~~~
 
-The runs below read the routed top of run ``top_route_pipelined`` (``6_final.v`` with its slow and fast SPEF)
-and the routed partition, whose netlist is written again from its database with the antenna diodes kept
-(``make build/ase_part/9_final_diodes.v``), since its flow netlist leaves them out while its SPEF names them.
+The runs below read the routed top of build ``rel_5`` (``6_final.v`` with its slow and fast SPEF, in its own
+``make signoff``) and the routed partition, whose netlist is written again from its database with the antenna
+diodes kept (``make build/ase_part/9_final_diodes.v``), since its flow netlist leaves them out while its SPEF names
+them.
 
 .. list-table::
    :header-rows: 1
@@ -849,24 +836,23 @@ and the routed partition, whose netlist is written again from its database with 
      - Hold WNS, TNS, violating (ns)
      - Boundary setup, hold (ns)
    * - ``func``, slow
-     - -0.035, -0.035, 1
-     - 0.025, 0, 0
-     - 0.640, 0.340
+     - 0.030, 0, 0
+     - 0.154, 0, 0
+     - 0.841, 0.636
    * - ``func``, fast
-     - 3.437, 0, 0
-     - -0.041, -0.057, 5
-     - 4.149, 0.131
+     - 2.935, 0, 0
+     - 0.017, 0, 0
+     - 4.198, 0.123
    * - ``shift``, slow
-     - 1.941, 0, 0
-     - 0.025, 0, 0
-     - 17.439, 0.340
+     - 1.129, 0, 0
+     - 0.154, 0, 0
+     - 17.610, 0.636
    * - ``shift``, fast
-     - 6.015, 0, 0
-     - -0.041, -0.057, 5
-     - 21.538, 0.131
+     - 5.729, 0, 0
+     - 0.017, 0, 0
+     - 21.578, 0.123
 
-Setup matches the top's sign-off to the picosecond, since the worst path lies in the top. The hold misses start
-at input ports (``scan_in[2]``, ``smp_data``). Their budgets count from the mean clock arrival, and flat, that
-mean takes in the partitions' registers too, so it moves and with it every input's hold requirement. The sign-off
-run, which times the partitions by their views, meets hold at every corner on the same layout. The partition
-boundary meets setup and hold by at least 0.131 ns.
+Every mode and corner passes. Setup is within a picosecond of the flow's final figure (+0.029 ns), since the worst
+path lies in the top. The partition boundary meets setup and hold by at least 0.123 ns. (On run
+``top_route_pipelined`` hold had missed by 0.041 ns at input ports whose budgets count from the mean clock arrival,
+which flat takes in the partitions' registers too; ``rel_5`` meets it by 0.017 ns.)

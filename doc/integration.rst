@@ -93,7 +93,7 @@ edges.
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
      - x 1,722.72 to 1,775.52 at a pitch of 4.8, 12 pins
 
-Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of build ``rel_1``, which every later stage keeps.
+Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of build ``rel_5``, which every later stage keeps.
 
 The block uses Metal1 to Metal5 for signals, and TopMetal1 and TopMetal2 for its grid. Its abstract obstructs all
 seven layers over the outline, so no chip wire may cross the block, and chip routing must go around it.
@@ -118,10 +118,10 @@ Power
      - 3% of the supply on each rail, shared as 1.0% inside a partition and 2.0% in the top, counted from the
        TopMetal2 straps
    * - Static drop measured (estimate)
-     - 0.152% on ``VDD`` and 0.156% on ``VSS``, both levels together (partition 0.090% and 0.078%, top 0.061%
-       and 0.078%; build ``rel_1``)
+     - 0.190% on ``VDD`` and 0.234% on ``VSS``, both levels together (partition 0.090% and 0.078%, top 0.100%
+       and 0.156%; build ``rel_5``)
    * - Power at the workload (estimate)
-     - 186.38 mW, about 155 mA (build ``rel_1``)
+     - 187.53 mW, about 156 mA, of which the SRAMs 155.60 mW (build ``rel_5``)
 
 The whole 3% lies inside the block, so the drop of the chip's own grid up to the straps must come out of the
 chip's budget. The chip's grid must join every strap. Because TopMetal2 is the kit's top metal and the block
@@ -152,12 +152,16 @@ Clocks and budgets
 The clocks are balanced inside the block. The chip must time the block by its Liberty view, whose setup, hold and
 clock-to-output arcs are counted from the clock pins and include the block's insertion delay. The insertion delay
 of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view,
-counted to the sequential sinks inside the partitions too. The table gives the figures of build ``rel_1``, from
-views written by the current ``flow/ase_top/views.tcl`` on its final database, which ``scripts/check_views.tcl``
-found equal to the database at every corner. The views of the ``rel_1`` hand-off were written before that script
-counted the partitions' trees, and give a minimum of 0.485 ns (fast) to 1.117 ns (slow), which is too low. Flat
-timing of both netlists puts the earliest sink 41 ps (fast) to 113 ps (slow) later than the table, because a
-partition's view gives its tree as one figure, taken without the slew at its clock pin.
+counted to the sequential sinks inside the partitions too. The table gives the figures of build ``rel_5``'s views,
+which ``scripts/check_views.tcl`` compared with the final database at every corner (2,461 figures a corner,
+largest difference 0.5 ps against a tolerance of 20 ps; the check reads the same latency report as the view
+script for the insertion delay). Flat timing of both netlists
+put the earliest sink 41 ps (fast) to 113 ps (slow) later than the views on build ``rel_1``, because a partition's
+view gives its tree as one figure, taken without the slew at its clock pin. That slew is large: the top drives
+two partitions' ``clk`` pins (0.242 pF each in the partition's view) from one ``sg13g2_buf_8`` at 0.70 ns at the
+slow corner, past the 0.30 ns that the partition's view reaches, so the top's timing of the partitions' clock
+arcs rests on extrapolation (an open item; flat timing, which times both netlists with their own parasitics,
+passes).
 
 .. list-table:: Insertion delay, ``clk`` rising (ns)
    :header-rows: 1
@@ -167,17 +171,17 @@ partition's view gives its tree as one figure, taken without the slew at its clo
      - typ
      - fast
    * - ``ase_top``
-     - 2.509 to 4.590
-     - 1.637 to 2.970
-     - 1.105 to 2.015
+     - 2.543 to 4.736
+     - 1.663 to 3.021
+     - 1.119 to 2.021
    * - ``ase_part``, inside the top
-     - 1.392 to 1.815
-     - 0.903 to 1.167
-     - 0.620 to 0.780
+     - 1.375 to 1.800
+     - 0.892 to 1.158
+     - 0.612 to 0.774
 
-The partition's figures are from its views of build ``rel_1``, which ``make part-view-check``
+The partition's figures are from its views of build ``rel_5``, which ``make part-view-check``
 found equal to its routed database with parasitics at every corner (600 figures a corner, largest difference
-0.7 ps against a tolerance of 20 ps).
+0.5 ps against a tolerance of 20 ps).
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -270,19 +274,19 @@ Scan
    * - 0 to 3
      - ``clk``
      - ``scan_in[k]``, ``scan_out[k]``
-     - 3,523 (chain 0), 3,524 (chains 1 to 3)
-     - 1,811 or 1,812 top registers, then chain k of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``
+     - 3,577 (chain 0), 3,578 (chains 1 to 3)
+     - 1,865 or 1,866 top registers, then chain k of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``
        (428 each)
    * - 4
      - ``reg_clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 80
+     - 81
      - top registers only
 
-The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of build ``rel_1``. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
-``clk`` and ``reg_clk`` at 40 ns. The longest chain thus loads in 3,524 cycles (141 us). ``scan_en`` is also the test
+The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of build ``rel_5``. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
+``clk`` and ``reg_clk`` at 40 ns. The longest chain thus loads in 3,578 cycles (143 us). ``scan_en`` is also the test
 enable of every clock gate. In functional operation ``scan_en`` and ``test_mode`` must be held low. The shift was
-simulated through all five chains on the routed top of build ``rel_1`` (``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
+simulated through all five chains on the routed top of build ``rel_5`` (``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
 
 SRAM test
 ---------
@@ -309,24 +313,24 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - LVS
      - Verdict
    * - ``ase_part``
-     - ``rel_1``
+     - ``rel_5``
      - pass, 3 of 3 items
      - pass
      - SIGNOFF PASS, 29 checks
    * - ``ase_top``
-     - ``rel_1``
-     - pass
-     - pass
-     - SIGNOFF OPEN, 29 checks pass. The comparison of the final netlist with the RTL is open, because synthesis
-       merges intended copies and joins memory words. Equivalence with the synthesized netlist and the gate-level
-       runs of the testbench pass.
+     - ``rel_5``
+     - pass, 3 of 3 items
+     - pass, 12 of 12 items
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
 
 * the kit's density rules, and metal fill, which the chip must add;
-* one uninterrupted ``make signoff`` from an empty build folder: build ``rel_1`` was restarted from the stages
-  that changed, and its own checks, views and hand-off were run by hand on its databases;
 * ATPG, fault coverage and any SRAM test, since the BIST ports are tied off;
 * dynamic voltage drop and electromigration;
 * timing of the block in the chip, with the chip's clock tree and wires.
+
+Build ``rel_5`` ran as one ``make signoff`` from an empty build folder. Its checkout was moved from commit 1216b67
+to 26efb9a while the top was at global route; the two differ only in the top's ECO script and in documents, and
+no stage that had run reads either.

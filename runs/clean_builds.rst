@@ -35,6 +35,19 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        repeated ``rel_2t`` figure for figure. Its ECO was run four times, each with the ECO steps that the last
        run showed to be missing (below); the partition's flow and every top stage before the ECO ran once.
 
+   * - ``rel_4``
+     - 4c85353
+     - From an empty build folder in one ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record``, with
+       the north band's own clock tree, the fitted top table and ``rel_3``'s netlist. The partition gave SIGNOFF
+       PASS and the top met setup (+0.033 ns) and port skew, and failed ``electrical`` on four SRAM data pins
+       (0.66 ns of slew against 0.5952 ns) that the ECO's second round had put behind a ``sg13g2_buf_4``.
+   * - ``rel_5``
+     - 1216b67, then 26efb9a
+     - From an empty build folder in one ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record``, with
+       the ECO's clock move for late port registers. While its top was at global route, the checkout was moved to
+       26efb9a, which changes only ``flow/ase_top/eco.tcl`` (slew margin and SRAM input drivers) and documents;
+       no stage that had run reads either, and every stage's stamp is the content of its inputs.
+
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
 
@@ -218,6 +231,116 @@ sign-off of the same run gave SIGNOFF PASS (29 checks), and its per-layer wire c
 
 ``rel_3``'s commits are on the branch ``rel3``. The main line keeps the flow and RTL of ``rel_1``, whose top misses
 only ``rtl``, and takes from ``rel_3`` the views' clock tree paths (commit b802b56) and these records.
+
+Builds ``rel_4`` and ``rel_5``
+------------------------------
+
+Both ran ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`` from an empty build folder (``rel_4``
+from 00:54 to 03:30, ``rel_5`` from 01:52). Their partitions are identical to ``rel_2``'s and ``rel_3``'s, figure
+for figure, and so are their tops up to the routed database, since nothing before the ECO differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_4``
+     - ``rel_5``
+   * - Partition sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Partition setup, hold (extracted)
+     - +0.968, +0.017 ns
+     - +0.968, +0.017 ns
+   * - Top placement, tree
+     - +0.049, +0.120 ns
+     - +0.049, +0.120 ns
+   * - Top global route, before and after repair
+     - -2.241, -0.578 ns
+     - -2.241, -0.578 ns
+   * - Top extracted before the ECO
+     - -0.530 ns, hold -0.004 ns
+     - -0.530 ns, hold -0.004 ns
+   * - Top after the ECO's first round, extracted
+     - +0.030 ns
+     - +0.026 ns
+   * - Top final (flow)
+     - +0.033 ns, hold +0.130 and +0.041 ns
+     - +0.029 ns, hold +0.127 and +0.037 ns
+   * - Port registers against the mean, final, slow
+     - -0.195 to +0.495 ns
+     - -0.345 to +0.313 ns
+   * - Worst slew at an SRAM input, final, slow
+     - 0.66 ns (limit 0.5952 ns)
+     - 0.522 ns
+   * - Top sign-off
+     - SIGNOFF FAIL, 29 passed, ``electrical`` failed
+     - SIGNOFF PASS, 30 checks (port skew 0.345 ns, setup +0.030 ns, hold +0.061 ns)
+
+``rel_4``'s sign-off failed only ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 189 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_image.u_bank1.u_macro/A_DIN[8] 0.66 ns (at most
+           0.5952), u_image.u_bank0.u_macro/A_DIN[56] 0.6526 ns (at most 0.5952)
+
+After the ECO's first round, that net was driven by a ``sg13g2_buf_8`` with 0.31 pF (0.347 ns at ``A_DIN[8]``).
+The first round's antenna repair had added a diode to it, which the resizer counts as a ninth load, and the second
+round's fanout repair put a ``sg13g2_buf_4`` in front of eight loads spread over 800 um. The new net had no
+parasitics in that session and extracted at 0.27 pF. ``rel_5``'s ECO (commit 26efb9a) repairs slew with a 20%
+margin, as global route does, and sizes a buffer that repair puts in front of SRAM inputs over a new net of more
+than 300 um to ``sg13g2_buf_8`` or ``sg13g2_buf_16``; its two rounds sized 5 and 6 such buffers.
+
+``rel_5``'s sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS ase_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ase_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its ``make signoff`` ran from 01:52 to 04:39 (2 h 47 min, the top's DRC 69 minutes of it) and ended in an error
+from the project's own checks: ``part-rc`` and ``top-rc`` failed (RC correlation, in ``signoff/pending``). Every
+other own check that it runs passed: the top's cell lists and floorplan, scan shift (four partition chains of 428, five top chains of 3,577
+to 3,578 and 81 registers), flat timing in both modes at both corners (hold at least +0.017 ns), TopMetal2 spacing
+(closest 12 um), the stage margins of both levels, the view checks of both levels at every corner, and the IR
+split (0.190% on ``VDD``, 0.234% on ``VSS``). The hand-off gathered 23 files (run 26efb9a_20261226T0327).
+
+``rel_5``'s ECO moved the clock pins of the four late port registers: ``u_sample.smp_ready``, ``first_q`` and
+``valid_q`` to ``clknet_4_0_0_clk_regs`` (+0.235 ns against the mean), and ``u_image.bank_address[1][2]`` to
+``clknet_2_1_3_clk_regs`` (-0.183 ns).
+
+North band clock tree
+---------------------
+
+In ``rel_3`` the port skew came from routing, not from the tree stage. The project's own reading of the port
+registers' clock arrival against the mean over all registers (slow corner, the registers that an input reaches or
+that reach an output, 588 of them) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers against the mean
+     - Tree stage (placement estimate)
+     - Routed, extracted, before the ECO
+     - Final
+   * - ``rel_3``
+     - -0.112 to +0.365 ns (mean 4.220 ns)
+     - -0.215 to +0.936 ns (mean 4.292 ns), 393 registers over +0.45 ns
+     - up to +0.916 ns (sign-off)
+   * - ``rel_4``
+     - -0.135 to +0.236 ns (mean 4.109 ns)
+     - -0.201 to +0.533 ns (mean 4.084 ns), 4 registers over +0.45 ns
+     - -0.195 to +0.495 ns (mean 4.071 ns)
+
+512 of the 588 port registers sit in the north band above the upper bank row. In ``rel_3`` their branches came
+from buffers in the channel between the two bank rows and crossed a row: ``clknet_5_13_0_clk_regs`` had 1,897 um
+of wire for a 0.5 mm span (0.399 pF extracted, 0.195 pF estimated), and the leaf behind it took 0.483 ns in
+place of 0.261 ns, 0.765 ns late in all on ``u_sample.lower_q[233]``. With the band's own tree (commit aa38428),
+``rel_4``'s band registers extracted -0.05 ns against the mean on average, and the port registers still late were
+the four on the register tree outside the band (``u_sample.smp_ready``, ``first_q``, ``valid_q`` and
+``u_image.bank_address[1][2]``). That tree extracted 0.448 ns after the mean on average against 0.153 ns at the
+tree stage. The ECO's sizing of their leaf drivers brought them to +0.495 ns, within the limit by 5 ps, and
+``rel_5``'s ECO moves their clock pins to earlier nets of that tree.
 
 Image bank 2's data pin
 -----------------------

@@ -75,3 +75,11 @@ rel_3,f61d9bd,ase_top,final (run 2),0.035,0.000,0.026,0,0,1152500
 rel_3,91871df,ase_top,extracted after ECO round 1 (run 3),-0.027,-0.038,-0.015,0,0,1151420
 rel_3,573e3cc,ase_top,extracted after ECO round 1 (run 4),-0.027,-0.027,-0.005,0,0,1151309
 rel_3,573e3cc,ase_top,final (run 4),0.024,0.000,0.018,0,0,1153568
+rel_4,4c85353,ase_part,signed off,0.968,0.000,0.017,0,0,210717
+rel_4,4c85353,ase_top,placement,0.049,0.000,-0.711,,,
+rel_4,4c85353,ase_top,clock tree,0.120,0.000,0.033,,,1100354
+rel_4,4c85353,ase_top,global route before repair,-2.241,-67.877,-0.580,0,,1100354
+rel_4,4c85353,ase_top,global route,-0.578,-7.854,0.035,0,,1137935
+rel_4,4c85353,ase_top,extracted before ECO,-0.530,-1.091,-0.004,0,0,1137935
+rel_4,4c85353,ase_top,extracted after ECO round 1,0.030,0.000,0.056,0,0,1139550
+rel_4,4c85353,ase_top,final,0.033,0.000,0.041,0,0,1139850

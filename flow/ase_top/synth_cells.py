@@ -2,7 +2,8 @@ import re
 import sys
 from collections import Counter
 
-PLANNED = 17000
+# the top's own logic as planned in the specification's size table (corrected from 17,000)
+PLANNED = 49000
 
 text = open(sys.argv[1]).read()
 keywords = {"wire", "input", "output", "inout", "assign", "reg"}

@@ -9,7 +9,7 @@ normals. Four hardened partitions (`ase_part`, 16 channels and four capture bank
 
 ![Routed top ase_top: four partitions in two rows below the north band, with the image banks and the factor SRAM in the band and the spine between the partition columns](doc/images/ase_top.png)
 
-The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_1`, drawn by `scripts/layout_picture.py`: SRAMs
+The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_5`, drawn by `scripts/layout_picture.py`: SRAMs
 in orange, partitions outlined in blue, placed cells in grey, pins in red. The partition is in
 `doc/images/ase_part.png`.
 
@@ -19,60 +19,58 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-The design is not signed off. The figures below come from build `rel_1`: the flow and RTL of commit 941f08d,
-built from an empty build folder (its records are in `runs/clean_builds.rst`, with the restarts that it took). Its
-sign-off runs (`signoff run --record`, figures in `runs/signoff.csv`) and the project's own checks ran from a
-checkout of commit 48501cb, which changes no input of the flow. The partition gives SIGNOFF PASS (29 checks). The
-top gives SIGNOFF OPEN, with 29 checks passing and only `rtl` open. Setup and hold are met at every corner and
-mode, and DRC, LVS, antennas, clocks, electrical rules and IR drop pass. The register comparison with the RTL
-(`rtl`) stays open, because the stock synthesis merges intended copies and joins memory words into wide registers.
+Release 1.0 is commit 26efb9a, and both levels are signed off. Build `rel_5`, one `make -j 3 signoff
+SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder, gives SIGNOFF PASS at both levels: the
+partition with 29 checks and the top with 30 (not applicable: frozen, rebuilt, faults and record, and levels at the
+partition). Setup and hold at every corner and mode, port skew, clock slew, electrical rules, DRC, LVS, antennas,
+IR drop, the comparison of the final netlist with the RTL, equivalence and the gate-level runs pass. The make
+target itself ends in an error, as it does whenever one of the project's own checks fails: RC correlation fails at
+both levels (open, below). The hand-off of both levels (23 files, with a manifest that names run
+26efb9a_20261226T0327 and commit 26efb9a) comes from this build. The figures that rest on the SRAMs' abstract
+Liberty models (power, IR drop) are estimates.
 
-A synthesis that keeps the RTL's registers passes `rtl` on a routed top, and build `rel_3` (branch `rel3`) took it
-further. Its top placed the envelope's product registers across image bank 0 from their multiplier. An ECO step
-that moves such registers beside their logic, and one that gives a register still short of setup a later clock
-through leaf buffers of its own, brought that top to setup +0.024 ns. Its sign-off gave SIGNOFF FAIL with 28
-checks passing, `rtl` (7 of 7), `slack`, `electrical`, `drc` and `lvs` among them. It failed `clocks` on port skew
-(0.916 ns against 0.5 ns at the slow corner, 83 of 588 port registers over), which comes from the tree built for
-that netlist, and `structure` on two allowed unread inputs that the new synthesis reads. An ECO step that fed late
-leaves from earlier tree nets made other leaves later (0.556 to 0.845 ns). So `rel_3` is not the release, and its
-records are in `runs/clean_builds.rst`. No release has been named.
+The build started from an empty build folder at commit 1216b67. While its top was at global route, the checkout
+was moved to commit 26efb9a, which changes only the top's ECO script (its slew margin and the drivers of SRAM
+inputs) and documents, so no stage that had already run reads a changed file, and every stage's stamp is the
+content of its inputs. Its records are in `runs/clean_builds.rst`, its sign-off figures in `runs/signoff.csv`
+(`signoff run --record`) and its stage figures in `runs/runs.csv`.
 
-RTL freeze is at commit b769405, and the RTL of the release is that RTL. The partition's outline is 1,638.72 x
-623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2), both within the locked die-area goals.
+RTL freeze is at commit b769405, and the release's RTL is that RTL with the spline's registered negation (commit
+65156b0). The partition's outline is 1,638.72 x 623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2),
+both within the locked die-area goals.
 
 Closed: the specification, interface and processing definitions, the review table, the bit-exact reference model
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
-last one changing no output), both levels from synthesis to GDS with their hand-off views, and these project
-checks on build `rel_1`: floorplan, cell lists, scan shift through all five chains, flat timing in both modes at
-both corners, TopMetal2 spacing, the stage-margin check at both levels, and the Liberty views against the routed
-partition and, written by the current script, against the routed top.
+last one changing no output), both levels from synthesis to GDS with their hand-off views, sign-off of both
+levels, and these project checks on build `rel_5`: floorplan, cell lists, scan shift through all five chains,
+flat timing in both modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check at both levels,
+and the Liberty views of both levels against their routed databases.
 
-Open (each in `signoff/pending` with its figure and cause): the top's `rtl` comparison; RC correlation at both
-levels (the per-layer wire capacitance at global route misses 8% on Metal2 and Metal4, and one or two of the 500
-worst endpoints shift by more than 0.25 ns); the top's clock-tree and global-route bands, which the flow does not
-yet repair to; the partition's aspect (2.63:1, derived in the specification's floorplan section). Not yet run: one
-uninterrupted `make signoff` from an empty build folder, which a release needs.
+Open (each in `signoff/pending` with its figure and cause):
+- RC correlation at both levels. The per-layer wire capacitance at global route is within 8% at the partition and
+  on Metal2 to Metal4 at the top, but reads Metal5 +8.5% at the top. One of the partition's 500 worst endpoints
+  and most of the top's read more than 0.25 ns worse at global route than extracted (top: 0.414 ns on average),
+  because short nets' global-route length comes in whole gcells and the table is fitted on nets over 100 um.
+- The stage bands: no stage yet repairs to a band derived from its shift to sign-off.
+- The partitions' clock pins: each loads 0.242 pF, and the top's tree drives two of them from one
+  `sg13g2_buf_8` at 0.70 ns of slew (slow), past the 0.30 ns that the partition's view reaches. Sign-off holds no
+  limit there and flat timing passes.
+- The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
-The top's Liberty views now count the partitions' clock trees in the minimum insertion delay of `clk`, which
-`write_timing_model` had left out (0.485 ns written for 1.105 ns at the fast corner of `rel_1`). Views written by
-the current script on `rel_1`'s final database pass the view check at every corner. The check reads the same
-latency report as the script, and flat timing puts the earliest sink 41 to 113 ps later than the views, since a
-partition's view gives its tree as one figure without the slew at its clock pin. The `rel_1` hand-off still holds
-the earlier views.
-
-| Target | Specification | Measured (build `rel_1`) |
+| Target | Specification | Measured (build `rel_5`) |
 |---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.964 ns setup, +0.015 ns hold; top +0.034 ns setup, +0.150 ns hold slow, +0.057 ns fast (flow); sign-off slack PASS at both levels |
+| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.968 ns setup, +0.017 ns hold; top +0.029 ns setup, +0.127 ns hold slow, +0.037 ns fast (flow); sign-off slack PASS at both levels |
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 (bench run `test=workload`) |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement (open) |
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.061% and 0.078%; together 0.152% and 0.156% (`scripts/ir_split.py`) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.100% and 0.156%; together 0.190% and 0.234% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -24.9%, Metal4 -16.0%, 498 of 500; top Metal2 -30.7%, Metal3 -15.9%, Metal4 +42.4%, 499 of 500 (open) |
-| Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; derived bands in `doc/flow.rst` and `doc/flow_top.rst` |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 499 of 500; top +4.5%, +2.0%, -1.7%, +8.5% (Metal5 over), endpoints 0.414 ns pessimistic on average (open) |
+| Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; bands not yet derived from the shifts (open) |
+| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.345 ns at slow (typical 0.228 ns, fast 0.150 ns), 0 of 588 registers over |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass (drc, lvs, slack, clocks, electrical, antenna, ir among them); `rtl` open |
-| Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 48,850 logic cells |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
+| Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 49,360 logic cells after synthesis (48,850 at RTL freeze with the stock synthesis) |
 
 ## Tools
 
@@ -87,7 +85,7 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 | `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, the self-tests of the project's layout checks, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. | about 30 minutes with `-j 3` |
 | `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. | partition 10 minutes to GDS; top about 100 minutes to GDS |
 | `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with a manifest in `build/handoff`. | a few minutes |
-| `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation, stage margins, view checks, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about four hours with `-j 3` |
+| `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation, stage margins, view checks, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about three hours with `-j 3` (builds `rel_4` and `rel_5`: 2 h 36 min and 2 h 47 min) |
 
 `build/` holds every generated file. Make it a link to a folder under `/var/cache` to keep results between
 sessions. A stage is redone when the content of its inputs changes, and a stage script's content is one of them.

@@ -14,7 +14,10 @@ threads, and writes its database only when it has succeeded.
      - Stage
      - Result
    * - ``make top-synth``
-     - ORFS synthesis at the slow corner, ABC area script, ABC buffers removed at the floorplan
+     - ORFS synthesis at the slow corner, ABC area script, ABC buffers removed at the floorplan; memories mapped
+       to flip-flops word by word, every flip-flop kept and no state recoding (``flow/ase_top/synth_registers.tcl``,
+       ``SYNTH_ARGS = -nofsm``), so that the netlist keeps the RTL's registers and the ``rtl`` comparison can pair
+       them (49,360 logic cells in build ``rel_5``)
      - ``build/ase_top/synth/1_synth.v`` and ``.odb``, cell count in ``reports/synth_cells.rpt``
    * - ``make top-floorplan``
      - die, partitions, SRAMs, keep-outs, pins, scan registers, power grid
@@ -153,7 +156,8 @@ The north band holds, from north to south:
      - The rest of the band, at least 20 um for the halos of bank 2 and of the north partitions. It joins the
        head of the spine and holds most of the post-processing.
 
-The synthesized top has about three times the 17,000 logic cells of the plan, and its standard cells fill
+The synthesized top has about three times the first plan's 17,000 logic cells (the plan is now 49,000, see the
+specification's size table), and its standard cells fill
 about 30% of the rows in the band and the spine at placement. A band cut down to its rows (about 653 um) would
 raise that to about 52% and give a die of 3,498 by 1,945 um, 1.8:1.
 

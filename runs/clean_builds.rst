@@ -21,7 +21,7 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        that synthesis was withdrawn. Restarted at 516807f with the stock synthesis, the same crash stopped the
        ECO, and the build went on from its routed database with the fix of 73ee150 (b0218dd is 516807f with
        that fix). Its databases up to the routed top are identical, byte for byte, to those of ``clean_1``. The
-       release commit has the same flow and RTL (941f08d), apart from report lines that write the placement's
+       main line kept its flow and RTL until build ``rel_5`` (941f08d), apart from report lines that write the placement's
        and the tree's worst endpoints, which this build did not run.
    * - ``rel_2``
      - 65156b0, then 625de15, cf1e600 and 73ee150
@@ -127,7 +127,7 @@ Results
    :header-rows: 1
 
    * - Figure
-     - ``rel_1`` (release)
+     - ``rel_1`` (main line until ``rel_5``)
      - ``rel_2``
    * - Partition sign-off
      - SIGNOFF PASS, 29 checks
@@ -229,8 +229,8 @@ sign-off of the same run gave SIGNOFF PASS (29 checks), and its per-layer wire c
 -3.0%, +4.8%, +4.8% and +4.3% of extraction with the fitted table, while one of the 500 worst endpoints
 (``u_slice2/bank_address[4]``, 2.4 ns to spare) shifted by -0.573 ns.
 
-``rel_3``'s commits are on the branch ``rel3``. The main line keeps the flow and RTL of ``rel_1``, whose top misses
-only ``rtl``, and takes from ``rel_3`` the views' clock tree paths (commit b802b56) and these records.
+``rel_3``'s commits were made on the branch ``rel3``, which was merged into the main line (commit 1e40c0e) before
+builds ``rel_4`` and ``rel_5``.
 
 Builds ``rel_4`` and ``rel_5``
 ------------------------------

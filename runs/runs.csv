@@ -83,3 +83,12 @@ rel_4,4c85353,ase_top,global route,-0.578,-7.854,0.035,0,,1137935
 rel_4,4c85353,ase_top,extracted before ECO,-0.530,-1.091,-0.004,0,0,1137935
 rel_4,4c85353,ase_top,extracted after ECO round 1,0.030,0.000,0.056,0,0,1139550
 rel_4,4c85353,ase_top,final,0.033,0.000,0.041,0,0,1139850
+rel_5,26efb9a,ase_part,signed off,0.968,0.000,0.036,0,0,210831
+rel_5,26efb9a,ase_top,placement,0.049,0.000,-0.711,,,
+rel_5,26efb9a,ase_top,clock tree,0.120,0.000,0.033,,,1100354
+rel_5,26efb9a,ase_top,global route before repair,-2.241,-67.877,-0.580,0,,1100354
+rel_5,26efb9a,ase_top,global route,-0.578,-7.854,0.035,0,,1137935
+rel_5,26efb9a,ase_top,extracted before ECO,-0.530,-1.091,-0.004,0,0,1137935
+rel_5,26efb9a,ase_top,extracted after ECO round 1,0.026,0.000,0.052,0,0,1140387
+rel_5,26efb9a,ase_top,final,0.029,0.000,0.037,0,0,1140849
+rel_5,26efb9a,ase_top,signed off,0.030,0.000,0.061,0,0,1145699

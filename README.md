@@ -42,7 +42,8 @@ both within the locked die-area goals.
 Closed: the specification, interface and processing definitions, the review table, the bit-exact reference model
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
 last one changing no output), both levels from synthesis to GDS with their hand-off views, sign-off of both
-levels, and these project checks on build `rel_5`: floorplan, cell lists, scan shift through all five chains,
+levels, and these project checks on build `rel_5`: the top's floorplan and cell lists, scan shift through the
+partition's four and the top's five chains,
 flat timing in both modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check at both levels,
 and the Liberty views of both levels against their routed databases.
 

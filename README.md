@@ -55,7 +55,8 @@ Open (each in `signoff/pending` with its figure and cause):
 - The stage bands: no stage yet repairs to a band derived from its shift to sign-off.
 - The partitions' clock pins: each loads 0.242 pF, and the top's tree drives two of them from one
   `sg13g2_buf_8` at 0.70 ns of slew (slow), past the 0.30 ns that the partition's view reaches. Sign-off holds no
-  limit there and flat timing passes.
+  limit there and flat timing passes. A `sg13g2_buf_16` beside each pin, tried on the tree stage's database
+  alone, gives 0.11 to 0.13 ns, and has not been run through the flow.
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
 | Target | Specification | Measured (build `rel_5`) |

@@ -19,7 +19,7 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-Release 1.0 is commit 26efb9a, and both levels are signed off. Build `rel_5`, one `make -j 3 signoff
+Release 1.0 is commit 26efb9a (tag `v1.0`), and both levels are signed off. Build `rel_5`, one `make -j 3 signoff
 SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder, gives SIGNOFF PASS at both levels: the
 partition with 29 checks and the top with 30 (not applicable: frozen, rebuilt, faults and record, and levels at the
 partition). Setup and hold at every corner and mode, port skew, clock slew, electrical rules, DRC, LVS, antennas,

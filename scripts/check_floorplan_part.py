@@ -253,9 +253,9 @@ def main():
     # placement guard band, from the stage's own report
     report = Path(odb_path).resolve().parent / 'reports' / 'place.rpt'
     figures = dict(line.split(None, 1) for line in report.read_text().splitlines() if line.strip())
-    guard = float(settings['setup_guard'])
-    check.require(float(figures['setup_slack_ns']) >= -guard,
-                  f'setup slack at placement {figures["setup_slack_ns"]} ns within the guard band of {guard} ns')
+    band = float(settings['setup_band_place'])
+    check.require(float(figures['setup_slack_ns']) >= band,
+                  f'setup slack at placement {figures["setup_slack_ns"]} ns meets the placement band of {band} ns')
 
     print(f'check_floorplan_part: {check.failures} failures')
     sys.stdout.flush()

@@ -52,9 +52,9 @@ def read_bands(flow):
     if os.path.exists(settings):
         text = read_text(settings)
         return "part", {
-            "place": -one_value(text, r"^set part\(setup_guard\)\s+(\S+)", settings),
-            "cts": one_value(text, r"^set part\(setup_guard_cts\)\s+(\S+)", settings),
-            "global_route": one_value(text, r"^set part\(setup_guard_global_route\)\s+(\S+)", settings),
+            "place": one_value(text, r"^set part\(setup_band_place\)\s+(\S+)", settings),
+            "cts": one_value(text, r"^set part\(setup_band_cts\)\s+(\S+)", settings),
+            "global_route": one_value(text, r"^set part\(setup_band_global_route\)\s+(\S+)", settings),
         }
     bands = {}
     place = os.path.join(flow, "place.tcl")
@@ -176,7 +176,10 @@ def main():
         shifts += bounded
         mean = sum(shifts) / len(shifts)
         largest = max(shifts)
-        proposed = round_up(largest, args.step)
+        # The global-route band covers every shift, since the requirement judges the endpoints that met it. Placement
+        # and the tree cover 95% of the shifts: the later stages repair the tail, whose shift comes from what they
+        # change (the tree, the ECO's clock moves), and a band over the largest shift would repair every path for it.
+        proposed = round_up(largest if stage == "global_route" else percentile(shifts, 0.95), args.step)
         bound = "*" if bounded and max(bounded) >= max(shifts[:found], default=-math.inf) else " "
         met = [endpoint for endpoint in failing if listed.get(endpoint, floor) >= bands[stage]]
         print(f"{TITLES[stage]:13} {bands[stage]:8.2f} {len(listed):7d} {found:6d} {mean:+8.3f} "
@@ -187,8 +190,9 @@ def main():
                               f"{listed.get(endpoint, floor):.3f} ns and fails sign-off with {final[endpoint]:.3f} ns")
             if len(met) > 10:
                 misses.append(f"{len(met) - 10} more endpoints met the global-route band and fail sign-off")
-    print(f"proposed band: the worst shift rounded up to {args.step:g} ns; '*' marks a worst shift that is only a "
-          f"lower bound, from endpoints missing from the stage's list")
+    print(f"proposed band: the 95th-percentile shift for placement and the clock tree, the worst shift for global "
+          f"route, rounded up to {args.step:g} ns; '*' marks a worst shift that is only a lower bound, from endpoints "
+          f"missing from the stage's list")
 
     for miss in misses:
         print(f"MISS {miss}")

@@ -20,7 +20,7 @@ set_max_transition $part(max_slew) [current_design]
 repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
 
 # setup repair, then hold at both corners with the hold cells alone
-repair_timing -setup -setup_margin $part(setup_guard_cts) -repair_tns 100
+repair_timing -setup -setup_margin $part(setup_band_cts) -repair_tns 100
 detailed_placement
 
 ase_buffers_only hold

@@ -19,7 +19,7 @@ ase_report_stage global_route_before_repair [list "overflow $overflow"]
 global_route -start_incremental
 set_max_transition $part(max_slew) [current_design]
 repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
-repair_timing -setup -setup_margin $part(setup_guard_global_route) -repair_tns 100
+repair_timing -setup -setup_margin $part(setup_band_global_route) -repair_tns 100
 ase_buffers_only hold
 repair_timing -hold -hold_margin $part(hold_margin)
 detailed_placement

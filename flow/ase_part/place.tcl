@@ -82,7 +82,7 @@ set chain_lengths [ase_stitch_chains $part(scan_chains)]
 # electrical and setup repair, timed at the slow corner with the SDC's derates
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $part(setup_band_place) -repair_tns 100
 
 # detailed placement
 detailed_placement

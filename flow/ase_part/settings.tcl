@@ -23,7 +23,11 @@ set part(topmetal1_width) 2.2
 
 # placement
 set part(place_density) 0.60
-set part(setup_guard) 0.42
+# Setup guard bands, the slack that each stage repairs to at the slow corner (doc/flow.rst, stage margins). Each
+# is derived from the shift of the 500 worst extracted endpoints' setup slack from that stage to sign-off in build
+# rel_5 (scripts/stage_margins.py): placement and the tree take the 95th percentile, global route the largest
+# shift, each rounded up to 0.05 ns. Placement 0.395, tree 0.652, global route 0.104 ns.
+set part(setup_band_place) 0.40
 
 # clock tree
 set part(cts_cluster_size) 8
@@ -33,11 +37,11 @@ set part(bank_clock_advance) 0.15
 set part(max_slew) 0.75
 set part(slew_margin) 20
 set part(cap_margin) 20
-set part(setup_guard_cts) 0.10
+set part(setup_band_cts) 0.70
 set part(hold_margin) 0.06
 
 # routing
-set part(setup_guard_global_route) 0.0
+set part(setup_band_global_route) 0.15
 set part(antenna_diode) sg13g2_antennanp
 set part(antenna_margin) 10
 set part(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

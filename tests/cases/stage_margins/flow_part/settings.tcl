@@ -1,8 +1,8 @@
 # placement
-set part(setup_guard) 0.42
+set part(setup_band_place) 0.40
 
 # clock tree
-set part(setup_guard_cts) 0.10
+set part(setup_band_cts) 0.70
 
 # routing
-set part(setup_guard_global_route) 0.0
+set part(setup_band_global_route) 0.0

@@ -177,6 +177,19 @@ top-rc: $(TOP_BUILD)/final/6_final.odb
 	$(PYTHON) scripts/rc_correlation.py --nets $(TOP_REPORTS)/rc_nets.txt --layer-rc $(TOP_DIR)/layer_rc.tcl \
 	  --reports $(TOP_REPORTS)
 
+# the top's wire capacitance and endpoint slack under each estimate, for the RC correlation record; it judges
+# nothing and is no part of make signoff
+.PHONY: top-rc-estimates
+top-rc-estimates: $(TOP_BUILD)/final/6_final.odb
+	ASE_IN=$(TOP_BUILD)/5_global_route.odb ASE_RC_MODE=global_route ASE_REPORTS=$(TOP_REPORTS) $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/rc_estimates_global_route.log \
+	  scripts/rc_estimates.tcl
+	ASE_IN=$(TOP_BUILD)/6_route.odb ASE_SPEF_SLOW=$(TOP_BUILD)/6_route_slow.spef \
+	  ASE_SPEF_FAST=$(TOP_BUILD)/6_route_fast.spef ASE_RC_MODE=routed ASE_REPORTS=$(TOP_REPORTS) $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/rc_estimates_routed.log \
+	  scripts/rc_estimates.tcl
+	$(PYTHON) scripts/rc_estimates.py --reports $(TOP_REPORTS)
+
 .PHONY: top-margins
 top-margins: $(TOP_BUILD)/final/6_final.odb
 	$(PYTHON) scripts/stage_margins.py --reports $(TOP_REPORTS) --flow $(TOP_DIR)

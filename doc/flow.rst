@@ -423,8 +423,11 @@ DEF.
 Stage guard bands
 -----------------
 
-Each stage repairs setup to its own guard band on the parasitics that it has, and the band narrows as the
-estimates improve. The placement band is checked by ``scripts/check_floorplan_part.py``, the later ones by the
+Each stage repairs setup to its own guard band on the parasitics that it has (``part(setup_band_place)``,
+``part(setup_band_cts)`` and ``part(setup_band_global_route)`` in ``flow/ase_part/settings.tcl``, each the
+``-setup_margin`` of that stage's ``repair_timing``). A band is the setup slack that an endpoint needs at the stage
+to meet sign-off, so it is derived from how far the stage's slack lies from the extracted slack (see "Band
+derivation" below). The placement band is checked by ``scripts/check_floorplan_part.py``, the later ones by the
 stage reports in ``build/ase_part/reports``.
 
 .. list-table::
@@ -432,20 +435,23 @@ stage reports in ``build/ase_part/reports``.
 
    * - Stage
      - Parasitics
-     - Worst setup slack, slow corner
-     - Reason
+     - Band, slow corner
+     - Derived from (build ``rel_5``)
    * - Placement
      - placement estimate, ideal clocks
-     - at least -0.42 ns
-     - 5% of the period, which setup repair after the tree recovers
+     - +0.40 ns
+     - 95th percentile of the shift, +0.395 ns
    * - Clock tree
      - placement estimate, propagated clocks
-     - repaired to +0.10 ns, at least 0 ns
-     - routing still adds wire, most on the long broadcast and reset nets
+     - +0.70 ns
+     - 95th percentile of the shift, +0.652 ns
    * - Global route
      - global route with the partition's layer RC table
-     - repaired to 0 ns, at least 0 ns
-     - the table is fitted to the slow corner's extraction, so no margin is added for the wire
+     - +0.15 ns
+     - largest shift, +0.104 ns
+
+Up to build ``rel_5`` the bands were -0.42 ns at placement (5% of the period, as a floor), and setup margins of
++0.10 ns after the tree and 0 ns at global route, which were chosen and not derived.
 
 Hold is repaired at the slow and fast corners together to +0.06 ns after the tree and again after global routing.
 With +0.03 ns, the fast corner's extracted hold slack on the banks' ``A_BM`` pins came to -0.001 ns, because the
@@ -490,53 +496,51 @@ Band derivation
 
 ``scripts/stage_margins.py`` (``make part-margins``) takes the 500 worst endpoints of the flow's extracted timing
 (``final_endpoints.txt``, slow corner) and compares their setup slack at each stage with it. An endpoint's shift is
-its stage slack less its extracted slack, so a positive shift means that the stage was optimistic. The band
-proposed for a stage is the worst shift, rounded up to 0.05 ns. An endpoint missing from a stage's list of 1,000 a
-path group is given the list's 1,000th slack, which makes its shift a lower bound. The script fails when an
-endpoint that met the global-route band in use has negative extracted slack, and when a stage writes no endpoint
-list. ``tests/stage_margins/run.py`` (in ``make checks-test``) sees it pass on a good case and fail on an endpoint
-that met the global-route band with negative extracted slack, a missing placement list, an unreadable line, a
-placement list that is too short and a missing final list.
+its stage slack less its extracted slack, so a positive shift means that the stage was optimistic. An endpoint
+missing from a stage's list of 1,000 a path group is given the list's 1,000th slack, which makes its shift a lower
+bound. The band proposed for global route is the largest shift, since the requirement judges the endpoints that met
+that band and nothing but the ECO follows it. The bands proposed for placement and the clock tree cover 95% of the
+shifts: the stages after them repair the tail, whose shift comes from what those stages change (the built tree,
+the SRAMs' clock advance, the ECO), and a band over the largest shift would make the stage repair every path for
+the few that later changes move. Each is rounded up to 0.05 ns. The script fails when an endpoint that met the
+global-route band in use has negative extracted slack, and when a stage writes no endpoint list.
+``tests/stage_margins/run.py`` (in ``make checks-test``) sees it pass on a good case and fail on an endpoint that
+met the global-route band with negative extracted slack, a missing placement list, an unreadable line, a placement
+list that is too short and a missing final list.
 
-Placement and the clock tree write their lists (``place_endpoints.txt``, ``cts_endpoints.txt``) from commit
-65156b0 on. The builds below ran before that, so the figures of those two stages come from a separate timing
-session on ``5_place.odb`` and ``6_cts.odb`` with the stages' own parasitics, whose worst slacks (0.923 and 1.057
-ns) equal the stage reports. The run is build ``clean_1`` (commit 643f68a), whose partition is identical, byte for byte, to that of build ``rel_1``.
+The bands in use come from build ``rel_5`` (release 1.0, ``make part-margins``):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Band in use (ns)
+     - Band then (ns)
      - Mean shift (ns)
      - 95th percentile (ns)
      - Worst shift (ns)
-     - Proposed band (ns)
+     - Band now (ns)
    * - Placement
      - -0.42
-     - -0.020
-     - +0.389
-     - at least +0.891
-     - +0.90
+     - +0.010
+     - +0.395
+     - +1.025
+     - +0.40
    * - Clock tree
      - +0.10
-     - +0.074
-     - +0.696
-     - +0.766
-     - +0.80
+     - +0.084
+     - +0.652
+     - +0.722
+     - +0.70
    * - Global route
      - 0.00
-     - -0.001
-     - +0.102
-     - +0.219
-     - +0.25
+     - -0.021
+     - +0.041
+     - +0.104
+     - +0.15
 
-No endpoint has negative extracted slack, so none that met the global-route band fails. The worst slack was 1.057 ns
-after the tree and 0.993 ns at global route, so no setup repair after placement acted on these endpoints. The
-placement and clock-tree shifts are therefore the drift of paths left alone, and the bands in use at those stages
-rely on the repair that follows them. No repair follows global routing, so its band must cover the whole shift to
-extraction. The worst shift there, +0.219 ns on ``u_slice0/bank_address[0]``, exceeds the band of 0 ns in use, and a
-global-route band of 0.25 ns is proposed.
+The partition's worst slack in build ``rel_5`` was 0.923 ns at placement, 1.057 ns after the tree and 0.963 ns at
+global route, above each band now in use, so these bands set no repair in motion on this netlist: they state what
+each stage must reach, and the stage reports and ``make part-margins`` show it.
 
 RC correlation
 --------------

@@ -365,6 +365,90 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $delay_count buffers in front of clock gates and the north band's roots"
 
+# partition clock pins
+# Each partition's clk pin loads 0.242 pF in the partition's view (the net from the pin to the partition's own tree
+# root), and the tree builder clusters these pins as leaves: in build rel_4 one sg13g2_buf_8 drove u_part2/clk and
+# u_part3/clk through 0.29 pF of wire, 0.70 ns of slew at the slow corner, and the tree stage's estimate of build
+# rel_5 read 1.16 to 1.48 ns at three of the four pins. The partition is signed off with its clk port driven by a
+# sg13g2_buf_4, and its view gives its clock tree as one latency whatever the slew, so only flat timing saw the slow
+# edge. A sg13g2_buf_16 just outside the halo beside each pin drives that pin alone. It moves the pin's clock by up
+# to 0.13 ns either way (build rel_5's tree), so the pin is brought back to the arrival that the tree builder gave
+# it, which the balance between the partitions and the top's registers rests on: a pin now late takes its driver's
+# input from the tree net one level up (at most eight sinks a net), and a pin now early gets tree buffers in front of
+# its driver, each within 0.05 ns. This comes after every other change to the tree, since those moved a pin balanced
+# ahead of them by up to 0.32 ns (u_part1/clk, on build rel_5's placement).
+set part_drive_master [[ord::get_db] findMaster [lindex $tree_cells end]]
+set part_drive_count 0
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "ase_part"} {
+    continue
+  }
+  set iterm [$part findITerm clk]
+  set pin [get_pins [$part getName]/clk]
+  set before [ase_clock_arrival $pin]
+  set slew_before [get_property $pin slew_max]
+  lassign [$iterm getAvgXY] found x y
+  set outline [$part getBBox]
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set x [expr {[$outline xMin] - [ase_dbu 13.0]}]
+  } else {
+    set x [expr {[$outline xMax] + [ase_dbu 10.0]}]
+  }
+  set name "partition_clock_drive_[incr part_drive_count]"
+  set drive [odb::dbInst_create $block $part_drive_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set upper_net [$iterm getNet]
+  $iterm disconnect
+  [$drive findITerm A] connect $upper_net
+  [$drive findITerm X] connect $net
+  $iterm connect $net
+  $drive setLocation $x $y
+  $drive setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+  set driven [ase_clock_arrival $pin]
+  set after $driven
+  set levels 0
+  while {$after > $before + 0.05 && $levels < 3} {
+    set input [$drive findITerm A]
+    set tap_net [$input getNet]
+    if {[$tap_net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set tap_driver [[$tap_net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$tap_driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$tap_driver findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    drop_unloaded $tap_net
+    incr levels
+    estimate_parasitics -placement
+    set after [ase_clock_arrival $pin]
+  }
+  # one tree buffer at a time: a chain sized from the first buffer's step grew once legalized, and left u_part2/clk
+  # 0.112 ns late on build rel_5's tree (nine buffers)
+  set buffers 0
+  while {$after < $before - 0.05 && $buffers < 12} {
+    delay_pin [$drive findITerm A]
+    incr buffers
+    estimate_parasitics -placement
+    set after [ase_clock_arrival $pin]
+  }
+  if {$buffers} {
+    detailed_placement
+    estimate_parasitics -placement
+    set after [ase_clock_arrival $pin]
+  }
+  puts [format "cts: %s/clk driven by %s, %d levels up and %d tree buffers, slew %.3f ns (was %.3f ns), clock %.3f ns (was %.3f ns)" \
+    [$part getName] $name $levels $buffers [get_property $pin slew_max] $slew_before $after $before]
+}
+
 # clock arrival at each macro against the registers it talks to
 set lines {}
 foreach inst [$block getInsts] {

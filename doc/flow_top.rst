@@ -358,6 +358,23 @@ rest.
 Two more scripted steps follow. Each SRAM's clock pin moves up its delay chain until it is 0.25 ns ahead of its
 read registers, and tree buffers go in front of every clock gate whose branch is more than 0.1 ns early against
 the median register.
+
+The last step gives each partition's clock pin a driver of its own. The pin loads 0.242 pF in the partition's view,
+and the builder treats it as one more leaf sink: in build ``rel_4`` one ``sg13g2_buf_8`` drove ``u_part2/clk`` and
+``u_part3/clk`` through 0.29 pF of wire at 0.70 ns of slew, and the tree stage of build ``rel_5`` estimated 1.06
+to 1.48 ns at three of the four pins. The partition is signed off with its ``clk`` port driven by a
+``sg13g2_buf_4`` (``constraints/ase_part_ports.sdc``), and its view gives its own tree as one latency whatever the
+slew at the pin, so the top's timing could not see the slow edge; only flat timing, which times the partition's
+own tree, did. A ``sg13g2_buf_16`` now stands just outside the halo beside each pin and drives it alone. The
+driver moves the pin's clock by up to 0.13 ns either way, so the pin is brought back to the arrival that the
+builder gave it, on which the balance between the partitions and the top's registers rests: a pin left late takes
+its driver's input from the tree net one level up (never past eight sinks), and a pin left early gets tree
+buffers in front of its driver, one at a time, until it is within 0.05 ns. The step comes after every other change
+to the tree, and the four drivers go in before any pin is balanced, in rounds until none changes, because taking a
+pin's load off a leaf that also feeds another pin's branch moves that pin too (``u_part1/clk`` by 0.33 ns when
+``u_part3/clk`` got its driver, on build ``rel_5``'s placement). On that placement the
+four pins' slew falls to 0.12 ns, and their arrivals end 0.016 to 0.031 ns from the builder's.
+
 ``flow/ase_top/cts_repair.tcl`` then delays early leaves whose registers miss setup and have time to spare on the
 paths they launch (never a register on a port path), and sizes up leaf buffers whose sinks see over 0.22 ns of
 slew at the slow corner. ``reg_clk`` gets its own small tree at the band's west end.

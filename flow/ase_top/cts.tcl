@@ -369,24 +369,25 @@ puts "cts: $delay_count buffers in front of clock gates and the north band's roo
 # Each partition's clk pin loads 0.242 pF in the partition's view (the net from the pin to the partition's own tree
 # root), and the tree builder clusters these pins as leaves: in build rel_4 one sg13g2_buf_8 drove u_part2/clk and
 # u_part3/clk through 0.29 pF of wire, 0.70 ns of slew at the slow corner, and the tree stage's estimate of build
-# rel_5 read 1.16 to 1.48 ns at three of the four pins. The partition is signed off with its clk port driven by a
+# rel_5 read 1.06 to 1.48 ns at three of the four pins. The partition is signed off with its clk port driven by a
 # sg13g2_buf_4, and its view gives its clock tree as one latency whatever the slew, so only flat timing saw the slow
-# edge. A sg13g2_buf_16 just outside the halo beside each pin drives that pin alone. It moves the pin's clock by up
-# to 0.13 ns either way (build rel_5's tree), so the pin is brought back to the arrival that the tree builder gave
-# it, which the balance between the partitions and the top's registers rests on: a pin now late takes its driver's
-# input from the tree net one level up (at most eight sinks a net), and a pin now early gets tree buffers in front of
-# its driver, each within 0.05 ns. This comes after every other change to the tree, since those moved a pin balanced
-# ahead of them by up to 0.32 ns (u_part1/clk, on build rel_5's placement).
+# edge. A sg13g2_buf_16 just outside the halo beside each pin drives that pin alone. This comes after every other
+# change to the tree, and the pins are then brought back to the arrivals that the tree builder gave them, on which
+# the balance between the partitions and the top's registers rests: a pin now late takes its driver's input from
+# the tree net one level up (at most eight sinks a net), and a pin now early gets tree buffers in front of its
+# driver, one at a time, until it is within 0.05 ns. The four drivers go in first and the pins are balanced in
+# rounds, since taking a pin's load off a leaf that also feeds another pin's branch moves that pin too (u_part1/clk
+# by 0.33 ns when u_part3/clk got its driver, on build rel_5's placement).
 set part_drive_master [[ord::get_db] findMaster [lindex $tree_cells end]]
-set part_drive_count 0
+set part_drives {}
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "ase_part"} {
     continue
   }
   set iterm [$part findITerm clk]
   set pin [get_pins [$part getName]/clk]
-  set before [ase_clock_arrival $pin]
-  set slew_before [get_property $pin slew_max]
+  dict set part_target [$part getName] [ase_clock_arrival $pin]
+  dict set part_slew [$part getName] [get_property $pin slew_max]
   lassign [$iterm getAvgXY] found x y
   set outline [$part getBBox]
   if {$x - [$outline xMin] < [$outline xMax] - $x} {
@@ -394,7 +395,7 @@ foreach part [$block getInsts] {
   } else {
     set x [expr {[$outline xMax] + [ase_dbu 10.0]}]
   }
-  set name "partition_clock_drive_[incr part_drive_count]"
+  set name "partition_clock_drive_[expr {[llength $part_drives] + 1}]"
   set drive [odb::dbInst_create $block $part_drive_master $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
@@ -405,48 +406,62 @@ foreach part [$block getInsts] {
   $iterm connect $net
   $drive setLocation $x $y
   $drive setPlacementStatus PLACED
-  detailed_placement
-  estimate_parasitics -placement
-  set driven [ase_clock_arrival $pin]
-  set after $driven
-  set levels 0
-  while {$after > $before + 0.05 && $levels < 3} {
-    set input [$drive findITerm A]
-    set tap_net [$input getNet]
-    if {[$tap_net getFirstOutput] eq "NULL"} {
-      break
+  lappend part_drives [list [$part getName] $drive]
+}
+detailed_placement
+estimate_parasitics -placement
+# a pin's distance from its target, positive when late
+proc part_offset {part} {
+  return [expr {[ase_clock_arrival [get_pins $part/clk]] - [dict get $::part_target $part]}]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  foreach pair $part_drives {
+    lassign $pair part drive
+    set levels 0
+    while {[part_offset $part] > 0.05 && $levels < 3} {
+      set input [$drive findITerm A]
+      set tap_net [$input getNet]
+      if {[$tap_net getFirstOutput] eq "NULL"} {
+        break
+      }
+      set tap_driver [[$tap_net getFirstOutput] getInst]
+      if {![string match sg13g2_buf_* [[$tap_driver getMaster] getName]]} {
+        break
+      }
+      set upper [[$tap_driver findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
+        break
+      }
+      $input disconnect
+      $input connect $upper
+      drop_unloaded $tap_net
+      incr levels
+      estimate_parasitics -placement
     }
-    set tap_driver [[$tap_net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$tap_driver getMaster] getName]]} {
-      break
+    set buffers 0
+    while {[part_offset $part] < -0.05 && $buffers < 12} {
+      delay_pin [$drive findITerm A]
+      incr buffers
+      estimate_parasitics -placement
     }
-    set upper [[$tap_driver findITerm A] getNet]
-    if {$upper eq "NULL" || [llength [$upper getITerms]] > 8} {
-      break
+    if {$levels || $buffers} {
+      set changed 1
+      detailed_placement
+      estimate_parasitics -placement
     }
-    $input disconnect
-    $input connect $upper
-    drop_unloaded $tap_net
-    incr levels
-    estimate_parasitics -placement
-    set after [ase_clock_arrival $pin]
+    puts [format "cts: round %d, %s/clk driven by %s, %d levels up and %d tree buffers, %+.3f ns from its target" \
+      $round $part [$drive getName] $levels $buffers [part_offset $part]]
   }
-  # one tree buffer at a time: a chain sized from the first buffer's step grew once legalized, and left u_part2/clk
-  # 0.112 ns late on build rel_5's tree (nine buffers)
-  set buffers 0
-  while {$after < $before - 0.05 && $buffers < 12} {
-    delay_pin [$drive findITerm A]
-    incr buffers
-    estimate_parasitics -placement
-    set after [ase_clock_arrival $pin]
+  if {!$changed} {
+    break
   }
-  if {$buffers} {
-    detailed_placement
-    estimate_parasitics -placement
-    set after [ase_clock_arrival $pin]
-  }
-  puts [format "cts: %s/clk driven by %s, %d levels up and %d tree buffers, slew %.3f ns (was %.3f ns), clock %.3f ns (was %.3f ns)" \
-    [$part getName] $name $levels $buffers [get_property $pin slew_max] $slew_before $after $before]
+}
+foreach pair $part_drives {
+  set part [lindex $pair 0]
+  set pin [get_pins $part/clk]
+  puts [format "cts: %s/clk slew %.3f ns (was %.3f ns), clock %.3f ns (target %.3f ns)" $part \
+    [get_property $pin slew_max] [dict get $part_slew $part] [ase_clock_arrival $pin] [dict get $part_target $part]]
 }
 
 # clock arrival at each macro against the registers it talks to

@@ -380,14 +380,16 @@ puts "cts: $delay_count buffers in front of clock gates and the north band's roo
 # by 0.33 ns when u_part3/clk got its driver, on build rel_5's placement).
 set part_drive_master [[ord::get_db] findMaster [lindex $tree_cells end]]
 set part_drives {}
-foreach part [$block getInsts] {
-  if {[[$part getMaster] getName] ne "ase_part"} {
-    continue
-  }
-  set iterm [$part findITerm clk]
+set parts [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] ase_part]
+set parts [lmap pair $parts {lindex $pair 0}]
+# every target before any driver goes in, since a pin timed after another's driver went in reads that net unestimated
+foreach part $parts {
   set pin [get_pins [$part getName]/clk]
   dict set part_target [$part getName] [ase_clock_arrival $pin]
   dict set part_slew [$part getName] [get_property $pin slew_max]
+}
+foreach part $parts {
+  set iterm [$part findITerm clk]
   lassign [$iterm getAvgXY] found x y
   set outline [$part getBBox]
   if {$x - [$outline xMin] < [$outline xMax] - $x} {

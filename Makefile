@@ -46,9 +46,15 @@ top-early-synth: $(TOP_BUILD)/synth/1_synth.odb
 	signoff run signoff/ase_top.toml --early $(TOP_BUILD)/synth/1_synth.v --out build/signoff/ase_top.early_synth
 
 # Full rebuild and sign-off of every level. The IR split reads both levels' runs. A failing check stops none of
-# the others, and the target fails at the end if any did.
+# the others, and the target fails at the end if any did. The top's sign-off takes the partition as a black box
+# checked by the partition's own sign-off report, so it starts once the partition's sign-off has ended, while the
+# top's flow runs beside the partition's sign-off. In build rel_6 the two sign-offs were started together, while
+# the partition's report was being written again, and the top's DRC checked inside the partitions and their SRAMs.
 signoff:
-	$(MAKE) -k part-signoff part-checks top-signoff top-checks handoff
+	@status=0; \
+	$(MAKE) -k part-signoff part-checks top-finish || status=1; \
+	$(MAKE) -k top-signoff top-checks handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -361,8 +361,8 @@ the median register.
 
 The last step gives each partition's clock pin a driver of its own. The pin loads 0.242 pF in the partition's view,
 and the builder treats it as one more leaf sink: in build ``rel_4`` one ``sg13g2_buf_8`` drove ``u_part2/clk`` and
-``u_part3/clk`` through 0.29 pF of wire at 0.70 ns of slew, and the tree stage of build ``rel_5`` estimated 1.06
-to 1.48 ns at three of the four pins. The partition is signed off with its ``clk`` port driven by a
+``u_part3/clk`` through 0.29 pF of wire at 0.70 ns of slew, and the tree stage estimates 1.16 to 1.58 ns at three
+of the four pins before they get drivers (build ``rel_6``). The partition is signed off with its ``clk`` port driven by a
 ``sg13g2_buf_4`` (``constraints/ase_part_ports.sdc``), and its view gives its own tree as one latency whatever the
 slew at the pin, so the top's timing could not see the slow edge; only flat timing, which times the partition's
 own tree, did. A ``sg13g2_buf_16`` now stands just outside the halo beside each pin and drives it alone. The
@@ -372,15 +372,17 @@ its driver's input from the tree net one level up (never past eight sinks), and 
 buffers in front of its driver, one at a time, until it is within 0.05 ns. The step comes after every other change
 to the tree, and the four drivers go in before any pin is balanced, in rounds until none changes, because taking a
 pin's load off a leaf that also feeds another pin's branch moves that pin too (``u_part1/clk`` by 0.33 ns when
-``u_part3/clk`` got its driver, on build ``rel_5``'s placement). On that placement the
-four pins' slew falls to 0.12 ns, and their arrivals end 0.016 to 0.031 ns from the builder's.
+``u_part3/clk`` got its driver, on build ``rel_5``'s placement). The targets are all timed before the first driver
+goes in. In build ``rel_6`` two rounds balanced the pins: their slew fell from 0.18 to 1.58 ns to 0.117 ns at the
+slow corner, and their arrivals ended -0.031 to +0.047 ns from the builder's, with one to five tree buffers a pin.
 
 ``flow/ase_top/cts_repair.tcl`` then delays early leaves whose registers miss setup and have time to spare on the
 paths they launch (never a register on a port path), and sizes up leaf buffers whose sinks see over 0.22 ns of
 slew at the slow corner. ``reg_clk`` gets its own small tree at the band's west end.
 
-Clock-tree, global-route and extracted figures of each run stand in ``runs/runs.csv``, and the stage guard bands
-are those of the partition (at least -0.42 ns at placement, 0 ns after the tree and after global routing).
+Clock-tree, global-route and extracted figures of each run stand in ``runs/runs.csv``. The top's stage guard
+bands are chosen (at least -0.42 ns at placement, repair to +0.10 ns after the tree and to 0 ns at global route);
+the bands derived from the shift to sign-off were out of reach in build ``rel_7`` (see "Stage margins").
 
 Scan
 ----
@@ -543,9 +545,9 @@ Global routing keeps more of each layer than the partition (adjustments 0.4, 0.4
 Metal5), because the SRAMs obstruct Metal1 to Metal4 and every net that crosses a bank row runs over it on Metal5
 or around it. Wire capacitance for the estimates is the top's own fit to the extraction of its first routed run, scaled a layer
 by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; Metal4 by 1.57) up to build
-``rel_3``. Since then the table is the non-negative least-squares fit of ``scripts/rc_correlation.py`` to the
-extraction of the routed top of 25 December 2026 (resistance, capacitance and via resistance a layer), see "RC
-correlation" below. Before routing,
+``rel_3``. Since then the table is the non-negative least-squares fit of ``scripts/rc_correlation.py`` to an
+extraction of the routed top (resistance, capacitance and via resistance a layer): first of the top of 25 December
+2026, and from commit 203b44a of build ``rel_5``'s, see "RC correlation" below. Before routing,
 a diode goes beside each partition input and beside each top gate that a partition drives, since the partition's
 abstract carries no antenna areas. Repair after global routing buffers every switching port, holds the SRAMs'
 read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and routes the repaired netlist again in
@@ -612,9 +614,10 @@ between global routing and the final database resize cells and route changed net
 name. A net that the ECO created has no guides and is left out, and the script gives the count.
 
 Build ``rel_1``, with the earlier table (one run's ratios, Metal4 raised by 1.57), read Metal2 -30.7%, Metal3
--15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The table now in ``flow/ase_top/layer_rc.tcl`` is the fit
-to that extraction. Build ``rel_5`` has 10,675 signal nets over 100 um, 10,568 of them with guides (107 created by
-the ECO are left out):
+-15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The fit to that extraction then read Metal5 +7.9% and
++8.5% on builds ``rel_4`` and ``rel_5``, whose netlist keeps the RTL's registers. The table now in
+``flow/ase_top/layer_rc.tcl`` is the fit to ``rel_5``'s extraction (runs/top_rc_correlation.rst). Build ``rel_6``
+has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by the ECO are left out):
 
 .. list-table::
    :header-rows: 1
@@ -626,86 +629,87 @@ the ECO are left out):
      - Extracted (fF)
      - Error
    * - Metal2
-     - 581,444
-     - 596,379
-     - 105,079
-     - 100,560
-     - +4.5%
+     - 577,658
+     - 592,287
+     - 105,559
+     - 99,283
+     - +6.3%
    * - Metal3
-     - 1,046,089
-     - 1,078,311
-     - 200,989
-     - 197,125
-     - +2.0%
+     - 1,055,779
+     - 1,087,990
+     - 205,274
+     - 199,550
+     - +2.9%
    * - Metal4
-     - 535,034
-     - 546,908
-     - 112,527
-     - 114,418
-     - -1.7%
+     - 541,583
+     - 550,553
+     - 115,559
+     - 116,908
+     - -1.2%
    * - Metal5
-     - 898,632
-     - 883,623
-     - 198,353
-     - 182,811
-     - +8.5%
+     - 896,832
+     - 880,213
+     - 188,930
+     - 180,493
+     - +4.7%
 
-Metal5 is outside 8% (``rel_4``, whose ECO differed, read +7.9%), so the fit of the earlier netlist's extraction
-has not held on the netlist that keeps the RTL's registers. The router keeps the layers of global routing within
-3.1%. The fit over ``rel_5``'s nets gives Metal2 1.672E-04, Metal3 1.804E-04, Metal4 2.098E-04 and Metal5
-2.069E-04 pF/um (resistance 4.36E-04 to 4.40E-04 kohm/um, vias 20 ohm; residual 14.7 fF rms, 26.2% of the mean
-net), with which the same nets read +5.6%, +3.2%, -0.2% and +3.5%; it has not been run.
+Every layer is within 8%. The router keeps the layers of global routing within 3.1%.
 
-The endpoints miss. Over the 500 worst endpoints, global route reads setup 0.414 ns worse than sign-off on average
-and 0.876 ns worse at ``u_delay.sqrt_arg[35]``. The ECO lies between the two, but it is not the cause: that path
-reads 0.100 ns at global route and 0.899 ns on the routed top's own extraction before the ECO, and every one of its
-30 short nets is 10 to 40% heavier at global route (``place18102/X`` 0.091 against 0.066 pF). A short net's
-global-route length comes in whole 7.2 um gcells, and the table, fitted on nets over 100 um, does not model it.
-The partition shows the same on one endpoint.
+The endpoints miss. Over the 500 worst endpoints, global route reads setup 0.410 ns worse than sign-off on average
+and 1.111 ns worse at ``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``. The ECO lies between the two,
+but it is not the cause: against the routed top's own extraction before the ECO the mean is -0.415 ns. A net
+under 100 um of guides reads 1.3 to 2 times its extraction at global route, about 0.5 fF a pin, nearly all of it
+on Metal2, because the estimate joins each pin to the centre of its 7.2 um gcell and routes from centre to centre
+(``make top-rc-estimates``). Two thirds of the top's nets are that short, and a path of 30 of them gathers the
+difference. The attempts and their figures are in ``runs/top_rc_correlation.rst``. The partition shows the same
+on one endpoint.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-``make top-margins`` derives the bands as the partition's do (see "Stage guard bands" in the implementation flow
-chapter). The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``),
-and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl`` (0 ns).
-Placement and the tree write their 1,000 worst endpoints (``place_endpoints.txt``, ``cts_endpoints.txt``). The
-figures are those of build ``rel_5``'s ``make signoff``.
+``make top-margins`` derives the bands as the partition's are derived (see "Band derivation" in the implementation
+flow chapter): the 95th-percentile shift for placement and the tree, the largest for global route, rounded up to
+0.05 ns. The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``,
+a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl``
+(0 ns). These are chosen, not derived. Placement and the tree write their 1,000 worst endpoints
+(``place_endpoints.txt``, ``cts_endpoints.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Band in use (ns)
-     - Mean shift (ns)
-     - 95th percentile (ns)
-     - Worst shift (ns)
-     - Derived band (ns)
+     - ``rel_5``: 95th percentile / worst shift (ns)
+     - ``rel_6``: 95th percentile / worst shift (ns)
+     - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
    * - Placement
      - -0.42
-     - +0.080
-     - +0.664
-     - at least +1.119
-     - +1.15
+     - +0.664 / at least +1.119
+     - +0.858 / at least +1.390
+     - +0.70
    * - Clock tree
      - +0.10
-     - +0.005
-     - +0.440
-     - at least +0.992
-     - +1.00
+     - +0.440 / at least +0.992
+     - +0.277 / at least +1.202
+     - +0.45
    * - Global route
      - 0
-     - -0.414
-     - +0.013
-     - +0.118
+     - +0.013 / +0.118
+     - +0.010 / +0.595
      - +0.15
 
-The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints, and
-the derived band is the worst shift rounded up to 0.05 ns ("at least" where some of the final worst endpoints are
-missing from the stage's list). No endpoint that met the global-route band fails sign-off, so the check passes.
-The top repairs setup again in the ECO on its extraction, which is how it meets sign-off with global route at
--0.578 ns; global route also reads the top's short nets pessimistic (mean shift -0.414 ns, see "RC correlation").
-The stages do not yet repair to the derived bands.
+The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
+least" where some of the final worst endpoints are missing from the stage's list). No endpoint that met the
+global-route band fails sign-off in ``rel_6``, so the check passes.
+
+Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
++0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic
+levels. The global-route repair spent its passes on the endpoints between 0 and +0.15 ns (total negative slack
+-7.150 against -8.161 ns) and left the worst path 0.45 ns worse, and the ECO ended at -0.316 ns, against +0.029 ns
+in ``rel_6`` with the chosen bands. The top's bands therefore stay as chosen, and the derivation is open
+(``signoff/pending``). The ECO repairs setup on the extraction, which is how the top meets sign-off with global
+route at -0.634 ns; global route also reads the top's short nets pessimistic (mean shift -0.410 ns, see "RC
+correlation").
 
 Flat timing
 -----------

@@ -1,0 +1,100 @@
+Top RC correlation
+==================
+
+The requirement: per-layer wire capacitance after global routing within 8% of extracted over nets longer than
+100 um, and the setup slack of the 500 worst endpoints within 0.25 ns of extracted, at both levels.
+``make top-rc`` (``scripts/rc_layers.py`` and ``scripts/rc_correlation.py``) measures the top; the method is in the
+top-level flow chapter, "RC correlation". This record holds the top's layer table, its refit on build ``rel_5`` and
+the three attempts at the endpoint figure.
+
+Layer table
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table (``flow/ase_top/layer_rc.tcl``)
+     - Fitted on
+     - Metal2 / Metal3 / Metal4 / Metal5 (pF/um)
+     - Read on
+     - Metal2 / Metal3 / Metal4 / Metal5 error
+   * - Until commit 94d4132
+     - routed top of 25 December, before its ECO
+     - 1.6549 / 1.7825 / 2.0671 / 2.1694 E-04
+     - builds ``rel_4`` / ``rel_5``
+     - +3.4 / +2.1 / -1.1 / +7.9% and +4.5 / +2.0 / -1.7 / +8.5%
+   * - From commit 203b44a
+     - build ``rel_5``'s routed top (release 1.0), 10,568 nets
+     - 1.6720 / 1.8041 / 2.0975 / 2.0690 E-04
+     - build ``rel_6`` (``make top-rc``, 10,593 nets)
+     - +6.3 / +2.9 / -1.2 / +4.7%
+
+Both are the non-negative least-squares fit that ``scripts/rc_correlation.py`` prints: each net's extracted wire
+capacitance (slow corner) against its routed length a layer. The global-route lengths a layer are within 3.1% of
+the routed ones on both builds, so the router keeps global route's layers. Metal5 read 8% high with the older
+table because its Metal5 value was 4.9% above what ``rel_5``'s extraction gives, and global route's short-net
+excess (below) adds about 3.5% on every layer once it is shared out by guide length.
+
+Endpoints: where the difference comes from
+------------------------------------------
+
+``make top-rc-estimates`` (``scripts/rc_estimates.tcl`` and ``scripts/rc_estimates.py``) reads the top's
+``5_global_route.odb`` and its routed database before the ECO (``6_route.odb`` with its extraction), with the
+table in use, and compares the two net by net, and the worst endpoints under each estimate. Its two OpenROAD
+sessions and the summary were run with the target's settings on build ``rel_6``'s databases (commit 8f36e2a,
+the refitted table). An earlier run on build ``rel_5``'s databases gave the same picture (global route -0.396 ns
+and the placement estimate +0.150 ns against the routed extraction):
+
+.. code-block:: text
+
+       guide um    nets  estimate fF  on Metal2  extracted fF  ratio
+      14.4-28.8    7828         1.31       1.31          0.86   1.52
+      28.8-43.2   11062         2.67       2.66          1.35   1.97
+      43.2-57.6    9190         3.04       1.68          1.85   1.64
+      57.6-72.0   15253         4.59       2.90          2.84   1.62
+      72.0-86.4    2175         6.48       3.79          4.75   1.36
+     86.4-100.8    4787         7.99       4.44          6.24   1.28
+    100.8-115.2    1210         9.40       5.08          7.76   1.21
+         172.8+   12158        52.95      11.74         51.03   1.04
+   nets under 100 um of guides, by pin count
+    pins    nets  estimate fF  extracted fF  excess a pin fF
+       2   32083         3.06          1.88             0.59
+       3   13878         4.51          2.91             0.54
+       4    2202         5.72          3.93             0.45
+   global route        against routed extraction: 500 endpoints, mean -0.415, from -0.863 to +0.111, 364 beyond 0.25
+   placement estimate  against routed extraction: 500 endpoints, mean +0.125, from -0.404 to +0.722, 98 beyond 0.25
+   global route        against sign-off         : 500 endpoints, mean -0.410, from -1.111 to +0.595, 366 beyond 0.25
+   placement estimate  against sign-off         : 500 endpoints, mean +0.126, from -0.445 to +0.665, 97 beyond 0.25
+
+The global-route estimate of a net under 100 um is 1.3 to 2 times its extraction, about 0.5 fF a pin more, and
+almost all of that estimate lies on Metal2 (the column is the estimate less the estimate with Metal2's capacitance
+set to zero). Two thirds of the top's 69,000 signal nets are that short. The estimate joins each pin to the centre of
+its 7.2 um gcell on the layer above the pin's (Metal2), and routes from gcell centre to gcell centre, so a pin costs
+about 3.6 um of Metal2 on average, where the router joins neighbouring pins directly. Over a path of 30 such
+stages this is the 0.4 to 0.9 ns by which global route reads the worst endpoints pessimistic, and it is already
+there before the ECO (mean -0.415 ns against the routed top's own extraction).
+
+Attempts at the endpoint figure
+-------------------------------
+
+1. **Layer table fitted to the extraction** (commit 65156b0 and this refit). It brings the long nets within 8% a
+   layer, and leaves the short-net excess, which is a cost a pin, not a cost a um. Removing that excess with the
+   table would need Metal2 at 0.4 to 0.5 times its fitted value, which would put the long nets' Metal2 about 50% low
+   and fail the per-layer figure: no single table meets both halves of the requirement with this estimate.
+2. **Buffer trees on the reset and scan-enable nets before global routing.** Electrical repair at placement
+   buffers these nets of several thousand loads with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` kept out, so global
+   route times the tree that is extracted. In builds ``rel_5`` and ``rel_6`` none of the top's 500 worst
+   endpoints is a reset or scan-enable pin, and the partition's 195 reset pins among its 500 worst read -0.183 to
+   +0.104 ns against sign-off. The misses that remain are data paths through short nets.
+3. **A finer gcell grid.** A 3.6 um ``dbGCellGrid`` written into ``5_global_route.odb`` before ``global_route``
+   left the router's resources unchanged (the same routing-resource table as at 7.2 um): the global router of
+   this OpenROAD sets its own grid and has no command to change it. The placement estimate, which joins pins by
+   Steiner trees, was measured instead: it reads the same endpoints 0.125 ns optimistic on average against the
+   routed extraction (98 of 500 beyond 0.25 ns), because it does not see the detours round the SRAM rows.
+
+The endpoint figure therefore stays open at the top (build ``rel_6``: mean -0.410 ns, largest -1.111 ns at
+``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``) and at the partition (one endpoint, -0.573 ns,
+builds ``rel_2`` to ``rel_6``). A fix needs an estimate that joins neighbouring pins as the router does, which
+this flow's global-route estimate does not: for instance one that takes the placement estimate's Steiner wire for
+nets under 100 um and the router's wire for the rest, written as parasitics and read at global route. It has not
+been tried.

@@ -93,7 +93,7 @@ edges.
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[4]``, ``scan_out[0]`` to ``[4]``
      - x 1,722.72 to 1,775.52 at a pitch of 4.8, 12 pins
 
-Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of build ``rel_5``, which every later stage keeps.
+Signal pins are 0.2 by 1.0 um on the die edge. The figures are those of the floorplan of build ``rel_6`` (the same as ``rel_5``'s), which every later stage keeps.
 
 The block uses Metal1 to Metal5 for signals, and TopMetal1 and TopMetal2 for its grid. Its abstract obstructs all
 seven layers over the outline, so no chip wire may cross the block, and chip routing must go around it.
@@ -152,16 +152,15 @@ Clocks and budgets
 The clocks are balanced inside the block. The chip must time the block by its Liberty view, whose setup, hold and
 clock-to-output arcs are counted from the clock pins and include the block's insertion delay. The insertion delay
 of each clock pin at each corner is given as ``min_clock_tree_path`` and ``max_clock_tree_path`` in the top's view,
-counted to the sequential sinks inside the partitions too. The table gives the figures of build ``rel_5``'s views,
+counted to the sequential sinks inside the partitions too. The table gives the figures of build ``rel_6``'s views,
 which ``scripts/check_views.tcl`` compared with the final database at every corner (2,461 figures a corner,
 largest difference 0.5 ps against a tolerance of 20 ps; the check reads the same latency report as the view
 script for the insertion delay). Flat timing of both netlists
 put the earliest sink 41 ps (fast) to 113 ps (slow) later than the views on build ``rel_1``, because a partition's
-view gives its tree as one figure, taken without the slew at its clock pin. That slew is large: the top drives
-two partitions' ``clk`` pins (0.242 pF each in the partition's view) from one ``sg13g2_buf_8`` at 0.70 ns at the
-slow corner, past the 0.30 ns that the partition's view reaches, so the top's timing of the partitions' clock
-arcs rests on extrapolation (an open item; flat timing, which times both netlists with their own parasitics,
-passes).
+view gives its tree as one figure, taken without the slew at its clock pin. The top therefore drives each
+partition's ``clk`` pin (0.242 pF in the partition's view) from a ``sg13g2_buf_16`` of its own beside the pin,
+0.117 ns of slew at the slow corner in build ``rel_6``, near what the partition was signed off with (its clock
+port driven by a ``sg13g2_buf_4``). Up to build ``rel_5`` one ``sg13g2_buf_8`` drove two of the pins at 0.70 ns.
 
 .. list-table:: Insertion delay, ``clk`` rising (ns)
    :header-rows: 1
@@ -171,15 +170,15 @@ passes).
      - typ
      - fast
    * - ``ase_top``
-     - 2.543 to 4.736
-     - 1.663 to 3.021
-     - 1.119 to 2.021
+     - 2.658 to 4.689
+     - 1.716 to 3.020
+     - 1.137 to 2.042
    * - ``ase_part``, inside the top
      - 1.375 to 1.800
      - 0.892 to 1.158
      - 0.612 to 0.774
 
-The partition's figures are from its views of build ``rel_5``, which ``make part-view-check``
+The partition's figures are from its views of build ``rel_6`` (identical to ``rel_5``'s), which ``make part-view-check``
 found equal to its routed database with parasitics at every corner (600 figures a corner, largest difference
 0.5 ps against a tolerance of 20 ps).
 
@@ -283,10 +282,10 @@ Scan
      - 81
      - top registers only
 
-The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of build ``rel_5``. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
+The top's registers are ordered along a serpentine over 100 um tiles. The lengths are those of build ``rel_6``. Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``reg_rst_n`` held high, and
 ``clk`` and ``reg_clk`` at 40 ns. The longest chain thus loads in 3,578 cycles (143 us). ``scan_en`` is also the test
 enable of every clock gate. In functional operation ``scan_en`` and ``test_mode`` must be held low. The shift was
-simulated through all five chains on the routed top of build ``rel_5`` (``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
+simulated through all five chains on the routed top of build ``rel_6`` (``scripts/scan_shift_top.py``). No capture constraints, test protocol or patterns are written.
 
 SRAM test
 ---------
@@ -313,7 +312,7 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - LVS
      - Verdict
    * - ``ase_part``
-     - ``rel_5``
+     - ``rel_5``, ``rel_6``
      - pass, 3 of 3 items
      - pass
      - SIGNOFF PASS, 29 checks
@@ -322,6 +321,11 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass, 3 of 3 items
      - pass, 12 of 12 items
      - SIGNOFF PASS, 30 checks
+   * - ``ase_top``
+     - ``rel_6``
+     - not ended when written
+     - pass
+     - 27 of 30 checks passed, ``drc`` running
 
 Not run
 -------
@@ -333,4 +337,7 @@ Not run
 
 Build ``rel_5`` ran as one ``make signoff`` from an empty build folder. Its checkout was moved from commit 1216b67
 to 26efb9a while the top was at global route; the two differ only in the top's ECO script and in documents, and
-no stage that had run reads either.
+no stage that had run reads either. Build ``rel_6`` (the flow of commit 8f36e2a, with the partitions' clock
+drivers) gave the views, scan lengths and floorplan figures above where it is named; its partition is identical to
+``rel_5``'s, and its top had passed 27 of its 30 sign-off checks when this was written (``runs/clean_builds.rst``).
+Power and IR drop above are release 1.0's.

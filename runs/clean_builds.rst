@@ -48,6 +48,19 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        26efb9a, which changes only ``flow/ase_top/eco.tcl`` (slew margin and SRAM input drivers) and documents;
        no stage that had run reads either, and every stage's stamp is the content of its inputs.
 
+   * - ``rel_6``
+     - 1f33779, then 8f36e2a
+     - From an empty build folder with ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record``, with a
+       driver of its own at each partition's clock pin, the top's layer table refitted on ``rel_5`` and the
+       partition's derived bands. The top's per-layer wire capacitance is now within 8% on every layer. The
+       partition gave SIGNOFF PASS; the top's sign-off, run alone after two interrupted runs (below), had
+       passed 27 of 30 checks with ``drc`` running when this was written.
+   * - ``rel_7``
+     - 9356967, then 207c030
+     - ``rel_6`` with the top's bands derived from ``rel_5`` (placement +0.70, tree +0.45, global route +0.15 ns),
+       run beside it. The bands were out of reach and the top ended the ECO at -0.316 ns; the build was stopped
+       after its final database.
+
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
 
@@ -392,3 +405,72 @@ lists, scan shift (five chains, and six broken inputs caught), flat timing (``fu
 corners, hold at least +0.015 ns), TopMetal2 spacing (closest 12 um), IR split (0.152% and 0.156%) and the stage
 margins of both levels pass. RC correlation fails at both levels, and the top's view check fails on the minimum
 insertion delay of ``clk``. The hand-off (23 files) was gathered with ``make handoff HANDOFF_RUN=rel_1``.
+
+Builds ``rel_6`` and ``rel_7``
+------------------------------
+
+Both ran ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`` from an empty build folder, side by side
+from 06:14, each in a checkout of its own. While their tops were at placement (no top stage had yet run the
+tree), the checkouts were moved from 1f33779 to 8f36e2a (``rel_6``) and from 9356967 to 207c030 (``rel_7``),
+which change only ``flow/ase_top/cts.tcl``: the partitions' clock targets are all timed before the first driver
+goes in. Every stage's stamp is the content of its inputs, so the tree stage and all after it ran the later file.
+Their partitions are identical to ``rel_5``'s, figure for figure: the partition's derived bands lie below the
+slack that each of its stages reaches without them, so they set no repair in motion.
+
+At 08:20, with ``rel_6``'s partition signed off (SIGNOFF PASS, 29 checks) and its top's sign-off running, a stop
+meant for ``rel_7``'s ``make`` reached both, since the two had been started from one shell and shared its process
+group. The first run's top sign-off had passed the 20 checks that it had reached, among them ``slack``,
+``electrical`` and ``clocks``. The same ``make`` command was started again in ``rel_6``'s checkout and build
+folder at 08:21. It redid no stage, since every stage's stamp matched its inputs, and ran the sign-off command at
+both levels, the project's own checks and the hand-off again. This time the two levels' sign-offs started
+together, and the top's found no passed partition report, which the partition's run was writing again: the top's
+LVS ended in an error (``inside/ase_part: nothing shows that this macro is clean``) and its DRC ran inside the
+partitions, where the kit SRAM's Metal1 pins (``RM_IHPSG13_1P_BLDRV``) gave 16,384 off-grid markers. The partition
+passed again (29 checks), with the same figures. The top's run was stopped at 10:28, and ``make top-signoff
+SIGNOFF_THREADS=14 SIGNOFF_RUN_ARGS=--record`` ran it alone from 10:29, with the partition's report in place.
+That run had passed 27 of its 30 checks, all but ``drc`` and the ``levels`` and ``goals`` that follow it, when
+this record was written at 10:56, with ``drc`` still running. ``make signoff`` now starts the top's sign-off only once the partition's has ended (``Makefile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_5``
+     - ``rel_6``
+     - ``rel_7``
+   * - Top placement, tree
+     - +0.049, +0.120 ns
+     - +0.049, +0.120 ns
+     - +0.098, +0.097 ns (bands +0.70, +0.45)
+   * - Top global route, before and after repair
+     - -2.241, -0.578 ns
+     - -2.174, -0.634 ns
+     - -2.202, -1.080 ns (band +0.15)
+   * - Top extracted before the ECO
+     - -0.530 ns
+     - -0.436 ns
+     - -0.927 ns
+   * - Top after the ECO's first round, extracted
+     - +0.026 ns
+     - -0.047 ns
+     - -0.397 ns
+   * - Top final (flow)
+     - +0.029 ns, hold +0.127 and +0.037 ns
+     - +0.029 ns, hold +0.127 and +0.051 ns
+     - -0.316 ns, hold +0.150 and +0.050 ns
+   * - Partition clock pins, slew at the tree stage (slow)
+     - 0.18 to 1.58 ns
+     - 0.117 ns
+     - 0.117 ns
+   * - Top sign-off
+     - SIGNOFF PASS, 30 checks
+     - 27 of 30 checks passed, ``drc`` running (third run)
+     - not run
+
+``rel_6``'s own checks (second run): the top's floorplan and cell lists, scan shift (four partition chains of
+428, five top chains of 3,577 to 3,578 and 81 registers, six broken inputs caught), flat timing in both modes at
+both corners (hold at least +0.017 ns), TopMetal2 spacing (closest 12 um), the stage margins of both levels and the
+view checks of both levels at every corner pass; ``part-rc`` and ``top-rc`` fail on the endpoint figure (top mean
+-0.410 ns, largest -1.111 ns; per-layer within 8% at both levels). The IR split runs after the top's sign-off and
+has not run. The hand-off gathered 23 files (run 8f36e2a_20261226T0810).
+

@@ -92,3 +92,18 @@ rel_5,26efb9a,ase_top,extracted before ECO,-0.530,-1.091,-0.004,0,0,1137935
 rel_5,26efb9a,ase_top,extracted after ECO round 1,0.026,0.000,0.052,0,0,1140387
 rel_5,26efb9a,ase_top,final,0.029,0.000,0.037,0,0,1140849
 rel_5,26efb9a,ase_top,signed off,0.030,0.000,0.061,0,0,1145699
+rel_6,8f36e2a,ase_part,signed off,0.968,0.000,0.036,0,0,210831
+rel_6,8f36e2a,ase_top,placement,0.049,0.000,-0.711,,,
+rel_6,8f36e2a,ase_top,clock tree,0.120,0.000,0.014,,,1100539
+rel_6,8f36e2a,ase_top,global route before repair,-2.174,-67.803,-0.494,0,,1100539
+rel_6,8f36e2a,ase_top,global route,-0.634,-8.161,0.074,0,,1137583
+rel_6,8f36e2a,ase_top,extracted before ECO,-0.436,-0.601,0.052,0,0,1137583
+rel_6,8f36e2a,ase_top,extracted after ECO round 1,-0.047,-0.047,0.014,0,0,1139964
+rel_6,8f36e2a,ase_top,final,0.029,0.000,0.051,0,0,1140499
+rel_7,207c030,ase_top,placement,0.098,0.000,-0.711,,,
+rel_7,207c030,ase_top,clock tree,0.097,0.000,0.014,,,1102172
+rel_7,207c030,ase_top,global route before repair,-2.202,-33.373,-0.548,0,,1102172
+rel_7,207c030,ase_top,global route,-1.080,-7.150,0.100,0,,1138975
+rel_7,207c030,ase_top,extracted before ECO,-0.927,-1.869,0.040,0,0,1138975
+rel_7,207c030,ase_top,extracted after ECO round 1,-0.397,-0.535,0.039,0,0,1141457
+rel_7,207c030,ase_top,final,-0.316,-0.461,0.050,0,0,1141849

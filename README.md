@@ -9,7 +9,7 @@ normals. Four hardened partitions (`ase_part`, 16 channels and four capture bank
 
 ![Routed top ase_top: four partitions in two rows below the north band, with the image banks and the factor SRAM in the band and the spine between the partition columns](doc/images/ase_top.png)
 
-The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_5`, drawn by `scripts/layout_picture.py`: SRAMs
+The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_6`, drawn by `scripts/layout_picture.py`: SRAMs
 in orange, partitions outlined in blue, placed cells in grey, pins in red. The partition is in
 `doc/images/ase_part.png`.
 
@@ -19,21 +19,42 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-Release 1.0 is commit 26efb9a (tag `v1.0`), and both levels are signed off. Build `rel_5`, one `make -j 3 signoff
-SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder, gives SIGNOFF PASS at both levels: the
-partition with 29 checks and the top with 30 (not applicable: frozen, rebuilt, faults and record, and levels at the
-partition). Setup and hold at every corner and mode, port skew, clock slew, electrical rules, DRC, LVS, antennas,
-IR drop, the comparison of the final netlist with the RTL, equivalence and the gate-level runs pass. The make
-target itself ends in an error, as it does whenever one of the project's own checks fails: RC correlation fails at
-both levels (open, below). The hand-off of both levels (23 files, with a manifest that names run
-26efb9a_20261226T0327 and commit 26efb9a) comes from this build. The figures that rest on the SRAMs' abstract
-Liberty models (power, IR drop) are estimates.
+Release 1.0 (commit 26efb9a, tag `v1.0`, build `rel_5`) is the release signed off at both levels, and its
+figures and hand-off are recorded in `runs/` (`runs/clean_builds.rst`, "Builds rel_4 and rel_5"). The main line
+now carries the flow of commit 8f36e2a, built as `rel_6` from an empty build folder with `make -j 3 signoff
+SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`; the commits after it change documents, run records,
+`signoff/pending` and the order of the two sign-offs in `make signoff`. Build `rel_6` gives:
+- the partition: SIGNOFF PASS, 29 checks, with the same figures as `rel_5`;
+- the top: setup +0.029 ns and hold +0.127 ns (slow) and +0.051 ns (fast) in the flow's extracted timing, and in
+  a run of the top's sign-off alone, 27 of its 30 checks passed (among them `slack`, `electrical`, `clocks`,
+  `lvs`, `rtl`, `ir` and `power`), while `drc`, and `levels` and `goals` after it, had not ended when this was
+  landed. The top of `rel_6` is therefore not yet signed off (`signoff/pending`, `top_signoff_rel_6`);
+- the project's own checks: all pass but RC correlation on the endpoint figure at both levels (open, below).
 
-The build started from an empty build folder at commit 1216b67. While its top was at global route, the checkout
-was moved to commit 26efb9a, which changes only the top's ECO script (its slew margin and the drivers of SRAM
-inputs) and documents, so no stage that had already run reads a changed file, and every stage's stamp is the
-content of its inputs. Its records are in `runs/clean_builds.rst`, its sign-off figures in `runs/signoff.csv`
-(`signoff run --record`) and its stage figures in `runs/runs.csv`.
+The record of `rel_6` differs from a plain run in three ways, and `runs/clean_builds.rst` gives each. Its checkout
+moved from 1f33779 to 8f36e2a while the top was at placement, before the tree stage, and 8f36e2a changes only the
+tree script; every stage's stamp is the content of its inputs. Its `make` was stopped by mistake during the top's
+sign-off (a stop meant for build `rel_7`, which shared its process group) and started again in the same checkout
+and folder, where it redid no stage. In that second run both levels' sign-offs started together, and the top's
+found no passed partition report and checked inside the partitions (an LVS error and off-grid markers in the kit
+SRAM's pins), so the top's sign-off was run once more alone (`make top-signoff`, 14 threads), with the
+partition's report in place. `make signoff` now starts the top's sign-off once the partition's has ended. Stage
+figures are in `runs/runs.csv`; `runs/signoff.csv` keeps release 1.0's sign-off figures.
+
+What the flow of 8f36e2a changes from release 1.0:
+- Each partition's clock pin has a `sg13g2_buf_16` of its own beside it, after the rest of the tree is built, and
+  the pin is brought back to the arrival that the tree builder gave it (within 0.05 ns). The pins' slew at the
+  slow corner falls from up to 1.58 ns to 0.117 ns. The partition is signed off with its clock port driven by a
+  `sg13g2_buf_4`, and its view gives its own tree one latency whatever the slew, so only flat timing saw the slow
+  edge.
+- The top's layer RC table is refitted on `rel_5`'s extraction, and every layer is now within 8% (Metal5 +4.7%,
+  was +8.5%).
+- The partition's setup bands are derived from the shift of its worst endpoints to sign-off (95th percentile for
+  placement and the tree, the largest shift for global route): +0.40, +0.70 and +0.15 ns.
+- `make top-rc-estimates` measures where global route's estimate departs from extraction.
+
+Build `rel_7` tried the top's bands derived the same way (+0.70, +0.45 and +0.15 ns). They were out of reach on
+the envelope's multiplier paths, and the top ended the ECO at -0.316 ns, so the top keeps its chosen bands.
 
 RTL freeze is at commit b769405, and the release's RTL is that RTL with the spline's registered negation (commit
 65156b0). The partition's outline is 1,638.72 x 623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2),
@@ -42,36 +63,39 @@ both within the locked die-area goals.
 Closed: the specification, interface and processing definitions, the review table, the bit-exact reference model
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
 last one changing no output), both levels from synthesis to GDS with their hand-off views, sign-off of both
-levels, and these project checks on build `rel_5`: the top's floorplan and cell lists, scan shift through the
-partition's four and the top's five chains,
-flat timing in both modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check at both levels,
-and the Liberty views of both levels against their routed databases.
+levels (release 1.0, build `rel_5`), the per-layer RC correlation at both levels, the drive of the partitions' clock pins, the partition's
+stage bands, and these project checks on build `rel_6`: the top's floorplan and cell lists, scan shift through the
+partition's four and the top's five chains, flat timing in both modes at both corners, TopMetal2 spacing, the
+stage-margin check at both levels, and the Liberty views of both levels against their routed databases. The IR
+split runs after the top's sign-off and has not run on `rel_6`.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation at both levels. The per-layer wire capacitance at global route is within 8% at the partition and
-  on Metal2 to Metal4 at the top, but reads Metal5 +8.5% at the top. One of the partition's 500 worst endpoints
-  and most of the top's read more than 0.25 ns worse at global route than extracted (top: 0.414 ns on average),
-  because short nets' global-route length comes in whole gcells and the table is fitted on nets over 100 um.
-- The stage bands: no stage yet repairs to a band derived from its shift to sign-off.
-- The partitions' clock pins: each loads 0.242 pF, and the top's tree drives two of them from one
-  `sg13g2_buf_8` at 0.70 ns of slew (slow), past the 0.30 ns that the partition's view reaches. Sign-off holds no
-  limit there and flat timing passes. A `sg13g2_buf_16` beside each pin, tried on the tree stage's database
-  alone, gives 0.11 to 0.13 ns, and has not been run through the flow.
+- The top's sign-off of build `rel_6`: 27 of 30 checks passed; `drc` had not ended when this was landed.
+- RC correlation of the worst endpoints at both levels. The top's 500 worst endpoints read 0.410 ns pessimistic
+  at global route on average (1.111 ns at worst), and one of the partition's 0.573 ns. Global route's estimate
+  joins each pin to the centre of its 7.2 um gcell, so a net under 100 um reads 1.3 to 2 times its extraction, and
+  no layer table can take out a cost that comes with each pin. Three attempts are in
+  `runs/top_rc_correlation.rst`.
+- The top's stage bands: chosen, not derived (the derived ones failed in `rel_7`).
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
-| Target | Specification | Measured (build `rel_5`) |
+Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off, which carries no limit. The registers'
+clock arrival on the routed top of `rel_6` spreads from 3.25 to 5.38 ns at the slow corner (3.35 to 5.12 ns
+between the 1st and 99th percentiles), earliest in the delay generator and latest in the post-processing.
+
+| Target | Specification | Measured (build `rel_6`) |
 |---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.968 ns setup, +0.017 ns hold; top +0.029 ns setup, +0.127 ns hold slow, +0.037 ns fast (flow); sign-off slack PASS at both levels |
+| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.968 ns setup, +0.036 ns hold (sign-off); top +0.029 ns setup, +0.127 ns hold slow, +0.051 ns fast (flow), and sign-off's `slack` check passes (its figures come with the run's report, not yet written) |
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 (bench run `test=workload`) |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement (open) |
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.100% and 0.156%; together 0.190% and 0.234% (`scripts/ir_split.py`; estimate) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS (sign-off); top: sign-off's `ir` check passes at 2%, its figure not yet written; release 1.0 (`rel_5`): top 0.100% and 0.156%, together 0.190% and 0.234% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 499 of 500; top +4.5%, +2.0%, -1.7%, +8.5% (Metal5 over), endpoints 0.414 ns pessimistic on average (open) |
-| Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; bands not yet derived from the shifts (open) |
-| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.345 ns at slow (typical 0.228 ns, fast 0.150 ns), 0 of 588 registers over |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 499 of 500 endpoints; top +6.3%, +2.9%, -1.2%, +4.7%, endpoints 0.410 ns pessimistic on average (endpoints open) |
+| Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
+| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | sign-off's `clocks` check passes (0.5 ns limit), its figure not yet written; release 1.0: 0.345 ns at slow |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
+| Top sign-off | SIGNOFF PASS | 27 of 30 checks passed, `drc` not ended when landed (open); release 1.0: SIGNOFF PASS, 30 checks |
 | Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 49,360 logic cells after synthesis (48,850 at RTL freeze with the stock synthesis) |
 
 ## Tools
@@ -87,7 +111,7 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 | `make test` | The checks that CI runs (`.ci/run` calls it): the model's tests, the four-state run, the unit testbenches, the self-tests of the project's layout checks, sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition's flow through placement with its floorplan and cell checks, the top's synthesis, and `signoff run --early` at both levels. | about 30 minutes with `-j 3` |
 | `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. | partition 10 minutes to GDS; top about 100 minutes to GDS |
 | `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with a manifest in `build/handoff`. | a few minutes |
-| `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation, stage margins, view checks, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about three hours with `-j 3` (builds `rel_4` and `rel_5`: 2 h 36 min and 2 h 47 min) |
+| `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation, stage margins, view checks, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about three hours with `-j 3` (builds `rel_4` and `rel_5`: 2 h 36 min and 2 h 47 min; `rel_6`, beside another build, had its top's GDS 1 h 58 min after it started) |
 
 `build/` holds every generated file. Make it a link to a folder under `/var/cache` to keep results between
 sessions. A stage is redone when the content of its inputs changes, and a stage script's content is one of them.

@@ -173,7 +173,7 @@ global route), which ``rel_1`` met. The two builds differ in the top's netlist a
 repair timed with, and no build yet separates the two causes.
 
 ECO of ``rel_3``
----------------
+----------------
 
 ``rel_3``'s ECO ran four times on the same routed top (``6_route.odb``, extracted at -0.641 ns), each time with
 the steps that the run before had shown to be missing. Each run is both rounds of ``flow/ase_top/eco.tcl``, the

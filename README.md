@@ -29,7 +29,8 @@ SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`; the commits after it change docume
   a run of the top's sign-off alone, 27 of its 30 checks passed (among them `slack`, `electrical`, `clocks`,
   `lvs`, `rtl`, `ir` and `power`), while `drc`, and `levels` and `goals` after it, had not ended when this was
   landed. The top of `rel_6` is therefore not yet signed off (`signoff/pending`, `top_signoff_rel_6`);
-- the project's own checks: all pass but RC correlation on the endpoint figure at both levels (open, below).
+- the project's own checks: all pass but RC correlation on the endpoint figure at both levels (open, below);
+  the IR split, which follows the top's sign-off, has not run.
 
 The record of `rel_6` differs from a plain run in three ways, and `runs/clean_builds.rst` gives each. Its checkout
 moved from 1f33779 to 8f36e2a while the top was at placement, before the tree stage, and 8f36e2a changes only the

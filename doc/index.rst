@@ -1,13 +1,12 @@
 Adaptive surface extractor
 ==========================
 
-Release 1.0 is commit 26efb9a (tag ``v1.0``): its build ``rel_5``, one ``make signoff`` from an empty build
-folder, gives SIGNOFF PASS at both levels, ``ase_part`` with 29 checks and ``ase_top`` with 30. The main line now
-carries the flow of commit 8f36e2a, built as ``rel_6``: its partition gives SIGNOFF PASS, and its top had passed
-27 of the 30 sign-off checks when this was written, with ``drc`` still running (``runs/clean_builds.rst``). The
-items still open (the top's sign-off of ``rel_6``, RC correlation of the worst endpoints at both levels, the top's
-stage bands and the partition's aspect) are listed with their figures and causes in ``signoff/pending`` and in the
-chapters below, and the run records are in ``runs/``.
+Release 1.1 is the flow of commit 8f36e2a, built as ``rel_6`` by ``make signoff`` from an empty build folder (its
+top's sign-off was run once more alone, see ``runs/clean_builds.rst``); it gives SIGNOFF PASS at both levels:
+``ase_part`` with 29 checks and ``ase_top`` with 30. Release 1.0 (commit 26efb9a, build ``rel_5``) is the one before
+it. The items still open (RC correlation of the worst endpoints at both levels, the top's stage bands and the
+partition's aspect) are listed with their figures and causes in ``signoff/pending`` and in the chapters below, and
+the run records are in ``runs/``.
 
 .. toctree::
    :maxdepth: 2

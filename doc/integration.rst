@@ -323,9 +323,9 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - SIGNOFF PASS, 30 checks
    * - ``ase_top``
      - ``rel_6``
-     - not ended when written
+     - pass, 3 of 3 items
      - pass
-     - 27 of 30 checks passed, ``drc`` running
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -339,5 +339,6 @@ Build ``rel_5`` ran as one ``make signoff`` from an empty build folder. Its chec
 to 26efb9a while the top was at global route; the two differ only in the top's ECO script and in documents, and
 no stage that had run reads either. Build ``rel_6`` (the flow of commit 8f36e2a, with the partitions' clock
 drivers) gave the views, scan lengths and floorplan figures above where it is named; its partition is identical to
-``rel_5``'s, and its top had passed 27 of its 30 sign-off checks when this was written (``runs/clean_builds.rst``).
-Power and IR drop above are release 1.0's.
+``rel_5``'s, and its top gives SIGNOFF PASS (30 checks; ``runs/clean_builds.rst``), with 187.76 mW at the workload and
+0.155% and 0.144% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates). The
+figures of the table above are release 1.0's.

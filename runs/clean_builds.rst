@@ -53,8 +53,8 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
      - From an empty build folder with ``make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record``, with a
        driver of its own at each partition's clock pin, the top's layer table refitted on ``rel_5`` and the
        partition's derived bands. The top's per-layer wire capacitance is now within 8% on every layer. The
-       partition gave SIGNOFF PASS; the top's sign-off, run alone after two interrupted runs (below), had
-       passed 27 of 30 checks with ``drc`` running when this was written.
+       partition gave SIGNOFF PASS (29 checks) and the top, in a sign-off run alone after two interrupted
+       runs (below), SIGNOFF PASS (30 checks).
    * - ``rel_7``
      - 9356967, then 207c030
      - ``rel_6`` with the top's bands derived from ``rel_5`` (placement +0.70, tree +0.45, global route +0.15 ns),
@@ -428,8 +428,8 @@ LVS ended in an error (``inside/ase_part: nothing shows that this macro is clean
 partitions, where the kit SRAM's Metal1 pins (``RM_IHPSG13_1P_BLDRV``) gave 16,384 off-grid markers. The partition
 passed again (29 checks), with the same figures. The top's run was stopped at 10:28, and ``make top-signoff
 SIGNOFF_THREADS=14 SIGNOFF_RUN_ARGS=--record`` ran it alone from 10:29, with the partition's report in place.
-That run had passed 27 of its 30 checks, all but ``drc`` and the ``levels`` and ``goals`` that follow it, when
-this record was written at 10:56, with ``drc`` still running. ``make signoff`` now starts the top's sign-off only once the partition's has ended (``Makefile``).
+It gave SIGNOFF PASS (30 checks): setup +0.029 ns, hold +0.044 ns, port skew 0.398 ns at slow,
+clock-pin slew 142 ps, 187.76 mW, IR drop 0.065% and 0.067%. ``make signoff`` now starts the top's sign-off only once the partition's has ended (``Makefile``).
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +464,13 @@ this record was written at 10:56, with ``drc`` still running. ``make signoff`` n
      - 0.117 ns
    * - Top sign-off
      - SIGNOFF PASS, 30 checks
-     - 27 of 30 checks passed, ``drc`` running (third run)
+     - SIGNOFF PASS, 30 checks (setup +0.029 ns, hold +0.044 ns, port skew 0.398 ns)
      - not run
 
 ``rel_6``'s own checks (second run): the top's floorplan and cell lists, scan shift (four partition chains of
 428, five top chains of 3,577 to 3,578 and 81 registers, six broken inputs caught), flat timing in both modes at
 both corners (hold at least +0.017 ns), TopMetal2 spacing (closest 12 um), the stage margins of both levels and the
 view checks of both levels at every corner pass; ``part-rc`` and ``top-rc`` fail on the endpoint figure (top mean
--0.410 ns, largest -1.111 ns; per-layer within 8% at both levels). The IR split runs after the top's sign-off and
-has not run. The hand-off gathered 23 files (run 8f36e2a_20261226T0810).
+-0.410 ns, largest -1.111 ns; per-layer within 8% at both levels). The IR split, after the top's sign-off, passes
+(0.155% on ``VDD``, 0.144% on ``VSS``). The hand-off gathered 23 files (run 8f36e2a_20261226T0810).
 

@@ -107,3 +107,4 @@ rel_7,207c030,ase_top,global route,-1.080,-7.150,0.100,0,,1138975
 rel_7,207c030,ase_top,extracted before ECO,-0.927,-1.869,0.040,0,0,1138975
 rel_7,207c030,ase_top,extracted after ECO round 1,-0.397,-0.535,0.039,0,0,1141457
 rel_7,207c030,ase_top,final,-0.316,-0.461,0.050,0,0,1141849
+rel_6,8f36e2a,ase_top,signed off,0.029,0.000,0.044,0,0,1145284

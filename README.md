@@ -19,18 +19,17 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-Release 1.0 (commit 26efb9a, tag `v1.0`, build `rel_5`) is the release signed off at both levels, and its
-figures and hand-off are recorded in `runs/` (`runs/clean_builds.rst`, "Builds rel_4 and rel_5"). The main line
-now carries the flow of commit 8f36e2a, built as `rel_6` from an empty build folder with `make -j 3 signoff
-SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`; the commits after it change documents, run records,
-`signoff/pending` and the order of the two sign-offs in `make signoff`. Build `rel_6` gives:
-- the partition: SIGNOFF PASS, 29 checks, with the same figures as `rel_5`;
-- the top: setup +0.029 ns and hold +0.127 ns (slow) and +0.051 ns (fast) in the flow's extracted timing, and in
-  a run of the top's sign-off alone, 27 of its 30 checks passed (among them `slack`, `electrical`, `clocks`,
-  `lvs`, `rtl`, `ir` and `power`), while `drc`, and `levels` and `goals` after it, had not ended when this was
-  landed. The top of `rel_6` is therefore not yet signed off (`signoff/pending`, `top_signoff_rel_6`);
-- the project's own checks: all pass but RC correlation on the endpoint figure at both levels (open, below);
-  the IR split, which follows the top's sign-off, has not run.
+Release 1.1 is the flow of commit 8f36e2a, built as `rel_6`; the commits after it change documents, run records,
+`signoff/pending` and the order of the two sign-offs in `make signoff`. Release 1.0 (commit 26efb9a, build
+`rel_5`) is the one before it. Build `rel_6` ran `make -j 3 signoff SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record`
+from an empty build folder, and gives SIGNOFF PASS at both levels: the partition with 29 checks and the top with
+30 (not applicable: frozen, rebuilt, faults and record, and levels at the partition). Setup and hold at every
+corner and mode, port skew, clock slew, electrical rules, DRC, LVS, antennas, IR drop, the comparison of the final
+netlist with the RTL, equivalence and the gate-level runs pass. Sign-off reads setup +0.029 ns and hold
++0.044 ns, port skew 0.398 ns at slow, clock-pin slew 142 ps and 187.76 mW at the workload. The make target ends
+in an error, as it does whenever one of the project's own checks fails: RC correlation fails at both levels on the endpoint
+figure (open, below). The hand-off of both levels (23 files, manifest naming commit 8f36e2a) comes from this
+build. The figures that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates.
 
 The record of `rel_6` differs from a plain run in three ways, and `runs/clean_builds.rst` gives each. Its checkout
 moved from 1f33779 to 8f36e2a while the top was at placement, before the tree stage, and 8f36e2a changes only the
@@ -39,10 +38,10 @@ sign-off (a stop meant for build `rel_7`, which shared its process group) and st
 and folder, where it redid no stage. In that second run both levels' sign-offs started together, and the top's
 found no passed partition report and checked inside the partitions (an LVS error and off-grid markers in the kit
 SRAM's pins), so the top's sign-off was run once more alone (`make top-signoff`, 14 threads), with the
-partition's report in place. `make signoff` now starts the top's sign-off once the partition's has ended. Stage
-figures are in `runs/runs.csv`; `runs/signoff.csv` keeps release 1.0's sign-off figures.
+partition's report in place; its figures are the ones given here. `make signoff` now starts the top's sign-off
+once the partition's has ended. Stage figures are in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`.
 
-What the flow of 8f36e2a changes from release 1.0:
+What release 1.1 changes:
 - Each partition's clock pin has a `sg13g2_buf_16` of its own beside it, after the rest of the tree is built, and
   the pin is brought back to the arrival that the tree builder gave it (within 0.05 ns). The pins' slew at the
   slow corner falls from up to 1.58 ns to 0.117 ns. The partition is signed off with its clock port driven by a
@@ -64,14 +63,12 @@ both within the locked die-area goals.
 Closed: the specification, interface and processing definitions, the review table, the bit-exact reference model
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
 last one changing no output), both levels from synthesis to GDS with their hand-off views, sign-off of both
-levels (release 1.0, build `rel_5`), the per-layer RC correlation at both levels, the drive of the partitions' clock pins, the partition's
+levels, the per-layer RC correlation at both levels, the drive of the partitions' clock pins, the partition's
 stage bands, and these project checks on build `rel_6`: the top's floorplan and cell lists, scan shift through the
-partition's four and the top's five chains, flat timing in both modes at both corners, TopMetal2 spacing, the
-stage-margin check at both levels, and the Liberty views of both levels against their routed databases. The IR
-split runs after the top's sign-off and has not run on `rel_6`.
+partition's four and the top's five chains, flat timing in both modes at both corners, TopMetal2 spacing, the IR
+split, the stage-margin check at both levels, and the Liberty views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- The top's sign-off of build `rel_6`: 27 of 30 checks passed; `drc` had not ended when this was landed.
 - RC correlation of the worst endpoints at both levels. The top's 500 worst endpoints read 0.410 ns pessimistic
   at global route on average (1.111 ns at worst), and one of the partition's 0.573 ns. Global route's estimate
   joins each pin to the centre of its 7.2 um gcell, so a net under 100 um reads 1.3 to 2 times its extraction, and
@@ -86,17 +83,17 @@ between the 1st and 99th percentiles), earliest in the delay generator and lates
 
 | Target | Specification | Measured (build `rel_6`) |
 |---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.968 ns setup, +0.036 ns hold (sign-off); top +0.029 ns setup, +0.127 ns hold slow, +0.051 ns fast (flow), and sign-off's `slack` check passes (its figures come with the run's report, not yet written) |
+| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.968 ns setup, +0.036 ns hold (sign-off); top +0.029 ns setup, +0.127 ns hold slow, +0.051 ns fast (flow), sign-off +0.029 ns setup and +0.044 ns hold; sign-off slack PASS at both levels |
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 (bench run `test=workload`) |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement (open) |
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS (sign-off); top: sign-off's `ir` check passes at 2%, its figure not yet written; release 1.0 (`rel_5`): top 0.100% and 0.156%, together 0.190% and 0.234% (`scripts/ir_split.py`; estimate) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.065% and 0.067%; together 0.155% and 0.144% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
 | RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 499 of 500 endpoints; top +6.3%, +2.9%, -1.2%, +4.7%, endpoints 0.410 ns pessimistic on average (endpoints open) |
 | Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
-| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | sign-off's `clocks` check passes (0.5 ns limit), its figure not yet written; release 1.0: 0.345 ns at slow |
+| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.398 ns at slow (typical 0.246 ns, fast 0.182 ns) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| Top sign-off | SIGNOFF PASS | 27 of 30 checks passed, `drc` not ended when landed (open); release 1.0: SIGNOFF PASS, 30 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 49,360 logic cells after synthesis (48,850 at RTL freeze with the stock synthesis) |
 
 ## Tools

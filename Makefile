@@ -30,6 +30,7 @@ checks-test:
 	$(KLAYOUT_PYTHON) tests/tm2_spacing/run.py
 	$(PYTHON) tests/ir_split/run.py
 	$(PYTHON) tests/rc_correlation/run.py
+	$(PYTHON) tests/merge_parasitics/run.py
 	$(PYTHON) tests/stage_margins/run.py
 	sh tests/handoff/run.sh
 

@@ -136,7 +136,10 @@ def main():
                                                  "and setup slack of the worst endpoints.")
     parser.add_argument("--nets", required=True, help="per-net table written by rc_layers.py")
     parser.add_argument("--layer-rc", required=True, help="the level's set_layer_rc table")
-    parser.add_argument("--reports", required=True, help="folder with global_route_endpoints.txt and final_endpoints.txt")
+    parser.add_argument("--reports", required=True, help="folder with the global-route and final endpoint tables")
+    parser.add_argument("--estimate-endpoints", default="global_route_endpoints.txt",
+                        help="the global-route stage's endpoint table in that folder (the merged estimate's at both "
+                             "levels: global_route_merged_endpoints.txt)")
     parser.add_argument("--split", choices=("fit", "length"), default="fit",
                         help="extracted capacitance shared over layers by routed length times fitted C, or length alone")
     parser.add_argument("--min-length", type=float, default=100.0)
@@ -151,13 +154,15 @@ def main():
     try:
         table = read_layer_rc(args.layer_rc)
         header, nets = read_nets(args.nets)
-        routed = read_endpoints(os.path.join(args.reports, "global_route_endpoints.txt"))
+        routed = read_endpoints(os.path.join(args.reports, args.estimate_endpoints))
         final = read_endpoints(os.path.join(args.reports, "final_endpoints.txt"))
     except (OSError, Unreadable) as error:
         print(f"FAIL {error}")
         return 1
     for line in header:
         print(f"read: {line}")
+    print(f"read: endpoints {os.path.join(args.reports, args.estimate_endpoints)} against "
+          f"{os.path.join(args.reports, 'final_endpoints.txt')}")
 
     # nets to compare
     unextracted = [name for name, net in nets.items() if "extracted" not in net]
@@ -271,11 +276,18 @@ def main():
     if differences:
         largest, endpoint = max(differences, key=lambda item: abs(item[0]))
         mean = sum(item[0] for item in differences) / len(differences)
+        beyond = sorted((item for item in differences if abs(item[0]) > args.slack_tolerance),
+                        key=lambda item: -abs(item[0]))
         print(f"endpoints {len(differences)}: global route minus extracted slack, mean {mean:+.3f} ns, "
-              f"largest {largest:+.3f} ns at {endpoint}")
+              f"largest {largest:+.3f} ns at {endpoint}; {len(differences) - len(beyond)} of {len(differences)} "
+              f"within {args.slack_tolerance:g} ns")
         print(f"worst slack: global route {min(routed.values()):.3f} ns, extracted {min(final.values()):.3f} ns")
-        if abs(largest) > args.slack_tolerance:
-            misses.append(f"setup slack differs by {largest:+.3f} ns at {endpoint}")
+        for difference, name in beyond:
+            print(f"beyond: {difference:+.3f} ns at {name} (global route {routed[name]:.3f}, extracted "
+                  f"{final[name]:.3f} ns)")
+        if beyond:
+            misses.append(f"setup slack differs by {largest:+.3f} ns at {endpoint}, and by more than "
+                          f"{args.slack_tolerance:g} ns at {len(beyond)} of {len(differences)} endpoints")
     else:
         misses.append("no endpoint to compare")
 

@@ -69,6 +69,17 @@ $(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb 
 $(PART_BUILD)/7_global_route.odb: $(PART_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(PART_DIR)/global_route.tcl,$(PART_BUILD)/6_cts.odb,$@,$(PART_REPORTS),$(PART_ENV))
 
+# The global-routed partition timed on the merged wire estimate (flow/common/estimate.tcl), the stage's figure for
+# the RC correlation. It reads 7_global_route.odb and writes reports only, so no later stage waits for it.
+PART_ESTIMATE_ENDPOINTS := $(PART_REPORTS)/global_route_merged_endpoints.txt
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route_estimate.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/global_route_estimate.tcl $(PART_DIR)/layer_rc.tcl $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(PART_ESTIMATE_ENDPOINTS): $(PART_STAMPS)/global_route_estimate.sha
+	@mkdir -p $(PART_REPORTS)
+	@rm -f $@
+	ASE_IN=$(PART_BUILD)/7_global_route.odb ASE_REPORTS=$(PART_REPORTS) ASE_ESTIMATES=$(PART_BUILD)/estimates $(PART_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_REPORTS)/7_global_route_estimate.log \
+	  $(PART_DIR)/global_route_estimate.tcl
+
 $(eval $(call ase_stamp,$(PART_STAMPS)/route.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/route.tcl $(PART_STAGE_COMMON)))
 $(PART_BUILD)/8_route.odb: $(PART_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(PART_DIR)/route.tcl,$(PART_BUILD)/7_global_route.odb,$@,$(PART_REPORTS),$(PART_ENV))
@@ -136,12 +147,12 @@ part-ci: part-place part-check part-early
 part-scan-shift: $(PART_BUILD)/9_final.odb
 	$(PYTHON) $(ASE_ROOT)/scripts/scan_shift_part.py --netlist $(PART_BUILD)/9_final.v --out $(PART_BUILD)/scan_shift
 
-part-rc: $(PART_BUILD)/9_final.odb
+part-rc: $(PART_BUILD)/9_final.odb $(PART_ESTIMATE_ENDPOINTS)
 	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/rc_layers.py --global-route $(PART_BUILD)/7_global_route.odb \
 	  --final $(PART_BUILD)/9_final.odb --spef $(PART_BUILD)/9_final_slow.spef \
 	  --estimates $(PART_REPORTS)/global_route_net_caps.txt --out $(PART_REPORTS)/rc_nets.txt
 	$(PYTHON) $(ASE_ROOT)/scripts/rc_correlation.py --nets $(PART_REPORTS)/rc_nets.txt \
-	  --layer-rc $(PART_DIR)/layer_rc.tcl --reports $(PART_REPORTS)
+	  --layer-rc $(PART_DIR)/layer_rc.tcl --reports $(PART_REPORTS) --estimate-endpoints $(notdir $(PART_ESTIMATE_ENDPOINTS))
 
 .PHONY: part-margins
 part-margins: $(PART_BUILD)/9_final.odb

@@ -90,6 +90,17 @@ $(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
+# The global-routed top timed on the merged wire estimate (flow/common/estimate.tcl), the stage's figure for the
+# RC correlation. It reads 5_global_route.odb and writes reports only, so no later stage waits for it.
+TOP_ESTIMATE_ENDPOINTS := $(TOP_REPORTS)/global_route_merged_endpoints.txt
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route_estimate.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/global_route_estimate.tcl $(TOP_DIR)/layer_rc.tcl $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(TOP_ESTIMATE_ENDPOINTS): $(TOP_STAMPS)/global_route_estimate.sha
+	@mkdir -p $(TOP_REPORTS)
+	@rm -f $@
+	ASE_IN=$(TOP_BUILD)/5_global_route.odb ASE_REPORTS=$(TOP_REPORTS) ASE_ESTIMATES=$(TOP_BUILD)/estimates $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/5_global_route_estimate.log \
+	  $(TOP_DIR)/global_route_estimate.tcl
+
 # detailed routing is most of the top's run time, so it gets eight threads, pinned like every other count
 $(TOP_BUILD)/6_route.odb: private ASE_THREADS = 8
 $(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON)))
@@ -170,12 +181,12 @@ top-flat-timing: $(TOP_BUILD)/final/6_final.odb $(ASE_ROOT)/build/ase_part/9_fin
 top-tm2-spacing: $(TOP_BUILD)/final/6_final.gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TOP_BUILD)/final/6_final.gds
 
-top-rc: $(TOP_BUILD)/final/6_final.odb
+top-rc: $(TOP_BUILD)/final/6_final.odb $(TOP_ESTIMATE_ENDPOINTS)
 	$(OPENROAD) -python -exit scripts/rc_layers.py --global-route $(TOP_BUILD)/5_global_route.odb \
 	  --final $(TOP_BUILD)/final/6_final.odb --spef $(TOP_BUILD)/final/6_final_slow.spef \
 	  --estimates $(TOP_REPORTS)/global_route_net_caps.txt --out $(TOP_REPORTS)/rc_nets.txt
 	$(PYTHON) scripts/rc_correlation.py --nets $(TOP_REPORTS)/rc_nets.txt --layer-rc $(TOP_DIR)/layer_rc.tcl \
-	  --reports $(TOP_REPORTS)
+	  --reports $(TOP_REPORTS) --estimate-endpoints $(notdir $(TOP_ESTIMATE_ENDPOINTS))
 
 # the top's wire capacitance and endpoint slack under each estimate, for the RC correlation record; it judges
 # nothing and is no part of make signoff

@@ -1,0 +1,50 @@
+# The merged wire estimate at global route (scripts/merge_parasitics.py): each signal net under 100 um of route
+# guides takes its placement estimate (a Steiner tree with the platform's wire RC), every other net the global-route
+# estimate with the level's layer table, which must be loaded. The global-route estimate joins each pin to the
+# centre of its gcell, so short nets read 1.3 to 2 times their extraction there (runs/top_rc_correlation.rst).
+# Clock nets keep the global-route estimate: merged as well, they moved the top's endpoint figure by under 0.01 ns
+# on builds rel_5 and rel_6. Both estimates are written as SPEF under ASE_ESTIMATES, merged a corner at a time, and
+# read back for both corners.
+proc ase_merged_estimate {{threshold 100.0}} {
+  set folder $::env(ASE_ESTIMATES)
+  file mkdir $folder
+  foreach estimate {placement global_route merged} {
+    foreach corner {slow fast} {
+      file delete $folder/${estimate}_$corner.spef
+    }
+  }
+  set file [open $folder/guide_lengths.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    if {$length > 0} {
+      puts $file "[$net getName] [format %.2f [ase_microns $length]]"
+    }
+  }
+  close $file
+  estimate_parasitics -placement -spef_file $folder/placement.spef
+  estimate_parasitics -global_routing -spef_file $folder/global_route.spef
+  foreach corner {slow fast} {
+    foreach estimate {placement global_route} {
+      if {![file exists $folder/${estimate}_$corner.spef]} {
+        ase_fail "estimate_parasitics wrote no $folder/${estimate}_$corner.spef"
+      }
+    }
+    if {[catch {exec python3 $::env(ASE_ROOT)/scripts/merge_parasitics.py \
+                  --lengths $folder/guide_lengths.txt --threshold $threshold \
+                  --placement $folder/placement_$corner.spef --global-route $folder/global_route_$corner.spef \
+                  --out $folder/merged_$corner.spef} output]} {
+      ase_fail "merge_parasitics.py, $corner corner: $output"
+    }
+    puts $output
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $folder/merged_$corner.spef
+  }
+}

@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Merged wire estimate at global route: Steiner wire for short nets, the router's wire for the rest.
+
+OpenROAD's global-route estimate (estimate_parasitics -global_routing) joins each pin to the centre of its gcell
+and routes from centre to centre, so a net under about 100 um reads 1.3 to 2 times its extracted capacitance
+(about 0.5 fF a pin), while its placement estimate (estimate_parasitics -placement, a Steiner tree with the
+level's wire RC) reads such nets within a few percent on average. For long nets the router's wire, with its
+detours and layers, is the better estimate. This script takes both estimates as SPEF, written from the same
+database in the same session, and writes one SPEF in which every net whose global-route guides are shorter than
+--threshold takes its placement estimate and every other net its global-route estimate.
+
+Inputs:
+  --lengths         one line a net: name and guide length in um (written by ase_merged_estimate)
+  --placement       SPEF from estimate_parasitics -placement -spef_file
+  --global-route    SPEF from estimate_parasitics -global_routing -spef_file
+A net that the lengths list leaves out (the clock nets, whose tree is timed as the router estimates it) keeps its
+global-route estimate. Any line that the script cannot place, a net that is in
+one SPEF and not the other, differing headers or an empty input stop it with status 1 and no output.
+"""
+
+import argparse
+import os
+import sys
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_spef(path):
+    """Header lines up to the first *D_NET, then each net's section from *D_NET to *END, in file order."""
+    header = []
+    nets = {}
+    order = []
+    section = None
+    name = None
+    try:
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                if line.startswith("*D_NET "):
+                    if section is not None:
+                        raise Unreadable(f"{path}:{number}: *D_NET inside the section of {name}")
+                    fields = line.split()
+                    if len(fields) != 3:
+                        raise Unreadable(f"{path}:{number}: unparsed line '{line.strip()}'")
+                    name = fields[1]
+                    if name in nets:
+                        raise Unreadable(f"{path}:{number}: net {name} appears twice")
+                    section = [line]
+                elif section is not None:
+                    section.append(line)
+                    if line.startswith("*END"):
+                        nets[name] = section
+                        order.append(name)
+                        section = None
+                elif nets:
+                    if line.strip():
+                        raise Unreadable(f"{path}:{number}: unparsed line '{line.strip()}' between nets")
+                else:
+                    header.append(line)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    if section is not None:
+        raise Unreadable(f"{path}: the section of {name} has no *END")
+    if not nets:
+        raise Unreadable(f"{path} holds no *D_NET")
+    return header, nets, order
+
+
+def read_lengths(path):
+    lengths = {}
+    try:
+        with open(path) as file:
+            for number, line in enumerate(file, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) != 2:
+                    raise Unreadable(f"{path}:{number}: unparsed line '{line.strip()}'")
+                try:
+                    lengths[fields[0]] = float(fields[1])
+                except ValueError:
+                    raise Unreadable(f"{path}:{number}: unparsed length '{fields[1]}'")
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    if not lengths:
+        raise Unreadable(f"{path} lists no net")
+    return lengths
+
+
+def comparable(header):
+    # the date line differs between two writes of the same session only if the writer puts one there
+    return [line for line in header if not line.startswith("*DATE")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lengths", required=True)
+    parser.add_argument("--placement", required=True)
+    parser.add_argument("--global-route", required=True)
+    parser.add_argument("--threshold", type=float, default=100.0, help="guide length in um below which a net "
+                        "takes its placement estimate")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        lengths = read_lengths(args.lengths)
+        header, routed, order = read_spef(args.global_route)
+        placement_header, placed, _ = read_spef(args.placement)
+    except Unreadable as error:
+        print(f"FAIL {error}")
+        return 1
+    if comparable(header) != comparable(placement_header):
+        print("FAIL the two SPEF headers differ (units, names or ports)")
+        return 1
+    only_routed = [name for name in routed if name not in placed]
+    only_placed = [name for name in placed if name not in routed]
+    if only_routed or only_placed:
+        first = (only_routed or only_placed)[0]
+        print(f"FAIL {len(only_routed)} nets only in the global-route estimate and {len(only_placed)} only in the "
+              f"placement estimate (first {first})")
+        return 1
+
+    short = 0
+    unlisted = 0
+    partial = args.out + ".partial"
+    with open(partial, "w") as file:
+        file.writelines(header)
+        for name in order:
+            length = lengths.get(name)
+            if length is None:
+                unlisted += 1
+                file.writelines(routed[name])
+            elif length < args.threshold:
+                short += 1
+                file.writelines(placed[name])
+            else:
+                file.writelines(routed[name])
+            file.write("\n")
+    os.replace(partial, args.out)
+    print(f"merged estimate: {len(order)} nets, {short} under {args.threshold:g} um of guides from the placement "
+          f"estimate, {len(order) - short - unlisted} from the global-route estimate, {unlisted} not in the lengths "
+          f"list from the global-route estimate; written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

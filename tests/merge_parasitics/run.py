@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Cases of scripts/merge_parasitics.py: a merge that must take each net from the right estimate, and inputs that
+must stop it with status 1 and no output."""
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES_DIR = ROOT / 'tests' / 'cases' / 'merge_parasitics'
+SCRIPT = ROOT / 'scripts' / 'merge_parasitics.py'
+
+# lengths, placement SPEF, expected exit status, expected lines of its report, expected net totals in the output
+CASES = [
+    ('lengths.txt', 'placement.spef', 0,
+     ['merged estimate: 3 nets, 1 under 100 um of guides from the placement estimate, 1 from the global-route '
+      'estimate, 1 not in the lengths list from the global-route estimate'],
+     {'short': '0.001', 'long': '0.030', 'clock': '0.010'}),
+    ('lengths.txt', 'placement_no_end.spef', 1, ['FAIL', '*D_NET inside the section of short'], None),
+    ('lengths.txt', 'placement_truncated.spef', 1, ['FAIL', 'the section of clock has no *END'], None),
+    ('lengths.txt', 'placement_missing_net.spef', 1,
+     ['FAIL 1 nets only in the global-route estimate and 0 only in the placement estimate (first clock)'], None),
+    ('lengths.txt', 'placement_units.spef', 1, ['FAIL the two SPEF headers differ'], None),
+    ('lengths_unparsed.txt', 'placement.spef', 1, ["FAIL", "unparsed line 'long'"], None),
+    ('absent.txt', 'placement.spef', 1, ['FAIL cannot read'], None),
+]
+
+
+# Bad placement estimates, made from the good one in the test's own folder
+def variants(folder):
+    good = (CASES_DIR / 'placement.spef').read_text().splitlines(keepends=True)
+    first_end = next(index for index, line in enumerate(good) if line.startswith('*END'))
+    last_end = max(index for index, line in enumerate(good) if line.startswith('*END'))
+    clock = next(index for index, line in enumerate(good) if line.startswith('*D_NET clock'))
+    made = {
+        # the first net's *END dropped, so the next *D_NET falls inside it
+        'placement_no_end.spef': good[:first_end] + good[first_end + 1:],
+        # the file cut before the last *END
+        'placement_truncated.spef': good[:last_end],
+        # the clock net left out
+        'placement_missing_net.spef': good[:clock],
+        # another capacitance unit in the header
+        'placement_units.spef': [line.replace('*C_UNIT 1 PF', '*C_UNIT 1 FF') for line in good],
+    }
+    for name, lines in made.items():
+        (folder / name).write_text(''.join(lines))
+
+
+def totals(path):
+    found = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith('*D_NET '):
+                _, name, total = line.split()
+                found[name] = total
+    return found
+
+
+def main():
+    failed = 0
+    with tempfile.TemporaryDirectory() as name:
+        folder = Path(name)
+        variants(folder)
+        for lengths, placement, expected_status, expected_lines, expected_totals in CASES:
+            out = folder / 'merged.spef'
+            out.unlink(missing_ok=True)
+            command = [sys.executable, str(SCRIPT), '--lengths', str(CASES_DIR / lengths),
+                       '--placement', str(folder / placement if (folder / placement).exists() else CASES_DIR / placement), '--global-route', str(CASES_DIR / 'global_route.spef'),
+                       '--out', str(out)]
+            result = subprocess.run(command, capture_output=True, text=True)
+            missing = [line for line in expected_lines if line not in result.stdout]
+            good = result.returncode == expected_status and not missing
+            if expected_totals is None:
+                good = good and not out.exists()
+            else:
+                got = totals(out) if out.exists() else {}
+                if got != expected_totals:
+                    good = False
+                    missing.append(f'net totals {got}, expected {expected_totals}')
+            print(f'{"ok  " if good else "FAIL"}  {lengths}, {placement}: exit {result.returncode}, expected '
+                  f'{expected_status}')
+            if not good:
+                failed += 1
+                print(result.stdout + result.stderr)
+                for line in missing:
+                    print(f'      missing: {line}')
+    print(f'{len(CASES) - failed} passed, {failed} failed')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -570,8 +570,23 @@ fitted capacitance a um of each layer (see below), and the net's global-route es
 within 8% of extracted. A layer that holds under 1% of the extracted capacitance is listed but not judged. A share
 by length alone ignores that Metal5 runs beside the grid's straps and would move capacitance from Metal5 to Metal2
 and Metal4 (Metal5 then reads +8.9%). The extractor's own segments cannot be read a layer, because one segment
-runs from node to node across vias and layers. The endpoint part is unchanged: each of the 500 worst extracted
-endpoints must be in the global-route list and within 0.25 ns of its slack there.
+runs from node to node across vias and layers. For the endpoints, each of the 500 worst extracted endpoints must
+be in the global-route list and within 0.25 ns of its slack there; the script prints how many are, and each one
+that is not.
+
+The global-route list is that of the merged wire estimate (``global_route_merged_endpoints.txt``, from commit
+e7f23db). OpenROAD's global-route estimate joins each pin to the centre of its 7.2 um gcell and routes from centre
+to centre, so a net under 100 um of guides reads 1.3 to 2 times its extraction (about 0.5 fF a pin), while the
+placement estimate's Steiner tree reads such nets within a few percent on average. ``flow/common/estimate.tcl``
+writes both estimates of the global-routed database as SPEF (``estimate_parasitics -spef_file``), and
+``scripts/merge_parasitics.py`` takes the placement estimate for every signal net under 100 um of guides and the
+global-route estimate, with the layer table, for the rest and for the clock nets. The boundary is the one at
+which the per-layer figure starts to judge nets, so the nets that it judges keep the router's wire.
+``flow/ase_part/global_route_estimate.tcl`` times ``7_global_route.odb`` on the merged SPEF in a session of its
+own (``make`` runs it before ``part-rc``) and writes ``global_route_merged_*`` reports; it changes nothing in the
+database, and global route itself still repairs on the router's estimate. ``tests/merge_parasitics/run.py`` runs
+the merge on a small case and on five bad inputs (a section without its end, a cut file, a net missing from one
+estimate, other units, an unparsed length list), each of which must stop it.
 
 The same script fits the layer table to the extraction. Each net's extracted capacitance is fitted to its routed
 length on each layer, and its summed resistance to its routed length on each layer and its vias on each cut layer,
@@ -582,7 +597,9 @@ that the same nets would read with it.
 
 ``tests/rc_correlation/run.py`` (in ``make checks-test``) runs the script on small cases in
 ``tests/cases/rc_correlation``. It passes on the good case and fails, as expected, with a layer table 15% low on
-Metal3, an endpoint 0.31 ns off, a net without extraction, an unreadable field and missing endpoint lists.
+Metal3, an endpoint 0.31 ns off (counted and listed), a net without extraction, an unreadable field and missing
+endpoint lists; one reports folder holds a router's list with the endpoint 0.31 ns off and a merged list without
+it, and the script passes when given the merged list and fails on the router's.
 
 Results
 ~~~~~~~
@@ -671,12 +688,23 @@ Metal2, Metal4 and those two endpoints.
 
 The table in ``flow/ase_part/layer_rc.tcl`` has been this fit since build ``rel_2``. On build ``rel_5`` (1,657 nets
 over 100 um, all with guides) it reads Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8% and Metal5 +4.3%, every layer
-within 8% (a fit of that run would read +0.2% to +4.1% on the same nets). 499 of the 500 worst endpoints are
-within 0.25 ns (mean difference -0.021 ns). The miss is ``u_slice2/bank_address[4]`` (2.401 ns at global route,
-2.974 ns extracted): its path runs through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) on
-short nets, whose global-route length comes in whole 7.2 um gcells, so each reads 10 to 85% more capacitance than
-extracted (``u_slice2/_538_/Y`` 37 against 20 fF), which a table fitted on nets over 100 um does not model.
-``make part-rc`` fails on that endpoint, and the item stays in ``signoff/pending``.
+within 8% (a fit of that run would read +0.2% to +4.1% on the same nets). On the router's estimate alone, 482 of
+the 500 worst endpoints are within 0.25 ns (mean difference -0.021 ns), on builds ``rel_2`` to ``rel_6`` alike.
+Until commit e7f23db the script printed only the largest difference, and this record gave the count as 499 of
+500; the recount with the script that lists every miss gives 18 misses, from -0.26 to -0.573 ns, all slice
+control registers (``bank_address``, ``bank_read``, ``bank_enable``, ``use_address``) and lane ``sample_valid``
+ends. The largest is ``u_slice2/bank_address[4]`` (2.401 ns at global route, 2.974 ns extracted): its path runs
+through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) whose nets read 10 to 85% more
+capacitance than extracted (``u_slice2/_538_/Y`` 37 against 20 fF).
+
+With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases), 496 of the 500 are
+within 0.25 ns, with a mean difference of +0.017 ns. The four misses are ``u_slice2/bank_address[4]`` (-0.426 ns),
+``u_slice2/bank_address[2]`` (-0.340 ns), ``u_slice1/bank_read`` (-0.279 ns) and ``u_slice1/use_address``
+(-0.277 ns). What remains on ``bank_address[4]`` is a net of the other kind: ``u_slice2/_244_`` (the output of
+``_538_``) is 144 um on Metal5, estimated at 34 fF with the table's Metal5 figure and extracted at 17 fF, half
+of the table's capacitance a um, because coupling depends on the neighbours that a wire has, which no layer table
+sees (the fit's residual is 18.5% of the mean net). ``make part-rc`` fails on these four endpoints, and the item
+stays in ``signoff/pending``.
 
 Scan shift simulation
 ---------------------

@@ -655,14 +655,51 @@ has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by t
 
 Every layer is within 8%. The router keeps the layers of global routing within 3.1%.
 
-The endpoints miss. Over the 500 worst endpoints, global route reads setup 0.410 ns worse than sign-off on average
-and 1.111 ns worse at ``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``. The ECO lies between the two,
-but it is not the cause: against the routed top's own extraction before the ECO the mean is -0.415 ns. A net
-under 100 um of guides reads 1.3 to 2 times its extraction at global route, about 0.5 fF a pin, nearly all of it
-on Metal2, because the estimate joins each pin to the centre of its 7.2 um gcell and routes from centre to centre
-(``make top-rc-estimates``). Two thirds of the top's nets are that short, and a path of 30 of them gathers the
-difference. The attempts and their figures are in ``runs/top_rc_correlation.rst``. The partition shows the same
-on one endpoint.
+With the router's estimate alone the endpoints miss by far. Over the 500 worst endpoints, global route reads
+setup 0.410 ns worse than sign-off on average and 1.111 ns worse at
+``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, with 366 beyond 0.25 ns. The ECO lies between the
+two, but it is not the cause: against the routed top's own extraction before the ECO the mean is -0.415 ns. A
+net under 100 um of guides reads 1.3 to 2 times its extraction at global route, about 0.5 fF a pin, nearly all of
+it on Metal2, because the estimate joins each pin to the centre of its 7.2 um gcell and routes from centre to
+centre (``make top-rc-estimates``). Two thirds of the top's nets are that short, and a path of 30 of them gathers
+the difference.
+
+From commit e7f23db the endpoint figure is taken on the merged wire estimate, as at the partition (see "RC
+correlation" in the implementation flow chapter): ``flow/ase_top/global_route_estimate.tcl`` times
+``5_global_route.odb`` with the placement estimate's Steiner wire for the 48,980 signal nets under 100 um of
+guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets. Global
+route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. On
+build ``rel_6``'s databases (``make top-rc`` of commit e7f23db), the 500 worst endpoints read +0.002 ns on average
+against sign-off, and 484 of them are within 0.25 ns (rel_5's databases: +0.008 ns, 478 of 500). The 16 misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Merged estimate less sign-off (ns)
+     - Cause
+   * - ``product[1][31]`` of ``g_group_i[2]``
+     - -0.570
+     - the ECO: -0.436 ns on the routed top's extraction before it, +0.477 ns after it
+   * - ``u_sample.smp_ready``
+     - +0.403
+     - the ECO: +0.893 ns before it, +0.410 ns after it
+   * - ``level_i[12]`` to ``level_i[17]``, ``product[1][25]`` of ``g_group_i[2]``, ``A_DIN[14]``, ``A_DIN[15]``
+       of bank 1, ``A_DIN[46]`` of bank 2
+     - +0.252 to +0.298
+     - traced on ``level_i[16]`` (30 stages): its short nets read about 1 fF (10 to 15%) under their extraction,
+       5 to 10 ps a stage, and the capture clock's leaf nets, which keep the router's estimate, 0.07 ns late; the
+       others were not traced
+   * - ``u_delay.high_linear_carry``, ``srf_data[33]``, ``srf_data[34]``, ``product[0][27]`` of ``g_group_q[0]``
+     - -0.251 to -0.272
+     - traced on ``srf_data[33]`` and ``product[0][27]``: one long net each extracts at about half the table's
+       capacitance a um (``net23062``, 776 um of Metal4 and Metal5, 165 fF estimated, 74 fF extracted;
+       ``net16543``, 807 um of Metal5, 170 against 98 fF), since coupling depends on the wire's neighbours; the
+       other two were not traced
+
+A fitted scale on the short nets' placement estimate (1.06 or 1.12) took the misses from 16 to 11 and moved the
+pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. The figure
+stays open (``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -709,7 +746,8 @@ levels. The global-route repair spent its passes on the endpoints between 0 and 
 in ``rel_6`` with the chosen bands. The top's bands therefore stay as chosen, and the derivation is open
 (``signoff/pending``). The ECO repairs setup on the extraction, which is how the top meets sign-off with global
 route at -0.634 ns; global route also reads the top's short nets pessimistic (mean shift -0.410 ns, see "RC
-correlation").
+correlation"). The global-route band and its shift are taken on the estimate that the stage repairs on, the
+router's, not on the merged estimate of the RC correlation, since a band is the margin that repair works to.
 
 Flat timing
 -----------

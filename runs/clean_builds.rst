@@ -153,7 +153,8 @@ Results
      - -3.0%, +4.8%, +4.8%, +4.3%
    * - Partition endpoints within 0.25 ns
      - 498 of 500 (``SCE`` of two clock gates, -0.296 ns)
-     - 499 of 500 (``u_slice2/bank_address[4]``, -0.573 ns)
+     - 482 of 500 (largest ``u_slice2/bank_address[4]``, -0.573 ns; given as 499 until commit e7f23db, read from
+       the largest difference only)
    * - Top placement, tree, global route
      - +0.076, -0.086, -0.177 ns
      - +0.049, +0.091, -0.720 ns
@@ -239,8 +240,9 @@ and two failing:
 The second failure is the configuration's: the synthesis that keeps every register reads the two register-port
 bits that the stock synthesis left unread, so their entries under ``[[allow]]`` would go with it. The partition's
 sign-off of the same run gave SIGNOFF PASS (29 checks), and its per-layer wire capacitance at global route read
--3.0%, +4.8%, +4.8% and +4.3% of extraction with the fitted table, while one of the 500 worst endpoints
-(``u_slice2/bank_address[4]``, 2.4 ns to spare) shifted by -0.573 ns.
+-3.0%, +4.8%, +4.8% and +4.3% of extraction with the fitted table, while 18 of the 500 worst endpoints shifted
+by more than 0.25 ns, the largest ``u_slice2/bank_address[4]`` (2.4 ns to spare) by -0.573 ns (this record said
+one endpoint until commit e7f23db, since the check printed only its largest difference).
 
 ``rel_3``'s commits were made on the branch ``rel3``, which was merged into the main line (commit 1e40c0e) before
 builds ``rel_4`` and ``rel_5``.

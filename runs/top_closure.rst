@@ -131,8 +131,9 @@ passes through all five chains, TopMetal2 spacing passes (closest 12 um), the fl
 top's views and the hand-off of both levels are written. Flat timing misses setup at slow by the sign-off's
 0.035 ns and hold at fast by 0.041 ns on 5 input-port paths (``scan_in[2]``, ``smp_data``), whose budgets count
 from the flat mean arrival; the boundary meets setup and hold by at least 0.131 ns. RC correlation fails: Metal2
--19.1%, Metal3 -14.6% and Metal4 +36.8% against extraction, 499 of 500 endpoints within 0.25 ns
-(``u_regs.gate_start[8]/RESET_B`` +0.606 ns), and 32 nets that the ECO removed have no extracted capacitance. The
+-19.1%, Metal3 -14.6% and Metal4 +36.8% against extraction, and the endpoints miss (largest
+``u_regs.gate_start[8]/RESET_B`` +0.606 ns; this record said 499 of 500 within 0.25 ns, but the check printed
+only its largest difference then, and the count was not taken), and 32 nets that the ECO removed have no extracted capacitance. The
 layer scaling taken from the previous run did not carry over, since global routing assigns layers differently
 from run to run.
 

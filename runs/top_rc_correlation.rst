@@ -5,7 +5,7 @@ The requirement: per-layer wire capacitance after global routing within 8% of ex
 100 um, and the setup slack of the 500 worst endpoints within 0.25 ns of extracted, at both levels.
 ``make top-rc`` (``scripts/rc_layers.py`` and ``scripts/rc_correlation.py``) measures the top; the method is in the
 top-level flow chapter, "RC correlation". This record holds the top's layer table, its refit on build ``rel_5`` and
-the three attempts at the endpoint figure.
+the four attempts at the endpoint figure.
 
 Layer table
 -----------
@@ -92,9 +92,34 @@ Attempts at the endpoint figure
    Steiner trees, was measured instead: it reads the same endpoints 0.125 ns optimistic on average against the
    routed extraction (98 of 500 beyond 0.25 ns), because it does not see the detours round the SRAM rows.
 
-The endpoint figure therefore stays open at the top (build ``rel_6``: mean -0.410 ns, largest -1.111 ns at
-``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``) and at the partition (one endpoint, -0.573 ns,
-builds ``rel_2`` to ``rel_6``). A fix needs an estimate that joins neighbouring pins as the router does, which
-this flow's global-route estimate does not: for instance one that takes the placement estimate's Steiner wire for
-nets under 100 um and the router's wire for the rest, written as parasitics and read at global route. It has not
+4. **A merged estimate** (commit e7f23db): the placement estimate's Steiner wire for each signal net under 100 um
+   of guides, the router's wire with the layer table for the longer nets and the clock nets, written by
+   ``estimate_parasitics -spef_file`` and merged by ``scripts/merge_parasitics.py``. A report stage of its own
+   (``global_route_estimate.tcl`` at each level) times the global-routed database on it; global route still
+   repairs on the router's estimate. Measured with the level's ``make top-rc`` / ``make part-rc`` of commit e7f23db
+   on build ``rel_6``'s databases, and the top also on ``rel_5``'s:
+
+   .. code-block:: text
+
+      top, rel_6   router's estimate  mean -0.410, from -1.111 to +0.595, 366 of 500 beyond 0.25 ns
+                   merged estimate    mean +0.002, from -0.570 to +0.403,  16 of 500 beyond 0.25 ns
+      top, rel_5   router's estimate  mean -0.414, from -0.876 to +0.118, 402 of 500 beyond 0.25 ns
+                   merged estimate    mean +0.008, from -0.437 to +0.427,  22 of 500 beyond 0.25 ns
+      partition    router's estimate  mean -0.021, from -0.573 to +0.104,  18 of 500 beyond 0.25 ns
+                   merged estimate    mean +0.017, from -0.426 to +0.176,   4 of 500 beyond 0.25 ns
+
+   Variants, all on ``rel_6``'s top: a boundary of 50 um left 122 beyond, 150 um 34 and 250 um 41; the clock nets
+   merged as well, 15; the short nets' placement capacitance scaled by 1.06 or 1.12 (a least-squares fit of their
+   extraction gives 1.056), 11 beyond in both, with the largest miss at -0.618 and -0.666 ns. The merge keeps the
+   boundary of the per-layer figure, 100 um, and no scale. The misses that remain are of three kinds (top-level
+   flow chapter, "RC correlation"): two endpoints that the ECO moved by 0.48 and 0.91 ns, paths of many short nets
+   that the Steiner wire reads 10 to 15% light, and single long nets that extract at about half the table's
+   capacitance a um because they run with few neighbours. A layer table sees none of these.
+
+The endpoint figure stays open at the top (``rel_6`` with the merged estimate: mean +0.002 ns, 16 of 500 beyond
+0.25 ns, largest -0.570 ns at ``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, an endpoint that the
+ECO repaired) and at the partition (4 of 500 beyond, largest -0.426 ns at ``u_slice2/bank_address[4]``). The
+partition's count on the router's estimate was given as 499 of 500 in earlier records, read from the check's
+largest difference, which was all it printed; the recount is 482 of 500. A next step would be a capacitance a
+um that follows the wire's neighbours, for instance from global route's use of each gcell's tracks; it has not
 been tried.

@@ -53,6 +53,14 @@ What release 1.1 changes:
   placement and the tree, the largest shift for global route): +0.40, +0.70 and +0.15 ns.
 - `make top-rc-estimates` measures where global route's estimate departs from extraction.
 
+After release 1.1, commit e7f23db takes the endpoint figure of the RC correlation on a merged wire estimate at
+global route: the placement estimate's Steiner wire for signal nets under 100 um of guides, the router's wire with
+the layer table for longer nets and the clock. A report stage at each level (`global_route_estimate.tcl`) times
+the global-routed database on it and changes nothing, so the layout is that of release 1.1. Its figures below
+come from `make part-rc` and `make top-rc` of e7f23db run on build `rel_6`'s databases. The same commit corrects
+a count: the partition's endpoints on the router's estimate are 482 of 500 within 0.25 ns, not 499 as earlier
+records said, since the check printed only its largest difference; it now lists every miss.
+
 Build `rel_7` tried the top's bands derived the same way (+0.70, +0.45 and +0.15 ns). They were out of reach on
 the envelope's multiplier paths, and the top ended the ECO at -0.316 ns, so the top keeps its chosen bands.
 
@@ -69,10 +77,12 @@ partition's four and the top's five chains, flat timing in both modes at both co
 split, the stage-margin check at both levels, and the Liberty views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation of the worst endpoints at both levels. The top's 500 worst endpoints read 0.410 ns pessimistic
-  at global route on average (1.111 ns at worst), and one of the partition's 0.573 ns. Global route's estimate
-  joins each pin to the centre of its 7.2 um gcell, so a net under 100 um reads 1.3 to 2 times its extraction, and
-  no layer table can take out a cost that comes with each pin. Three attempts are in
+- RC correlation of the worst endpoints at both levels. On the merged estimate the top's 500 worst endpoints read
+  +0.002 ns against sign-off on average, with 16 beyond 0.25 ns (largest -0.570 ns, an endpoint that the ECO
+  moved), and the partition's +0.017 ns with 4 beyond (largest -0.426 ns). The router's estimate alone read
+  -0.410 ns at the top (366 beyond), since it joins each pin to the centre of its 7.2 um gcell. What remains comes
+  from the ECO, from short nets that the Steiner wire reads 10 to 15% light, and from long nets whose
+  capacitance a um follows their neighbours, which no layer table sees. Four attempts are in
   `runs/top_rc_correlation.rst`.
 - The top's stage bands: chosen, not derived (the derived ones failed in `rel_7`).
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
@@ -89,7 +99,7 @@ between the 1st and 99th percentiles), earliest in the delay generator and lates
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
 | Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.090% VDD, 0.078% VSS; top 0.065% and 0.067%; together 0.155% and 0.144% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 499 of 500 endpoints; top +6.3%, +2.9%, -1.2%, +4.7%, endpoints 0.410 ns pessimistic on average (endpoints open) |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8%, Metal5 +4.3%, 496 of 500 endpoints on the merged estimate (482 on the router's); top +6.3%, +2.9%, -1.2%, +4.7%, 484 of 500 endpoints on the merged estimate, mean +0.002 ns (366 beyond on the router's); endpoints from commit e7f23db on `rel_6`'s databases (endpoints open) |
 | Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
 | Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.398 ns at slow (typical 0.246 ns, fast 0.182 ns) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |

@@ -148,8 +148,8 @@ sign-off run was older than the top's last RTL changes. The partition's run was 
 and ``--only levels`` then passed. It misses slack, antenna, clocks, electrical and rtl (``signoff/pending``).
 The IR split passes: 0.19% on VDD and 0.15% on VSS for both levels together. The project's own checks: scan shift
 passes (5,964 bits, 0 errors), TopMetal2 spacing passes (closest 12 um), flat timing fails (func slow setup
--1.005 ns, hold -1.096 ns), and RC correlation fails on Metal4 (-36.3%) and on the endpoints (largest +0.662 ns; the check printed only its
-largest difference then, and the count was not taken).
+-1.005 ns, hold -1.096 ns), and RC correlation fails on Metal4 (-36.3%) and on the endpoints (largest
++0.662 ns; the check printed only its largest difference then, and the count was not taken).
 
 Trial: Booth rows in two halves
 -------------------------------

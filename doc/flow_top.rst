@@ -549,7 +549,13 @@ by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; 
 extraction of the routed top (resistance, capacitance and via resistance a layer): first of the top of 25 December
 2026, and from commit 203b44a of build ``rel_5``'s, see "RC correlation" below. Before routing,
 a diode goes beside each partition input and beside each top gate that a partition drives, since the partition's
-abstract carries no antenna areas. Repair after global routing buffers every switching port, holds the SRAMs'
+abstract carries no antenna areas. The kit's SRAM abstracts carry none either, and sign-off's antenna check and the
+kit's deck pass a gate whose diode only a higher metal joins. A stricter copy of the kit's antenna deck, which
+counts no such diode, was run by hand (KLayout) on build ``rel_6``'s GDS of both levels: six gates read a
+cumulative ratio over the rule's 200 on Metal1 to Metal3, all of them SRAM input gates inside the banks, four in
+the top's image banks (200.9 to 207.4) and two in the partition's capture banks (200.6 and 205.1, the same in the
+partition's own GDS). They are not repaired; run in the flow, the repair would need the SRAM inputs' gate area
+in a run-time copy of the bank's abstract. Repair after global routing buffers every switching port, holds the SRAMs'
 read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and routes the repaired netlist again in
 full, because the incremental router stopped on GRT-0228. Hold buffers are kept out of setup repair there.
 Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4`` in build ``rel_3``,
@@ -698,8 +704,10 @@ against sign-off, and 484 of them are within 0.25 ns (rel_5's databases: +0.008 
        other two were not traced
 
 A fitted scale on the short nets' placement estimate (1.06 or 1.12) took the misses from 16 to 11 and moved the
-pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. The figure
-stays open (``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
+pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. A long-net
+capacitance that follows each gcell's use, fitted on ``rel_5``, brought single nets closer (18.0 to 13.9 fF rms on
+``rel_6``) and the endpoints further (48 beyond), and is not in the flow. The figure stays open
+(``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
 
 Stage margins
 ~~~~~~~~~~~~~

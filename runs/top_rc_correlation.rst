@@ -111,7 +111,15 @@ Attempts at the endpoint figure
    Variants, all on ``rel_6``'s top: a boundary of 50 um left 122 beyond, 150 um 34 and 250 um 41; the clock nets
    merged as well, 15; the short nets' placement capacitance scaled by 1.06 or 1.12 (a least-squares fit of their
    extraction gives 1.056), 11 beyond in both, with the largest miss at -0.618 and -0.666 ns. The merge keeps the
-   boundary of the per-layer figure, 100 um, and no scale. The misses that remain are of three kinds (top-level
+   boundary of the per-layer figure, 100 um, and no scale. A capacitance a um that follows each layer's use was
+   tried on the long nets as well: each net's extracted capacitance fitted, over ``rel_5``'s 10,568 nets, to its
+   guide length a layer and that length times the mean number of guides in the gcells that it crosses on the
+   layer (Metal5 113.7 + 11.9 aF/um a guide, for instance), and each long net's global-route estimate scaled to
+   the fit. On ``rel_6``'s nets the error fell from 18.0 to 13.9 fF rms a net, and ``net16543`` (807 um of Metal5)
+   read 113 fF against 98 extracted, where the table reads 170; but the endpoints moved the other way, to a mean of
+   +0.089 ns with 48 beyond 0.25 ns (21 with the short nets scaled by 1.056 as well), because the long nets'
+   excess had been offsetting the short nets' shortfall. It is not in the flow. The misses that remain are of
+   three kinds (top-level
    flow chapter, "RC correlation"): two endpoints that the ECO moved by 0.48 and 0.91 ns, paths of many short nets
    that the Steiner wire reads 10 to 15% light, and single long nets that extract at about half the table's
    capacitance a um because they run with few neighbours. A layer table sees none of these.
@@ -120,6 +128,8 @@ The endpoint figure stays open at the top (``rel_6`` with the merged estimate: m
 0.25 ns, largest -0.570 ns at ``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, an endpoint that the
 ECO repaired) and at the partition (4 of 500 beyond, largest -0.426 ns at ``u_slice2/bank_address[4]``). The
 partition's count on the router's estimate was given as 499 of 500 in earlier records, read from the check's
-largest difference, which was all it printed; the recount is 482 of 500. A next step would be a capacitance a
-um that follows the wire's neighbours, for instance from global route's use of each gcell's tracks; it has not
-been tried.
+largest difference, which was all it printed; the recount is 482 of 500. A capacitance a um that follows each
+gcell's use made single nets better and the endpoints worse, so the figure's limit is not in the long nets'
+capacitance alone. Not tried: the placement estimate's resistance (the platform's 2.07 ohm/um against the
+extraction's 0.44 ohm/um), the clock tree's own nets, whose leaf nets read up to 25% high on the router's
+estimate, and an estimate of the endpoints that the ECO will move.

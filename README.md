@@ -89,8 +89,8 @@ Open (each in `signoff/pending` with its figure and cause):
 
 Found and not repaired: a stricter copy of the kit's antenna deck (a diode that only a higher metal joins counts
 for nothing), run by hand on `rel_6`'s GDS, reads six SRAM input gates over the antenna ratio of 200, at 200.6 to
-207.4 (four in the top's image banks, two in the partition's banks); the kit's SRAM abstracts carry no gate area,
-so the router could not see them (top-level flow chapter, "Routing and finishing").
+207.4 (four in the top's image banks, two in the partition's banks), on nets that the flow's own antenna check
+passed (top-level flow chapter, "Routing and finishing").
 
 Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off, which carries no limit. The registers'
 clock arrival on the routed top of `rel_6` spreads from 3.25 to 5.38 ns at the slow corner (3.35 to 5.12 ns

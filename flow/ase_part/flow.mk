@@ -65,7 +65,7 @@ $(eval $(call ase_stamp,$(PART_STAMPS)/cts_repair.sha,$(PART_BUILD)/6_1_tree.odb
 $(PART_BUILD)/6_cts.odb: $(PART_STAMPS)/cts_repair.sha
 	$(call ase_openroad_stage,$(PART_DIR)/cts_repair.tcl,$(PART_BUILD)/6_1_tree.odb,$@,$(PART_REPORTS),$(PART_ENV))
 
-$(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb $(PART_DIR)/global_route.tcl $(PART_DIR)/layer_rc.tcl $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb $(PART_DIR)/global_route.tcl $(PART_DIR)/layer_rc.tcl $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
 $(PART_BUILD)/7_global_route.odb: $(PART_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(PART_DIR)/global_route.tcl,$(PART_BUILD)/6_cts.odb,$@,$(PART_REPORTS),$(PART_ENV))
 

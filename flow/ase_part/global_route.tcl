@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 ase_open
 set_propagated_clock [all_clocks]
 
+# a diode in front of each bank input (flow/common/antenna.tcl)
+source $::env(ASE_ROOT)/flow/common/antenna.tcl
+puts "global_route: [ase_sram_input_diodes $part(antenna_diode) $part(halo_y)] diodes at the banks' inputs"
+detailed_placement
+global_connect
+
 # The capacity adjustments apply here only, so that placement saw the full tracks. The partition's own wire
 # capacitance follows.
 source $::env(ASE_TECH_DIR)/route_adjust.tcl

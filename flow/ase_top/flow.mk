@@ -86,7 +86,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts_repair.sha
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 

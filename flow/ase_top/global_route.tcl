@@ -49,9 +49,12 @@ foreach part [$block getInsts] {
     }
   }
 }
+# and one in front of each SRAM input (flow/common/antenna.tcl), beyond the 10 um keep-out of floorplan.tcl
+source $::env(ASE_ROOT)/flow/common/antenna.tcl
+set sram_diodes [ase_sram_input_diodes sg13g2_antennanp 10.0]
 detailed_placement
 global_connect
-puts "global_route: $diode_count diodes at the partitions' pins"
+puts "global_route: $diode_count diodes at the partitions' pins, $sram_diodes at the SRAMs' inputs"
 
 # The capacity adjustments apply here only, so that placement saw the full tracks. The wire capacitance is the
 # top's own fit to extraction.

@@ -31,6 +31,7 @@ checks-test:
 	$(PYTHON) tests/ir_split/run.py
 	$(PYTHON) tests/rc_correlation/run.py
 	$(PYTHON) tests/merge_parasitics/run.py
+	$(PYTHON) tests/antenna_strict/run.py
 	$(PYTHON) tests/stage_margins/run.py
 	sh tests/handoff/run.sh
 

@@ -154,6 +154,13 @@ part-rc: $(PART_BUILD)/9_final.odb $(PART_ESTIMATE_ENDPOINTS)
 	$(PYTHON) $(ASE_ROOT)/scripts/rc_correlation.py --nets $(PART_REPORTS)/rc_nets.txt \
 	  --layer-rc $(PART_DIR)/layer_rc.tcl --reports $(PART_REPORTS) --estimate-endpoints $(notdir $(PART_ESTIMATE_ENDPOINTS))
 
+# antenna ratios by a stricter copy of the kit's deck, in which a diode that only a higher metal joins counts for
+# nothing (scripts/antenna_strict.py)
+.PHONY: part-antenna-strict
+part-antenna-strict: $(PART_BUILD)/9_final.gds
+	$(PYTHON) $(ASE_ROOT)/scripts/antenna_strict.py --gds $< --topcell ase_part --deck-dir $(ASE_DECK_DIR) \
+	  --klayout $(KLAYOUT) --out $(PART_BUILD)/antenna_strict
+
 .PHONY: part-margins
 part-margins: $(PART_BUILD)/9_final.odb
 	$(PYTHON) $(ASE_ROOT)/scripts/stage_margins.py --reports $(PART_REPORTS) --flow $(PART_DIR)
@@ -163,7 +170,7 @@ part-margins: $(PART_BUILD)/9_final.odb
 part-signoff: $(PART_BUILD)/9_final.gds $(PART_BUILD)/views/ase_part.lef
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_RUN_ARGS) signoff/ase_part.toml
 
-part-checks: part-scan-shift part-rc part-margins part-view-check
+part-checks: part-scan-shift part-rc part-margins part-view-check part-antenna-strict
 
 part-clean:
 	rm -rf $(PART_BUILD)

@@ -181,6 +181,12 @@ top-flat-timing: $(TOP_BUILD)/final/6_final.odb $(ASE_ROOT)/build/ase_part/9_fin
 top-tm2-spacing: $(TOP_BUILD)/final/6_final.gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(TOP_BUILD)/final/6_final.gds
 
+# antenna ratios by a stricter copy of the kit's deck (scripts/antenna_strict.py), about 20 minutes at the top
+.PHONY: top-antenna-strict
+top-antenna-strict: $(TOP_BUILD)/final/6_final.gds
+	$(PYTHON) scripts/antenna_strict.py --gds $< --topcell ase_top --deck-dir $(ASE_DECK_DIR) \
+	  --klayout $(KLAYOUT) --out $(TOP_BUILD)/antenna_strict
+
 top-rc: $(TOP_BUILD)/final/6_final.odb $(TOP_ESTIMATE_ENDPOINTS)
 	$(OPENROAD) -python -exit scripts/rc_layers.py --global-route $(TOP_BUILD)/5_global_route.odb \
 	  --final $(TOP_BUILD)/final/6_final.odb --spef $(TOP_BUILD)/final/6_final_slow.spef \
@@ -214,7 +220,8 @@ top-signoff: top-finish
 	$(MAKE) top-ir-split
 
 .PHONY: top-checks
-top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-margins top-view-check
+top-checks: top-check top-cells top-scan-shift top-flat-timing top-tm2-spacing top-rc top-margins top-view-check \
+            top-antenna-strict
 
 # hand-off views of the top and the gathered views of both levels
 include $(TOP_DIR)/views.mk

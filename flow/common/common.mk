@@ -16,6 +16,10 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
+PDK_ROOT ?= /opt/pdk
+# the kit's KLayout rule decks, read by the strict antenna check
+ASE_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 # sign-off cores, and --record to write a release run's figures to runs/signoff.csv
 SIGNOFF_THREADS ?= $(ASE_THREADS)

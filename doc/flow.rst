@@ -413,6 +413,16 @@ detailed routing, so the router sees every cell.
 ``route.tcl`` runs the detailed router for up to 64 iterations and then ``check_antennas``. Where a net still breaks
 the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
 
+``make part-antenna-strict`` (``scripts/antenna_strict.py``, in ``part-checks``) reads the final GDS with a stricter
+copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the
+diode is on the net at all, also when only a higher metal than the one being judged joins them; the copy counts no
+such diode, so a gate passes only through its own ratios or a diode that it is joined to where the ratio is
+taken. The script makes the copy from the installed deck on each run, by three textual changes, and stops if one
+of them finds no text, since a later deck would otherwise run unchanged. Every gate that the report names fails
+the check. ``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two
+gates, three malformed reports and a deck without the text to change. On build ``rel_6``'s GDS it fails on two
+bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200.
+
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the
 kit's nominal rules and writes three SPEF files: nominal, and slow and fast with 1.12 and 0.88 times the

@@ -549,22 +549,24 @@ a layer by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc
 extraction of the routed top (resistance, capacitance and via resistance a layer): first of the top of 25 December
 2026, and from commit 203b44a of build ``rel_5``'s, see "RC correlation" below. Before routing, a diode goes beside
 each partition input and beside each top gate that a partition drives, since the partition's abstract carries no
-antenna areas. Sign-off's antenna check and the kit's deck pass a gate whose diode only a higher metal joins. A
-stricter copy of the kit's antenna deck, which counts no such diode, was run by hand (KLayout) on build ``rel_6``'s
-GDS of both levels: six gates read a cumulative ratio over the rule's 200 on Metal1 to Metal3, all of them SRAM
-input gates inside the banks, four in the top's image banks (200.9 to 207.4) and two in the partition's capture
-banks (200.6 and 205.1, the same in the partition's own GDS). The four at the top are on two nets: ``net17014``
-(``A_DIN[39]`` and ``A_DIN[55]`` of image bank 1), which the flow's antenna check passed without a diode, and
-``net16967`` (``A_DIN[9]`` of banks 0 and 2), whose two diodes the strict deck does not count, since only a higher
-metal joins them. The bank's abstract gives each input its gate area (0.20085 um2 on Metal2), so the difference lies
-in how the two checkers count metal and diodes; it was not traced further. They are not repaired. Repair after
-global routing buffers every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a
-0.15 ns margin, and routes the repaired netlist again in full, because the incremental router stopped on GRT-0228.
-Hold buffers are kept out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four
-to ``sg13g2_buf_4`` in build ``rel_3``, at global route and in the ECO), and ``hold.list`` does not name that cell,
-so each such buffer goes back to the cell it had and drives a buffer of the size that repair chose, which takes over
-its loads (``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads,
-followed by one round of antenna repair.
+antenna areas. Sign-off's antenna check and the kit's deck pass a gate whose diode only a higher metal joins. ``make
+top-antenna-strict`` (``scripts/antenna_strict.py``, in ``top-checks``; see "Routing" in the implementation flow
+chapter) reads the top's GDS with a stricter copy of the kit's antenna deck, which counts no such diode; at the top
+it takes about 20 minutes. On build ``rel_6``'s GDS (run by hand with the same deck, before the target existed) six
+gates read a cumulative ratio over the rule's 200 on Metal1 to Metal3, all of them SRAM input gates inside the
+banks: four in the top's image banks (200.9 to 207.4) and two in the partition's capture banks (200.6 and 205.1, the
+same in the partition's own GDS). The four at the top are on two nets: ``net17014`` (``A_DIN[39]`` and ``A_DIN[55]``
+of image bank 1), which the flow's antenna check passed without a diode, and ``net16967`` (``A_DIN[9]`` of banks 0
+and 2), whose two diodes the strict deck does not count, since only a higher metal joins them. The bank's abstract
+gives each input its gate area (0.20085 um2 on Metal2), so the difference lies in how the two checkers count metal
+and diodes; it was not traced further. They are not repaired in release 1.1. Repair after global routing buffers
+every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and
+routes the repaired netlist again in full, because the incremental router stopped on GRT-0228. Hold buffers are kept
+out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4``
+in build ``rel_3``, at global route and in the ECO), and ``hold.list`` does not name that cell, so each such buffer
+goes back to the cell it had and drives a buffer of the size that repair chose, which takes over its loads
+(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by one
+round of antenna repair.
 
 The port budgets count from the mean clock arrival, which the SDC measures when it is read. Every stage after the
 tree therefore reads the SDC again once the tree's wires have parasitics (``top_read_budgets`` in

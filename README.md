@@ -87,10 +87,11 @@ Open (each in `signoff/pending` with its figure and cause):
 - The top's stage bands: chosen, not derived (the derived ones failed in `rel_7`).
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
-Found and not repaired: a stricter copy of the kit's antenna deck (a diode that only a higher metal joins counts
-for nothing), run by hand on `rel_6`'s GDS, reads six SRAM input gates over the antenna ratio of 200, at 200.6 to
-207.4 (four in the top's image banks, two in the partition's banks), on nets that the flow's own antenna check
-passed (top-level flow chapter, "Routing and finishing").
+Found and not repaired in release 1.1: a stricter copy of the kit's antenna deck (a diode that only a higher metal
+joins counts for nothing; `make part-antenna-strict` and `top-antenna-strict` since commit 40cd222, first run by
+hand) reads six SRAM input gates of `rel_6`'s GDS over the antenna ratio of 200, at 200.6 to 207.4 (four in the
+top's image banks, two in the partition's banks), on nets that the flow's own antenna check passed (top-level flow
+chapter, "Routing and finishing"). Both targets therefore fail on the release's layout.
 
 Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off, which carries no limit. The registers'
 clock arrival on the routed top of `rel_6` spreads from 3.25 to 5.38 ns at the slow corner (3.35 to 5.12 ns

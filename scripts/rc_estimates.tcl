@@ -60,10 +60,11 @@ if {$mode eq "global_route"} {
   source $::env(ASE_ROOT)/flow/ase_top/layer_rc.tcl
   top_read_budgets -placement
 } elseif {$mode eq "routed"} {
-  top_read_budgets
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ASE_SPEF_[string toupper $corner])
   }
+  # the port budgets count from the mean clock arrival, so they are read once the wires have parasitics
+  top_read_budgets
   foreach record $records {
     lassign $record name sta_net pins length
     puts $file "$name $pins [format %.1f $length] [capacitance $sta_net]"

@@ -27,6 +27,10 @@ write_spef ${final}_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner ${final}_$corner.spef
 }
+# The port budgets count from the mean clock arrival, so the SDC is read again once the wires have their
+# parasitics. Read only by top_open, before any parasitics, the budgets moved 27 of build rel_6's 500 worst setup
+# endpoints by up to 0.254 ns, and build rel_9's hold at slow read -0.030 ns where it is +0.105 ns.
+top_read_budgets
 ase_report_stage final
 ase_report_paths final
 ase_write_endpoints final

@@ -11,6 +11,8 @@ source $::env(ASE_TECH_DIR)/route_adjust.tcl
 source $::env(ASE_ROOT)/flow/ase_top/layer_rc.tcl
 top_read_budgets -global_routing
 ase_merged_estimate
+# the port budgets again, on the merged parasitics
+top_read_budgets
 ase_report_stage global_route_merged
 ase_report_paths global_route_merged
 ase_write_endpoints global_route_merged

@@ -420,8 +420,11 @@ such diode, so a gate passes only through its own ratios or a diode that it is j
 taken. The script makes the copy from the installed deck on each run, by three textual changes, and stops if one
 of them finds no text, since a later deck would otherwise run unchanged. Every gate that the report names fails
 the check. ``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two
-gates, three malformed reports and a deck without the text to change. On build ``rel_6``'s GDS it fails on two
-bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200.
+gates, three malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8``
+it fails on two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's
+200. Build ``rel_9`` (branch ``antenna``, not merged) put a diode in front of each bank input before global routing
+(``flow/common/antenna.tcl`` on that branch, 560 diodes), and the check passed on its partition, which gave SIGNOFF
+PASS.
 
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the
@@ -707,7 +710,8 @@ ends. The largest is ``u_slice2/bank_address[4]`` (2.401 ns at global route, 2.9
 through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) whose nets read 10 to 85% more
 capacitance than extracted (``u_slice2/_538_/Y`` 37 against 20 fF).
 
-With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases), 496 of the 500 are
+With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases, and again on
+``rel_8``), 496 of the 500 are
 within 0.25 ns, with a mean difference of +0.017 ns. The four misses are ``u_slice2/bank_address[4]`` (-0.426 ns),
 ``u_slice2/bank_address[2]`` (-0.340 ns), ``u_slice1/bank_read`` (-0.279 ns) and ``u_slice1/use_address``
 (-0.277 ns). What remains on ``bank_address[4]`` is a net of the other kind: ``u_slice2/_244_`` (the output of

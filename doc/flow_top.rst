@@ -678,9 +678,11 @@ From commit e7f23db the endpoint figure is taken on the merged wire estimate, as
 correlation" in the implementation flow chapter): ``flow/ase_top/global_route_estimate.tcl`` times
 ``5_global_route.odb`` with the placement estimate's Steiner wire for the 48,980 signal nets under 100 um of
 guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets. Global
-route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. On
-build ``rel_6``'s databases (``make top-rc`` of commit e7f23db), the 500 worst endpoints read +0.002 ns on average
-against sign-off, and 484 of them are within 0.25 ns (rel_5's databases: +0.008 ns, 478 of 500). The 16 misses:
+route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. Both
+sides read the port budgets on their own parasitics (from commit 6d11515; before it, the final reports read them
+without wires). On build ``rel_8``, whose layout is ``rel_6``'s (``make top-rc`` of commit 6d11515), the 500 worst
+endpoints read +0.008 ns on average against sign-off, and 484 of them are within 0.25 ns (``rel_5``'s databases,
+with the final budgets of that time: +0.008 ns, 478 of 500). The 16 misses:
 
 .. list-table::
    :header-rows: 1
@@ -691,23 +693,26 @@ against sign-off, and 484 of them are within 0.25 ns (rel_5's databases: +0.008 
    * - ``product[1][31]`` of ``g_group_i[2]``
      - -0.570
      - the ECO: -0.436 ns on the routed top's extraction before it, +0.477 ns after it
+   * - ``u_reg_port.hold_rdata[3]``, ``sum[31]`` of ``g_group_i[0]``
+     - -0.558, -0.389
+     - not traced
    * - ``u_sample.smp_ready``
-     - +0.403
-     - the ECO: +0.893 ns before it, +0.410 ns after it
+     - +0.408
+     - not traced (an input-port path)
    * - ``level_i[12]`` to ``level_i[17]``, ``product[1][25]`` of ``g_group_i[2]``, ``A_DIN[14]``, ``A_DIN[15]``
        of bank 1, ``A_DIN[46]`` of bank 2
      - +0.252 to +0.298
      - traced on ``level_i[16]`` (30 stages): its short nets read about 1 fF (10 to 15%) under their extraction,
        5 to 10 ps a stage, and the capture clock's leaf nets, which keep the router's estimate, 0.07 ns late; the
        others were not traced
-   * - ``u_delay.high_linear_carry``, ``srf_data[33]``, ``srf_data[34]``, ``product[0][27]`` of ``g_group_q[0]``
-     - -0.251 to -0.272
-     - traced on ``srf_data[33]`` and ``product[0][27]``: one long net each extracts at about half the table's
-       capacitance a um (``net23062``, 776 um of Metal4 and Metal5, 165 fF estimated, 74 fF extracted;
-       ``net16543``, 807 um of Metal5, 170 against 98 fF), since coupling depends on the wire's neighbours; the
-       other two were not traced
+   * - ``u_delay.high_linear_carry``, ``product[0][27]`` of ``g_group_q[0]``
+     - -0.272, -0.260
+     - traced on ``product[0][27]``: one long net extracts at about half the table's capacitance a um
+       (``net16543``, 807 um of Metal5, 170 fF estimated, 98 fF extracted), since coupling depends on the wire's
+       neighbours; the other was not traced
 
-A fitted scale on the short nets' placement estimate (1.06 or 1.12) took the misses from 16 to 11 and moved the
+Against the final reports before commit 6d11515, a fitted scale on the short nets' placement estimate (1.06 or
+1.12) took the misses from 16 to 11 and moved the
 pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. A long-net
 capacitance that follows each gcell's use, fitted on ``rel_5``, brought single nets closer (18.0 to 13.9 fF rms on
 ``rel_6``) and the endpoints further (48 beyond), and is not in the flow. The figure stays open
@@ -730,26 +735,32 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - Band in use (ns)
      - ``rel_5``: 95th percentile / worst shift (ns)
      - ``rel_6``: 95th percentile / worst shift (ns)
+     - ``rel_8``, commit 6d11515: 95th percentile / worst shift (ns)
      - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
    * - Placement
      - -0.42
      - +0.664 / at least +1.119
      - +0.858 / at least +1.390
+     - +0.733 / at least +1.222
      - +0.70
    * - Clock tree
      - +0.10
      - +0.440 / at least +0.992
      - +0.277 / at least +1.202
+     - +0.278 / at least +1.034
      - +0.45
    * - Global route
      - 0
      - +0.013 / +0.118
      - +0.010 / +0.595
+     - +0.030 / +0.341
      - +0.15
 
 The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
-least" where some of the final worst endpoints are missing from the stage's list). No endpoint that met the
-global-route band fails sign-off in ``rel_6``, so the check passes.
+least" where some of the final worst endpoints are missing from the stage's list). ``rel_8``'s layout is
+``rel_6``'s; its column differs because from commit 6d11515 the final reports read the port budgets after the
+extraction. No endpoint that met the global-route band fails sign-off in ``rel_6`` or ``rel_8``, so the check
+passes.
 
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic

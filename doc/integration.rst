@@ -340,5 +340,7 @@ to 26efb9a while the top was at global route; the two differ only in the top's E
 no stage that had run reads either. Build ``rel_6`` (the flow of commit 8f36e2a, with the partitions' clock
 drivers) gave the views, scan lengths and floorplan figures above where it is named; its partition is identical to
 ``rel_5``'s, and its top gives SIGNOFF PASS (30 checks; ``runs/clean_builds.rst``), with 187.76 mW at the workload and
-0.155% and 0.144% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates). The
-figures of the table above are release 1.0's.
+0.155% and 0.144% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates). Build ``rel_8``
+(commit e7f23db) wrote the same layout as ``rel_6`` at both levels, gave SIGNOFF PASS with the same figures, and
+wrote the hand-off now in use (23 files, run e7f23db_20261226T1406). The figures of the table above are release
+1.0's.

@@ -476,3 +476,60 @@ view checks of both levels at every corner pass; ``part-rc`` and ``top-rc`` fail
 -0.410 ns, largest -1.111 ns; per-layer within 8% at both levels). The IR split, after the top's sign-off, passes
 (0.155% on ``VDD``, 0.144% on ``VSS``). The hand-off gathered 23 files (run 8f36e2a_20261226T0810).
 
+
+Builds ``rel_8`` and ``rel_9``
+------------------------------
+
+Both were started on 26 December from empty build folders with ``make -j 3 signoff SIGNOFF_THREADS=8
+SIGNOFF_RUN_ARGS=--record``, side by side, each in a checkout of its own that did not move.
+
+- ``rel_8``: commit e7f23db, the flow of release 1.1 with the merged estimate's report stage at both levels. Its
+  partition is byte for byte that of ``rel_6`` (netlist and DEF), and so is its top (database, DEF and netlist;
+  the GDS and SPEF differ only in their dates). Both levels give SIGNOFF PASS (29 and 30 checks) with the figures
+  of ``rel_6``, and the IR split passes (0.155% and 0.144%); the hand-off gathered 23 files (run
+  e7f23db_20261226T1406). ``part-rc`` and ``top-rc`` fail on the endpoint figure only: 496 and 484 of 500 within
+  0.25 ns on the merged estimate. After the sign-off, the checkout went to commit 6d11515, whose top finishing
+  stage reads the port budgets again after the extraction, and ``make top-finish`` redid that stage alone; the
+  database, DEF, netlist and SPEF it wrote again are identical to the signed-off ones (checked by digest, dates
+  aside), and only the reports changed (below).
+- ``rel_9``: commit 2a3ac62 (branch ``antenna``), which is ``rel_8``'s flow with a diode in front of each SRAM
+  input at both levels (``flow/common/antenna.tcl``). The partition got 560 diodes and gives SIGNOFF PASS (29
+  checks, setup +0.939 ns, hold +0.046 ns), and the strict antenna check passes on its GDS (no gate over 200).
+  Its views changed, so the top was placed again (placement +0.041 ns, tree +0.128 ns, global route -0.571 ns
+  after repair, extracted before the ECO -0.128 ns, final +0.073 ns), with 557 diodes at its SRAMs. The strict
+  antenna check passes on the top's GDS too, but the top's sign-off fails on one item, the port skew at slow:
+  0.630 ns against 0.5, with ``u_sample.smp_ready`` clocked at 4.58 ns against a mean of 3.95 ns and 135 of 588
+  port registers over (``rel_6``: 0.398 ns). Setup +0.073 ns, hold +0.063 ns and every other check pass. The
+  branch is not merged: the antenna fix waits for a top whose north-band tree meets the port skew as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_8`` (= ``rel_6``)
+     - ``rel_9``
+   * - Partition sign-off
+     - SIGNOFF PASS, 29 checks, setup +0.968 ns
+     - SIGNOFF PASS, 29 checks, setup +0.939 ns
+   * - Strict antenna check, partition
+     - fails, two bank input gates at 200.6 and 205.1
+     - passes
+   * - Top global route after repair
+     - -0.634 ns
+     - -0.571 ns
+   * - Top final, setup
+     - +0.029 ns
+     - +0.073 ns
+   * - Top sign-off
+     - SIGNOFF PASS, 30 checks, port skew 0.398 ns
+     - SIGNOFF FAIL on port skew (0.630 ns), 29 of 30 checks pass
+   * - Strict antenna check, top
+     - fails, six SRAM input gates at 200.6 to 207.4
+     - passes
+
+The top's final report in ``rel_9`` read hold at slow as -0.030 ns on the sample bus inputs (``smp_data[77]`` to
+``u_sample.upper_q[13]``), where sign-off read +0.063 ns. The finishing stage had read the SDC before any
+parasitics, so the port budgets counted from a mean clock arrival without wires; read again after the extraction
+(a session of its own on ``rel_9``'s final database), the flow's hold is +0.105 ns at slow and +0.054 ns at fast.
+On ``rel_6``'s database the same correction moves 27 of the 500 worst setup endpoints, by up to 0.254 ns. From
+commit 6d11515 ``finish.tcl`` reads the budgets again after the extraction.

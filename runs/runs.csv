@@ -108,3 +108,22 @@ rel_7,207c030,ase_top,extracted before ECO,-0.927,-1.869,0.040,0,0,1138975
 rel_7,207c030,ase_top,extracted after ECO round 1,-0.397,-0.535,0.039,0,0,1141457
 rel_7,207c030,ase_top,final,-0.316,-0.461,0.050,0,0,1141849
 rel_6,8f36e2a,ase_top,signed off,0.029,0.000,0.044,0,0,1145284
+rel_8,e7f23db,ase_part,signed off,0.968,0.000,0.036,0,0,210831
+rel_8,e7f23db,ase_top,placement,0.049,0.000,-0.711,,,
+rel_8,e7f23db,ase_top,clock tree,0.120,0.000,0.014,,,1100539
+rel_8,e7f23db,ase_top,global route before repair,-2.174,-67.803,-0.494,0,,1100539
+rel_8,e7f23db,ase_top,global route,-0.634,-8.161,0.074,0,,1137583
+rel_8,e7f23db,ase_top,extracted before ECO,-0.436,-0.601,0.052,0,0,1137583
+rel_8,e7f23db,ase_top,extracted after ECO round 1,-0.047,-0.047,0.014,0,0,1139964
+rel_8,6d11515,ase_top,final,0.029,0.000,0.049,0,0,1140499
+rel_8,e7f23db,ase_top,signed off,0.029,0.000,0.044,0,0,1145284
+rel_9,2a3ac62,ase_part,signed off,0.939,0.000,0.046,0,0,214355
+rel_9,2a3ac62,ase_top,placement,0.041,0.000,-0.710,,,
+rel_9,2a3ac62,ase_top,clock tree,0.128,0.000,0.034,,,1100018
+rel_9,2a3ac62,ase_top,global route before repair,-1.111,-60.432,-0.540,0,,1100018
+rel_9,2a3ac62,ase_top,global route,-0.571,-6.824,-0.034,0,,1140305
+rel_9,2a3ac62,ase_top,extracted before ECO,-0.128,-0.285,-0.029,0,0,1140305
+rel_9,2a3ac62,ase_top,extracted after ECO round 1,-0.017,-0.023,0.041,0,0,1142687
+rel_9,2a3ac62,ase_top,final with budgets read before parasitics,0.073,0.000,-0.030,0,0,1143674
+rel_9,2a3ac62,ase_top,final with budgets read after extraction,0.073,0.000,0.054,0,0,1143674
+rel_9,2a3ac62,ase_top,sign-off (fails port skew),0.073,0.000,0.063,0,0,1151110

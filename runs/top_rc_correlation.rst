@@ -107,8 +107,15 @@ Attempts at the endpoint figure
                    merged estimate    mean +0.008, from -0.437 to +0.427,  22 of 500 beyond 0.25 ns
       partition    router's estimate  mean -0.021, from -0.573 to +0.104,  18 of 500 beyond 0.25 ns
                    merged estimate    mean +0.017, from -0.426 to +0.176,   4 of 500 beyond 0.25 ns
+      top, rel_8   merged estimate    mean +0.008, largest -0.570,           16 of 500 beyond 0.25 ns
+                   (commit 6d11515: port budgets read on each side's own parasitics)
 
-   Variants, all on ``rel_6``'s top: a boundary of 50 um left 122 beyond, 150 um 34 and 250 um 41; the clock nets
+   The first six lines compare against the top's final reports as they were written before commit 6d11515, which
+   read the port budgets before any parasitics; ``rel_8``'s layout is ``rel_6``'s, and its line is the measure of
+   the flow as it now stands. Two of its 16 misses differ from ``rel_6``'s (``u_reg_port.hold_rdata[3]`` and
+   ``sum[31]`` of ``g_group_i[0]`` in place of ``srf_data[33]`` and ``srf_data[34]``).
+
+   Variants, all on ``rel_6``'s top and against the final reports of that time: a boundary of 50 um left 122 beyond, 150 um 34 and 250 um 41; the clock nets
    merged as well, 15; the short nets' placement capacitance scaled by 1.06 or 1.12 (a least-squares fit of their
    extraction gives 1.056), 11 beyond in both, with the largest miss at -0.618 and -0.666 ns. The merge keeps the
    boundary of the per-layer figure, 100 um, and no scale. A capacitance a um that follows each layer's use was
@@ -119,12 +126,12 @@ Attempts at the endpoint figure
    read 113 fF against 98 extracted, where the table reads 170; but the endpoints moved the other way, to a mean of
    +0.089 ns with 48 beyond 0.25 ns (21 with the short nets scaled by 1.056 as well), because the long nets'
    excess had been offsetting the short nets' shortfall. It is not in the flow. The misses that remain are of
-   three kinds (top-level
-   flow chapter, "RC correlation"): two endpoints that the ECO moved by 0.48 and 0.91 ns, paths of many short nets
-   that the Steiner wire reads 10 to 15% light, and single long nets that extract at about half the table's
-   capacitance a um because they run with few neighbours. A layer table sees none of these.
+   three kinds, where traced (top-level flow chapter, "RC correlation"): an endpoint that the ECO moved by
+   0.91 ns, paths of many short nets that the Steiner wire reads 10 to 15% light, and single long nets that extract
+   at about half the table's capacitance a um because they run with few neighbours; three misses of ``rel_8`` were
+   not traced. A layer table sees none of these.
 
-The endpoint figure stays open at the top (``rel_6`` with the merged estimate: mean +0.002 ns, 16 of 500 beyond
+The endpoint figure stays open at the top (``rel_8`` with the merged estimate: mean +0.008 ns, 16 of 500 beyond
 0.25 ns, largest -0.570 ns at ``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, an endpoint that the
 ECO repaired) and at the partition (4 of 500 beyond, largest -0.426 ns at ``u_slice2/bank_address[4]``). The
 partition's count on the router's estimate was given as 499 of 500 in earlier records, read from the check's

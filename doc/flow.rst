@@ -414,17 +414,17 @@ detailed routing, so the router sees every cell.
 the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
 
 ``make part-antenna-strict`` (``scripts/antenna_strict.py``, in ``part-checks``) reads the final GDS with a stricter
-copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the
-diode is on the net at all, also when only a higher metal than the one being judged joins them; the copy counts no
-such diode, so a gate passes only through its own ratios or a diode that it is joined to where the ratio is
-taken. The script makes the copy from the installed deck on each run, by three textual changes, and stops if one
-of them finds no text, since a later deck would otherwise run unchanged. Every gate that the report names fails
-the check. ``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two
-gates, three malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8``
-it fails on two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's
-200. Build ``rel_9`` (branch ``antenna``, not merged) put a diode in front of each bank input before global routing
-(``flow/common/antenna.tcl`` on that branch, 560 diodes), and the check passed on its partition, which gave SIGNOFF
-PASS.
+copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the diode
+is on the net at all, also when only a higher metal than the one being judged joins them; the copy counts no such
+diode, so a gate passes only through its own ratios or a diode that it is joined to where the ratio is taken. The
+script makes the copy from the installed deck on each run, by three textual changes, and stops if one of them finds
+no text, since a later deck would otherwise run unchanged. Every gate that the report names fails the check.
+``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two gates, three
+malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8`` it fails on
+two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200. Build
+``rel_9`` (commit 2a3ac62, not merged; the change is in ``runs/clean_builds.rst``) put a diode in front of each bank
+input before global routing (``flow/common/antenna.tcl`` of that commit, 560 diodes), and the check passed on its
+partition, which gave SIGNOFF PASS.
 
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the

@@ -484,23 +484,24 @@ Both were started on 26 December from empty build folders with ``make -j 3 signo
 SIGNOFF_RUN_ARGS=--record``, side by side, each in a checkout of its own that did not move.
 
 - ``rel_8``: commit e7f23db, the flow of release 1.1 with the merged estimate's report stage at both levels. Its
-  partition is byte for byte that of ``rel_6`` (netlist and DEF), and so is its top (database, DEF and netlist;
-  the GDS and SPEF differ only in their dates). Both levels give SIGNOFF PASS (29 and 30 checks) with the figures
-  of ``rel_6``, and the IR split passes (0.155% and 0.144%); the hand-off gathered 23 files (run
+  partition is byte for byte that of ``rel_6`` (netlist and DEF), and so is its top (database, DEF and netlist; the
+  GDS and SPEF differ only in their dates). Both levels give SIGNOFF PASS (29 and 30 checks) with the figures of
+  ``rel_6``, and the IR split passes (0.155% and 0.144%); the hand-off gathered 23 files (run
   e7f23db_20261226T1406). ``part-rc`` and ``top-rc`` fail on the endpoint figure only: 496 and 484 of 500 within
-  0.25 ns on the merged estimate. After the sign-off, the checkout went to commit 6d11515, whose top finishing
-  stage reads the port budgets again after the extraction, and ``make top-finish`` redid that stage alone; the
-  database, DEF, netlist and SPEF it wrote again are identical to the signed-off ones (checked by digest, dates
-  aside), and only the reports changed (below).
-- ``rel_9``: commit 2a3ac62 (branch ``antenna``), which is ``rel_8``'s flow with a diode in front of each SRAM
-  input at both levels (``flow/common/antenna.tcl``). The partition got 560 diodes and gives SIGNOFF PASS (29
-  checks, setup +0.939 ns, hold +0.046 ns), and the strict antenna check passes on its GDS (no gate over 200).
-  Its views changed, so the top was placed again (placement +0.041 ns, tree +0.128 ns, global route -0.571 ns
-  after repair, extracted before the ECO -0.128 ns, final +0.073 ns), with 557 diodes at its SRAMs. The strict
-  antenna check passes on the top's GDS too, but the top's sign-off fails on one item, the port skew at slow:
-  0.630 ns against 0.5, with ``u_sample.smp_ready`` clocked at 4.58 ns against a mean of 3.95 ns and 135 of 588
-  port registers over (``rel_6``: 0.398 ns). Setup +0.073 ns, hold +0.063 ns and every other check pass. The
-  branch is not merged: the antenna fix waits for a top whose north-band tree meets the port skew as well.
+  0.25 ns on the merged estimate. After the sign-off, the checkout went to commit 6d11515, whose top finishing stage
+  reads the port budgets again after the extraction, and ``make top-finish`` redid that stage alone; the database,
+  DEF, netlist and SPEF it wrote again are identical to the signed-off ones (checked by digest, dates aside), and
+  only the reports changed (below).
+- ``rel_9``: commit 2a3ac62 (a side line, not merged; its change is given at the end of this section), which is
+  ``rel_8``'s flow with a diode in front of each SRAM input at both levels (``flow/common/antenna.tcl``). The
+  partition got 560 diodes and gives SIGNOFF PASS (29 checks, setup +0.939 ns, hold +0.046 ns), and the strict
+  antenna check passes on its GDS (no gate over 200). Its views changed, so the top was placed again (placement
+  +0.041 ns, tree +0.128 ns, global route -0.571 ns after repair, extracted before the ECO -0.128 ns, final +0.073
+  ns), with 557 diodes at its SRAMs. The strict antenna check passes on the top's GDS too, but the top's sign-off
+  fails on one item, the port skew at slow: 0.630 ns against 0.5, with ``u_sample.smp_ready`` clocked at 4.58 ns
+  against a mean of 3.95 ns and 135 of 588 port registers over (``rel_6``: 0.398 ns). Setup +0.073 ns, hold +0.063
+  ns and every other check pass. The commit is not merged: the antenna fix waits for a top whose north-band tree
+  meets the port skew as well.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +534,68 @@ parasitics, so the port budgets counted from a mean clock arrival without wires;
 (a session of its own on ``rel_9``'s final database), the flow's hold is +0.105 ns at slow and +0.054 ns at fast.
 On ``rel_6``'s database the same correction moves 27 of the 500 worst setup endpoints, by up to 0.254 ns. From
 commit 6d11515 ``finish.tcl`` reads the budgets again after the extraction.
+
+``rel_9``'s change, which is on no branch that the repository keeps, for a later run: the procedure below was
+``flow/common/antenna.tcl``, and both global-route scripts called it before ``global_route``. The partition's
+``global_route.tcl`` ran, after ``set_propagated_clock``, ``source`` of the file, ``ase_sram_input_diodes
+$part(antenna_diode) $part(halo_y)``, ``detailed_placement`` and ``global_connect``; the top's ran
+``ase_sram_input_diodes sg13g2_antennanp 10.0`` beside its partition diodes, ahead of their
+``detailed_placement``. The file was also added to both levels' global-route stamps.
+
+.. code-block:: tcl
+
+   # A diode beside each SRAM input, before global routing, at both levels.
+   #
+   # A stricter copy of the kit's antenna deck (a diode counts only where a metal at or below the layer joins it) read
+   # six SRAM input gates of build rel_6 over the ratio of 200 (200.6 to 207.4): nets that the router's own antenna
+   # check had passed without a diode, or whose diodes only a higher metal joined. A diode put in front of the pin,
+   # just outside the bank's keep-out, joins the net next to the gate, on the layer of the pin. Clock nets and nets
+   # that a tie cell drives are left out: the first are on the tree, the second are a few microns long.
+   #
+   # Each diode is created PLACED at the pin's x, beyond the keep-out on the side of the bank's pin edge; the caller
+   # legalizes them (detailed_placement) and connects their supplies (global_connect).
+   proc ase_sram_input_diodes {master keepout} {
+     set block [ord::get_db_block]
+     set diode_master [[ord::get_db] findMaster $master]
+     if {$diode_master eq "NULL"} {
+       ase_fail "no master $master"
+     }
+     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+     set count 0
+     foreach inst [$block getInsts] {
+       if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+         continue
+       }
+       set outline [$inst getBBox]
+       foreach iterm [$inst getITerms] {
+         if {![$iterm isInputSignal]} {
+           continue
+         }
+         set net [$iterm getNet]
+         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+           continue
+         }
+         set tied 0
+         foreach other [$net getITerms] {
+           if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+             set tied 1
+           }
+         }
+         if {$tied} {
+           continue
+         }
+         set pin [$iterm getBBox]
+         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+         if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+           set y [expr {[$outline yMin] - [ase_dbu $keepout] - $row_height}]
+         } else {
+           set y [expr {[$outline yMax] + [ase_dbu $keepout]}]
+         }
+         set diode [odb::dbInst_create $block $diode_master "sram_diode_[incr count]"]
+         $diode setLocation $x $y
+         $diode setPlacementStatus PLACED
+         [$diode findITerm A] connect $net
+       }
+     }
+     return $count
+   }

@@ -64,7 +64,7 @@ What the main line adds after it:
 - A strict antenna check at both levels (`scripts/antenna_strict.py`, commit 40cd222): a copy of the kit's deck in
   which a diode that only a higher metal joins counts for nothing. It fails on the release's layout (below).
 
-Build `rel_9` (branch `antenna`, commit 2a3ac62) put a diode in front of each SRAM input at both levels. The
+Build `rel_9` (commit 2a3ac62, a side line not merged; its change is given in `runs/clean_builds.rst`) put a diode in front of each SRAM input at both levels. The
 strict antenna check then passes at both levels and the partition gives SIGNOFF PASS, but the top, placed again
 because the partition's views changed, missed sign-off's port skew (0.630 ns at slow against 0.5; every other
 check passed, setup +0.073 ns), so the branch is not merged.
@@ -100,7 +100,7 @@ Found and not repaired in release 1.1: the strict antenna check (`make part-ante
 `top-antenna-strict`; first run by hand on `rel_6`) reads six SRAM input gates of the release's GDS over the
 antenna ratio of 200, at 200.6 to 207.4 (four in the top's image banks, two in the partition's banks), on nets that
 the flow's own antenna check passed (top-level flow chapter, "Routing and finishing"). Sign-off's antenna check
-passes. The fix of branch `antenna` clears it, and waits for a top that also meets the port skew (`rel_9` above).
+passes. The fix that `rel_9` tried clears it, and waits for a top that also meets the port skew (`rel_9` above).
 
 Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off, which carries no limit. The registers'
 clock arrival on the routed top of `rel_6` (and `rel_8`) spreads from 3.25 to 5.38 ns at the slow corner (3.35 to 5.12 ns

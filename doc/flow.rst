@@ -77,8 +77,11 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-scan-shift``
      - Runs ``scripts/scan_shift_part.py`` on the final netlist (see `Scan shift simulation`_).
    * - ``part-rc``
-     - Runs ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the global-route and final databases
-       (see `RC correlation`_).
+     - Runs the merged estimate's report stage on the global-routed database if its inputs changed
+       (``global_route_estimate.tcl``), then ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the
+       global-route and final databases (see `RC correlation`_).
+   * - ``part-antenna-strict``
+     - Runs ``scripts/antenna_strict.py`` on the final GDS (see `Routing`_).
    * - ``part-margins``
      - Runs ``scripts/stage_margins.py`` on the stages' endpoint lists (see `Band derivation`_).
    * - ``part-view-check``
@@ -86,7 +89,7 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-signoff``
      - Builds the GDS and the views, then runs ``signoff run signoff/ase_part.toml``.
    * - ``part-checks``
-     - ``part-scan-shift``, ``part-rc``, ``part-margins`` and ``part-view-check``.
+     - ``part-scan-shift``, ``part-rc``, ``part-margins``, ``part-view-check`` and ``part-antenna-strict``.
    * - ``part-clean``
      - Removes ``build/ase_part``.
 

@@ -44,8 +44,8 @@ threads, and writes its database only when it has succeeded.
      - ``signoff run signoff/ase_top.toml`` on the finished top, then ``top-ir-split``
      - the verdict in ``build/signoff/ase_top``, and the IR split of both levels
    * - ``make top-checks``
-     - ``top-check``, ``top-cells``, ``top-scan-shift``, ``top-flat-timing``, ``top-tm2-spacing``, ``top-rc``,
-       ``top-margins`` and ``top-view-check``
+     - ``top-check``, ``top-cells``, ``top-scan-shift``, ``top-flat-timing``, ``top-tm2-spacing``, ``top-rc``
+       (after the merged estimate's report stage), ``top-margins``, ``top-view-check`` and ``top-antenna-strict``
      - a pass or fail line from each script
 
 The partition views are taken from ``ASE_PART_LEF``, ``ASE_PART_SLOW_LIB`` and ``ASE_PART_FAST_LIB``, by default

@@ -9,9 +9,9 @@ normals. Four hardened partitions (`ase_part`, 16 channels and four capture bank
 
 ![Routed top ase_top: four partitions in two rows below the north band, with the image banks and the factor SRAM in the band and the spine between the partition columns](doc/images/ase_top.png)
 
-The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_6`, drawn by `scripts/layout_picture.py`: SRAMs
-in orange, partitions outlined in blue, placed cells in grey, pins in red. The partition is in
-`doc/images/ase_part.png`.
+The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_6` (the layout of `rel_8` too), drawn by
+`scripts/layout_picture.py`: SRAMs in orange, partitions outlined in blue, placed cells in grey, pins in red. The
+partition is in `doc/images/ase_part.png`.
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the plan with its floorplan and clocking),
 `interface.rst` (ports, registers, protocols, resets), `processing.rst` (the arithmetic, bit for bit),
@@ -64,13 +64,13 @@ What the main line adds after it:
 - A strict antenna check at both levels (`scripts/antenna_strict.py`, commit 40cd222): a copy of the kit's deck in
   which a diode that only a higher metal joins counts for nothing. It fails on the release's layout (below).
 
-Build `rel_9` (commit 2a3ac62, a side line not merged; its change is given in `runs/clean_builds.rst`) put a diode in front of each SRAM input at both levels. The
-strict antenna check then passes at both levels and the partition gives SIGNOFF PASS, but the top, placed again
-because the partition's views changed, missed sign-off's port skew (0.630 ns at slow against 0.5; every other
-check passed, setup +0.073 ns), so the branch is not merged.
+Build `rel_9` (commit 2a3ac62, a side line not merged; its change is given in `runs/clean_builds.rst`) put a diode
+in front of each SRAM input at both levels. The strict antenna check then passes at both levels and the partition
+gives SIGNOFF PASS, but the top, placed again because the partition's views changed, missed sign-off's port skew
+(0.630 ns at slow against 0.5; every other check passed, setup +0.073 ns), so the change is not merged.
 
-Build `rel_7` tried the top's bands derived the same way (+0.70, +0.45 and +0.15 ns). They were out of reach on
-the envelope's multiplier paths, and the top ended the ECO at -0.316 ns, so the top keeps its chosen bands.
+Build `rel_7` tried the top's bands derived as the partition's are (+0.70, +0.45 and +0.15 ns). They were out of
+reach on the envelope's multiplier paths, and the top ended the ECO at -0.316 ns, so the top keeps its chosen bands.
 
 RTL freeze is at commit b769405, and the release's RTL is that RTL with the spline's registered negation (commit
 65156b0). The partition's outline is 1,638.72 x 623.70 um and the top's die 3,497.76 x 2,332.26 um (8.158 mm2),

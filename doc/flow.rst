@@ -77,8 +77,11 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-scan-shift``
      - Runs ``scripts/scan_shift_part.py`` on the final netlist (see `Scan shift simulation`_).
    * - ``part-rc``
-     - Runs ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the global-route and final databases
-       (see `RC correlation`_).
+     - Runs the merged estimate's report stage on the global-routed database if its inputs changed
+       (``global_route_estimate.tcl``), then ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the
+       global-route and final databases (see `RC correlation`_).
+   * - ``part-antenna-strict``
+     - Runs ``scripts/antenna_strict.py`` on the final GDS (see `Routing`_).
    * - ``part-margins``
      - Runs ``scripts/stage_margins.py`` on the stages' endpoint lists (see `Band derivation`_).
    * - ``part-view-check``
@@ -86,7 +89,7 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-signoff``
      - Builds the GDS and the views, then runs ``signoff run signoff/ase_part.toml``.
    * - ``part-checks``
-     - ``part-scan-shift``, ``part-rc``, ``part-margins`` and ``part-view-check``.
+     - ``part-scan-shift``, ``part-rc``, ``part-margins``, ``part-view-check`` and ``part-antenna-strict``.
    * - ``part-clean``
      - Removes ``build/ase_part``.
 
@@ -414,14 +417,17 @@ detailed routing, so the router sees every cell.
 the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
 
 ``make part-antenna-strict`` (``scripts/antenna_strict.py``, in ``part-checks``) reads the final GDS with a stricter
-copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the
-diode is on the net at all, also when only a higher metal than the one being judged joins them; the copy counts no
-such diode, so a gate passes only through its own ratios or a diode that it is joined to where the ratio is
-taken. The script makes the copy from the installed deck on each run, by three textual changes, and stops if one
-of them finds no text, since a later deck would otherwise run unchanged. Every gate that the report names fails
-the check. ``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two
-gates, three malformed reports and a deck without the text to change. On build ``rel_6``'s GDS it fails on two
-bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200.
+copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the diode
+is on the net at all, also when only a higher metal than the one being judged joins them; the copy counts no such
+diode, so a gate passes only through its own ratios or a diode that it is joined to where the ratio is taken. The
+script makes the copy from the installed deck on each run, by three textual changes, and stops if one of them finds
+no text, since a later deck would otherwise run unchanged. Every gate that the report names fails the check.
+``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two gates, three
+malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8`` it fails on
+two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200. Build
+``rel_9`` (commit 2a3ac62, not merged; the change is in ``runs/clean_builds.rst``) put a diode in front of each bank
+input before global routing (``flow/common/antenna.tcl`` of that commit, 560 diodes), and the check passed on its
+partition, which gave SIGNOFF PASS.
 
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the
@@ -707,7 +713,8 @@ ends. The largest is ``u_slice2/bank_address[4]`` (2.401 ns at global route, 2.9
 through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) whose nets read 10 to 85% more
 capacitance than extracted (``u_slice2/_538_/Y`` 37 against 20 fF).
 
-With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases), 496 of the 500 are
+With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases, and again on
+``rel_8``), 496 of the 500 are
 within 0.25 ns, with a mean difference of +0.017 ns. The four misses are ``u_slice2/bank_address[4]`` (-0.426 ns),
 ``u_slice2/bank_address[2]`` (-0.340 ns), ``u_slice1/bank_read`` (-0.279 ns) and ``u_slice1/use_address``
 (-0.277 ns). What remains on ``bank_address[4]`` is a net of the other kind: ``u_slice2/_244_`` (the output of

@@ -289,7 +289,8 @@ foreach sram [$block getInsts] {
 # The tree builder balances a clock gate's branch only coarsely against the free registers, and left branches of
 # up to 1,300 registers 0.3 to 0.7 ns early, which the enable and data paths into them lose. Tree buffers go in
 # front of such a gate until its registers' mean arrival is within 0.1 ns of the median over all registers. The
-# gate's own clock pin moves with them, so its enable gains the same time.
+# gate's own clock pin moves with them, so its enable gains the same time. A gate in the north band is brought to
+# the mean instead, which its port registers must stay within 0.5 ns of; the median lay 0.2 to 0.4 ns later.
 proc gate_of {clock_pin} {
   set net [[sta::sta_to_db_pin $clock_pin] getNet]
   for {set level 0} {$level < 40} {incr level} {
@@ -323,8 +324,9 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   }
 }
 set register_arrivals [lsort -real $register_arrivals]
-set target [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-puts [format "cts: median register clock arrival %.3f ns" $target]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set band_target [expr {[dict get [lindex [clock_arrival::measure core_clk] 2] slow] * 1e9}]
+puts [format "cts: median register clock arrival %.3f ns, mean %.3f ns" $median $band_target]
 proc delay_gate {gate} {
   set buffer_name "gate_delay_[incr ::delay_count]"
   set buffer [odb::dbInst_create $::block $::delay_master $buffer_name]
@@ -343,6 +345,7 @@ proc delay_gate {gate} {
 # One buffer measures the step, and the rest of the shortfall is made up in one chain.
 dict for {gate_name pins} $branch_pins {
   set gate [$block findInst $gate_name]
+  set target [expr {$gate in $north_gates ? $band_target : $median}]
   set before [mean [lmap pin $pins {ase_clock_arrival $pin}]]
   set branch_mean $before
   if {$before < $target - 0.1} {

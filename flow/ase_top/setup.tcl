@@ -9,6 +9,12 @@ proc top_open {} {
     source $::env(ASE_TECH_DIR)/route_layers.tcl
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform's clock wire (2.49 ohm and 0.145 fF a um) put the tree stage's clock arrivals of build rel_9 up to
+  # 0.44 ns off its extraction, early on the register trunk along the spine and late on the compact gated trunk, so
+  # the north band was balanced 0.3 ns early and missed the port skew. Extraction gives about 0.44 ohm and 0.21 fF
+  # a um on Metal4 and Metal5 (layer_rc.tcl); with those values the port registers' offsets from the mean on the
+  # same database read within 0.16 ns of extraction, against 0.36 ns.
+  set_wire_rc -clock -resistance 4.39E-04 -capacitance 2.08E-04
   set_dont_use [get_lib_cells -quiet [ase_cell_list dont_use]]
   set_dont_use [get_lib_cells sg13g2_dlygate4sd*]
   ase_read_sdc $::env(ASE_SDC)

@@ -342,6 +342,16 @@ input delay, so that placement and repair see the shift paths beside the functio
 of at most eight sinks, and the partitions' views give their own insertion delay (1.39 to 1.81 ns at the slow
 corner), so their clock pins are reached that much ahead of the top's registers.
 
+Every stage before global routing times the clock on the placement estimate, and the platform's clock wire (2.49
+ohm and 0.145 fF a um) does not match the top's extraction, which gives about 0.44 ohm and 0.21 fF a um on Metal4
+and Metal5. On build ``rel_9``'s tree database, timed against its own routed extraction, the platform's wire put
+the register trunk (the delay chain down the spine) 0.23 ns early and the compact gated trunk 0.08 to 0.18 ns
+late, so the north band, balanced to the mean, came out 0.45 to 0.50 ns after it. The top therefore gives the
+placement estimate of clock nets the layer table's Metal4 and Metal5 values (0.439 ohm and 0.208 fF a um,
+``top_open`` in ``flow/ase_top/setup.tcl``). On the same database the port registers' offsets from the mean then
+read within 0.16 ns of extraction, against 0.36 ns, and the estimated port skew is 0.626 ns against 0.624 ns
+extracted (``runs/top_clock_tree.rst``, "Clock wire estimate"). The tree builder reads the same wire.
+
 The north band, between the upper bank row and the die's top edge, holds the sample registers, and most of them
 are on port paths, which sign-off holds within 0.5 ns of the mean clock arrival. Built as part of the register
 tree, their branches came from buffers south of the bank row. The router took those wires round the banks
@@ -357,7 +367,8 @@ rest.
 
 Two more scripted steps follow. Each SRAM's clock pin moves up its delay chain until it is 0.25 ns ahead of its
 read registers, and tree buffers go in front of every clock gate whose branch is more than 0.1 ns early against
-the median register.
+the median register. A gate in the north band is brought to the mean instead, since its registers are on port
+paths and the median lies 0.2 to 0.4 ns after the mean.
 
 The last step gives each partition's clock pin a driver of its own. The pin loads 0.242 pF in the partition's view,
 and the builder treats it as one more leaf sink: in build ``rel_4`` one ``sg13g2_buf_8`` drove ``u_part2/clk`` and

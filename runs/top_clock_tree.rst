@@ -65,3 +65,78 @@ product stage, 44 to 52 gates deep, captured on leaves clocked 0.4 ns early. Two
      - 0.028
 
 The clock-tree band was missed in every run. Not run here: extraction, which the band is meant to anticipate.
+
+Clock wire estimate
+-------------------
+
+Build ``rel_9`` (the release's flow with a diode in front of each SRAM input) missed sign-off's port skew at the
+top: 0.630 ns at slow against 0.5, ``u_sample.smp_ready`` clocked at 4.58 ns against a mean of 3.95 ns and 135 of
+588 port registers over. Before the ECO the north band's sample registers were 0.45 to 0.50 ns after the mean on
+the extraction, where the tree stage had placed them 0.12 ns after it. The tree database ``4_cts.odb`` and the
+routed database ``6_route.odb`` with its extraction were timed side by side, each register's clock arrival at the
+slow corner, with the clock wire of the platform (2.49 ohm and 0.145 fF a um), with the layer table's Metal4 and
+Metal5 values (0.439 ohm and 0.208 fF a um), and with the router's wire as the merged estimate at global route
+gives it.
+
+.. list-table:: Clock arrival at the slow corner (ns), build ``rel_9``
+   :header-rows: 1
+
+   * - Pin
+     - Tree stage, platform wire
+     - Tree stage, fitted wire
+     - Global route, router's wire
+     - Extracted (``6_route``)
+   * - ``clkbuf_0_clk/A`` (gated trunk)
+     - 0.503
+     - 0.429
+     - 0.407
+     - 0.420
+   * - ``u_post.u_spline.u_gate.u_cell/CLK``
+     - 2.998
+     - 2.858
+     - 2.829
+     - 2.817
+   * - ``clkbuf_regs_0_core_clk/A`` (register trunk, end of the spine's delay chain)
+     - 2.114
+     - 2.337
+     - 2.376
+     - 2.341
+   * - ``north_clock_root/A``
+     - 3.018
+     - 3.244
+     - 3.310
+     - 3.310
+   * - ``u_sample.lower_q[54]`` clock pin (north band)
+     - 4.285
+     - 4.444
+     - 4.545
+     - 4.637
+   * - ``u_sample.smp_ready`` clock pin
+     - 4.402
+     - 4.774
+     - 4.863
+     - 4.838
+   * - Mean over the top's registers
+     - 3.923
+     - 3.921
+     - 3.997
+     - 3.983
+
+With the platform's wire, the offsets of the 588 port registers from the mean read up to 0.355 ns early against
+extraction (95th percentile 0.296 ns), and the estimated port skew was 0.269 ns where the extraction gave 0.624
+ns. With the fitted wire the offsets are within 0.164 ns and the estimated port skew is 0.626 ns. The platform's
+resistance is about six times the extracted one and its capacitance about 30% low, so the long, lightly loaded
+wires of the spine's delay chain read fast and the heavily loaded compact trunk of the gated tree reads slow. The
+router's wire is closer still (within 0.04 ns on the traced paths, 0.09 ns in the band), but the tree stage runs
+before global routing and changes the tree one connection at a time.
+
+From commit 6a1d79c the top's placement estimate gives clock nets the fitted wire (``top_open``), and a clock gate
+in the north band is brought to the mean arrival instead of the median. Run ``top_tree_fitted_wire``, the tree stage
+of that commit alone on ``rel_9``'s placed top, put the band's root on an earlier tap (``delaynet_62_core_clk``,
+2.720 ns, and two tree buffers), and the port registers' offsets from the mean came to -0.162 to +0.263 ns on the
+new estimate.
+
+The ECO of ``rel_9`` made the port skew worse. Its two rounds sized up 23 and 30 leaf drivers of late port
+registers and moved 15 and 13 of them onto earlier nets, most of them the band's own trunk nets, and the added
+load made the rest of the band later (0.50 to 0.63 ns). When a whole branch is late, moving single registers does
+not help. This weakness is not repaired; the fix above keeps the band from arriving late in the first place.

@@ -411,7 +411,10 @@ Routing
 electrical limits, setup and hold on the global-route parasitics, incrementally, so that only changed nets are
 rerouted. Antenna diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with
 ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only: the kit's decap cells break its M1.b rule. The fill is in place before
-detailed routing, so the router sees every cell.
+detailed routing, so the router sees every cell. Before it routes, the stage puts a diode in front of each bank
+input, just outside the bank's keep-out on the side of its pins (``ase_sram_input_diodes`` in
+``flow/common/antenna.tcl``, 560 diodes), since the router's antenna check passed some of those inputs that a
+stricter reading fails (below).
 
 ``route.tcl`` runs the detailed router for up to 64 iterations and then ``check_antennas``. Where a net still breaks
 the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
@@ -424,10 +427,9 @@ script makes the copy from the installed deck on each run, by three textual chan
 no text, since a later deck would otherwise run unchanged. Every gate that the report names fails the check.
 ``tests/antenna_strict/run.py`` (in ``make checks-test``) gives it a clean report, a report with two gates, three
 malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8`` it fails on
-two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200. Build
-``rel_9`` (commit 2a3ac62, not merged; the change is in ``runs/clean_builds.rst``) put a diode in front of each bank
-input before global routing (``flow/common/antenna.tcl`` of that commit, 560 diodes), and the check passed on its
-partition, which gave SIGNOFF PASS.
+two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200. With a
+diode in front of each bank input (from commit 2a3ac62, release 1.2) the check passes on the partition of builds
+``rel_9`` and ``rel_10``.
 
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the

@@ -560,7 +560,8 @@ a layer by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc
 extraction of the routed top (resistance, capacitance and via resistance a layer): first of the top of 25 December
 2026, and from commit 203b44a of build ``rel_5``'s, see "RC correlation" below. Before routing, a diode goes beside
 each partition input and beside each top gate that a partition drives, since the partition's abstract carries no
-antenna areas. Sign-off's antenna check and the kit's deck pass a gate whose diode only a higher metal joins. ``make
+antenna areas, and one in front of each SRAM input, just outside the bank's keep-out (``ase_sram_input_diodes`` in
+``flow/common/antenna.tcl``; 664 and 557 diodes in build ``rel_10``). Sign-off's antenna check and the kit's deck pass a gate whose diode only a higher metal joins. ``make
 top-antenna-strict`` (``scripts/antenna_strict.py``, in ``top-checks``; see "Routing" in the implementation flow
 chapter) reads the top's GDS with a stricter copy of the kit's antenna deck, which counts no such diode; at the top
 it takes about 20 minutes. On build ``rel_6``'s GDS (run by hand with the same deck, before the target existed) six
@@ -570,7 +571,8 @@ same in the partition's own GDS). The four at the top are on two nets: ``net1701
 of image bank 1), which the flow's antenna check passed without a diode, and ``net16967`` (``A_DIN[9]`` of banks 0
 and 2), whose two diodes the strict deck does not count, since only a higher metal joins them. The bank's abstract
 gives each input its gate area (0.20085 um2 on Metal2), so the difference lies in how the two checkers count metal
-and diodes; it was not traced further. They are not repaired in release 1.1. Repair after global routing buffers
+and diodes; it was not traced further. Release 1.1 keeps them. Release 1.2 puts the diodes in front of the SRAM
+inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``. Repair after global routing buffers
 every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and
 routes the repaired netlist again in full, because the incremental router stopped on GRT-0228. Hold buffers are kept
 out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4``
@@ -729,6 +731,13 @@ capacitance that follows each gcell's use, fitted on ``rel_5``, brought single n
 ``rel_6``) and the endpoints further (48 beyond), and is not in the flow. The figure stays open
 (``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
 
+Release 1.2's top (build ``rel_10``, commit 6a1d79c) reads +0.020 ns on average, and 440 of its 500 worst endpoints
+are within 0.25 ns (``rel_9``: 471). Its worst 500 hold many more paths of about 30 stages into the image banks'
+data inputs, and every one of the 60 misses reads the estimate better than the extraction, by +0.25 to +0.43 ns: 41
+bank data inputs, 9 of the spline's partial sums and 10 envelope registers. On the largest (``A_DIN[9]`` of image
+bank 2) the data arrives 0.36 ns later extracted, spread over every stage, with nets short and long 5 to 20% above
+their estimated capacitance. The per-layer figure holds (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%).
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -747,31 +756,35 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - ``rel_5``: 95th percentile / worst shift (ns)
      - ``rel_6``: 95th percentile / worst shift (ns)
      - ``rel_8``, commit 6d11515: 95th percentile / worst shift (ns)
+     - ``rel_10`` (release 1.2): 95th percentile / worst shift (ns)
      - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
    * - Placement
      - -0.42
      - +0.664 / at least +1.119
      - +0.858 / at least +1.390
      - +0.733 / at least +1.222
+     - +0.827 / at least +1.476
      - +0.70
    * - Clock tree
      - +0.10
      - +0.440 / at least +0.992
      - +0.277 / at least +1.202
      - +0.278 / at least +1.034
+     - +0.518 / +0.756
      - +0.45
    * - Global route
      - 0
      - +0.013 / +0.118
      - +0.010 / +0.595
      - +0.030 / +0.341
+     - -0.016 / +0.075
      - +0.15
 
 The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
 least" where some of the final worst endpoints are missing from the stage's list). ``rel_8``'s layout is
 ``rel_6``'s; its column differs because from commit 6d11515 the final reports read the port budgets after the
-extraction. No endpoint that met the global-route band fails sign-off in ``rel_6`` or ``rel_8``, so the check
-passes.
+extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8`` or ``rel_10``, so the
+check passes. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
 
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic

@@ -326,6 +326,16 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass, 3 of 3 items
      - pass
      - SIGNOFF PASS, 30 checks
+   * - ``ase_part``
+     - ``rel_10`` (release 1.2)
+     - pass, 3 of 3 items
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``rel_10`` (release 1.2)
+     - pass, 3 of 3 items
+     - pass, 12 of 12 items
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -342,5 +352,14 @@ drivers) gave the views, scan lengths and floorplan figures above where it is na
 ``rel_5``'s, and its top gives SIGNOFF PASS (30 checks; ``runs/clean_builds.rst``), with 187.76 mW at the workload and
 0.155% and 0.144% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates). Build ``rel_8``
 (commit e7f23db) wrote the same layout as ``rel_6`` at both levels, gave SIGNOFF PASS with the same figures, and
-wrote the hand-off now in use (23 files, run e7f23db_20261226T1406). The figures of the table above are release
+wrote release 1.1's hand-off (23 files, run e7f23db_20261226T1406). The figures of the table above are release
 1.0's.
+
+Release 1.2 is build ``rel_10`` (commit 6a1d79c, one ``make signoff`` from an empty build folder), which wrote the
+hand-off now in use (23 files, run 6a1d79c_20261226T1831). Its partition has a diode in front of each bank input and
+its top one in front of each SRAM input, and the top's clock tree was built again on the fitted clock wire
+(``runs/clean_builds.rst``). It gives SIGNOFF PASS at both levels, with 187.16 mW at the workload and 0.149% and
+0.146% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates), and the same scan chain lengths
+(3,577, 3,578, 3,578, 3,578 and 81 registers). The view, pin and floorplan figures above that name ``rel_5`` or
+``rel_6`` were not measured again on it, apart from ``make part-view-check`` and ``make top-view-check``, which
+pass.

@@ -60,6 +60,18 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
      - ``rel_6`` with the top's bands derived from ``rel_5`` (placement +0.70, tree +0.45, global route +0.15 ns),
        run beside it. The bands were out of reach and the top ended the ECO at -0.316 ns; the build was stopped
        after its final database.
+   * - ``rel_8``
+     - e7f23db, then 6d11515 for the top's finishing stage
+     - Release 1.1's flow with the merged estimate's report stages. Byte for byte the layout of ``rel_6``, SIGNOFF
+       PASS at both levels (below).
+   * - ``rel_9``
+     - 2a3ac62
+     - A diode in front of each SRAM input at both levels. The strict antenna check passes at both levels and the
+       partition signs off; the top, placed again, misses sign-off's port skew (0.630 ns, below).
+   * - ``rel_10``
+     - 6a1d79c
+     - ``rel_9`` with the fitted clock wire in the top's placement estimate. SIGNOFF PASS at both levels, strict
+       antenna check passes at both levels: release 1.2 (below).
 
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
@@ -492,7 +504,7 @@ SIGNOFF_RUN_ARGS=--record``, side by side, each in a checkout of its own that di
   reads the port budgets again after the extraction, and ``make top-finish`` redid that stage alone; the database,
   DEF, netlist and SPEF it wrote again are identical to the signed-off ones (checked by digest, dates aside), and
   only the reports changed (below).
-- ``rel_9``: commit 2a3ac62 (a side line, not merged; its change is given at the end of this section), which is
+- ``rel_9``: commit 2a3ac62 (then a side line; the change is in the main line since release 1.2), which is
   ``rel_8``'s flow with a diode in front of each SRAM input at both levels (``flow/common/antenna.tcl``). The
   partition got 560 diodes and gives SIGNOFF PASS (29 checks, setup +0.939 ns, hold +0.046 ns), and the strict
   antenna check passes on its GDS (no gate over 200). Its views changed, so the top was placed again (placement
@@ -500,8 +512,8 @@ SIGNOFF_RUN_ARGS=--record``, side by side, each in a checkout of its own that di
   ns), with 557 diodes at its SRAMs. The strict antenna check passes on the top's GDS too, but the top's sign-off
   fails on one item, the port skew at slow: 0.630 ns against 0.5, with ``u_sample.smp_ready`` clocked at 4.58 ns
   against a mean of 3.95 ns and 135 of 588 port registers over (``rel_6``: 0.398 ns). Setup +0.073 ns, hold +0.063
-  ns and every other check pass. The commit is not merged: the antenna fix waits for a top whose north-band tree
-  meets the port skew as well.
+  ns and every other check pass. The change waited for a top whose north-band tree meets the port skew as well,
+  which build ``rel_10`` gave.
 
 .. list-table::
    :header-rows: 1
@@ -535,67 +547,67 @@ parasitics, so the port budgets counted from a mean clock arrival without wires;
 On ``rel_6``'s database the same correction moves 27 of the 500 worst setup endpoints, by up to 0.254 ns. From
 commit 6d11515 ``finish.tcl`` reads the budgets again after the extraction.
 
-``rel_9``'s change, which is on no branch that the repository keeps, for a later run: the procedure below was
-``flow/common/antenna.tcl``, and both global-route scripts called it before ``global_route``. The partition's
-``global_route.tcl`` ran, after ``set_propagated_clock``, ``source`` of the file, ``ase_sram_input_diodes
-$part(antenna_diode) $part(halo_y)``, ``detailed_placement`` and ``global_connect``; the top's ran
-``ase_sram_input_diodes sg13g2_antennanp 10.0`` beside its partition diodes, ahead of their
-``detailed_placement``. The file was also added to both levels' global-route stamps.
+``rel_9``'s change is ``flow/common/antenna.tcl`` (``ase_sram_input_diodes``), called from both global-route
+scripts before ``global_route``; it is in the main line since release 1.2.
 
-.. code-block:: tcl
+Build ``rel_10``
+----------------
 
-   # A diode beside each SRAM input, before global routing, at both levels.
-   #
-   # A stricter copy of the kit's antenna deck (a diode counts only where a metal at or below the layer joins it) read
-   # six SRAM input gates of build rel_6 over the ratio of 200 (200.6 to 207.4): nets that the router's own antenna
-   # check had passed without a diode, or whose diodes only a higher metal joined. A diode put in front of the pin,
-   # just outside the bank's keep-out, joins the net next to the gate, on the layer of the pin. Clock nets and nets
-   # that a tie cell drives are left out: the first are on the tree, the second are a few microns long.
-   #
-   # Each diode is created PLACED at the pin's x, beyond the keep-out on the side of the bank's pin edge; the caller
-   # legalizes them (detailed_placement) and connects their supplies (global_connect).
-   proc ase_sram_input_diodes {master keepout} {
-     set block [ord::get_db_block]
-     set diode_master [[ord::get_db] findMaster $master]
-     if {$diode_master eq "NULL"} {
-       ase_fail "no master $master"
-     }
-     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-     set count 0
-     foreach inst [$block getInsts] {
-       if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-         continue
-       }
-       set outline [$inst getBBox]
-       foreach iterm [$inst getITerms] {
-         if {![$iterm isInputSignal]} {
-           continue
-         }
-         set net [$iterm getNet]
-         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-           continue
-         }
-         set tied 0
-         foreach other [$net getITerms] {
-           if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-             set tied 1
-           }
-         }
-         if {$tied} {
-           continue
-         }
-         set pin [$iterm getBBox]
-         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-         if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
-           set y [expr {[$outline yMin] - [ase_dbu $keepout] - $row_height}]
-         } else {
-           set y [expr {[$outline yMax] + [ase_dbu $keepout]}]
-         }
-         set diode [odb::dbInst_create $block $diode_master "sram_diode_[incr count]"]
-         $diode setLocation $x $y
-         $diode setPlacementStatus PLACED
-         [$diode findITerm A] connect $net
-       }
-     }
-     return $count
-   }
+Started on 26 December at 17:01 from an empty build folder with ``make -j 3 signoff SIGNOFF_THREADS=8
+SIGNOFF_RUN_ARGS=--record``, in a checkout of commit 6a1d79c that did not move. The commit is ``rel_9``'s flow with
+the top's placement estimate of clock nets on the fitted wire, and the north band's clock gates brought to the mean
+arrival (``runs/top_clock_tree.rst``, "Clock wire estimate"). The partition's flow is ``rel_9``'s, and its netlist,
+database and views came out identical to ``rel_9``'s (checked by digest). The top's placement is ``rel_9``'s too, since
+nothing before the tree reads the clock wire; from the tree on, the top differs.
+
+Both levels give SIGNOFF PASS (29 and 30 checks). The top's port skew is 0.405 ns at slow (``u_sample.smp_ready`` at
+4.37 ns against a mean of 3.965 ns, none of 588 port registers over), against 0.630 ns in ``rel_9``. Before the ECO
+the extraction read it at 0.424 ns (a session of its own on the routed database), so the ECO's port-skew steps sized
+one leaf driver and moved no register. The strict antenna check passes on both GDS, flat timing passes in both
+modes, and so do scan shift, the IR split (0.149% VDD and 0.146% VSS together), TopMetal2 spacing, the floorplan and
+cell-list checks, the view checks and the stage-margin check at both levels. ``make`` ends in an error on
+``part-rc`` and ``top-rc``, the endpoint figure of the RC correlation: the partition 497 of 500 within 0.25 ns (mean
++0.001 ns, largest -0.362 ns at ``u_slice2/bank_address[4]``) and the top 440 of 500 (mean +0.020 ns, largest +0.430
+ns at image bank 2's ``A_DIN[9]``). The hand-off gathered 23 files (run 6a1d79c_20261226T1831; its manifest calls
+the checkout dirty because sign-off's ``--record`` had rewritten ``runs/signoff.csv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_9``
+     - ``rel_10``
+   * - Top after the tree, setup / hold (ns)
+     - +0.128 / +0.034
+     - +0.107 / +0.049
+   * - Top global route before repair, setup / hold at slow (ns)
+     - -1.111 / -0.540
+     - -1.142 / -0.177
+   * - Top global route after repair, setup (ns)
+     - -0.571
+     - -0.531
+   * - Top extracted before the ECO, setup (ns)
+     - -0.128
+     - -0.160
+   * - Port skew at slow, extracted before the ECO (ns)
+     - 0.624
+     - 0.424
+   * - Top sign-off, setup / hold (ns)
+     - +0.073 / +0.063
+     - +0.030 / +0.044
+   * - Top sign-off, port skew at slow / typical / fast (ns)
+     - 0.630 / 0.387 / 0.268
+     - 0.405 / 0.293 / 0.233
+   * - Top sign-off, clock-pin slew at typical (ps)
+     - 142.3
+     - 143.8
+   * - Top sign-off
+     - SIGNOFF FAIL (port skew)
+     - SIGNOFF PASS, 30 checks
+   * - Strict antenna check, partition / top
+     - passes / passes
+     - passes / passes
+
+The hold figure at global route before repair fell from -0.540 to -0.177 ns, since the tree was balanced on clock
+wires closer to the router's. The port skew before the ECO was read in a session of its own on each routed database
+with its extraction; the rest are the stage and sign-off reports.

@@ -127,3 +127,12 @@ rel_9,2a3ac62,ase_top,extracted after ECO round 1,-0.017,-0.023,0.041,0,0,114268
 rel_9,2a3ac62,ase_top,final with budgets read before parasitics,0.073,0.000,-0.030,0,0,1143674
 rel_9,2a3ac62,ase_top,final with budgets read after extraction,0.073,0.000,0.054,0,0,1143674
 rel_9,2a3ac62,ase_top,sign-off (fails port skew),0.073,0.000,0.063,0,0,1151110
+rel_10,6a1d79c,ase_part,signed off,0.939,0.000,0.046,0,0,214355
+rel_10,6a1d79c,ase_top,placement,0.041,0.000,-0.710,,,
+rel_10,6a1d79c,ase_top,clock tree,0.107,0.000,0.049,,,1099933
+rel_10,6a1d79c,ase_top,global route before repair,-1.142,-49.591,-0.177,0,,1099933
+rel_10,6a1d79c,ase_top,global route,-0.531,-16.007,-0.024,0,,1129157
+rel_10,6a1d79c,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
+rel_10,6a1d79c,ase_top,extracted after ECO round 1,0.067,0.000,0.031,0,0,1133084
+rel_10,6a1d79c,ase_top,final,0.029,0.000,0.054,0,0,1133376
+rel_10,6a1d79c,ase_top,signed off,0.030,0.000,0.044,0,0,1140975

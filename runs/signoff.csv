@@ -1,29 +1,29 @@
 name,figure,value
 ase_part,bench_imaging_cycles,24606
-ase_part,cell_area_um2,210831
+ase_part,cell_area_um2,214355
 ase_part,core_area_um2,1.00377e+06
 ase_part,die_area_um2,1.02207e+06
 ase_part,excepted_endpoints,0
 ase_part,exceptions,4
-ase_part,hold_slack_ns,0.036202
+ase_part,hold_slack_ns,0.046392
 ase_part,period_ns,8.333
-ase_part,power_mw,38.4582
-ase_part,setup_slack_ns,0.967806
+ase_part,power_mw,38.4858
+ase_part,setup_slack_ns,0.939287
 ase_part,synth_cells,6343
 ase_part,timed_endpoints,8246
-ase_part,wire_length_um,688888
+ase_part,wire_length_um,696739
 ase_top,bench_imaging_cycles,24606
-ase_top,cell_area_um2,1.14528e+06
+ase_top,cell_area_um2,1.14097e+06
 ase_top,core_area_um2,8.0318e+06
 ase_top,die_area_um2,8.15769e+06
-ase_top,excepted_endpoints,4460
+ase_top,excepted_endpoints,4432
 ase_top,exceptions,22
-ase_top,hold_slack_ns,0.043749
+ase_top,hold_slack_ns,0.043752
 ase_top,max_delays_ns,56.5
 ase_top,multicycles,3
 ase_top,period_ns,8.333
-ase_top,power_mw,187.762
-ase_top,setup_slack_ns,0.029464
+ase_top,power_mw,187.162
+ase_top,setup_slack_ns,0.02965
 ase_top,synth_cells,102512
-ase_top,timed_endpoints,34291
-ase_top,wire_length_um,4.62724e+06
+ase_top,timed_endpoints,34286
+ase_top,wire_length_um,4.59889e+06

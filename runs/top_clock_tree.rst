@@ -140,3 +140,10 @@ The ECO of ``rel_9`` made the port skew worse. Its two rounds sized up 23 and 30
 registers and moved 15 and 13 of them onto earlier nets, most of them the band's own trunk nets, and the added
 load made the rest of the band later (0.50 to 0.63 ns). When a whole branch is late, moving single registers does
 not help. This weakness is not repaired; the fix above keeps the band from arriving late in the first place.
+
+Build ``rel_10`` (commit 6a1d79c, from an empty build folder) ran that tree stage as in run
+``top_tree_fitted_wire``, since its placement is ``rel_9``'s byte for byte. On the extraction before the ECO the
+port skew was 0.424 ns at slow (``rel_9``: 0.624 ns), so the ECO sized one leaf driver and moved no register, and
+sign-off read 0.405 ns with no port register over (``runs/clean_builds.rst``). The tree stage had estimated the
+offsets at -0.162 to +0.263 ns, so the largest grew by 0.16 ns from the tree to the extraction, the error that the
+comparison above found.

@@ -28,6 +28,11 @@ Layer table
      - 1.6720 / 1.8041 / 2.0975 / 2.0690 E-04
      - build ``rel_6`` (``make top-rc``, 10,593 nets)
      - +6.3 / +2.9 / -1.2 / +4.7%
+   * - From commit 203b44a
+     - as above
+     - as above
+     - build ``rel_10`` (release 1.2, 10,590 nets)
+     - +6.8 / +1.8 / +1.2 / +3.4%
 
 Both are the non-negative least-squares fit that ``scripts/rc_correlation.py`` prints: each net's extracted wire
 capacitance (slow corner) against its routed length a layer. The global-route lengths a layer are within 3.1% of
@@ -140,3 +145,23 @@ gcell's use made single nets better and the endpoints worse, so the figure's lim
 capacitance alone. Not tried: the placement estimate's resistance (the platform's 2.07 ohm/um against the
 extraction's 0.44 ohm/um), the clock tree's own nets, whose leaf nets read up to 25% high on the router's
 estimate, and an estimate of the endpoints that the ECO will move.
+
+Release 1.2
+-----------
+
+Build ``rel_10`` (commit 6a1d79c) is the first top with the SRAM input diodes and the fitted clock wire to reach
+sign-off. ``make top-rc`` on it reads the merged estimate +0.020 ns against sign-off on average, with 440 of the 500
+worst endpoints within 0.25 ns (``rel_9``, the same flow without the clock wire: 471). All 60 misses are optimistic
+estimates, +0.25 to +0.43 ns, at the end of paths of about 30 stages:
+
+.. code-block:: text
+
+   41  u_image.u_bank0/1/2.u_macro/A_DIN[...]      largest +0.430 ns (A_DIN[9] of bank 2: 1.415 against 0.985 ns)
+    9  u_post.u_spline.partial[22..31]             largest +0.355 ns
+   10  u_post.u_envelope level_i, sum, products    largest +0.297 ns
+
+On ``A_DIN[9]`` of bank 2 the data arrives 0.359 ns later extracted (11.396 against 11.037 ns at the slow corner),
+a few picoseconds a stage, and the capture clock 0.043 ns earlier. The nets' capacitance is 5 to 20% above the
+estimate, on short nets and long ones alike (``place17014``, eight SRAM data pins, 0.135 against 0.160 pF). The two
+sides start at different boundary registers of the same cone (``u_boundary2`` and ``u_boundary1``). This was not
+traced further, and the scale on the short nets that was tried on ``rel_6`` was not tried here.

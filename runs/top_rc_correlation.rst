@@ -160,8 +160,12 @@ estimates, +0.25 to +0.43 ns, at the end of paths of about 30 stages:
     9  u_post.u_spline.partial[22..31]             largest +0.355 ns
    10  u_post.u_envelope level_i, sum, products    largest +0.297 ns
 
-On ``A_DIN[9]`` of bank 2 the data arrives 0.359 ns later extracted (11.396 against 11.037 ns at the slow corner),
-a few picoseconds a stage, and the capture clock 0.043 ns earlier. The nets' capacitance is 5 to 20% above the
+On ``A_DIN[9]`` of bank 2 the data arrives 0.359 ns later extracted (11.396 against 11.037 ns at the slow corner), a
+few picoseconds a stage, and the capture clock 0.043 ns earlier. The nets' capacitance is 5 to 20% above the
 estimate, on short nets and long ones alike (``place17014``, eight SRAM data pins, 0.135 against 0.160 pF). The two
 sides start at different boundary registers of the same cone (``u_boundary2`` and ``u_boundary1``). This was not
-traced further, and the scale on the short nets that was tried on ``rel_6`` was not tried here.
+traced further. The short nets' placement capacitance scaled by 1.056 and 1.12, timed in a session of its own that
+reads the port budgets on the router's estimate before the merged one is read (``make top-rc`` reads them again on
+the merged one), left 433 and 452 of the 500 within 0.25 ns, with port paths of the stream output now the largest
+misses (``srf_data[51]``, -0.455 and -0.462 ns). The session is not the check's own, and the scale was not taken
+further.

@@ -786,6 +786,14 @@ least" where some of the final worst endpoints are missing from the stage's list
 extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8`` or ``rel_10``, so the
 check passes. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
 
+Run ``top_gr_band_derived`` took ``rel_10``'s tree database through global route, routing, both ECO rounds and the
+finishing stage (the flow of commit 6a1d79c, in sessions of its own) with the global-route band at the +0.10 ns
+that ``rel_10``'s largest shift derives, the placement and tree bands as chosen. Global route ended at -0.509 ns
+(``rel_10``: -0.531 ns), the extraction before the ECO read -0.160 ns in ``rel_10`` and -0.076 ns here, and the final
+reports read setup +0.055 ns (+0.029 ns) and hold at fast +0.002 ns (+0.054 ns). Its own largest global-route
+shift was +0.140 ns, which would derive a band of +0.15 ns, so the derivation does not settle by repairing to the
+last run's band. It was not signed off, and the flow keeps the band of 0 ns.
+
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic
 levels. The global-route repair spent its passes on the endpoints between 0 and +0.15 ns (total negative slack

@@ -136,3 +136,7 @@ rel_10,6a1d79c,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
 rel_10,6a1d79c,ase_top,extracted after ECO round 1,0.067,0.000,0.031,0,0,1133084
 rel_10,6a1d79c,ase_top,final,0.029,0.000,0.054,0,0,1133376
 rel_10,6a1d79c,ase_top,signed off,0.030,0.000,0.044,0,0,1140975
+top_gr_band_derived,6a1d79c,ase_top,global route (band +0.10),-0.509,-15.652,0.055,0,,1129651
+top_gr_band_derived,6a1d79c,ase_top,extracted before ECO,-0.076,-0.211,0.005,0,0,1129651
+top_gr_band_derived,6a1d79c,ase_top,extracted after ECO round 1,0.048,0.000,0.055,0,0,1132044
+top_gr_band_derived,6a1d79c,ase_top,final,0.055,0.000,0.002,0,0,1132187

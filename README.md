@@ -72,7 +72,10 @@ Open (each in `signoff/pending` with its figure and cause):
   what remains comes from nets whose capacitance the estimate reads 5 to 20% light over many stages, from long nets
   whose capacitance a um follows their neighbours, which no layer table sees, and, in release 1.1, from the ECO.
   The attempts are in `runs/top_rc_correlation.rst`.
-- The top's stage bands: chosen, not derived (the derived ones failed in `rel_7`).
+- The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
+  `top_gr_band_derived`, which repaired `rel_10`'s tree database to its derived global-route band of +0.10 ns,
+  ended with hold at fast +0.002 ns in the flow and a largest shift of its own of +0.140 ns (top-level flow
+  chapter, "Stage margins").
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
 Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and

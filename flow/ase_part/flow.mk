@@ -72,7 +72,7 @@ $(PART_BUILD)/7_global_route.odb: $(PART_STAMPS)/global_route.sha
 # The global-routed partition timed on the merged wire estimate (flow/common/estimate.tcl), the stage's figure for
 # the RC correlation. It reads 7_global_route.odb and writes reports only, so no later stage waits for it.
 PART_ESTIMATE_ENDPOINTS := $(PART_REPORTS)/global_route_merged_endpoints.txt
-$(eval $(call ase_stamp,$(PART_STAMPS)/global_route_estimate.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/global_route_estimate.tcl $(PART_DIR)/layer_rc.tcl $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route_estimate.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/global_route_estimate.tcl $(PART_DIR)/layer_rc.tcl $(PART_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(ASE_ROOT)/scripts/wire_caps.py $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
 $(PART_ESTIMATE_ENDPOINTS): $(PART_STAMPS)/global_route_estimate.sha
 	@mkdir -p $(PART_REPORTS)
 	@rm -f $@
@@ -146,6 +146,16 @@ part-ci: part-place part-check part-early
 # project's own checks on the routed partition, then the sign-off command in full
 part-scan-shift: $(PART_BUILD)/9_final.odb
 	$(PYTHON) $(ASE_ROOT)/scripts/scan_shift_part.py --netlist $(PART_BUILD)/9_final.v --out $(PART_BUILD)/scan_shift
+
+# Fits flow/ase_part/wire_caps.txt (the merged estimate's short-net factor) to a finished build, as top-wire-caps
+# does. The partition has no layer lines: the model fitted on its build rel_6 moved build rel_10's endpoints from
+# 497 to 494 within 0.25 ns (runs/part_rc_correlation.rst).
+.PHONY: part-wire-caps
+part-wire-caps:
+	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/wire_caps.py fit --guides $(FIT_BUILD)/ase_part/7_global_route.odb \
+	  --nets $(FIT_BUILD)/ase_part/reports/rc_nets.txt --placement $(FIT_BUILD)/ase_part/estimates/placement_slow.spef \
+	  --extracted $(FIT_BUILD)/ase_part/9_final_slow.spef --lengths $(FIT_BUILD)/ase_part/estimates/guide_lengths.txt \
+	  --label "$(FIT_LABEL)" --target part-wire-caps --out $(PART_DIR)/wire_caps.txt
 
 part-rc: $(PART_BUILD)/9_final.odb $(PART_ESTIMATE_ENDPOINTS)
 	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/rc_layers.py --global-route $(PART_BUILD)/7_global_route.odb \

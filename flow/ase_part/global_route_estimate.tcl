@@ -10,7 +10,7 @@ ase_open
 set_propagated_clock [all_clocks]
 source $::env(ASE_TECH_DIR)/route_adjust.tcl
 source $::env(ASE_ROOT)/flow/ase_part/layer_rc.tcl
-ase_merged_estimate
+ase_merged_estimate $::env(ASE_ROOT)/flow/ase_part
 ase_report_stage global_route_merged
 ase_report_paths global_route_merged
 ase_write_endpoints global_route_merged

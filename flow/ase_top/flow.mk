@@ -93,7 +93,7 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 # The global-routed top timed on the merged wire estimate (flow/common/estimate.tcl), the stage's figure for the
 # RC correlation. It reads 5_global_route.odb and writes reports only, so no later stage waits for it.
 TOP_ESTIMATE_ENDPOINTS := $(TOP_REPORTS)/global_route_merged_endpoints.txt
-$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route_estimate.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/global_route_estimate.tcl $(TOP_DIR)/layer_rc.tcl $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route_estimate.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/global_route_estimate.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(ASE_ROOT)/scripts/wire_caps.py $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
 $(TOP_ESTIMATE_ENDPOINTS): $(TOP_STAMPS)/global_route_estimate.sha
 	@mkdir -p $(TOP_REPORTS)
 	@rm -f $@
@@ -193,6 +193,19 @@ top-rc: $(TOP_BUILD)/final/6_final.odb $(TOP_ESTIMATE_ENDPOINTS)
 	  --estimates $(TOP_REPORTS)/global_route_net_caps.txt --out $(TOP_REPORTS)/rc_nets.txt
 	$(PYTHON) scripts/rc_correlation.py --nets $(TOP_REPORTS)/rc_nets.txt --layer-rc $(TOP_DIR)/layer_rc.tcl \
 	  --reports $(TOP_REPORTS) --estimate-endpoints $(notdir $(TOP_ESTIMATE_ENDPOINTS))
+
+# Fits flow/ase_top/wire_caps.txt, the merged estimate's short-net factor and layer model, to a finished build
+# (FIT_BUILD, a build folder; FIT_LABEL names it in the file's header). The committed file was fitted on build
+# rel_6 (release 1.1) and is checked on later builds, never on the build that it was fitted on. No part of make
+# signoff.
+FIT_BUILD ?= $(ASE_ROOT)/build
+FIT_LABEL ?= $(FIT_BUILD)
+.PHONY: top-wire-caps
+top-wire-caps:
+	$(OPENROAD) -python -exit scripts/wire_caps.py fit --guides $(FIT_BUILD)/ase_top/5_global_route.odb \
+	  --nets $(FIT_BUILD)/ase_top/reports/rc_nets.txt --placement $(FIT_BUILD)/ase_top/estimates/placement_slow.spef \
+	  --extracted $(FIT_BUILD)/ase_top/final/6_final_slow.spef --lengths $(FIT_BUILD)/ase_top/estimates/guide_lengths.txt \
+	  --layers --label "$(FIT_LABEL)" --target top-wire-caps --out $(TOP_DIR)/wire_caps.txt
 
 # the top's wire capacitance and endpoint slack under each estimate, for the RC correlation record; it judges
 # nothing and is no part of make signoff

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source $::env(ASE_TECH_DIR)/route_adjust.tcl
 source $::env(ASE_ROOT)/flow/ase_top/layer_rc.tcl
 top_read_budgets -global_routing
-ase_merged_estimate
+ase_merged_estimate $::env(ASE_ROOT)/flow/ase_top
 # the port budgets again, on the merged parasitics
 top_read_budgets
 ase_report_stage global_route_merged

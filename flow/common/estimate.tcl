@@ -5,9 +5,37 @@
 # Clock nets keep the global-route estimate: merged as well, they moved the top's endpoint figure by under 0.01 ns
 # on builds rel_5 and rel_6. Both estimates are written as SPEF under ASE_ESTIMATES, merged a corner at a time, and
 # read back for both corners.
-proc ase_merged_estimate {{threshold 100.0}} {
+# The level's wire_caps.txt (scripts/wire_caps.py) scales the short nets' placement estimate to their extraction
+# and, where it has layer lines, each long net's estimate by a capacitance a um that follows the number of route
+# guides in the gcells that the net crosses; the guides of every signal and clock net go to guides.txt for it.
+proc ase_write_guides {path} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    ase_fail "the database has no gcell grid"
+  }
+  set columns [$grid getGridX]
+  if {[llength $columns] < 2} {
+    ase_fail "the gcell grid has fewer than two columns"
+  }
+  set file [open $path w]
+  puts $file "# dbu [$block getDbUnitsPerMicron] pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $file "$name [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  close $file
+}
+proc ase_merged_estimate {level_dir {threshold 100.0}} {
   set folder $::env(ASE_ESTIMATES)
   file mkdir $folder
+  file delete $folder/guides.txt
   foreach estimate {placement global_route merged} {
     foreach corner {slow fast} {
       file delete $folder/${estimate}_$corner.spef
@@ -28,6 +56,7 @@ proc ase_merged_estimate {{threshold 100.0}} {
     }
   }
   close $file
+  ase_write_guides $folder/guides.txt
   estimate_parasitics -placement -spef_file $folder/placement.spef
   estimate_parasitics -global_routing -spef_file $folder/global_route.spef
   foreach corner {slow fast} {
@@ -39,6 +68,7 @@ proc ase_merged_estimate {{threshold 100.0}} {
     if {[catch {exec python3 $::env(ASE_ROOT)/scripts/merge_parasitics.py \
                   --lengths $folder/guide_lengths.txt --threshold $threshold \
                   --placement $folder/placement_$corner.spef --global-route $folder/global_route_$corner.spef \
+                  --wire-caps $level_dir/wire_caps.txt --guides $folder/guides.txt --layer-rc $level_dir/layer_rc.tcl \
                   --out $folder/merged_$corner.spef} output]} {
       ase_fail "merge_parasitics.py, $corner corner: $output"
     }

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Cases of scripts/merge_parasitics.py: a merge that must take each net from the right estimate, and inputs that
-must stop it with status 1 and no output."""
+"""Cases of scripts/merge_parasitics.py: a merge that must take each net from the right estimate and scale it as the
+wire capacitance file says, and inputs that must stop it with status 1 and no output."""
 import subprocess
 import sys
 import tempfile
@@ -10,7 +10,8 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES_DIR = ROOT / 'tests' / 'cases' / 'merge_parasitics'
 SCRIPT = ROOT / 'scripts' / 'merge_parasitics.py'
 
-# lengths, placement SPEF, expected exit status, expected lines of its report, expected net totals in the output
+# lengths, placement SPEF, expected exit status, expected lines of its report, expected net totals in the output,
+# and optionally the wire capacitance file, guides and layer table (None: the option is left out)
 CASES = [
     ('lengths.txt', 'placement.spef', 0,
      ['merged estimate: 3 nets, 1 under 100 um of guides from the placement estimate, 1 from the global-route '
@@ -23,6 +24,26 @@ CASES = [
     ('lengths.txt', 'placement_units.spef', 1, ['FAIL the two SPEF headers differ'], None),
     ('lengths_unparsed.txt', 'placement.spef', 1, ["FAIL", "unparsed line 'long'"], None),
     ('absent.txt', 'placement.spef', 1, ['FAIL cannot read'], None),
+    # short nets times 1.5
+    ('lengths.txt', 'placement.spef', 0, ['wire capacitance: short nets times 1.5; long nets as estimated'],
+     {'short': '0.0015', 'long': '0.030', 'clock': '0.010'}, ('wire_caps_short.txt', None, None)),
+    # the long net's 57.6 um of Metal3 (nine gcells less one) crosses gcells of 2, 1, ... 1 guides (mean 10/9):
+    # 57.6 * (9e-5 + 9e-6 * 10/9) = 57.6e-4 pF against the table's 57.6 * 2e-4, so half its estimate
+    ('lengths.txt', 'placement.spef', 0,
+     ['wire capacitance: short nets times 1; 1 long nets scaled by the layer model, mean 0.500'],
+     {'short': '0.001', 'long': '0.015', 'clock': '0.010'}, ('wire_caps_layers.txt', 'guides.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "unparsed line 'layer Metal3 oops 9.0E-06'"], None,
+     ('wire_caps_unparsed.txt', 'guides.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "gives no short_net_factor"], None,
+     ('wire_caps_no_factor.txt', 'guides.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL the wire capacitance file has layer lines, and --guides or --layer-rc "
+                                          "is missing"], None, ('wire_caps_layers.txt', None, 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "has no header '# dbu D pitch P'"], None,
+     ('wire_caps_layers.txt', 'guides_no_header.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL 1 long nets have no guide"], None,
+     ('wire_caps_layers.txt', 'guides_no_long.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "layer_rc_none.tcl"], None,
+     ('wire_caps_layers.txt', 'guides.txt', 'layer_rc_none.tcl')),
 ]
 
 
@@ -61,12 +82,17 @@ def main():
     with tempfile.TemporaryDirectory() as name:
         folder = Path(name)
         variants(folder)
-        for lengths, placement, expected_status, expected_lines, expected_totals in CASES:
+        for case in CASES:
+            lengths, placement, expected_status, expected_lines, expected_totals = case[:5]
             out = folder / 'merged.spef'
             out.unlink(missing_ok=True)
             command = [sys.executable, str(SCRIPT), '--lengths', str(CASES_DIR / lengths),
                        '--placement', str(folder / placement if (folder / placement).exists() else CASES_DIR / placement), '--global-route', str(CASES_DIR / 'global_route.spef'),
                        '--out', str(out)]
+            if len(case) > 5:
+                for option, file in zip(('--wire-caps', '--guides', '--layer-rc'), case[5]):
+                    if file is not None:
+                        command += [option, str(CASES_DIR / file)]
             result = subprocess.run(command, capture_output=True, text=True)
             missing = [line for line in expected_lines if line not in result.stdout]
             good = result.returncode == expected_status and not missing
@@ -77,8 +103,9 @@ def main():
                 if got != expected_totals:
                     good = False
                     missing.append(f'net totals {got}, expected {expected_totals}')
-            print(f'{"ok  " if good else "FAIL"}  {lengths}, {placement}: exit {result.returncode}, expected '
-                  f'{expected_status}')
+            extra = ', '.join(file for file in case[5] if file) if len(case) > 5 else ''
+            print(f'{"ok  " if good else "FAIL"}  {lengths}, {placement}{", " + extra if extra else ""}: exit '
+                  f'{result.returncode}, expected {expected_status}')
             if not good:
                 failed += 1
                 print(result.stdout + result.stderr)

@@ -87,3 +87,35 @@ reads them pessimistic. The endpoint target stays missed by 0.046 ns and is list
 
 Not checked: the per-layer table against the top level, which has no Metal5 grid in its own region and may need
 its own fit.
+
+Fitted wire capacitance (commit 1ff4a2b)
+----------------------------------------
+
+From commit 1ff4a2b the merged estimate reads ``flow/ase_part/wire_caps.txt`` (``make part-wire-caps``, fitted on
+build ``rel_6``): each net under 100 um of guides takes its placement estimate times 1.0315, the least-squares ratio
+of those 7,312 nets' extracted wire capacitance to their estimate (18,428 fF estimated, 19,086 fF extracted;
+``rel_10``'s nets give 1.037). ``make part-rc`` of that commit on ``rel_10``'s databases (run ``rel_10_wire_caps``,
+the estimate's report stage run again) gives the same three misses as before, 497 of 500 within 0.25 ns, mean
+-0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``.
+
+The top's layer model (a capacitance a um that grows with the route guides in the gcells that a net crosses,
+``runs/top_rc_correlation.rst``) was fitted the same way on the partition's ``rel_6``. Judged on ``rel_10`` it
+brought single nets closer (10.1 to 8.9 fF rms a net) and the endpoints further: 494 of 500 without the short-net
+factor and 492 with it, the new misses being ``bank_read``, ``use_address`` and ``bank_enable`` of ``u_slice3``
+(-0.31 to -0.35 ns). It is not in the partition's file.
+
+The misses are long Metal5 nets of the slices' bank controls, which the table reads well above their extraction,
+and whose extraction no gcell figure predicts. On ``rel_10``, nets of about 740 um of Metal5 on the same rows of
+the logic band extract at 0.146 to 0.29 fF a um:
+
+.. code-block:: text
+
+   net        Metal5 (um)   mean guides a gcell on Metal5   extracted (fF)   table estimate (fF)
+   net3271    742            3.6                             108.6            180.5
+   net3275    734            5.7                             120.6            180.2
+   net3461    583            6.0                             171.5            132.5
+   net3323    756            5.7                             220.9            189.3
+
+``net3275`` and ``net3461`` cross gcells of the same use and differ by a factor of 1.8 a um: a wire's capacitance
+follows whether the next track on each side is taken, which the global router, with 7.2 um gcells, does not
+decide. The drivers of these nets are weak (the paths have 2.5 ns of slack), so 60 fF of error is 0.3 ns of delay.

@@ -29,8 +29,9 @@ clock-pin slew 143.8 ps and 187.16 mW at the workload. The project's own checks 
 correlation's endpoint figure at both levels, so the make target ends in an error (open, below). The hand-off of
 both levels (23 files, run 6a1d79c_20261226T1831) comes from `rel_10`; its manifest calls the checkout dirty
 because sign-off's `--record` had rewritten `runs/signoff.csv`, which this commit holds. The figures below come
-from `rel_10`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
-line after 6a1d79c changes documents and records only. Release 1.1 (the flow of commit 8f36e2a, builds `rel_6`
+from `rel_10`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. After 6a1d79c the main
+line changes the merged estimate's report stage, which times the global-routed database and changes no layout
+(commit 1ff4a2b, the fitted wire capacitance, below), and documents and records. Release 1.1 (the flow of commit 8f36e2a, builds `rel_6`
 and `rel_8`) is the one before it. Stage figures are in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`,
 and the builds in `runs/clean_builds.rst`.
 
@@ -65,20 +66,26 @@ modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check a
 views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation of the worst endpoints at both levels. On the merged estimate the top's 500 worst endpoints read
-  +0.020 ns against sign-off on average, with 60 beyond 0.25 ns, all of them estimated better than extracted (41
-  image-bank data inputs, largest +0.430 ns, and paths of the spline and the envelope, each about 30 stages deep);
-  the partition's read +0.001 ns with 3 beyond (largest -0.362 ns). Release 1.1 read 16 and 4 beyond. Where traced,
-  what remains comes from nets whose capacitance the estimate reads 5 to 20% light over many stages, from long nets
-  whose capacitance a um follows their neighbours, which no layer table sees, and, in release 1.1, from the ECO.
-  The attempts are in `runs/top_rc_correlation.rst`.
+- RC correlation of the worst endpoints at both levels. From commit 1ff4a2b the merged estimate corrects its wire
+  capacitance by a model fitted on build `rel_6` (`flow/*/wire_caps.txt`, `scripts/wire_caps.py`): short nets
+  scaled to their extraction at both levels, and at the top each long net's capacitance a um following the route
+  guides that share its gcells. On `rel_10`'s databases (run `rel_10_wire_caps`) the top's 500 worst endpoints read
+  -0.038 ns against sign-off on average, with 26 beyond 0.25 ns (release 1.2's estimate: 60), and 5 beyond against
+  the routed top before its ECO; the ECO makes most of the rest (a fanout buffer on a net to which antenna repair
+  had added seven diodes, +0.19 ns on ten of the spline's partial sums, and setup repair on envelope products),
+  while nine image-bank data inputs stay the estimate's own error (+0.26 to +0.31 ns). The partition's read
+  -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose capacitance follows the next track, which
+  global routing does not decide. The attempts are in `runs/top_rc_correlation.rst`.
 - The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
   `top_gr_band_derived`, which repaired `rel_10`'s tree database to its derived global-route band of +0.10 ns,
   ended with hold at fast +0.002 ns in the flow and a largest shift of its own of +0.140 ns (top-level flow
   chapter, "Stage margins").
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
-Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
+Known and not repaired: antenna repair in the top's routing stage can put several diodes on one net (seven on
+`net20095` of `rel_10`), and each counts as a load against the Liberty's fanout limit of 8, so the ECO's
+electrical repair buffers such nets after routing (8 fanout violations in `rel_10`), out of the global-route
+estimate's sight. When a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
 move single port registers, and the load they add to the branch's trunk makes the rest later (`rel_9`: 0.50 to
 0.63 ns). In `rel_10` they moved no register (`runs/top_clock_tree.rst`).
 
@@ -95,7 +102,7 @@ register-port logic.
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
 | Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.089% VDD, 0.079% VSS; top 0.059% and 0.067%; together 0.149% and 0.146% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 440 of 500 endpoints, mean +0.020 ns (endpoints open) |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 474 of 500 endpoints, mean -0.038 ns (run `rel_10_wire_caps`, commit 1ff4a2b on `rel_10`'s databases; release 1.2's estimate 440; endpoints open) |
 | Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
 | Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.405 ns at slow (typical 0.293 ns, fast 0.233 ns) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |

@@ -18,8 +18,9 @@ global-route estimate.
 
 With --wire-caps (the level's wire_caps.txt, read by scripts/wire_caps.py), each short net's placement estimate is
 multiplied by the file's short-net factor, and where the file has layer lines each long net's global-route
-estimate is multiplied by the ratio of the file's capacitance for the net's guides (--guides, written by
-ase_merged_estimate) to the layer table's (--layer-rc) for the same lengths. Any line that the script cannot place, a net that is in
+estimate is multiplied by the ratio of the file's capacitance for the net's guides and the use of the gcells that
+they cross (--guides and --gcells, written by ase_merged_estimate) to the layer table's (--layer-rc) for the same
+lengths. Any line that the script cannot place, a net that is in
 one SPEF and not the other, differing headers or an empty input stop it with status 1 and no output.
 """
 
@@ -156,6 +157,7 @@ def main():
                         "takes its placement estimate")
     parser.add_argument("--wire-caps", help="the level's wire_caps.txt")
     parser.add_argument("--guides", help="route guides of every net (needed when --wire-caps has layer lines)")
+    parser.add_argument("--gcells", help="capacity and usage of every gcell (needed when --wire-caps has layer lines)")
     parser.add_argument("--layer-rc", help="the level's layer_rc.tcl (needed when --wire-caps has layer lines)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -168,18 +170,20 @@ def main():
         if args.wire_caps:
             factor, model = wire_caps.read_wire_caps(args.wire_caps)
         if model:
-            if not args.guides or not args.layer_rc:
-                raise Unreadable("the wire capacitance file has layer lines, and --guides or --layer-rc is missing")
+            if not args.guides or not args.gcells or not args.layer_rc:
+                raise Unreadable("the wire capacitance file has layer lines, and --guides, --gcells or --layer-rc is "
+                                 "missing")
             table = read_layer_table(args.layer_rc)
             missing = [layer for layer in model if layer not in table]
             if missing:
                 raise Unreadable(f"the layer table sets no {missing[0]}")
-            guides, dbu, pitch = wire_caps.read_guides(args.guides)
+            guides, grid = wire_caps.read_guides(args.guides)
+            gcells = wire_caps.read_gcells(args.gcells)
             long_nets = [name for name in order if lengths.get(name, -1.0) >= args.threshold]
             unguided = [name for name in long_nets if name not in guides]
             if unguided:
                 raise Unreadable(f"{len(unguided)} long nets have no guide in {args.guides} (first {unguided[0]})")
-            found = wire_caps.features(guides, dbu, pitch, long_nets)
+            found = wire_caps.features(guides, grid, gcells, long_nets)
     except (Unreadable, wire_caps.Unreadable) as error:
         print(f"FAIL {error}")
         return 1

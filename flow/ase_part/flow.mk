@@ -152,7 +152,7 @@ part-scan-shift: $(PART_BUILD)/9_final.odb
 # 497 to 494 within 0.25 ns (runs/part_rc_correlation.rst).
 .PHONY: part-wire-caps
 part-wire-caps:
-	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/wire_caps.py fit --guides $(FIT_BUILD)/ase_part/7_global_route.odb \
+	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/wire_caps.py fit --database $(FIT_BUILD)/ase_part/7_global_route.odb \
 	  --nets $(FIT_BUILD)/ase_part/reports/rc_nets.txt --placement $(FIT_BUILD)/ase_part/estimates/placement_slow.spef \
 	  --extracted $(FIT_BUILD)/ase_part/9_final_slow.spef --lengths $(FIT_BUILD)/ase_part/estimates/guide_lengths.txt \
 	  --label "$(FIT_LABEL)" --target part-wire-caps --out $(PART_DIR)/wire_caps.txt

@@ -202,7 +202,7 @@ FIT_BUILD ?= $(ASE_ROOT)/build
 FIT_LABEL ?= $(FIT_BUILD)
 .PHONY: top-wire-caps
 top-wire-caps:
-	$(OPENROAD) -python -exit scripts/wire_caps.py fit --guides $(FIT_BUILD)/ase_top/5_global_route.odb \
+	$(OPENROAD) -python -exit scripts/wire_caps.py fit --database $(FIT_BUILD)/ase_top/5_global_route.odb \
 	  --nets $(FIT_BUILD)/ase_top/reports/rc_nets.txt --placement $(FIT_BUILD)/ase_top/estimates/placement_slow.spef \
 	  --extracted $(FIT_BUILD)/ase_top/final/6_final_slow.spef --lengths $(FIT_BUILD)/ase_top/estimates/guide_lengths.txt \
 	  --layers --label "$(FIT_LABEL)" --target top-wire-caps --out $(TOP_DIR)/wire_caps.txt

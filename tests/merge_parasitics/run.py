@@ -11,7 +11,7 @@ CASES_DIR = ROOT / 'tests' / 'cases' / 'merge_parasitics'
 SCRIPT = ROOT / 'scripts' / 'merge_parasitics.py'
 
 # lengths, placement SPEF, expected exit status, expected lines of its report, expected net totals in the output,
-# and optionally the wire capacitance file, guides and layer table (None: the option is left out)
+# and optionally the wire capacitance file, guides, gcells and layer table (None: the option is left out)
 CASES = [
     ('lengths.txt', 'placement.spef', 0,
      ['merged estimate: 3 nets, 1 under 100 um of guides from the placement estimate, 1 from the global-route '
@@ -26,24 +26,32 @@ CASES = [
     ('absent.txt', 'placement.spef', 1, ['FAIL cannot read'], None),
     # short nets times 1.5
     ('lengths.txt', 'placement.spef', 0, ['wire capacitance: short nets times 1.5; long nets as estimated'],
-     {'short': '0.0015', 'long': '0.030', 'clock': '0.010'}, ('wire_caps_short.txt', None, None)),
-    # the long net's 57.6 um of Metal3 (nine gcells less one) crosses gcells of 2, 1, ... 1 guides (mean 10/9):
-    # 57.6 * (9e-5 + 9e-6 * 10/9) = 57.6e-4 pF against the table's 57.6 * 2e-4, so half its estimate
+     {'short': '0.0015', 'long': '0.030', 'clock': '0.010'}, ('wire_caps_short.txt', None, None, None)),
+    # the long net's 57.6 um of Metal3 (nine gcells less one) crosses nine gcells at half use:
+    # 57.6 * (5e-5 + 1e-4 * 0.5) = 57.6e-4 pF against the table's 57.6 * 2e-4, so half its estimate
     ('lengths.txt', 'placement.spef', 0,
      ['wire capacitance: short nets times 1; 1 long nets scaled by the layer model, mean 0.500'],
-     {'short': '0.001', 'long': '0.015', 'clock': '0.010'}, ('wire_caps_layers.txt', 'guides.txt', 'layer_rc.tcl')),
-    ('lengths.txt', 'placement.spef', 1, ["FAIL", "unparsed line 'layer Metal3 oops 9.0E-06'"], None,
-     ('wire_caps_unparsed.txt', 'guides.txt', 'layer_rc.tcl')),
+     {'short': '0.001', 'long': '0.015', 'clock': '0.010'}, ('wire_caps_layers.txt', 'guides.txt', 'gcells.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "unparsed line 'layer Metal3 oops 1.0E-04'"], None,
+     ('wire_caps_unparsed.txt', 'guides.txt', 'gcells.txt', 'layer_rc.tcl')),
     ('lengths.txt', 'placement.spef', 1, ["FAIL", "gives no short_net_factor"], None,
-     ('wire_caps_no_factor.txt', 'guides.txt', 'layer_rc.tcl')),
-    ('lengths.txt', 'placement.spef', 1, ["FAIL the wire capacitance file has layer lines, and --guides or --layer-rc "
-                                          "is missing"], None, ('wire_caps_layers.txt', None, 'layer_rc.tcl')),
-    ('lengths.txt', 'placement.spef', 1, ["FAIL", "has no header '# dbu D pitch P'"], None,
-     ('wire_caps_layers.txt', 'guides_no_header.txt', 'layer_rc.tcl')),
+     ('wire_caps_no_factor.txt', 'guides.txt', 'gcells.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL the wire capacitance file has layer lines, and --guides, --gcells or "
+                                          "--layer-rc is missing"], None,
+     ('wire_caps_layers.txt', None, 'gcells.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL the wire capacitance file has layer lines, and --guides, --gcells or "
+                                          "--layer-rc is missing"], None,
+     ('wire_caps_layers.txt', 'guides.txt', None, 'layer_rc.tcl')),
+    # a gcell list with one gcell left out
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "gcells_short.txt lists 17 gcells, not 9 x 1 for each of 2 layers"],
+     None,
+     ('wire_caps_layers.txt', 'guides.txt', 'gcells_short.txt', 'layer_rc.tcl')),
+    ('lengths.txt', 'placement.spef', 1, ["FAIL", "unparsed header '# dbu 1000 pitch 7200'"], None,
+     ('wire_caps_layers.txt', 'guides_no_header.txt', 'gcells.txt', 'layer_rc.tcl')),
     ('lengths.txt', 'placement.spef', 1, ["FAIL 1 long nets have no guide"], None,
-     ('wire_caps_layers.txt', 'guides_no_long.txt', 'layer_rc.tcl')),
+     ('wire_caps_layers.txt', 'guides_no_long.txt', 'gcells.txt', 'layer_rc.tcl')),
     ('lengths.txt', 'placement.spef', 1, ["FAIL", "layer_rc_none.tcl"], None,
-     ('wire_caps_layers.txt', 'guides.txt', 'layer_rc_none.tcl')),
+     ('wire_caps_layers.txt', 'guides.txt', 'gcells.txt', 'layer_rc_none.tcl')),
 ]
 
 
@@ -90,7 +98,7 @@ def main():
                        '--placement', str(folder / placement if (folder / placement).exists() else CASES_DIR / placement), '--global-route', str(CASES_DIR / 'global_route.spef'),
                        '--out', str(out)]
             if len(case) > 5:
-                for option, file in zip(('--wire-caps', '--guides', '--layer-rc'), case[5]):
+                for option, file in zip(('--wire-caps', '--guides', '--gcells', '--layer-rc'), case[5]):
                     if file is not None:
                         command += [option, str(CASES_DIR / file)]
             result = subprocess.run(command, capture_output=True, text=True)

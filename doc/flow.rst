@@ -606,15 +606,18 @@ database, and global route itself still repairs on the router's estimate. ``test
 the merge on a small case and on five bad inputs (a section without its end, a cut file, a net missing from one
 estimate, other units, an unparsed length list), each of which must stop it.
 
-From commit 1ff4a2b the merge scales the estimates by the level's ``wire_caps.txt`` (``scripts/wire_caps.py``):
+From commits 1ff4a2b and b9bf3d4 the merge scales the estimates by the level's ``wire_caps.txt``
+(``scripts/wire_caps.py``):
 the short nets' placement estimate by the least-squares ratio of their extracted wire capacitance to it (1.0315 at
 the partition, fitted on build ``rel_6`` by ``make part-wire-caps``, since the placement estimate's wire is the
-platform's single 0.173 fF a um), and at the top also each long net by a layer model that follows the route guides
-in its gcells (top-level flow chapter, "RC correlation"). The partition's file has no layer model: fitted on its
-``rel_6`` it moved ``rel_10``'s endpoints from 497 to 494 within 0.25 ns (run record "Partition RC correlation").
-The test runs the merge also with a short-net factor, with a layer model on a net whose gcells it counts by hand,
-and on six more bad inputs (an unparsed or incomplete wire capacitance file, layer lines without guides, guides
-without their header, a long net without guides, a missing layer table).
+platform's single 0.173 fF a um), and at the top also each long net by a layer model that follows the global
+router's use of its gcells (top-level flow chapter, "RC correlation"). The partition's file has no layer model:
+fitted on its ``rel_6`` it moved ``rel_10``'s endpoints from 497 to 494 within 0.25 ns (run record "Partition RC
+correlation"). The test runs the merge also with a short-net factor, with a layer model on a net whose gcells'
+use it gives by hand, and on eight more bad inputs (an unparsed or incomplete wire capacitance file, layer lines
+without guides or without gcells, guides without their full header, a gcell list with a gcell left out, a long
+net without guides, a missing layer table). The gcell list case failed once, on the first version of the script,
+which let it through.
 
 The same script fits the layer table to the extraction. Each net's extracted capacitance is fitted to its routed
 length on each layer, and its summed resistance to its routed length on each layer and its vias on each cut layer,
@@ -735,8 +738,8 @@ of the table's capacitance a um, because coupling depends on the neighbours that
 sees (the fit's residual is 18.5% of the mean net). ``make part-rc`` fails on these four endpoints, and the item
 stays in ``signoff/pending``.
 
-Release 1.2's partition (``rel_10``) reads 497 of 500 within 0.25 ns, and so it does with the short-net factor of
-commit 1ff4a2b (run ``rel_10_wire_caps``: mean -0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``, then
+Release 1.2's partition (``rel_10``) reads 497 of 500 within 0.25 ns, and so it does with the short-net factor
+(commit b9bf3d4, run ``rel_10_wire_caps``: mean -0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``, then
 ``bank_address[3]`` -0.293 ns and the scan enable of ``u_slice1/u_gate_chain`` -0.259 ns). Long Metal5 nets of the
 bank controls on the same rows, crossing gcells of the same use, extract at 0.15 to 0.29 fF a um, as the next
 track on each side is taken or not, which global routing does not decide.

@@ -738,19 +738,22 @@ bank data inputs, 9 of the spline's partial sums and 10 envelope registers. On t
 bank 2) the data arrives 0.36 ns later extracted, spread over every stage, with nets short and long 5 to 20% above
 their estimated capacitance. The per-layer figure holds (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%).
 
-From commit 1ff4a2b the merged estimate corrects its wire capacitance by ``flow/ase_top/wire_caps.txt``, which
+From commit b9bf3d4 the merged estimate corrects its wire capacitance by ``flow/ase_top/wire_caps.txt``, which
 ``scripts/wire_caps.py fit`` (``make top-wire-caps``) fitted to build ``rel_6``'s extraction: the short nets'
 placement estimate times 1.0556, and each long net's router estimate times the ratio of a layer model to the layer
-table, in which a um of wire costs a base figure plus a figure for each route guide that shares its gcells on the
-layer (``BASE + PER_GUIDE * G``, Metal2 to Metal5, non-negative least squares). ``ase_merged_estimate`` writes every
-net's guides for it (``estimates/guides.txt``). The layer table itself, and with it the per-layer figure, is
-unchanged. On ``rel_10``'s databases (``make top-rc`` of commit 1ff4a2b, run ``rel_10_wire_caps``) 474 of the 500
-worst endpoints are within 0.25 ns of sign-off (mean -0.038 ns, largest -0.396 ns), and 495 of the routed top's
-extraction before the ECO; on ``rel_8``, 489 of 500 with the model fitted on ``rel_10`` instead. Of the 26 misses,
-the ECO made 10 (the spline's partial sums, +0.19 ns from a fanout buffer that the ECO put on a net to which
-antenna repair had added seven diodes) or most of 3 (envelope products that its setup repair moved by 0.26 to
-0.39 ns); 9 image-bank data inputs are the estimate's (+0.21 to +0.26 ns before the ECO, on nets in the channels
-beside the banks that the model reads 5 to 20% light). The record is ``runs/top_rc_correlation.rst``.
+table, in which a um of wire costs a base figure plus a figure times the global router's use of the gcells that the
+net crosses on the layer (usage over capacity, ``BASE + PER_USE * U``, Metal2 to Metal5, non-negative least
+squares). Coupling to the neighbouring wires is most of a wire's capacitance, and the use is the share of the
+tracks beside it that are taken. ``ase_merged_estimate`` writes every net's guides and every gcell's capacity and
+usage for it (``estimates/guides.txt``, ``estimates/gcells.txt``). The layer table itself, and with it the
+per-layer figure, is unchanged. On ``rel_10``'s databases (``make top-rc`` of commit b9bf3d4, run
+``rel_10_wire_caps``) 489 of the 500 worst endpoints are within 0.25 ns of sign-off (mean -0.023 ns, largest
+-0.335 ns), and all 500 of the routed top's extraction before the ECO; on ``rel_8``, 495 and 498. All 11 misses of
+``rel_10`` are the ECO's: 9 of the spline's partial sums carry +0.19 ns from a fanout buffer that the ECO put on a
+net to which the routing stage's antenna repair had added seven diodes (ten loads against the Liberty's limit of
+8, a diode's pin counting as a load), and 2 envelope products were moved by its setup repair (-0.33 and
+-0.39 ns). A model on the number of guides a gcell (commit 1ff4a2b) read 474 and 495. The record is
+``runs/top_rc_correlation.rst``.
 
 Stage margins
 ~~~~~~~~~~~~~

@@ -88,21 +88,22 @@ reads them pessimistic. The endpoint target stays missed by 0.046 ns and is list
 Not checked: the per-layer table against the top level, which has no Metal5 grid in its own region and may need
 its own fit.
 
-Fitted wire capacitance (commit 1ff4a2b)
-----------------------------------------
+Fitted wire capacitance (commits 1ff4a2b and b9bf3d4)
+-----------------------------------------------------
 
 From commit 1ff4a2b the merged estimate reads ``flow/ase_part/wire_caps.txt`` (``make part-wire-caps``, fitted on
 build ``rel_6``): each net under 100 um of guides takes its placement estimate times 1.0315, the least-squares ratio
 of those 7,312 nets' extracted wire capacitance to their estimate (18,428 fF estimated, 19,086 fF extracted;
-``rel_10``'s nets give 1.037). ``make part-rc`` of that commit on ``rel_10``'s databases (run ``rel_10_wire_caps``,
-the estimate's report stage run again) gives the same three misses as before, 497 of 500 within 0.25 ns, mean
--0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``.
+``rel_10``'s nets give 1.037). ``make part-rc`` of commit b9bf3d4 on ``rel_10``'s databases (run
+``rel_10_wire_caps``, the estimate's report stage run again) gives the same three misses as before, 497 of 500
+within 0.25 ns, mean -0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``.
 
-The top's layer model (a capacitance a um that grows with the route guides in the gcells that a net crosses,
-``runs/top_rc_correlation.rst``) was fitted the same way on the partition's ``rel_6``. Judged on ``rel_10`` it
-brought single nets closer (10.1 to 8.9 fF rms a net) and the endpoints further: 494 of 500 without the short-net
-factor and 492 with it, the new misses being ``bank_read``, ``use_address`` and ``bank_enable`` of ``u_slice3``
-(-0.31 to -0.35 ns). It is not in the partition's file.
+The top's layer models (a capacitance a um that grows with the route guides in the gcells that a net crosses, or
+with the router's use of those gcells; ``runs/top_rc_correlation.rst``) were fitted the same way on the
+partition's ``rel_6``. Judged on ``rel_10`` they brought single nets closer (10.1 to 8.9 and 8.8 fF rms a net) and
+the endpoints further: the guide count gave 494 of 500 without the short-net factor and 492 with it, the gcell use
+494 with it, the new misses being ``bank_read``, ``use_address`` and ``bank_enable`` of ``u_slice3`` (-0.29 to
+-0.35 ns). Neither is in the partition's file.
 
 The misses are long Metal5 nets of the slices' bank controls, which the table reads well above their extraction,
 and whose extraction no gcell figure predicts. On ``rel_10``, nets of about 740 um of Metal5 on the same rows of

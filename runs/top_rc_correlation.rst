@@ -172,7 +172,7 @@ further.
 Fitted wire capacitance (attempt 5)
 -----------------------------------
 
-Commit 1ff4a2b gives the merged estimate a wire capacitance model fitted to extraction, in
+From commit b9bf3d4 the merged estimate corrects its wire capacitance by a model fitted to extraction, in
 ``flow/ase_top/wire_caps.txt``, written by ``scripts/wire_caps.py fit`` (``make top-wire-caps``) from build ``rel_6``
 (release 1.1) and read by ``scripts/merge_parasitics.py``:
 
@@ -181,59 +181,65 @@ Commit 1ff4a2b gives the merged estimate a wire capacitance model fitted to extr
   ``rel_10`` gives 1.060, the partition's ``rel_6`` 1.032 and ``rel_10`` 1.037). The placement estimate's wire is
   the platform's single figure, 0.173 fF a um.
 - Each longer signal net takes its global-route estimate times the ratio of a layer model to the layer table for
-  its guide lengths. In the model a um of wire on layer L costs ``BASE_L + PER_GUIDE_L * G``, where G is the mean
-  number of route guides on L in the gcells that the net crosses there: wires that share a net's gcells are its
-  neighbours, and coupling to them is most of a wire's capacitance. The eight figures are the non-negative least
-  squares fit over ``rel_6``'s 10,594 nets over 100 um; the rms error a net is 12.65 fF, where the layer table
-  alone leaves 16.3 fF (``rel_10``'s nets: 11.8 against 15.8 fF).
+  its guide lengths. In the model a um of wire on layer L costs ``BASE_L + PER_USE_L * U``, where U is the mean use
+  of the gcells that the net crosses on L: the global router's usage over its capacity in each gcell (taken at
+  most 2; a gcell without capacity counts as full), which ``ase_merged_estimate`` writes with the guides
+  (``estimates/gcells.txt``, ``estimates/guides.txt``). Coupling to the wires beside a net is most of its
+  capacitance, and the use is the share of the tracks beside it that are taken; since the capacity is what the
+  router leaves after blockages, a gcell beside an SRAM that holds a few wires reads as full. The eight figures are
+  the non-negative least squares fit over ``rel_6``'s 10,594 nets over 100 um (rms error 12.7 fF a net, where the
+  layer table leaves 16.3 fF; ``rel_10``'s nets 11.9 against 15.8 fF).
 
   .. code-block:: text
 
-     layer    BASE (fF/um)   PER_GUIDE (fF/um)   table (fF/um)
-     Metal2   0.1176         0.0063              0.1672
-     Metal3   0.1105         0.0086              0.1804
-     Metal4   0.1383         0.0084              0.2098
-     Metal5   0.1132         0.0117              0.2069
+     layer    BASE (fF/um)   PER_USE (fF/um)   table (fF/um)
+     Metal2   0.0254         0.1895            0.1672
+     Metal3   0              0.2333            0.1804
+     Metal4   0.0869         0.1769            0.2098
+     Metal5   0.0941         0.2046            0.2069
 
-The model is fitted on one build and judged on others. Both endpoint lists below are timed as the flow's own stage
-does (``flow/ase_top/global_route_estimate.tcl``); "routed" is the routed top before its ECO (``6_route.odb`` with
-its extraction, port budgets read after it), which has the netlist of global route, and "sign-off" the final
-reports:
+Commit 1ff4a2b had the same form with U the mean number of route guides in the gcells crossed, which does not see
+how many tracks a gcell has. The models are fitted on one build and judged on others. Every endpoint list is timed
+as the flow's own stage does (``flow/ase_top/global_route_estimate.tcl``); "routed" is the routed top before its ECO
+(``6_route.odb`` with its extraction, port budgets read after it), which has the netlist of global route, and
+"sign-off" the final reports:
 
 .. code-block:: text
 
-   build    estimate                               against sign-off            against routed, before the ECO
-   rel_10   merged (until commit 1ff4a2b)          440 of 500, mean +0.020     449 of 500, mean +0.035
-   rel_10   model fitted on rel_6 (in the flow)    474 of 500, mean -0.038     495 of 500, mean -0.024
-   rel_10   model fitted on rel_10                 474 of 500, mean -0.047
-   rel_8    merged                                 484 of 500, mean +0.008     471 of 500, mean +0.004
-   rel_8    model fitted on rel_10                 489 of 500, mean -0.069     487 of 500, mean -0.073
-   rel_8    model fitted on rel_6 (same layout)    492 of 500, mean -0.058     494 of 500, mean -0.061
+   build    estimate                                  against sign-off            against routed, before the ECO
+   rel_10   merged (release 1.2)                      440 of 500, mean +0.020     449 of 500, mean +0.035
+   rel_10   guide-count model, fitted on rel_6        474 of 500, mean -0.038     495 of 500, mean -0.024
+   rel_10   gcell-use model, fitted on rel_6 (flow)   489 of 500, mean -0.023     500 of 500, mean -0.008
+   rel_8    merged                                    484 of 500, mean +0.008     471 of 500, mean +0.004
+   rel_8    guide-count model, fitted on rel_10       489 of 500, mean -0.069     487 of 500, mean -0.073
+   rel_8    guide-count model, fitted on rel_6        492 of 500, mean -0.058     494 of 500, mean -0.061
+   rel_8    gcell-use model, fitted on rel_6 (flow)   495 of 500, mean -0.037     498 of 500, mean -0.041
 
-``make top-rc`` of commit 1ff4a2b on ``rel_10``'s databases, with only the estimate's report stage run again (run
-``rel_10_wire_caps``), prints the first line of the model: 474 of 500 within 0.25 ns, largest -0.396 ns. The
-per-layer figure, which judges the layer table, is unchanged. Against the routed top before the ECO, 495 of the
-500 are within 0.25 ns; the ECO moves 3 of them by more than 0.25 ns on its own, and together with the estimate's
-error 26 miss against sign-off:
+``rel_8``'s layout is ``rel_6``'s, so only ``rel_10`` judges the flow's model on a layout that it was not fitted
+on. ``make top-rc`` of commit b9bf3d4 on ``rel_10``'s databases, with only the estimate's report stage run again
+(run ``rel_10_wire_caps``), prints 489 of 500 within 0.25 ns, mean -0.023 ns, largest -0.335 ns; the per-layer
+figure, which judges the layer table, is unchanged. Against the routed top before the ECO every one of the 500 is
+within 0.25 ns (largest +0.250 ns). All 11 misses against sign-off come from the ECO:
 
 .. code-block:: text
 
    endpoints                                     estimate less   estimate less     routed less
                                                  sign-off        routed            sign-off (ECO)
-   7  envelope products, g_group_q[0], [1],      -0.26..-0.40    -0.24..+0.02      -0.39..-0.03
-      g_group_i[2]
-   10 u_post.u_spline.partial[22..31]            +0.26..+0.30    +0.06..+0.11      +0.19
-   9  A_DIN of image banks 0, 1, 2               +0.26..+0.31    +0.21..+0.26      +0.04..+0.07
+   9  u_post.u_spline.partial[22, 24..31]        +0.25..+0.29    +0.06..+0.10      +0.19
+   2  envelope products [1][28], [1][30] of      -0.26, -0.34    +0.07, +0.05      -0.33, -0.39
+      g_group_q[1]
 
 The spline's 0.19 ns comes from the ECO's electrical repair. Antenna repair in the routing stage put seven
 diodes on ``net20095`` (``place20095``, ``sg13g2_buf_16``, 0.16 pF), which took the net from three loads to ten,
 over the Liberty's fanout limit of 8 (a diode's pin counts as a load); the ECO's ``repair_design`` then put
 ``fanout27886`` (``sg13g2_buf_4``, 0.25 ns) between the net and eight of its loads, one of them on every one of
-these paths. The ECO found 8 such fanout violations on ``rel_10``. The envelope products are the paths that the
-ECO's setup repair worked on (setup -0.160 ns before it). The image banks' data inputs are the estimate's own
-error: their paths cross 0.1 to 0.15 pF nets in the channels beside the banks, which the model reads 3 to 20%
-under their extraction (``net17014``, 216 um of Metal2 and 425 um of Metal3, 114 against 141 fF).
+these paths. On ``rel_10`` the routing stage's antenna repair put diodes on 114 nets, and took 8 over 8 loads
+(up to 10 diodes on one net); global routing's own antenna repair had left one (``net20584``, 6 diodes). The
+envelope products are paths that the ECO's setup repair worked on (setup -0.160 ns before it). On ``rel_8`` the
+five misses are two ECO moves (``product[1][31]`` of ``g_group_i[2]`` -0.91 ns, ``u_sample.smp_ready`` +0.53 ns),
+``memory_write_data[41]`` (ECO -0.29 ns) and two of the estimate's (``sum[31]`` of ``g_group_i[0]`` -0.35 ns,
+``u_reg_port.hold_rdata[3]`` -0.32 ns).
 
-At the partition the layer model does not hold: fitted on its ``rel_6`` and judged on ``rel_10``, it takes the
-partition's endpoints from 497 to 494 within 0.25 ns (``runs/part_rc_correlation.rst``), so its file has the
+At the partition neither layer model holds: fitted on its ``rel_6`` and judged on ``rel_10``, they take the
+partition's endpoints from 497 to 494 or fewer within 0.25 ns (``runs/part_rc_correlation.rst``), so its file has the
 short-net factor alone.

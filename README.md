@@ -31,7 +31,7 @@ both levels (23 files, run 6a1d79c_20261226T1831) comes from `rel_10`; its manif
 because sign-off's `--record` had rewritten `runs/signoff.csv`, which this commit holds. The figures below come
 from `rel_10`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. After 6a1d79c the main
 line changes the merged estimate's report stage, which times the global-routed database and changes no layout
-(commit 1ff4a2b, the fitted wire capacitance, below), and documents and records. Release 1.1 (the flow of commit 8f36e2a, builds `rel_6`
+(commits 1ff4a2b and b9bf3d4, the fitted wire capacitance, below), and documents and records. Release 1.1 (the flow of commit 8f36e2a, builds `rel_6`
 and `rel_8`) is the one before it. Stage figures are in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`,
 and the builds in `runs/clean_builds.rst`.
 
@@ -66,16 +66,16 @@ modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check a
 views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation of the worst endpoints at both levels. From commit 1ff4a2b the merged estimate corrects its wire
+- RC correlation of the worst endpoints at both levels. From commit b9bf3d4 the merged estimate corrects its wire
   capacitance by a model fitted on build `rel_6` (`flow/*/wire_caps.txt`, `scripts/wire_caps.py`): short nets
-  scaled to their extraction at both levels, and at the top each long net's capacitance a um following the route
-  guides that share its gcells. On `rel_10`'s databases (run `rel_10_wire_caps`) the top's 500 worst endpoints read
-  -0.038 ns against sign-off on average, with 26 beyond 0.25 ns (release 1.2's estimate: 60), and 5 beyond against
-  the routed top before its ECO; the ECO makes most of the rest (a fanout buffer on a net to which antenna repair
-  had added seven diodes, +0.19 ns on ten of the spline's partial sums, and setup repair on envelope products),
-  while nine image-bank data inputs stay the estimate's own error (+0.26 to +0.31 ns). The partition's read
-  -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose capacitance follows the next track, which
-  global routing does not decide. The attempts are in `runs/top_rc_correlation.rst`.
+  scaled to their extraction at both levels, and at the top each long net's capacitance a um following the global
+  router's use of the gcells that it crosses. On `rel_10`'s databases (run `rel_10_wire_caps`) the top's 500 worst
+  endpoints read -0.023 ns against sign-off on average, with 11 beyond 0.25 ns (release 1.2's estimate: 60), and
+  none beyond against the routed top before its ECO. The 11 are the ECO's: a fanout buffer on a net to which
+  antenna repair had added seven diodes (+0.19 ns on nine of the spline's partial sums), and setup repair on two
+  envelope products. The partition's read -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose
+  capacitance follows the next track, which global routing does not decide. The attempts are in
+  `runs/top_rc_correlation.rst`.
 - The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
   `top_gr_band_derived`, which repaired `rel_10`'s tree database to its derived global-route band of +0.10 ns,
   ended with hold at fast +0.002 ns in the flow and a largest shift of its own of +0.140 ns (top-level flow
@@ -102,7 +102,7 @@ register-port logic.
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
 | Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.089% VDD, 0.079% VSS; top 0.059% and 0.067%; together 0.149% and 0.146% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 474 of 500 endpoints, mean -0.038 ns (run `rel_10_wire_caps`, commit 1ff4a2b on `rel_10`'s databases; release 1.2's estimate 440; endpoints open) |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 489 of 500 endpoints, mean -0.023 ns, all 500 against the routed top before its ECO (run `rel_10_wire_caps`, commit b9bf3d4 on `rel_10`'s databases; release 1.2's estimate 440; endpoints open) |
 | Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
 | Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.405 ns at slow (typical 0.293 ns, fast 0.233 ns) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
@@ -123,6 +123,7 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 | `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. | partition 10 minutes to GDS; top about 100 minutes to GDS |
 | `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with a manifest in `build/handoff`. | a few minutes |
 | `make part-rc`, `make top-rc`, `make part-antenna-strict`, `make top-antenna-strict` | One own check on a finished level: RC correlation (with the merged estimate's report stage before it), or the strict antenna deck on the GDS. | a few minutes; the top's antenna check about 20 minutes |
+| `make top-wire-caps`, `make part-wire-caps` | Fit a level's `wire_caps.txt` (the merged estimate's short-net factor and, at the top, its layer model) to the finished build in `FIT_BUILD`; no part of `make signoff`. | under a minute |
 | `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation on the merged estimate, stage margins, view checks, strict antenna, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about three hours with `-j 3` (builds `rel_4` and `rel_5`: 2 h 36 min and 2 h 47 min; `rel_10`: 2 h 52 min) |
 
 `build/` holds every generated file. Make it a link to a folder under `/var/cache` to keep results between

@@ -20,8 +20,9 @@ level's wire_caps.txt corrects both where its fit says so:
 A guide's length is its long side less one gcell pitch (the router joins gcell centres), as in
 scripts/rc_layers.py. The guides of every net come from a file that ase_merged_estimate writes ('# dbu D pitch P
 x0 X y0 Y', then 'NET LAYER XMIN YMIN XMAX YMAX' in database units), and the gcells' capacity and usage from
-another ('LAYER COLUMN ROW CAPACITY USAGE'). Lines starting with '#' are comments; any other line that does not read as above stops
-every user of the file.
+another ('# columns C rows R', then 'LAYER COLUMN ROW CAPACITY USAGE' for every gcell of each layer). In
+wire_caps.txt, lines starting with '#' are comments. A line of any of the three files that does not read as above
+stops every user of the file.
 
 Run as a script, it fits the model to one routed build (its guides at global route, its placement estimate, and
 its extraction) and writes the file:
@@ -49,7 +50,7 @@ class Unreadable(Exception):
 
 
 def read_wire_caps(path):
-    """The short-net factor and the layer lines {layer: (base, per_guide)} in pF/um."""
+    """The short-net factor and the layer lines {layer: (base, per_use)} in pF/um."""
     factor = None
     layers = {}
     try:
@@ -65,10 +66,10 @@ def read_wire_caps(path):
                             raise Unreadable(f"{path}:{number}: short-net factor {factor} out of range")
                         continue
                     if fields[0] == "layer" and len(fields) == 4 and fields[1] not in layers:
-                        base, per_guide = float(fields[2]), float(fields[3])
-                        if base < 0 or per_guide < 0 or base + per_guide <= 0:
+                        base, per_use = float(fields[2]), float(fields[3])
+                        if base < 0 or per_use < 0 or base + per_use <= 0:
                             raise Unreadable(f"{path}:{number}: negative or zero capacitance on {fields[1]}")
-                        layers[fields[1]] = (base, per_guide)
+                        layers[fields[1]] = (base, per_use)
                         continue
                 except ValueError:
                     pass
@@ -237,8 +238,8 @@ def features(guides, grid, gcells, names):
 
 def model_capacitance(net_features, layers):
     """The model's wire capacitance of one net in pF; layers outside the model count nothing."""
-    return sum(length * (layers[layer][0] + layers[layer][1] * count)
-               for layer, (length, count) in net_features.items() if layer in layers)
+    return sum(length * (layers[layer][0] + layers[layer][1] * gcell_use)
+               for layer, (length, gcell_use) in net_features.items() if layer in layers)
 
 
 def table_capacitance(net_features, table):

@@ -413,7 +413,49 @@ set hold_masters [top_hold_masters]
 # (0.5952 ns). With 10% a net repaired to the limit came back longer from rerouting and antenna diodes: in build
 # rel_4 a sg13g2_buf_4 reached four data pins of three banks through 0.27 pF of wire at 0.66 ns, and sign-off
 # failed electrical on them. (The SDC cannot hold single pins to a slew limit; set_max_transition takes ports.)
+# Sign-off counts no antenna diode against the Liberty's fanout limit of 8 ('signoff help timing', electrical),
+# where OpenSTA counts every input pin. The routing stage's antenna repair takes some nets over 8 loads with its
+# diodes alone (build rel_10: eight nets, up to ten diodes on one), and electrical repair then put a buffer in
+# front of most of their loads: on net20095 it added 0.19 ns to nine paths of the spline that the global-route
+# estimate cannot see. Such a net is held out of electrical repair, provided its pins meet the slew limit with the
+# repair's margin of 20%; setup and hold repair still see it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  set slew_met 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[$iterm getInst] ne "NULL" && [[$iterm getInst] getMaster] eq $diode_master} {
+      incr diodes
+    }
+  }
+  if {$loads <= 8 || $loads - $diodes > 8} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [get_property $pin slew_max] > 0.8 * 0.75} {
+      set slew_met 0
+    }
+  }
+  if {$slew_met} {
+    $net setDoNotTouch 1
+    lappend diode_nets $net
+    puts "eco: [$net getName] has $loads loads, $diodes of them antenna diodes; held out of electrical repair"
+  }
+}
 repair_design -slew_margin 20 -cap_margin 10
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 top_restore_hold_cells $hold_masters
 
 # Nets that repair creates have no parasitics in this session, so a buffer that repair put in front of SRAM

@@ -609,7 +609,11 @@ image bank 0 and its product registers south of it, and the multiplier's last ne
 are never moved this way, nor given the later clock below, since the port budgets count from the mean arrival.
 It then repairs slew (20% margin, as at global route, so that SRAM inputs reach 80% of their slow view's limit of
 0.5952 ns), capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
-margin, hold cells only). Nets that repair creates carry no parasitics in the ECO's session, so a buffer that it
+margin, hold cells only). A net that the routing stage's antenna diodes alone take over the Liberty's fanout limit
+of 8 is held out of the electrical repair where its pins meet the slew limit with the margin, since sign-off counts
+no antenna diode against that limit: on ``rel_10`` the repair had put a buffer on each of eight such nets, one of
+which added 0.19 ns to nine paths of the spline (commit 0176e66, run ``top_eco_diode_fanout`` in
+``runs/top_closure.rst``). Nets that repair creates carry no parasitics in the ECO's session, so a buffer that it
 puts in front of SRAM inputs over a new net whose pins span more than 300 um becomes ``sg13g2_buf_8``, and
 ``sg13g2_buf_16`` beyond 600 um: in build ``rel_4``'s second round, fanout repair had put a ``sg13g2_buf_4`` before
 eight loads over 800 um, and its net extracted at 0.27 pF and 0.66 ns on four SRAM data pins. The ECO then puts a

@@ -143,3 +143,5 @@ top_gr_band_derived,6a1d79c,ase_top,final,0.055,0.000,0.002,0,0,1132187
 rel_10_wire_caps_guides,1ff4a2b,ase_top,global route on the merged estimate with the guide-count wire capacitance,-0.187,-0.386,-0.031,,,1129157
 rel_10_wire_caps,b9bf3d4,ase_top,global route on the merged estimate with the gcell-use wire capacitance,-0.133,-0.221,-0.028,,,1129157
 rel_10_wire_caps,b9bf3d4,ase_part,global route on the merged estimate with the short-net factor,0.978,0.000,0.055,,,211225
+top_eco_diode_fanout,0176e66,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
+top_eco_diode_fanout,0176e66,ase_top,final,0.057,0.000,0.056,0,0,1133242

@@ -157,3 +157,37 @@ two survivors, a carry bit of the centre tap's carry-save rows stuck at 0 and bi
 step counter inverted, which the bench does not reach and which want better tests. The IR split with the
 partition's run passes (0.152% on VDD, 0.156% on VSS together).
 
+
+ECO and antenna diodes (run ``top_eco_diode_fanout``)
+-----------------------------------------------------
+
+On build ``rel_10`` the ECO's electrical repair found 8 fanout violations (round 1) and put a buffer on each net.
+All eight were nets that the routing stage's antenna repair had taken over the Liberty's limit of 8 loads with its
+diodes alone: ``net17371`` has 3 loads and 10 diodes, ``net20095`` 3 and 7, ``net20584`` 4 and 6. Sign-off counts no
+antenna diode against the limit ('signoff help timing', electrical), and ``rel_10``'s final database passed it with
+two such nets that repair had left (``net23585``, 8 loads and 2 of the partitions' diodes; the port net
+``test_mode``, 7 and 4). The buffer on ``net20095`` (``fanout27886``, ``sg13g2_buf_4``, 0.25 ns) went between the net
+and eight of its loads, among them an input on nine paths of the spline's partial sums, which came out 0.19 ns
+later than the routed top before the ECO had them; the global-route estimate cannot see such a buffer, and those
+nine were most of the top's misses of the RC correlation (``runs/top_rc_correlation.rst``).
+
+From commit 0176e66 the ECO holds each net whose loads exceed 8 only through antenna diodes out of electrical
+repair (``dbNet`` do-not-touch for the length of ``repair_design``), where every pin on it meets the slew limit with
+the repair's margin (0.6 ns); setup and hold repair still see it. Run ``top_eco_diode_fanout`` took ``rel_10``'s
+routed top (``6_route.odb`` and its extraction) through both ECO rounds and the finishing stage with this
+``eco.tcl``, at the flow's thread counts:
+
+.. code-block:: text
+
+                                   rel_10         top_eco_diode_fanout
+   round 1, fanout violations      8 repaired     9 nets held, 0 repaired
+   round 1, buffers inserted       40 in 54 nets  30 in 46 nets
+   round 2, fanout violations      1 repaired     8 nets held, 2 repaired (slew over the margin)
+   final setup (flow, slow)        +0.029 ns      +0.057 ns
+   final hold, slow / fast         +0.178/+0.054  +0.176/+0.056 ns
+   cell area                       1,133,376      1,133,242 um2
+   RC correlation, 500 endpoints   489 of 500     497 of 500 within 0.25 ns
+
+The RC figure compares each run's final reports with ``rel_10``'s global-route estimate of commit b9bf3d4 (run
+``rel_10_wire_caps``). Its three misses are envelope products that the ECO moved beside their logic or sized
+(-0.25 to -0.31 ns). The run was not signed off; build ``rel_12`` carries the change.

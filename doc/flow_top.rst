@@ -759,6 +759,13 @@ net to which the routing stage's antenna repair had added seven diodes (ten load
 -0.39 ns). A model on the number of guides a gcell (commit 1ff4a2b) read 474 and 495. The record is
 ``runs/top_rc_correlation.rst``.
 
+From commit 0176e66 the ECO no longer buffers nets that antenna diodes alone take over the fanout limit (see
+"Routing and finishing"). Release 1.3's top (build ``rel_12``, one ``make signoff`` from an empty build folder;
+its layout is ``rel_10``'s up to routing) reads 497 of its 500 worst endpoints within 0.25 ns of sign-off (mean
+-0.020 ns). The three misses are envelope products: two that the ECO's setup repair moved beside their logic and sized
+(-0.310 and -0.255 ns, within 0.05 ns of the routed top's extraction before the ECO), and one that the estimate
+reads 0.202 ns pessimistic before the ECO (-0.251 ns, +0.617 ns of final slack).
+
 Stage margins
 ~~~~~~~~~~~~~
 
@@ -778,6 +785,7 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - ``rel_6``: 95th percentile / worst shift (ns)
      - ``rel_8``, commit 6d11515: 95th percentile / worst shift (ns)
      - ``rel_10`` (release 1.2): 95th percentile / worst shift (ns)
+     - ``rel_12`` (release 1.3): 95th percentile / worst shift (ns)
      - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
    * - Placement
      - -0.42
@@ -785,6 +793,7 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - +0.858 / at least +1.390
      - +0.733 / at least +1.222
      - +0.827 / at least +1.476
+     - +0.838 / at least +1.481
      - +0.70
    * - Clock tree
      - +0.10
@@ -792,6 +801,7 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - +0.277 / at least +1.202
      - +0.278 / at least +1.034
      - +0.518 / +0.756
+     - +0.515 / +0.761
      - +0.45
    * - Global route
      - 0
@@ -799,13 +809,14 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - +0.010 / +0.595
      - +0.030 / +0.341
      - -0.016 / +0.075
+     - -0.013 / +0.098
      - +0.15
 
 The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
 least" where some of the final worst endpoints are missing from the stage's list). ``rel_8``'s layout is
 ``rel_6``'s; its column differs because from commit 6d11515 the final reports read the port budgets after the
-extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8`` or ``rel_10``, so the
-check passes. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
+extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8``, ``rel_10`` or ``rel_12``,
+so the check passes. ``rel_12``'s layout is ``rel_10``'s up to routing; only its ECO differs. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
 
 Run ``top_gr_band_derived`` took ``rel_10``'s tree database through global route, routing, both ECO rounds and the
 finishing stage (the flow of commit 6a1d79c, in sessions of its own) with the global-route band at the +0.10 ns

@@ -336,6 +336,16 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass, 3 of 3 items
      - pass, 12 of 12 items
      - SIGNOFF PASS, 30 checks
+   * - ``ase_part``
+     - ``rel_12`` (release 1.3)
+     - pass
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``rel_12`` (release 1.3)
+     - pass
+     - pass
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -355,8 +365,15 @@ drivers) gave the views, scan lengths and floorplan figures above where it is na
 wrote release 1.1's hand-off (23 files, run e7f23db_20261226T1406). The figures of the table above are release
 1.0's.
 
-Release 1.2 is build ``rel_10`` (commit 6a1d79c, one ``make signoff`` from an empty build folder), which wrote the
-hand-off now in use (23 files, run 6a1d79c_20261226T1831). Its partition has a diode in front of each bank input and
+Release 1.3 is build ``rel_12`` (commit 0176e66, one ``make signoff`` from an empty build folder), which wrote the
+hand-off now in use (23 files, run 0176e66_20261227T0137). Its partition is ``rel_10``'s, identical by digest, and its
+top is ``rel_10``'s up to routing; its ECO no longer buffers nets that antenna diodes alone take over the fanout
+limit. It gives SIGNOFF PASS at both levels, with setup +0.057 ns and hold +0.046 ns at the top, port skew 0.406 ns
+at slow, 187.16 mW at the workload and 0.149% and 0.148% of static drop on ``VDD`` and ``VSS`` for both levels
+together (estimates).
+
+Release 1.2 was build ``rel_10`` (commit 6a1d79c, one ``make signoff`` from an empty build folder), which wrote the
+hand-off of that release (23 files, run 6a1d79c_20261226T1831). Its partition has a diode in front of each bank input and
 its top one in front of each SRAM input, and the top's clock tree was built again on the fitted clock wire
 (``runs/clean_builds.rst``). It gives SIGNOFF PASS at both levels, with 187.16 mW at the workload and 0.149% and
 0.146% of static drop on ``VDD`` and ``VSS`` for both levels together (estimates), and the same scan chain lengths

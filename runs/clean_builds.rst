@@ -72,6 +72,16 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
      - 6a1d79c
      - ``rel_9`` with the fitted clock wire in the top's placement estimate. SIGNOFF PASS at both levels, strict
        antenna check passes at both levels: release 1.2 (below).
+   * - ``rel_11``
+     - 1ff4a2b, then b9bf3d4
+     - The fitted wire capacitance of the merged estimate. Started at 1ff4a2b and stopped after 14 minutes when
+       the model changed to the gcell use; started again from an empty folder at b9bf3d4, its partition gave
+       SIGNOFF PASS (29 checks), and it was stopped with the top at the clock tree when the ECO changed, since
+       ``rel_12`` carries both changes.
+   * - ``rel_12``
+     - 0176e66
+     - ``rel_10``'s flow with the fitted wire capacitance of the merged estimate and the ECO that holds nets
+       whose loads exceed 8 only through antenna diodes out of electrical repair: release 1.3 (below).
 
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
@@ -611,3 +621,22 @@ the checkout dirty because sign-off's ``--record`` had rewritten ``runs/signoff.
 The hold figure at global route before repair fell from -0.540 to -0.177 ns, since the tree was balanced on clock
 wires closer to the router's. The port skew before the ECO was read in a session of its own on each routed database
 with its extraction; the rest are the stage and sign-off reports.
+
+Build ``rel_12``
+----------------
+
+Started on 26 December at 23:44 from an empty build folder with ``make -j 3 signoff SIGNOFF_THREADS=8
+SIGNOFF_RUN_ARGS=--record``, in a checkout of commit 0176e66 that did not move. The commit is ``rel_10``'s flow with
+the merged estimate's fitted wire capacitance (``flow/*/wire_caps.txt``, a report stage that changes no layout) and
+the ECO's hold on nets that antenna diodes alone take over the fanout limit (``runs/top_closure.rst``). The
+partition's netlist, DEF, database and views came out identical to ``rel_10``'s (checked by digest), and the top's
+stage figures up to the routed extraction equal ``rel_10``'s; from the ECO on the top differs, and its final
+database repeats run ``top_eco_diode_fanout`` (setup +0.057 ns, hold +0.176 and +0.056 ns, 1,133,242 um2).
+
+Both levels give SIGNOFF PASS (29 and 30 checks; the whole build took 3 h 26 min). The top reads setup +0.057 ns,
+hold +0.046 ns, port skew 0.406 ns at slow, clock-pin slew 143.7 ps and 187.16 mW at the workload; the IR split is
+0.149% on VDD and 0.148% on VSS together. Flat timing, scan shift, TopMetal2 spacing, the floorplan and cell-list
+checks, the view checks, the stage-margin checks and the strict antenna check pass at both levels. ``make`` ends in
+an error on ``part-rc`` and ``top-rc``, the endpoint figure of the RC correlation: the partition 497 of 500 within
+0.25 ns (as ``rel_10``) and the top 497 of 500 (mean -0.020 ns, largest -0.310 ns), against 440 in ``rel_10``. The
+hand-off gathered 23 files (run 0176e66_20261227T0137, before the top's sign-off ended).

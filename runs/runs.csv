@@ -145,3 +145,13 @@ rel_10_wire_caps,b9bf3d4,ase_top,global route on the merged estimate with the gc
 rel_10_wire_caps,b9bf3d4,ase_part,global route on the merged estimate with the short-net factor,0.978,0.000,0.055,,,211225
 top_eco_diode_fanout,0176e66,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
 top_eco_diode_fanout,0176e66,ase_top,final,0.057,0.000,0.056,0,0,1133242
+rel_12,0176e66,ase_part,signed off,0.939,0.000,0.046,0,0,214355
+rel_12,0176e66,ase_top,placement,0.041,0.000,-0.710,,,
+rel_12,0176e66,ase_top,clock tree,0.107,0.000,0.049,,,1099933
+rel_12,0176e66,ase_top,global route before repair,-1.142,-49.591,-0.177,0,,1099933
+rel_12,0176e66,ase_top,global route,-0.531,-16.007,-0.024,0,,1129157
+rel_12,0176e66,ase_top,global route on the merged estimate with the gcell-use wire capacitance,-0.133,-0.221,-0.028,,,1129157
+rel_12,0176e66,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
+rel_12,0176e66,ase_top,extracted after ECO round 1,0.052,0.000,0.031,0,0,1132939
+rel_12,0176e66,ase_top,final,0.057,0.000,0.056,0,0,1133242
+rel_12,0176e66,ase_top,signed off,0.057,0.000,0.046,0,0,1140846

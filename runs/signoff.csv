@@ -13,17 +13,17 @@ ase_part,synth_cells,6343
 ase_part,timed_endpoints,8246
 ase_part,wire_length_um,696739
 ase_top,bench_imaging_cycles,24606
-ase_top,cell_area_um2,1.14097e+06
+ase_top,cell_area_um2,1.14085e+06
 ase_top,core_area_um2,8.0318e+06
 ase_top,die_area_um2,8.15769e+06
 ase_top,excepted_endpoints,4432
 ase_top,exceptions,22
-ase_top,hold_slack_ns,0.043752
+ase_top,hold_slack_ns,0.045926
 ase_top,max_delays_ns,56.5
 ase_top,multicycles,3
 ase_top,period_ns,8.333
-ase_top,power_mw,187.162
-ase_top,setup_slack_ns,0.02965
+ase_top,power_mw,187.159
+ase_top,setup_slack_ns,0.057387
 ase_top,synth_cells,102512
 ase_top,timed_endpoints,34286
-ase_top,wire_length_um,4.59889e+06
+ase_top,wire_length_um,4.59717e+06

@@ -243,3 +243,27 @@ five misses are two ECO moves (``product[1][31]`` of ``g_group_i[2]`` -0.91 ns, 
 At the partition neither layer model holds: fitted on its ``rel_6`` and judged on ``rel_10``, they take the
 partition's endpoints from 497 to 494 or fewer within 0.25 ns (``runs/part_rc_correlation.rst``), so its file has the
 short-net factor alone.
+
+Release 1.3
+-----------
+
+Build ``rel_12`` (commit 0176e66, one ``make -j 3 signoff`` from an empty build folder) has the gcell-use model
+and the ECO that holds nets whose loads exceed 8 only through antenna diodes out of electrical repair
+(``runs/top_closure.rst``, run ``top_eco_diode_fanout``). Its layout is ``rel_10``'s up to routing, and its
+global-route estimate is that of run ``rel_10_wire_caps``. ``make top-rc`` reads the 500 worst endpoints at -0.020 ns
+against sign-off on average, 497 of them within 0.25 ns:
+
+.. code-block:: text
+
+   endpoint                                                   estimate less   estimate less   routed less
+                                                              sign-off        routed          sign-off (ECO)
+   u_post.u_envelope.g_group_q[1].u_products.product[1][30]   -0.310          +0.050          -0.360
+   u_post.u_envelope.g_group_i[2].u_products.product[1][31]   -0.255          +0.027          -0.281
+   u_post.u_envelope.g_group_q[0].u_products.product[1][31]   -0.251          -0.202          -0.049
+
+The first two were setup misses on the routed top's extraction (-0.003 and -0.160 ns), which the ECO repaired by
+moving each register beside the logic that drives it (179 and 245 um, ``eco: ... moved ... um to its logic``) and
+by sizing; the estimate of the same netlist is within 0.05 ns of that extraction. The third is mostly the
+estimate's (-0.202 ns before the ECO), on a path whose final slack is +0.617 ns. Per-layer wire capacitance is as
+in ``rel_10`` (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%). The "routed" column is ``rel_10``'s routed top,
+which is ``rel_12``'s.

@@ -9,7 +9,7 @@ normals. Four hardened partitions (`ase_part`, 16 channels and four capture bank
 
 ![Routed top ase_top: four partitions in two rows below the north band, with the image banks and the factor SRAM in the band and the spine between the partition columns](doc/images/ase_top.png)
 
-The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_10` (release 1.2), drawn by
+The routed top `ase_top` (3,497.76 x 2,332.26 um) of build `rel_12` (release 1.3), drawn by
 `scripts/layout_picture.py`: SRAMs in orange, partitions outlined in blue, placed cells in grey, pins in red. The
 partition is in `doc/images/ase_part.png`.
 
@@ -19,23 +19,34 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-Release 1.2 is the layout of the flow of commit 6a1d79c, built as `rel_10` by one `make -j 3 signoff
-SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder in a checkout that did not move. Both
-levels give SIGNOFF PASS: the partition with 29 checks and the top with 30 (not applicable: frozen, rebuilt, faults
-and record, and levels at the partition). Setup and hold at every corner and mode, port skew, clock slew,
+Release 1.3 is the layout of the flow of commit 0176e66, built as `rel_12` by one `make -j 3 signoff
+SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder in a checkout that did not move (3 h 26 min).
+Both levels give SIGNOFF PASS: the partition with 29 checks and the top with 30 (not applicable: frozen, rebuilt,
+faults and record, and levels at the partition). Setup and hold at every corner and mode, port skew, clock slew,
 electrical rules, DRC, LVS, antennas, IR drop, the comparison of the final netlist with the RTL, equivalence and the
-gate-level runs pass. Sign-off reads setup +0.030 ns and hold +0.044 ns at the top, port skew 0.405 ns at slow,
-clock-pin slew 143.8 ps and 187.16 mW at the workload. The project's own checks pass on it, apart from the RC
-correlation's endpoint figure at both levels, so the make target ends in an error (open, below). The hand-off of
-both levels (23 files, run 6a1d79c_20261226T1831) comes from `rel_10`; its manifest calls the checkout dirty
-because sign-off's `--record` had rewritten `runs/signoff.csv`, which this commit holds. The figures below come
-from `rel_10`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. After 6a1d79c the main
-line changes the merged estimate's report stage, which times the global-routed database and changes no layout
-(commits 1ff4a2b and b9bf3d4, the fitted wire capacitance, below), and documents and records. Release 1.1 (the flow of commit 8f36e2a, builds `rel_6`
-and `rel_8`) is the one before it. Stage figures are in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`,
-and the builds in `runs/clean_builds.rst`.
+gate-level runs pass. Sign-off reads setup +0.057 ns and hold +0.046 ns at the top, port skew 0.406 ns at slow,
+clock-pin slew 143.7 ps and 187.16 mW at the workload. The project's own checks pass on it, apart from the RC
+correlation's endpoint figure at both levels (497 of 500 at each), so the make target ends in an error (open,
+below). The hand-off of both levels (23 files, run 0176e66_20261227T0137) comes from `rel_12`. The figures below come
+from `rel_12`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
+line after 0176e66 changes documents and records only. Stage figures are in `runs/runs.csv`, sign-off figures in
+`runs/signoff.csv`, and the builds in `runs/clean_builds.rst`.
 
-What release 1.2 changed against 1.1:
+What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
+- The merged estimate of the RC correlation corrects its wire capacitance by a model fitted on build `rel_6`
+  (`flow/*/wire_caps.txt`, `scripts/wire_caps.py`, `make top-wire-caps`): short nets scaled to their extraction at
+  both levels, and at the top each long net's capacitance a um following the global router's use of the gcells
+  that it crosses. It changes no layout. On `rel_10`'s databases the top's endpoint figure went from 440 to 489 of
+  500, and all 500 are within 0.25 ns of the routed top's extraction before the ECO (run `rel_10_wire_caps`).
+- The top's ECO holds nets whose loads exceed the Liberty's fanout limit of 8 only through antenna diodes out of
+  electrical repair, since sign-off counts no diode against that limit. In `rel_10` the repair had buffered eight
+  such nets and added 0.19 ns to nine of the spline's paths (run `top_eco_diode_fanout`). Final setup rose from
+  +0.029 to +0.057 ns, and the endpoint figure to 497 of 500.
+
+The partition of `rel_12` is that of `rel_10` (netlist, database and views identical), and the top's layout up to
+routing too.
+
+Release 1.2 (build `rel_10`) changed against 1.1:
 - A diode in front of each SRAM input at both levels before global routing (`flow/common/antenna.tcl`, 560 in the
   partition and 557 at the top). The strict antenna check, which failed on six SRAM input gates of release 1.1 at
   ratios of 200.6 to 207.4, passes at both levels.
@@ -60,20 +71,17 @@ Closed: the specification, interface and processing definitions, the review tabl
 and its case files, the RTL at full size, the self-checking testbench (ten runs, 29 of 30 drawn mutants caught, the
 last one changing no output), both levels from synthesis to GDS with their hand-off views, sign-off of both
 levels, the per-layer RC correlation at both levels, the drive of the partitions' clock pins, the partition's
-stage bands, the strict antenna check at both levels, and these project checks on build `rel_10`: the top's
+stage bands, the strict antenna check at both levels, and these project checks on build `rel_12`: the top's
 floorplan and cell lists, scan shift through the partition's four and the top's five chains, flat timing in both
 modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check at both levels, and the Liberty
 views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation of the worst endpoints at both levels. From commit b9bf3d4 the merged estimate corrects its wire
-  capacitance by a model fitted on build `rel_6` (`flow/*/wire_caps.txt`, `scripts/wire_caps.py`): short nets
-  scaled to their extraction at both levels, and at the top each long net's capacitance a um following the global
-  router's use of the gcells that it crosses. On `rel_10`'s databases (run `rel_10_wire_caps`) the top's 500 worst
-  endpoints read -0.023 ns against sign-off on average, with 11 beyond 0.25 ns (release 1.2's estimate: 60), and
-  none beyond against the routed top before its ECO. The 11 are the ECO's: a fanout buffer on a net to which
-  antenna repair had added seven diodes (+0.19 ns on nine of the spline's partial sums), and setup repair on two
-  envelope products. The partition's read -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose
+- RC correlation of the worst endpoints at both levels. With the fitted wire capacitance of the merged estimate,
+  the top's 500 worst endpoints read -0.020 ns against sign-off on average, with 3 beyond 0.25 ns (release 1.2: 60):
+  two envelope products that the ECO repaired by moving the register beside its logic (-0.310 and -0.255 ns; the
+  estimate is within 0.05 ns of the routed top before the ECO) and one that the estimate reads 0.202 ns pessimistic
+  (-0.251 ns). The partition's read -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose
   capacitance follows the next track, which global routing does not decide. The attempts are in
   `runs/top_rc_correlation.rst`.
 - The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
@@ -82,29 +90,26 @@ Open (each in `signoff/pending` with its figure and cause):
   chapter, "Stage margins").
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
-Known and not repaired: antenna repair in the top's routing stage can put several diodes on one net (seven on
-`net20095` of `rel_10`), and each counts as a load against the Liberty's fanout limit of 8, so the ECO's
-electrical repair buffers such nets after routing (8 fanout violations in `rel_10`), out of the global-route
-estimate's sight. When a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
+Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
 move single port registers, and the load they add to the branch's trunk makes the rest later (`rel_9`: 0.50 to
-0.63 ns). In `rel_10` they moved no register (`runs/top_clock_tree.rst`).
+0.63 ns). In `rel_10` and `rel_12` they moved no register (`runs/top_clock_tree.rst`).
 
-Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off (1.79 ns), which carries no limit. The
+Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off (1.81 ns in `rel_12`, 1.79 ns in `rel_10`), which carries no limit. The
 registers' clock arrival on the routed top of `rel_10` spreads from 3.10 to 4.89 ns at the slow corner (3.28 to
 4.73 ns between the 1st and 99th percentiles), earliest in the delay generator and latest in the reset and
 register-port logic.
 
-| Target | Specification | Measured (build `rel_10`, release 1.2) |
+| Target | Specification | Measured (build `rel_12`, release 1.3) |
 |---|---|---|
-| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.939 ns setup, +0.046 ns hold (sign-off); top +0.029 ns setup, +0.178 ns hold slow, +0.054 ns fast (flow), sign-off +0.030 ns setup and +0.044 ns hold; sign-off slack PASS at both levels |
+| Core clock, slow corner, 5% OCV | 8.333 ns | partition +0.939 ns setup, +0.046 ns hold (sign-off); top +0.057 ns setup, +0.176 ns hold slow, +0.056 ns fast (flow), sign-off +0.057 ns setup and +0.046 ns hold; sign-off slack PASS at both levels |
 | Imaging time of a transmit | at most 24,640 cycles | 24,606 (bench run `test=workload`) |
 | Partition outline | about 2:1, 52% | 1,638.72 x 623.70 um (2.63:1), 50.7% at placement (open) |
 | Top outline | about 1.5:1, channels at most 40 um | 3,497.76 x 2,332.26 um (1.50:1), plain channel 22.68 um |
-| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.089% VDD, 0.079% VSS; top 0.059% and 0.067%; together 0.149% and 0.146% (`scripts/ir_split.py`; estimate) |
+| Static IR drop | 1.0% partition, 2.0% top, 3% in all | partition 0.089% VDD, 0.079% VSS; top 0.059% and 0.069%; together 0.149% and 0.148% (`scripts/ir_split.py`; estimate) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide, runs over 50 um | closest 12 um over 76 pairs |
-| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 489 of 500 endpoints, mean -0.023 ns, all 500 against the routed top before its ECO (run `rel_10_wire_caps`, commit b9bf3d4 on `rel_10`'s databases; release 1.2's estimate 440; endpoints open) |
+| RC correlation | 8% a layer, 0.25 ns on 500 endpoints | partition Metal2 +2.4%, Metal3 +3.9%, Metal4 +6.8%, Metal5 +3.6%, 497 of 500 endpoints on the merged estimate; top +6.8%, +1.8%, +1.2%, +3.4%, 497 of 500 endpoints, mean -0.020 ns (release 1.2: 440; endpoints open) |
 | Stage margins | written bands; no endpoint that met the global-route band fails sign-off | met at both levels; the partition's bands derived from its shift to sign-off, the top's chosen (open) |
-| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.405 ns at slow (typical 0.293 ns, fast 0.233 ns) |
+| Port skew at the top | registers on port paths within 0.5 ns of the mean clock arrival | 0.406 ns at slow (sign-off) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
 | Cells | 6,200 partition, 49,000 top (planned) | 6,170 and 49,360 logic cells after synthesis (48,850 at RTL freeze with the stock synthesis) |

@@ -81,6 +81,8 @@ tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {repor
 # move put up to 0.25 ns between the global-route estimate and sign-off (build rel_12).
 set relocated [dict create]
 if {[top_relocate_registers global_route relocated [top_port_registers]]} {
+  # Routing again with the global-route parasitics in place left nets without routes and stopped repair (EST-0104).
+  estimate_parasitics -placement
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_relocated.rpt -verbose
   estimate_parasitics -global_routing

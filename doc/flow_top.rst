@@ -391,6 +391,17 @@ slow corner, and their arrivals ended -0.031 to +0.047 ns from the builder's, wi
 paths they launch (never a register on a port path), and sizes up leaf buffers whose sinks see over 0.22 ns of
 slew at the slow corner. ``reg_clk`` gets its own small tree at the band's west end.
 
+The core clock's arrivals at the top's registers therefore spread widely, and sign-off reports that spread as
+``clock_skew_ns`` (1.807 ns in build ``rel_12``), a figure without a limit. Read on ``rel_12``'s final database with
+the flow's slow-corner extraction (OpenSTA, ``arrival_max_rise`` at every register clock pin), the 7,463 registers
+of ``core_clk`` arrive from 3.235 ns (the delay generator's registers behind their clock gate) to 5.132 ns (the
+post-processor's memory-write registers, behind leaves that ``cts_repair.tcl`` delayed for setup), with a mean of
+4.154 ns and 98% of them between 3.430 and 4.968 ns. The spread is the clock gates' branches, balanced by their
+mean only, and the leaves delayed on purpose; setup and hold, which are what the spread costs, pass sign-off at every
+corner. ``report_clock_skew`` reads 3.476 ns at the slow corner, between ``u_boundary2.part_cap_data[39]`` (4.880 ns)
+and ``u_part2/clk`` (1.654 ns), because a partition's clock pin is a sink whose own tree lies inside its timing
+view's arcs.
+
 Clock-tree, global-route and extracted figures of each run stand in ``runs/runs.csv``. The top's stage guard
 bands are chosen (at least -0.42 ns at placement, repair to +0.10 ns after the tree and to 0 ns at global route);
 the bands derived from the shift to sign-off were out of reach in build ``rel_7`` (see "Stage margins").

@@ -120,3 +120,70 @@ the logic band extract at 0.146 to 0.29 fF a um:
 ``net3275`` and ``net3461`` cross gcells of the same use and differ by a factor of 1.8 a um: a wire's capacitance
 follows whether the next track on each side is taken, which the global router, with 7.2 um gcells, does not
 decide. The drivers of these nets are weak (the paths have 2.5 ns of slack), so 60 fF of error is 0.3 ns of delay.
+
+Slew limit of 0.50 ns (commit 9e68300)
+--------------------------------------
+
+The three misses of release 1.3 run through chains of ``sg13g2_buf_1`` fanout buffers and weak gates on the long
+nets, and their error is spread over a few stages of each path. On ``u_slice2/bank_address[4]`` the estimate reads
+0.085 ns more at ``fanout2770`` (72 fF at global route, 49 fF extracted, slew 0.375 ns) and 0.115 ns more at
+``_538_`` (an ``sg13g2_nand3_1`` on 36 fF against 25 fF, slew 0.550 ns); the scan-enable path of
+``u_slice1/u_gate_chain`` loses 0.109 ns at ``fanout3008`` (76 fF against 52 fF, slew 0.481 ns). Each of these
+drivers met the flow's slew limit of 0.75 ns with its 20% margin, so electrical repair left them alone.
+
+Three partitions were built from an empty folder to the final database, each with one change to the repair
+stages, and measured by ``make part-rc part-margins``. ``part_slew_050`` lowers ``part(max_slew)`` to 0.50 ns.
+``part_no_buf1`` keeps 0.75 ns and sets ``sg13g2_buf_1`` don't-use ahead of each ``repair_design`` (placement,
+after the tree and at global route), and ``part_slew_050_no_buf1`` does both. All three were run from commit
+ec6ec5f with the change in the working tree. The first change is commit 9e68300; the other two are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Endpoints within 0.25 ns
+     - Mean / largest (ns)
+     - Metal2 / Metal3 / Metal4 / Metal5
+     - Final setup, hold at fast (ns, flow)
+     - Cell area (um2)
+   * - ``rel_12`` (release 1.3), 0.75 ns
+     - 497
+     - -0.000 / -0.364
+     - +2.4 / +3.9 / +6.8 / +3.6%
+     - +0.939, +0.025
+     - 211,225
+   * - ``part_slew_050``
+     - 500
+     - -0.001 / +0.123
+     - +0.8 / +4.3 / +5.6 / +3.1%
+     - +1.021, +0.016
+     - 216,117
+   * - ``part_no_buf1``
+     - 500
+     - -0.006 / +0.216
+     - -1.5 / +4.6 / +0.1 / +3.0%
+     - +0.975, +0.027
+     - 213,212
+   * - ``part_slew_050_no_buf1``
+     - 500
+     - -0.008 / +0.177
+     - -2.0 / +4.0 / +3.3 / +3.3%
+     - +0.985, +0.034
+     - 218,521
+
+All three meet both targets. The flow takes the slew limit alone, whose largest difference (0.123 ns at
+``u_slice0/u_lane2/chain[8]`` SCE) leaves the most room under 0.25 ns, for 2.3% more cell area. With it the bank
+address paths gained about 1 ns of slack and left the list of worst endpoints. The stage-margin check passes in all
+three; the bands that ``part_slew_050`` would derive (placement +0.15, tree +0.65, global route +0.10 ns) are within
+the bands in use.
+
+Sign-off of ``part_slew_050`` failed on one pin: ``u_slice2/u_bank/u_macro/A_BM[47]`` read 0.606 ns of slew at the
+slow corner against the bank's 0.595 ns. Its driver, ``fanout4007`` (``sg13g2_buf_1``, seven loads, 71 fF), was
+put in by the global-route stage's electrical repair, which timed it on an estimated wire; on the routed estimate
+the pin read 0.586 ns and eleven more mask pins of that bank 0.51 to 0.52 ns, over the SDC's 0.50 ns. Commit
+1fd81ab repairs electrical limits once more after the repaired nets are routed, and repairs hold after that
+(``flow/ase_part/global_route.tcl``). Run ``part_slew_050_second_round`` (the same partition build with that stage
+and the ones after it redone) found four slew violations in the second round and fixed them, and gives 500 of 500
+endpoints within 0.25 ns (mean -0.002 ns, largest -0.135 ns at ``u_slice2/read_word[2]`` SCE), per-layer
+Metal2 +0.6%, Metal3 +3.8%, Metal4 +5.8% and Metal5 +3.5%, final setup +1.015 ns and hold at fast +0.019 ns in the
+flow, and 216,131 um2 of cells. Sign-off's electrical check passes on it.

@@ -155,3 +155,8 @@ rel_12,0176e66,ase_top,extracted before ECO,-0.160,-0.399,-0.033,0,0,1129157
 rel_12,0176e66,ase_top,extracted after ECO round 1,0.052,0.000,0.031,0,0,1132939
 rel_12,0176e66,ase_top,final,0.057,0.000,0.056,0,0,1133242
 rel_12,0176e66,ase_top,signed off,0.057,0.000,0.046,0,0,1140846
+part_slew_050,ec6ec5f (working tree of 9e68300),ase_part,final,1.021,0.000,0.016,,0,216117
+part_no_buf1,ec6ec5f (working tree),ase_part,final,0.975,0.000,0.027,,0,213212
+part_slew_050_no_buf1,ec6ec5f (working tree),ase_part,final,0.985,0.000,0.034,,0,218521
+part_slew_050,ec6ec5f (working tree of 9e68300),ase_part,signed off (FAIL: electrical; record),1.021,0.000,,0,0,219190
+part_slew_050_second_round,ec6ec5f (working tree of 1fd81ab),ase_part,final,1.015,0.000,0.019,,0,216131

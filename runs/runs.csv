@@ -160,3 +160,7 @@ part_no_buf1,ec6ec5f (working tree),ase_part,final,0.975,0.000,0.027,,0,213212
 part_slew_050_no_buf1,ec6ec5f (working tree),ase_part,final,0.985,0.000,0.034,,0,218521
 part_slew_050,ec6ec5f (working tree of 9e68300),ase_part,signed off (FAIL: electrical; record),1.021,0.000,,0,0,219190
 part_slew_050_second_round,ec6ec5f (working tree of 1fd81ab),ase_part,final,1.015,0.000,0.019,,0,216131
+part_slew_050_second_round,ec6ec5f (working tree of 1fd81ab),ase_part,signed off (FAIL: record only),1.015,0.000,0.038,0,0,219201
+top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,global route,-0.404,-5.463,0.055,0,,1129818
+top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,extracted before ECO,0.014,0.000,0.019,,,1129818
+top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,final,0.066,0.000,0.052,,0,1132175

@@ -267,3 +267,48 @@ by sizing; the estimate of the same netlist is within 0.05 ns of that extraction
 estimate's (-0.202 ns before the ECO), on a path whose final slack is +0.617 ns. Per-layer wire capacitance is as
 in ``rel_10`` (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%). The "routed" column is ``rel_10``'s routed top,
 which is ``rel_12``'s.
+
+Registers moved at global route (attempt 6)
+-------------------------------------------
+
+Two of release 1.3's three misses are registers that the ECO moved beside their logic after the global-route
+estimate had been taken. From commit 7fdf2ae the global-route stage applies the ECO's rule itself before repair
+(``flow/ase_top/relocate.tcl``): a register that misses setup on the first global route, whose data comes from logic
+more than 150 um away, moves beside that logic onto the latest leaf of its own clock branch within 150 um, and the
+top is placed and routed again before repair. Run ``top_gr_relocate`` took ``rel_12``'s tree database (and its
+partition) through global route, routing, both ECO rounds, the finishing stage and ``make top-rc top-margins`` with
+that flow, in ``rel_12``'s checkout moved to commit 7fdf2ae.
+
+Global route moved 17 registers of the envelope (its products, squares and sums), 169 to 381 um; two more stayed,
+their output paths too short for the move. The ECO then moved none and gave no register a later clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``rel_12`` (release 1.3)
+     - ``top_gr_relocate``
+   * - Global route: setup, total negative slack, hold at fast (ns)
+     - -0.531, -16.007, -0.024
+     - -0.404, -5.463, +0.055
+   * - Routed, before the ECO: setup, hold at fast (ns)
+     - -0.160, -0.033
+     - +0.014, +0.019
+   * - ECO: registers moved, given a later clock, cells resized
+     - 4, 3, 198
+     - 0, 0, 183
+   * - Final (flow): setup, hold at fast (ns)
+     - +0.057, +0.056
+     - +0.066, +0.052
+   * - Endpoints within 0.25 ns, mean, largest (ns)
+     - 497, -0.020, -0.310
+     - 500, -0.034, -0.221
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - +6.8 / +1.8 / +1.2 / +3.4%
+     - +7.8 / +1.2 / +0.4 / +4.3%
+
+The three misses of ``rel_12`` read -0.048 (``g_group_q[1]`` ``product[1][30]``), -0.124 (``g_group_i[2]``
+``product[1][31]``) and -0.176 ns (``g_group_q[0]`` ``product[1][31]``); the largest difference is now
+``u_post.u_envelope.u_square_i.square[18]`` (0.785 ns estimated, 1.006 ns extracted). Metal2 reads 1 point higher
+than in ``rel_12``, 0.2 points inside the 8% target. The run was not signed off; build ``rel_13`` carries the change
+from an empty folder.

@@ -400,22 +400,19 @@ fails with a segmentation fault), so the repair after the tree runs in a session
 It buffers every port, runs ``repair_design`` with 20% margins on the Liberty's slew and capacitance limits (the
 slow corner's extraction reads 1.12 times nominal capacitance) and setup repair to +0.10 ns, and then repairs hold
 to +0.06 ns at the slow and fast corners together, with only the cells of the hold list free. ``repair_design``
-also holds signal slews to 0.50 ns (with the margin, 0.40 ns on the estimate), a limit of the flow alone that the
-SDC does not carry. A weak gate on a long wire otherwise turns a small error of the wire estimate into a large error
-of delay (see `RC correlation`_). At 0.75 ns, three endpoints behind ``sg13g2_buf_1`` fanout buffers on long nets
-read 0.26 to 0.36 ns apart from extraction; at 0.50 ns every one of the 500 worst is within 0.13 ns, for 2.3% more
-cell area (``runs/part_rc_correlation.rst``).
+also holds signal slews to 0.75 ns, a limit of the flow alone that the SDC does not carry. A weak gate on a long
+wire otherwise turns a small error of the wire estimate into a large error of delay (see `RC correlation`_). A limit
+of 0.50 ns, with a second electrical round at global route, brought all 500 worst endpoints within 0.13 ns of
+extraction but broke the strict antenna check under one bank's ``A_MEN`` (build ``rel_13``), so it is not in the
+flow (``runs/part_rc_correlation.rst``).
 
 Routing
 -------
 
 ``global_route.tcl`` applies the capacity adjustments of ``route_adjust.tcl`` and the partition's layer RC table
 (``flow/ase_part/layer_rc.tcl``, see `RC correlation`_) and routes on Metal2 to Metal5. It then repairs
-electrical limits and setup on the global-route parasitics, incrementally, so that only changed nets are
-rerouted, and once the new nets are routed it repairs electrical limits again and then hold. The second round
-exists because the first times its own new buffers on estimated wires: with the 0.50 ns slew limit and one
-round, twelve mask pins of one bank read 0.51 to 0.59 ns on the routed estimate, and one of them, behind an
-``sg13g2_buf_1`` that the round had added, 0.606 ns in sign-off's extraction, over the limit of 0.595 ns. Antenna diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with
+electrical limits, setup and hold on the global-route parasitics, incrementally, so that only changed nets are
+rerouted. Antenna diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with
 ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only: the kit's decap cells break its M1.b rule. The fill is in place before
 detailed routing, so the router sees every cell. Before it routes, the stage puts a diode in front of each bank
 input, just outside the bank's keep-out on the side of its pins (``ase_sram_input_diodes`` in

@@ -583,18 +583,7 @@ of image bank 1), which the flow's antenna check passed without a diode, and ``n
 and 2), whose two diodes the strict deck does not count, since only a higher metal joins them. The bank's abstract
 gives each input its gate area (0.20085 um2 on Metal2), so the difference lies in how the two checkers count metal
 and diodes; it was not traced further. Release 1.1 keeps them. Release 1.2 puts the diodes in front of the SRAM
-inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``.
-
-Before any repair, a register whose setup misses on the first global route and whose data comes from logic more
-than 150 um away moves beside that logic, by the ECO's rule below (``flow/ase_top/relocate.tcl``, shared by both
-stages), and the top is placed and routed again. Left to the ECO, such a move came after the global-route estimate
-and put up to 0.31 ns between it and sign-off (build ``rel_12``). On ``rel_12``'s tree database (run
-``top_gr_relocate``) 17 envelope registers moved, 169 to 381 um; global route ended at -0.404 ns (``rel_12``:
--0.531 ns), the routed top met setup before its ECO (+0.014 ns against -0.160 ns), and the ECO moved no register.
-While the moved registers are routed again the stage times on placement parasitics, since routing again with the
-global-route parasitics in place left nets without routes and stopped the repair after it (EST-0104).
-
-Repair after global routing buffers
+inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``. Repair after global routing buffers
 every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and
 routes the repaired netlist again in full, because the incremental router stopped on GRT-0228. Hold buffers are kept
 out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4``
@@ -629,7 +618,8 @@ clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put
 image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
 (0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). Registers on port paths
 are never moved this way, nor given the later clock below, since the port budgets count from the mean arrival.
-Global route applies the same rule first (above), so the ECO moves only what the routed extraction still finds.
+Applying this rule at global route, before the estimate, was tried (runs ``top_gr_relocate`` and ``rel_13`` in
+``runs/top_rc_correlation.rst``) and is not in the flow.
 It then repairs slew (20% margin, as at global route, so that SRAM inputs reach 80% of their slow view's limit of
 0.5952 ns), capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
 margin, hold cells only). A net that the routing stage's antenna diodes alone take over the Liberty's fanout limit

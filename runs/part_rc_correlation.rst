@@ -187,3 +187,14 @@ and the ones after it redone) found four slew violations in the second round and
 endpoints within 0.25 ns (mean -0.002 ns, largest -0.135 ns at ``u_slice2/read_word[2]`` SCE), per-layer
 Metal2 +0.6%, Metal3 +3.8%, Metal4 +5.8% and Metal5 +3.5%, final setup +1.015 ns and hold at fast +0.019 ns in the
 flow, and 216,131 um2 of cells. Sign-off's electrical check passes on it.
+
+Build ``rel_13`` (commit 1fd81ab, from an empty folder) repeats ``part_slew_050_second_round`` (same netlist) and
+gives SIGNOFF PASS (29 checks), 500 of 500 endpoints within 0.25 ns (largest -0.135 ns) and every layer within 8%.
+The strict antenna check (``make part-antenna-strict``), which no run above had included, fails on four gate
+polygons: two at a ratio of 205.1 under ``A_MEN`` of ``u_slice1``'s bank, whose net (``u_slice1/u_bank/net3835``)
+a hold delay cell drives and whose own diode is on it, and two at 200.3 in ``u_slice3/u_packer/piece[59]``.
+Release 1.3's partition passes the same check. Repair had also split 31 of the 560 bank-input diodes from the nets
+of the pins they stand before: run ``part_diode_reconnect`` (commit 1fd81ab with each diode connected back to its
+pin's net after hold repair, not committed) clears the ``piece[59]`` gates and leaves the two ``A_MEN`` gates at
+205.1, with 500 of 500 endpoints within 0.25 ns (largest +0.160 ns). The cause at ``A_MEN`` was not traced. The main line
+therefore keeps release 1.3's partition flow (0.75 ns, one electrical round); the two commits stay in its history.

@@ -164,3 +164,16 @@ part_slew_050_second_round,ec6ec5f (working tree of 1fd81ab),ase_part,signed off
 top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,global route,-0.404,-5.463,0.055,0,,1129818
 top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,extracted before ECO,0.014,0.000,0.019,,,1129818
 top_gr_relocate,7fdf2ae (rel_12's tree database),ase_top,final,0.066,0.000,0.052,,0,1132175
+rel_13,1fd81ab,ase_part,final,1.015,0.000,0.019,,0,216131
+rel_13,1fd81ab,ase_part,signed off,1.015,0.000,0.038,0,0,219201
+rel_13,1fd81ab,ase_top,placement,0.065,0.000,-0.707,,,
+rel_13,1fd81ab,ase_top,clock tree,0.140,0.000,0.048,,,1101680
+rel_13,1fd81ab,ase_top,global route before repair,-0.936,-48.281,-0.142,0,,1101680
+rel_13,1fd81ab,ase_top,global route,-0.450,-3.073,0.088,0,,1128938
+rel_13,1fd81ab,ase_top,extracted before ECO,-0.072,-0.072,0.047,,,1128938
+rel_13,1fd81ab,ase_top,extracted after ECO round 1,0.068,0.000,0.067,,,1131320
+rel_13,1fd81ab,ase_top,final,0.097,0.000,0.067,,0,1131485
+top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,global route,-0.442,-3.843,0.097,0,,1129807
+top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,extracted before ECO,-0.053,-0.053,0.044,,,
+top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,final,0.084,0.000,0.055,,,1132425
+part_diode_reconnect,1fd81ab (working tree: diodes connected back to their pins' nets),ase_part,final,1.017,0.000,0.009,,0,216131

@@ -310,5 +310,25 @@ their output paths too short for the move. The ECO then moved none and gave no r
 The three misses of ``rel_12`` read -0.048 (``g_group_q[1]`` ``product[1][30]``), -0.124 (``g_group_i[2]``
 ``product[1][31]``) and -0.176 ns (``g_group_q[0]`` ``product[1][31]``); the largest difference is now
 ``u_post.u_envelope.u_square_i.square[18]`` (0.785 ns estimated, 1.006 ns extracted). Metal2 reads 1 point higher
-than in ``rel_12``, 0.2 points inside the 8% target. The run was not signed off; build ``rel_13`` carries the change
-from an empty folder.
+than in ``rel_12``, 0.2 points inside the 8% target. The run was not signed off.
+
+Build ``rel_13`` (commit 1fd81ab, from an empty folder) carries the change together with the partition's slew
+limit of 0.50 ns and its second electrical round (``runs/part_rc_correlation.rst``), whose timing views differ from
+``rel_12``'s. Its global route moved 15 registers, the routed top read -0.072 ns before the ECO and the ECO moved
+none, and the final database reads +0.097 ns. The correlation came out worse than in ``top_gr_relocate``: 485 of 500
+endpoints within 0.25 ns (mean -0.037 ns) and Metal2 +8.8%, over the target (Metal3 +1.7%, Metal4 -0.7%, Metal5
++4.0%). Fourteen of the 15 misses are data inputs of the image banks, which the estimate reads 0.25 to 0.57 ns
+pessimistic:
+
+.. code-block:: text
+
+   beyond: -0.568 ns at u_image.u_bank0.u_macro/A_DIN[57] (global route 0.466, extracted 1.034 ns)
+   beyond: -0.555 ns at u_image.u_bank2.u_macro/A_DIN[57] (global route 0.497, extracted 1.052 ns)
+   beyond: -0.431 ns at u_image.u_bank2.u_macro/A_DIN[9] (global route 0.505, extracted 0.936 ns)
+
+In ``rel_12`` the global-route estimate of bank 0's ``A_DIN[57]`` read 1.403 ns. In ``rel_13`` global route left
+slower drivers on the banks' write data, and the ECO's step that sizes a buffer before SRAM inputs by the span of
+its net made ten of them ``sg13g2_buf_16`` (six in ``rel_12``), after the estimate had been taken. That step, like
+the register moves, belongs before the estimate; it was not tried. Run ``top_rel13_no_relocate`` takes ``rel_13``'s
+tree database through global route without the register moves, to tell the moves from the new partition as the
+cause of the Metal2 figure (below).

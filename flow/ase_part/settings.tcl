@@ -34,7 +34,7 @@ set part(cts_cluster_size) 8
 set part(cts_cluster_diameter) 60
 set part(cts_buffer_distance) 100
 set part(bank_clock_advance) 0.15
-set part(max_slew) 0.50
+set part(max_slew) 0.75
 set part(slew_margin) 20
 set part(cap_margin) 20
 set part(setup_band_cts) 0.70

@@ -1,6 +1,5 @@
 source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
-source $::env(ASE_ROOT)/flow/ase_top/relocate.tcl
 set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
@@ -75,19 +74,6 @@ estimate_parasitics -global_routing
 top_read_budgets -global_routing
 ase_report_stage global_route_before_repair [list "overflow $overflow"]
 tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -digits 3}
-
-# Registers whose logic lies across a bank row move beside it by the ECO's rule (relocate.tcl) before repair, so
-# that repair, the global-route estimate and the routed top see them where sign-off does. Left to the ECO, such a
-# move put up to 0.25 ns between the global-route estimate and sign-off (build rel_12).
-set relocated [dict create]
-if {[top_relocate_registers global_route relocated [top_port_registers]]} {
-  # Routing again with the global-route parasitics in place left nets without routes and stopped repair (EST-0104).
-  estimate_parasitics -placement
-  detailed_placement
-  global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_relocated.rpt -verbose
-  estimate_parasitics -global_routing
-  top_read_budgets -global_routing
-}
 
 # Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
 # while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.

@@ -839,6 +839,14 @@ reports read setup +0.055 ns (+0.029 ns) and hold at fast +0.002 ns (+0.054 ns).
 shift was +0.140 ns, which would derive a band of +0.15 ns, so the derivation does not settle by repairing to the
 last run's band. It was not signed off, and the flow keeps the band of 0 ns.
 
+Run ``top_gr_band_relocated`` repeated that on ``rel_13``'s tree database with the flow of build ``rel_13`` (the
+registers moved at global route, see "RC correlation"), with the band at +0.10 ns, which ``rel_12``'s largest shift
+(+0.098 ns) derives. Its global route ended at -0.442 ns with a total of -3.843 ns (``rel_13``, band 0: -0.450 and
+-3.073 ns), the routed top at -0.053 ns before its ECO (-0.072 ns), and the final reports at setup +0.084 ns and hold
+at fast +0.055 ns (+0.097 and +0.067 ns). Its own largest global-route shift was +0.052 ns, so with the registers
+moved the global-route band settles at +0.10 ns; the bands derived for placement and the tree were +0.95 and
++0.55 ns, out of reach as in ``rel_7``. It was not signed off, and the register moves are not in the flow.
+
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic
 levels. The global-route repair spent its passes on the endpoints between 0 and +0.15 ns (total negative slack

@@ -82,6 +82,12 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
      - 0176e66
      - ``rel_10``'s flow with the fitted wire capacitance of the merged estimate and the ECO that holds nets
        whose loads exceed 8 only through antenna diodes out of electrical repair: release 1.3 (below).
+   * - ``rel_13``
+     - 1fd81ab
+     - Release 1.3's flow with the partition's 0.50 ns slew limit and second electrical round and the top's
+       register moves at global route. Both RC endpoint figures of the partition pass, but its strict antenna
+       check fails and the top's RC figures are worse than ``rel_12``'s, so the main line returned to release
+       1.3's flow (below).
 
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
@@ -640,3 +646,54 @@ checks, the view checks, the stage-margin checks and the strict antenna check pa
 an error on ``part-rc`` and ``top-rc``, the endpoint figure of the RC correlation: the partition 497 of 500 within
 0.25 ns (as ``rel_10``) and the top 497 of 500 (mean -0.020 ns, largest -0.310 ns), against 440 in ``rel_10``. The
 hand-off gathered 23 files (run 0176e66_20261227T0137, before the top's sign-off ended).
+
+Build ``rel_13``
+----------------
+
+Started on 27 December at 04:56 from an empty build folder with the same command, in a checkout of commit 1fd81ab
+that did not move (a first start at 9e68300 was stopped after 30 minutes, when run ``part_slew_050`` failed the
+partition's sign-off on slew). The partition's netlist is that of run ``part_slew_050_second_round``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_12`` (release 1.3)
+     - ``rel_13``
+   * - Partition sign-off, setup / hold (ns)
+     - +0.939 / +0.046, SIGNOFF PASS
+     - +1.015 / +0.038, SIGNOFF PASS (29 checks)
+   * - Partition RC: endpoints within 0.25 ns, largest (ns)
+     - 497, -0.364
+     - 500, -0.135
+   * - Partition strict antenna check
+     - passes
+     - fails: two gates under ``u_slice1``'s bank ``A_MEN`` at 205.1, two of ``u_slice3/u_packer/piece[59]`` at 200.3
+   * - Top global route, setup / total (ns)
+     - -0.531 / -16.007
+     - -0.450 / -3.073 (15 registers moved)
+   * - Top extracted before the ECO, setup / hold at fast (ns)
+     - -0.160 / -0.033
+     - -0.072 / +0.047
+   * - Top final (flow), setup / hold at fast (ns)
+     - +0.057 / +0.056
+     - +0.097 / +0.067
+   * - Top RC: endpoints within 0.25 ns, Metal2
+     - 497, +6.8%
+     - 485, +8.8%
+   * - Top stage margins: largest global-route shift (ns)
+     - +0.098
+     - +0.130
+   * - Top sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks: setup +0.097 / hold +0.067 ns, port skew 0.383 ns at slow
+
+The build took 3 h 50 min and ``make`` ended in an error on ``part-antenna-strict``, ``top-antenna-strict`` (the
+partition's four gates, seen through the top's GDS; no gate of the top's own fails) and ``top-rc`` (485 of 500,
+Metal2 +8.8%, see ``runs/top_rc_correlation.rst``). Flat timing, scan shift, TopMetal2 spacing, the IR split (0.148%
+and 0.140% together), the view checks and both stage-margin checks pass; sign-off reads 187.59 mW and a clock-pin
+slew of 142.3 ps at the top. Against ``rel_12`` it is better signed-off timing at both levels and the partition's
+RC figure, and worse in the top's RC figures and the strict antenna check, so release 1.3 stays the release, and
+commit 285e3b7 took the main line's flow back to release 1.3's. ``rel_13``'s figures are not in
+``runs/signoff.csv``, which keeps release 1.3's.
+

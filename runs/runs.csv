@@ -177,3 +177,4 @@ top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,glo
 top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,extracted before ECO,-0.053,-0.053,0.044,,,
 top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,final,0.084,0.000,0.055,,,1132425
 part_diode_reconnect,1fd81ab (working tree: diodes connected back to their pins' nets),ase_part,final,1.017,0.000,0.009,,0,216131
+rel_13,1fd81ab,ase_top,signed off,0.097,0.000,0.067,0,0,1138839

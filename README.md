@@ -29,7 +29,8 @@ clock-pin slew 143.7 ps and 187.16 mW at the workload. The project's own checks 
 correlation's endpoint figure at both levels (497 of 500 at each), so the make target ends in an error (open,
 below). The hand-off of both levels (23 files, run 0176e66_20261227T0137) comes from `rel_12`. The figures below come
 from `rel_12`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
-line after 0176e66 changes documents and records only. Stage figures are in `runs/runs.csv`, sign-off figures in
+line after 0176e66 built flow changes once (build `rel_13`, below) and then returned to
+release 1.3's flow: its flow files equal those of 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`, and the builds in `runs/clean_builds.rst`.
 
 What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
@@ -45,6 +46,22 @@ What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
 
 The partition of `rel_12` is that of `rel_10` (netlist, database and views identical), and the top's layout up to
 routing too.
+
+After release 1.3 the main line built two flow changes from an empty folder as `rel_13` (commit 1fd81ab), and
+returned to release 1.3's flow because that build missed more of the project's own checks than `rel_12`:
+- The partition's flow slew limit went from 0.75 to 0.50 ns, with a second electrical round at global route
+  (runs `part_slew_050`, `part_no_buf1`, `part_slew_050_no_buf1`, `part_slew_050_second_round`). All 500 worst
+  endpoints came within 0.25 ns of extraction (largest 0.135 ns) and the partition signed off, but the strict
+  antenna check failed under the `A_MEN` pin of one bank (two gates at 205.1). Repair also splits some bank-input
+  diodes from their pins (31 in run `part_diode_reconnect`), which is not repaired in the flow.
+- The top's global route moved registers whose logic lies across a bank row beside it before repair, the ECO's
+  rule applied before the estimate. On `rel_12`'s tree database (run `top_gr_relocate`) the routed top met setup
+  before its ECO and all 500 top endpoints came within 0.25 ns, but in `rel_13` the top read 485 of 500 and Metal2
+  +8.8%: the ECO sized ten drivers of the image banks' write data by their span after the estimate, and 14 of
+  the 15 misses are bank data inputs.
+  Both levels of `rel_13` gave SIGNOFF PASS (top setup +0.097 ns, hold +0.067 ns, port skew 0.383 ns at slow).
+- Run `top_gr_band_relocated` showed the top's global-route band settling at its derived +0.10 ns with the register
+  moves (top-level flow chapter, "Stage margins").
 
 Release 1.2 (build `rel_10`) changed against 1.1:
 - A diode in front of each SRAM input at both levels before global routing (`flow/common/antenna.tcl`, 560 in the
@@ -83,21 +100,28 @@ Open (each in `signoff/pending` with its figure and cause):
   estimate is within 0.05 ns of the routed top before the ECO) and one that the estimate reads 0.202 ns pessimistic
   (-0.251 ns). The partition's read -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose
   capacitance follows the next track, which global routing does not decide. The attempts are in
-  `runs/top_rc_correlation.rst`.
+  `runs/top_rc_correlation.rst` and `runs/part_rc_correlation.rst`. Each level reached 500 of 500 in a run after
+  release 1.3 (the partition with a 0.50 ns slew limit, the top with its register moves at global route), but
+  build `rel_13`, which carried both, failed the partition's strict antenna check and read 485 of 500 at the top
+  (above). Not tried: the ECO's sizing of SRAM write drivers at global route.
 - The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
   `top_gr_band_derived`, which repaired `rel_10`'s tree database to its derived global-route band of +0.10 ns,
   ended with hold at fast +0.002 ns in the flow and a largest shift of its own of +0.140 ns (top-level flow
-  chapter, "Stage margins").
+  chapter, "Stage margins"). With the register moves at global route (run `top_gr_band_relocated`) the
+  global-route band of +0.10 ns settles (own largest shift +0.052 ns); those moves are not in the flow, and the
+  derived placement and tree bands stay out of reach.
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
 Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
 move single port registers, and the load they add to the branch's trunk makes the rest later (`rel_9`: 0.50 to
 0.63 ns). In `rel_10` and `rel_12` they moved no register (`runs/top_clock_tree.rst`).
 
-Not analysed beyond a reading: the top's `clock_skew_ns` from sign-off (1.81 ns in `rel_12`, 1.79 ns in `rel_10`), which carries no limit. The
-registers' clock arrival on the routed top of `rel_10` spreads from 3.10 to 4.89 ns at the slow corner (3.28 to
-4.73 ns between the 1st and 99th percentiles), earliest in the delay generator and latest in the reset and
-register-port logic.
+The top's `clock_skew_ns` from sign-off (1.81 ns in `rel_12`) carries no limit. It is the spread of the core clock's
+arrival over the top's 7,463 registers: on `rel_12`'s final database at the slow corner they arrive from 3.235 ns
+(the delay generator, behind its clock gate) to 5.132 ns (the post-processor's memory-write registers, behind
+leaves that the tree's repair delayed for setup), 98% of them between 3.430 and 4.968 ns. Clock gates' branches are
+balanced by their mean only, and some leaves are delayed on purpose; setup and hold pass sign-off at every corner
+(top-level flow chapter, "Constraints and clocking").
 
 | Target | Specification | Measured (build `rel_12`, release 1.3) |
 |---|---|---|

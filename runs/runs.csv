@@ -178,3 +178,6 @@ top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,ext
 top_gr_band_relocated,4180b38 (working tree: global-route band 0.10),ase_top,final,0.084,0.000,0.055,,,1132425
 part_diode_reconnect,1fd81ab (working tree: diodes connected back to their pins' nets),ase_part,final,1.017,0.000,0.009,,0,216131
 rel_13,1fd81ab,ase_top,signed off,0.097,0.000,0.067,0,0,1138839
+top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,global route,-0.566,-4.257,0.114,0,,
+top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,extracted before ECO,-0.185,-0.413,0.028,,,
+top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,final,0.042,0.000,0.051,,,1131937

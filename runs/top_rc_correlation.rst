@@ -329,6 +329,16 @@ pessimistic:
 In ``rel_12`` the global-route estimate of bank 0's ``A_DIN[57]`` read 1.403 ns. In ``rel_13`` global route left
 slower drivers on the banks' write data, and the ECO's step that sizes a buffer before SRAM inputs by the span of
 its net made ten of them ``sg13g2_buf_16`` (six in ``rel_12``), after the estimate had been taken. That step, like
-the register moves, belongs before the estimate; it was not tried. Run ``top_rel13_no_relocate`` takes ``rel_13``'s
-tree database through global route without the register moves, to tell the moves from the new partition as the
-cause of the Metal2 figure (below).
+the register moves, belongs before the estimate; it was not tried. Run ``top_rel13_no_relocate`` (below) tells the moves from
+the new partition as the cause.
+
+Run ``top_rel13_no_relocate`` took ``rel_13``'s tree database through global route without the register moves (the
+flow of commit 4180b38 with that step taken out of ``global_route.tcl``, not committed), then routing, both ECO
+rounds and the finishing stage. Global route ended at -0.566 ns (with the moves -0.450 ns), the routed top at
+-0.185 ns before its ECO (-0.072 ns), and the ECO moved three registers and sized seven SRAM write drivers by span;
+the final reports read +0.042 ns (+0.097 ns). ``rc_correlation.py`` reads 475 of 500 endpoints within 0.25 ns and
+Metal2 +7.4% (Metal3 +1.8%, Metal4 +0.8%, Metal5 +4.0%); the largest misses are again image-bank data inputs
+(-0.50 ns at bank 1's ``A_DIN[25]``, ``[41]`` and ``[57]``) and, the other way, envelope level registers that the ECO
+left slower than the estimate (+0.36 to +0.38 ns). On the same partition the register moves therefore gained 10
+endpoints and cost 1.4 points of Metal2, about the point that they cost on ``rel_12``'s partition (+6.8% to +7.8%).
+The bank-input misses come with the new partition's timing views, not with the moves.

@@ -60,6 +60,8 @@ returned to release 1.3's flow because that build missed more of the project's o
   +8.8%: the ECO sized ten drivers of the image banks' write data by their span after the estimate, and 14 of
   the 15 misses are bank data inputs.
   Both levels of `rel_13` gave SIGNOFF PASS (top setup +0.097 ns, hold +0.067 ns, port skew 0.383 ns at slow).
+  Without the moves on `rel_13`'s partition (run `top_rel13_no_relocate`) the top read 475 of 500 and Metal2
+  +7.4%, so the bank-input misses come with the new partition, and the moves cost about a point of Metal2.
 - Run `top_gr_band_relocated` showed the top's global-route band settling at its derived +0.10 ns with the register
   moves (top-level flow chapter, "Stage margins").
 

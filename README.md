@@ -47,8 +47,9 @@ What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
 The partition of `rel_12` is that of `rel_10` (netlist, database and views identical), and the top's layout up to
 routing too.
 
-After release 1.3 the main line built two flow changes from an empty folder as `rel_13` (commit 1fd81ab), and
-returned to release 1.3's flow because that build missed more of the project's own checks than `rel_12`:
+After release 1.3 the main line built two flow changes from an empty folder as `rel_13` (commit 1fd81ab). Both
+levels gave SIGNOFF PASS (top setup +0.097 ns, hold +0.067 ns, port skew 0.383 ns at slow), but the build missed
+more of the project's own checks than `rel_12`, so the main line returned to release 1.3's flow:
 - The partition's flow slew limit went from 0.75 to 0.50 ns, with a second electrical round at global route
   (runs `part_slew_050`, `part_no_buf1`, `part_slew_050_no_buf1`, `part_slew_050_second_round`). All 500 worst
   endpoints came within 0.25 ns of extraction (largest 0.135 ns) and the partition signed off, but the strict
@@ -58,9 +59,7 @@ returned to release 1.3's flow because that build missed more of the project's o
   rule applied before the estimate. On `rel_12`'s tree database (run `top_gr_relocate`) the routed top met setup
   before its ECO and all 500 top endpoints came within 0.25 ns, but in `rel_13` the top read 485 of 500 and Metal2
   +8.8%: the ECO sized ten drivers of the image banks' write data by their span after the estimate, and 14 of
-  the 15 misses are bank data inputs.
-  Both levels of `rel_13` gave SIGNOFF PASS (top setup +0.097 ns, hold +0.067 ns, port skew 0.383 ns at slow).
-  Without the moves on `rel_13`'s partition (run `top_rel13_no_relocate`) the top read 475 of 500 and Metal2
+  the 15 misses are bank data inputs. Without the moves on `rel_13`'s partition (run `top_rel13_no_relocate`) the top read 475 of 500 and Metal2
   +7.4%, so the bank-input misses come with the new partition, and the moves cost about a point of Metal2.
 - Run `top_gr_band_relocated` showed the top's global-route band settling at its derived +0.10 ns with the register
   moves (top-level flow chapter, "Stage margins").

@@ -76,3 +76,38 @@ The broadcast buffers are then sized up before routing.
      - 204,817
 
 Not run on ``part_route_margins``: sign-off, since the next run changed the hold margin and the RC table.
+
+Strict antenna failures of build ``rel_13`` traced (runs ``s14`` and ``s14_route_diodes``)
+--------------------------------------------------------------------------------------------
+
+Build ``rel_13`` failed ``make part-antenna-strict`` on four gate polygons (``runs/part_rc_correlation.rst``). The
+report's values give each gate's per-layer ratios: the two gates at 205.1 read m1 0.9, m2 28.0 and m3 176.2 with no
+diode at any layer, the two at 200.3 m2 2.5 and m3 196.8. KLayout's netlist extraction of the partition's GDS
+(``klayout.db.LayoutToNetlist`` with the deck's layers up to Metal3, probed at each gate, by hand) gives the nets:
+
+* The gates at 205.1 (x 1236.5 um, 14 to 16 um inside ``u_slice1``'s bank) are not ``A_MEN``'s, whose gates sit
+  4 um lower on the net of ``hold3840`` and ``sram_diode_280``, but ``A_CLK``'s. The clock leaf
+  (``u_slice1/u_bank/delaynet_16_core_clk``) comes down from its buffer on Metal4 and runs 177 um on Metal3 at
+  y 421.26 um to the pin, 35.4 um2 of Metal3 with no diode or drain below Metal4. ``ase_sram_input_diodes`` left
+  clock pins out. The router's check (``check_antennas -verbose``) reads the pin at 183.6 on Metal3 against 200;
+  it counts 7.4 for Metal1 and Metal2 where the deck counts 28.9, the bank's own metal.
+* The gates at 200.3 are the data pin of ``u_slice3/u_packer/piece[59]``, on 216 um of Metal3 (44.5 um2) whose
+  driver also joins above Metal3. The router's check reads 199.3 against 200.
+
+So both nets came within 20% of the ratio by the router's own check. Over the whole of ``rel_13``'s partition that
+check reads seven pins between 160 and 200 with no diode below the layer, three of them over 180.
+
+Run ``s14`` built the partition from an empty folder (a worktree of commit e6f2979 with the partition flow of
+commit 1fd81ab, each bank-input diode put back on its pin's net after repair, and a diode on each bank clock pin:
+564 diodes; the route stage ran ``repair_antennas -ratio_margin 20`` on the detailed routes). Sign-off passes all
+but the record check (29 checks; setup +1.001 ns, hold +0.035 ns, 219,150 um2 of cells, 38.62 mW), and the
+project's checks pass: scan shift, RC correlation (500 of 500 endpoints within 0.25 ns, largest +0.158 ns; Metal2
+-1.3%, Metal3 +5.2%, Metal4 +3.8%, Metal5 +3.3%), stage margins (proposed bands +0.10, +0.65 and +0.10 ns, within
+those in use), the views, and the strict antenna check (no gate). The route stage's ``repair_antennas`` put in no
+diode, yet the router's check read six pins of the routed partition between 162.7 and 184.0, so the repair's margin
+does not act on detailed routes.
+
+Run ``s14_route_diodes`` applied ``ase_route_antennas`` (commit 63080a9) to ``s14``'s routed database, in a session
+of its own: six diodes, one beside each of those pins, every other cell locked, the six nets routed again (no
+violation left), and a second round that found no pin within 20%. Its GDS was not streamed; the clean build checks
+it.

@@ -181,3 +181,5 @@ rel_13,1fd81ab,ase_top,signed off,0.097,0.000,0.067,0,0,1138839
 top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,global route,-0.566,-4.257,0.114,0,,
 top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,extracted before ECO,-0.185,-0.413,0.028,,,
 top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,final,0.042,0.000,0.051,,,1131937
+s14,e6f2979 (working tree: partition flow of 1fd81ab; diodes on bank clock pins and back on their pins' nets),ase_part,final,1.001,0.000,0.014,,0,216077
+s14,e6f2979 (working tree: partition flow of 1fd81ab; diodes on bank clock pins and back on their pins' nets),ase_part,signed off (FAIL: record only),1.001,0.000,0.035,0,0,219150

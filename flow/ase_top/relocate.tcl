@@ -90,21 +90,8 @@ proc top_relocate_registers {stage skip_name port_registers} {
       continue
     }
 
-    # The last register on a leaf stays, since its buffer would be left driving nothing, a pin that no route guide
-    # visits and that detailed routing stops on (DRT-0222, run s14).
-    set clock_pin [$register findITerm CLK]
-    set others 0
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $register && [[$iterm getInst] findITerm Q] ne "NULL"} {
-        incr others
-      }
-    }
-    if {!$others} {
-      puts "$stage: [get_full_name [$pin instance]] kept, the last register on its clock leaf"
-      continue
-    }
-
     # the latest leaf of the same branch within 150 um, so the capture does not come earlier
+    set clock_pin [$register findITerm CLK]
     set branch [top_clock_branch [$clock_pin getNet]]
     set name [get_full_name [$pin instance]]
     set old_arrival [ase_clock_arrival [get_pins $name/CLK]]
@@ -144,8 +131,12 @@ proc top_relocate_registers {stage skip_name port_registers} {
       puts [format "$stage: %s kept, output slack %.3f ns, clock %+.3f ns" $name $output_slack [expr {$new_arrival - $old_arrival}]]
       continue
     }
+    set old_leaf [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $best
+    foreach removed [top_remove_empty_clock_buffers $stage $old_leaf] {
+      set leaf_nets [lsearch -all -inline -exact -not $leaf_nets $removed]
+    }
     $register setLocation $logic_x $logic_y
     dict set skip [$register getName] 1
     incr relocated
@@ -155,4 +146,32 @@ proc top_relocate_registers {stage skip_name port_registers} {
   }
   puts "$stage: $relocated registers moved beside the logic that drives them"
   return $relocated
+}
+
+# A leaf that a move leaves without loads loses its buffer, and so does each buffer above it that is left without
+# loads, up to the first that still drives something or is no plain buffer (a clock gate, the root). A buffer left
+# driving nothing has a pin that no route guide visits, and detailed routing stopped on it (DRT-0222, first attempt
+# of run top_gr_sized_band); keeping the last register on its leaf instead (commit 63080a9) kept one whose leaf
+# also clocks a clock gate, and left build rel_14's global route at -0.738 ns on it. Returns the nets removed.
+proc top_remove_empty_clock_buffers {stage net} {
+  set removed {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $removed
+    }
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    puts "$stage: clock buffer [$buffer getName] removed, left without loads"
+    odb::dbInst_destroy $buffer
+    lappend removed $net
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+  return $removed
 }

@@ -583,26 +583,14 @@ of image bank 1), which the flow's antenna check passed without a diode, and ``n
 and 2), whose two diodes the strict deck does not count, since only a higher metal joins them. The bank's abstract
 gives each input its gate area (0.20085 um2 on Metal2), so the difference lies in how the two checkers count metal
 and diodes; it was not traced further. Release 1.1 keeps them. Release 1.2 puts the diodes in front of the SRAM
-inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``.
-From commit 63080a9 the SRAMs' clock pins get a diode too, and the diodes go back onto their own pins' nets after
-repair (see "Routing" in the implementation flow chapter: build ``rel_13`` failed the check on a partition bank's
-clock pin). Before repair, the registers whose logic lies across a bank row move beside it, by the ECO's rule
-(``flow/ase_top/relocate.tcl``, see "RC correlation"). A leaf buffer that a move leaves without loads is removed,
-with any buffer above it so left, since such a buffer drives a pin that no route guide visits, and detailed
-routing stopped on it (DRT-0222, first attempt of run ``top_gr_sized_band``); keeping the last register on its leaf
-instead (commit 63080a9, build ``rel_14``) kept a register whose leaf also clocks a clock gate, and left global
-route at -0.738 ns on it. Repair after global routing buffers
-every switching port, holds the SRAMs' read data to 40 fF, sizes each buffer in front of SRAM inputs by the span of
-its net (``top_size_sram_drivers``: at least ``sg13g2_buf_8`` over 300 um, ``sg13g2_buf_16`` over 600 um, 141
-buffers on ``rel_13``'s tree database), repairs setup to the global-route band of +0.10 ns (see "Stage margins")
-and then hold with a 0.15 ns margin, and routes the repaired netlist again in full, because the incremental router
-stopped on GRT-0228. Hold buffers are kept
+inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``. Repair after global routing buffers
+every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and
+routes the repaired netlist again in full, because the incremental router stopped on GRT-0228. Hold buffers are kept
 out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4``
 in build ``rel_3``, at global route and in the ECO), and ``hold.list`` does not name that cell, so each such buffer
 goes back to the cell it had and drives a buffer of the size that repair chose, which takes over its loads
-(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by the
-partition's antenna rounds: a diode beside every pin within 20% of its ratio by the router's check, and the nets
-that gained one routed again (``ase_route_antennas`` in ``flow/common/antenna.tcl``).
+(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by one
+round of antenna repair.
 
 The port budgets count from the mean clock arrival, which the SDC measures when it is read. Every stage after the
 tree therefore reads the SDC again once the tree's wires have parasitics (``top_read_budgets`` in
@@ -829,7 +817,7 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - +0.515 / +0.761
      - +0.45
    * - Global route
-     - +0.10 from commit 63080a9 (0 before)
+     - 0
      - +0.013 / +0.118
      - +0.010 / +0.595
      - +0.030 / +0.341
@@ -857,8 +845,13 @@ registers moved at global route, see "RC correlation"), with the band at +0.10 n
 -3.073 ns), the routed top at -0.053 ns before its ECO (-0.072 ns), and the final reports at setup +0.084 ns and hold
 at fast +0.055 ns (+0.097 and +0.067 ns). Its own largest global-route shift was +0.052 ns, so with the registers
 moved the global-route band settles at +0.10 ns; the bands derived for placement and the tree were +0.95 and
-+0.55 ns, out of reach as in ``rel_7``. It was not signed off. From commit 63080a9 the flow moves the registers at
-global route and repairs to the band of +0.10 ns there; placement and the tree keep their chosen bands.
++0.55 ns, out of reach as in ``rel_7``. It was not signed off, and the register moves are not in the flow.
+
+Build ``rel_15`` (commit 6687484) repaired to that band with the register moves and with the ECO's sizing of SRAM
+drivers by span done at global route (``runs/top_rc_correlation.rst``). Global route ended at -0.387 ns, the routed
+top at +0.118 ns before its ECO and the final reports at +0.153 ns, but its own largest global-route shift was
++0.133 ns (a band of +0.15 by the rule), and its placement and tree shifts derive +1.00 and +0.35 ns. Its top
+missed sign-off (``runs/clean_builds.rst``), so the flow keeps release 1.3's bands.
 
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic

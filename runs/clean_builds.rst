@@ -88,6 +88,19 @@ the named commit, 4 threads a stage, detailed routing and the ECO rounds at 8).
        register moves at global route. Both RC endpoint figures of the partition pass, but its strict antenna
        check fails and the top's RC figures are worse than ``rel_12``'s, so the main line returned to release
        1.3's flow (below).
+   * - ``rel_14``
+     - 63080a9
+     - ``rel_13``'s flow with diodes on the SRAM clock pins and back on their pins' nets, route-stage diodes within
+       20% of the antenna ratio, the ECO's SRAM-driver sizing and the +0.10 ns band at the top's global route, and
+       the last register on a clock leaf kept in place. The partition gave SIGNOFF PASS with every own check
+       passing; the top's global route read -0.738 ns on a register kept on its leaf, and the build was stopped in
+       the top's routing (below).
+   * - ``rel_15``
+     - 6687484
+     - ``rel_14`` with a register taken off its leaf whatever else the leaf clocks, and an emptied leaf buffer
+       removed. The partition signs off with every own check passing; the top passes its RC endpoint figure, the
+       strict antenna check and the stage margins, but misses sign-off on hold, port skew and clock slew and the
+       RC figure on Metal2, so release 1.3 stays (below).
 
 ``rel_2t`` is no clean build. It is ``rel_2``'s top restarted from global route with the top's layer RC table of
 ``rel_1`` (the file as in 941f08d), to tell the netlist from the table as the cause of ``rel_2``'s miss.
@@ -668,7 +681,8 @@ partition's sign-off on slew). The partition's netlist is that of run ``part_sle
      - 500, -0.135
    * - Partition strict antenna check
      - passes
-     - fails: two gates under ``u_slice1``'s bank ``A_MEN`` at 205.1, two of ``u_slice3/u_packer/piece[59]`` at 200.3
+     - fails: two gates of ``u_slice1``'s bank at 205.1 (first read as ``A_MEN``'s; they are ``A_CLK``'s, see
+       ``runs/part_routing.rst``), two of ``u_slice3/u_packer/piece[59]`` at 200.3
    * - Top global route, setup / total (ns)
      - -0.531 / -16.007
      - -0.450 / -3.073 (15 registers moved)
@@ -697,3 +711,75 @@ RC figure, and worse in the top's RC figures and the strict antenna check, so re
 commit 285e3b7 took the main line's flow back to release 1.3's. ``rel_13``'s figures are not in
 ``runs/signoff.csv``, which keeps release 1.3's.
 
+
+Build ``rel_14``
+----------------
+
+Started on 27 December at 10:22 from an empty build folder with the same command, in a checkout of commit 63080a9
+that did not move. Its partition is that of ``rel_15`` (below): SIGNOFF PASS (29 checks) with every own check
+passing. The top's global route kept ``u_post.u_envelope.g_group_i[2].u_products.product[1][29]`` on its clock
+leaf, the last register there (the leaf also clocks a clock gate), 242 um from its multiplier, and ended at
+-0.738 ns (total -13.062 ns). The build was stopped at 12:00 in the top's routing, once commit 6687484 had
+answered that and run ``s15gr`` had shown its global route at -0.387 ns, to give ``rel_15`` the cores.
+
+Build ``rel_15``
+----------------
+
+Started on 27 December at 11:42 from an empty build folder with the same command, in a checkout of commit 6687484
+that did not move. Up to the top's clock tree it is ``rel_14`` (the same flow), and its top's global route equals
+run ``s15gr``'s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rel_12`` (release 1.3)
+     - ``rel_15``
+   * - Partition sign-off, setup / hold (ns)
+     - +0.939 / +0.046, SIGNOFF PASS
+     - +1.001 / +0.034, SIGNOFF PASS (29 checks), 38.62 mW
+   * - Partition RC: endpoints within 0.25 ns, largest (ns); layers
+     - 497, -0.364; within 8%
+     - 500, +0.158; Metal2 -2.3%, Metal3 +4.7%, Metal4 +5.0%, Metal5 +3.6%
+   * - Partition strict antenna check
+     - passes
+     - passes (six route-stage diodes)
+   * - Top global route, setup / total (ns)
+     - -0.531 / -16.007
+     - -0.387 / -3.389 (14 registers moved, 150 SRAM drivers sized)
+   * - Top routing: antenna rounds
+     - one round on violations
+     - 145, 5 and 0 pins within 20% of their ratio, router violations 0
+   * - Top extracted before the ECO, setup / hold at fast (ns)
+     - -0.160 / -0.033
+     - +0.118 / -0.048
+   * - Top final (flow), setup / hold at fast (ns)
+     - +0.057 / +0.056
+     - +0.153 / +0.022
+   * - Top RC: endpoints within 0.25 ns, Metal2
+     - 497, +6.8%
+     - 500 (largest -0.246 ns), +9.6%
+   * - Top stage margins: proposed placement / tree / global-route band (ns)
+     - +0.85 / +0.55 / +0.10
+     - +1.00 / +0.35 / +0.15 (check passes)
+   * - Top strict antenna check
+     - passes
+     - passes
+   * - Top sign-off
+     - SIGNOFF PASS, 30 checks
+     - fails: slack (hold at fast -0.022 ns, three endpoints, func and shift), clocks (port skew 0.774 ns against
+       0.5 at slow, four of 588 port registers; clock-pin slew 158.39 ps against 150 at typical, one pin)
+
+The build took 3 h 30 min and ``make`` ended in an error on ``top-rc`` (Metal2 +9.6%) and ``top-signoff``
+(``SIGNOFF FAIL ase_top``: 28 checks passed, slack and clocks failed; DRC and LVS pass). Flat timing, scan shift,
+TopMetal2 spacing, the view checks, both stage-margin checks and both strict antenna checks pass, and the IR split,
+run by hand afterwards (``make top-ir-split``, which ``top-signoff`` runs only after a pass), passes at 0.151% and
+0.147% together. Sign-off reads setup +0.154 ns and 187.7 mW at the top. The hold misses are three envelope
+registers at the fast corner (the worst ``u_regs.lambda[3]`` to ``g_group_q[0]`` ``product[1][8]``'s scan-data pin
+through one hold cell, -0.022 ns), which the flow's final report read at +0.022 ns. The late port registers are
+``u_sample``'s ``smp_ready``, ``first_q`` and ``valid_q`` and one more, 0.77 ns after the mean; already at the tree
+(placement estimate) ``smp_ready`` sat 0.50 ns after the mean of all registers (``rel_13``: 0.33 ns), and the ECO
+found no earlier leaf within 150 um to move them to. The clock-pin slew is at one memory-write register of the
+post-processor. None of the three was traced further. Since
+release 1.3 signs off and ``rel_15`` does not, release 1.3 stays, the main line's flow returns to release 1.3's
+(the commit after 6687484), and ``rel_15``'s figures are not in ``runs/signoff.csv``.

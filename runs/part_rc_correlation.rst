@@ -191,10 +191,23 @@ flow, and 216,131 um2 of cells. Sign-off's electrical check passes on it.
 Build ``rel_13`` (commit 1fd81ab, from an empty folder) repeats ``part_slew_050_second_round`` (same netlist) and
 gives SIGNOFF PASS (29 checks), 500 of 500 endpoints within 0.25 ns (largest -0.135 ns) and every layer within 8%.
 The strict antenna check (``make part-antenna-strict``), which no run above had included, fails on four gate
-polygons: two at a ratio of 205.1 under ``A_MEN`` of ``u_slice1``'s bank, whose net (``u_slice1/u_bank/net3835``)
-a hold delay cell drives and whose own diode is on it, and two at 200.3 in ``u_slice3/u_packer/piece[59]``.
+polygons: two at a ratio of 205.1 in ``u_slice1``'s bank, first read as ``A_MEN``'s (the net
+``u_slice1/u_bank/net3835``, which a hold delay cell drives and whose own diode is on it) and later traced to
+``A_CLK``, the bank's clock pin, which had no diode (``runs/part_routing.rst``), and two at 200.3 in
+``u_slice3/u_packer/piece[59]``.
 Release 1.3's partition passes the same check. Repair had also split 31 of the 560 bank-input diodes from the nets
 of the pins they stand before: run ``part_diode_reconnect`` (commit 1fd81ab with each diode connected back to its
 pin's net after hold repair, not committed) clears the ``piece[59]`` gates and leaves the two ``A_MEN`` gates at
-205.1, with 500 of 500 endpoints within 0.25 ns (largest +0.160 ns). The cause at ``A_MEN`` was not traced. The main line
+205.1, with 500 of 500 endpoints within 0.25 ns (largest +0.160 ns), as a diode on ``A_MEN``'s net cannot serve
+``A_CLK``'s gates. The main line
 therefore keeps release 1.3's partition flow (0.75 ns, one electrical round); the two commits stay in its history.
+
+Builds ``rel_14`` and ``rel_15`` (commits 63080a9 and 6687484, which differ only at the top) carry the 0.50 ns
+limit and the second round again, with a diode on each bank clock pin, the bank-input diodes put back on their
+pins' nets after repair, and route-stage diodes beside pins within 20% of the antenna ratio. Their partitions are
+the same (the route stage put six diodes in, as in run ``s14_route_diodes``), and ``rel_15``'s gives SIGNOFF PASS
+(29 checks; setup +1.001 ns, hold +0.034 ns, 38.62 mW), 500 of 500 endpoints within 0.25 ns (mean +0.012 ns,
+largest +0.158 ns at ``u_slice1/u_lane1/sample_valid`` D), per-layer Metal2 -2.3%, Metal3 +4.7%, Metal4 +5.0% and
+Metal5 +3.6%, and passes the strict antenna check, the stage margins, the views and the scan shift. That closes
+the partition's RC figure in a clean build, but the top of ``rel_15`` misses sign-off (``runs/clean_builds.rst``),
+and the main line keeps release 1.3's flow at both levels.

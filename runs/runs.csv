@@ -183,3 +183,13 @@ top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),
 top_rel13_no_relocate,4180b38 (working tree: no register moves at global route),ase_top,final,0.042,0.000,0.051,,,1131937
 s14,e6f2979 (working tree: partition flow of 1fd81ab; diodes on bank clock pins and back on their pins' nets),ase_part,final,1.001,0.000,0.014,,0,216077
 s14,e6f2979 (working tree: partition flow of 1fd81ab; diodes on bank clock pins and back on their pins' nets),ase_part,signed off (FAIL: record only),1.001,0.000,0.035,0,0,219150
+top_gr_sized_band,e6f2979 (working tree: flow of 63080a9),ase_top,global route,-0.422,-3.554,0.057,0,,1133884
+top_gr_sized_band,e6f2979 (working tree: flow of 63080a9),ase_top,extracted before ECO,-0.113,-0.287,0.001,,,1133884
+rel_14,63080a9,ase_part,signed off,1.001,0.000,0.034,0,0,219180
+rel_14,63080a9,ase_top,global route,-0.738,-13.062,0.063,0,,1137651
+s15gr,6687484 (on rel_14's tree database),ase_top,global route,-0.387,-3.389,0.085,0,,1135782
+rel_15,6687484,ase_part,signed off,1.001,0.000,0.034,0,0,219180
+rel_15,6687484,ase_top,global route,-0.387,-3.389,0.085,0,,1135782
+rel_15,6687484,ase_top,extracted before ECO,0.118,0.000,-0.048,,,1135782
+rel_15,6687484,ase_top,final,0.153,0.000,0.022,,,1139844
+rel_15,6687484,ase_top,signed off (FAIL: slack and clocks),0.154,0.000,-0.022,0,0,1147900

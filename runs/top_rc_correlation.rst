@@ -342,3 +342,39 @@ Metal2 +7.4% (Metal3 +1.8%, Metal4 +0.8%, Metal5 +4.0%); the largest misses are 
 left slower than the estimate (+0.36 to +0.38 ns). On the same partition the register moves therefore gained 10
 endpoints and cost 1.4 points of Metal2, about the point that they cost on ``rel_12``'s partition (+6.8% to +7.8%).
 The bank-input misses come with the new partition's timing views, not with the moves.
+
+SRAM-driver sizing at global route (runs ``top_gr_sized_band``, ``s15gr`` and build ``rel_15``)
+-------------------------------------------------------------------------------------------------
+
+The ECO's step that sizes each buffer before SRAM inputs by the span of its net (at least ``sg13g2_buf_8`` over
+300 um, ``sg13g2_buf_16`` over 600 um) moved into the global-route stage, after electrical repair and ahead of the
+estimate, as ``top_size_sram_drivers`` (``flow/ase_top/setup.tcl`` of commit 63080a9), with the register moves at
+global route and setup repaired to the derived band of +0.10 ns there. On ``rel_13``'s tree database it sized 141
+buffers.
+
+Run ``top_gr_sized_band`` took ``rel_13``'s tree database through that global route (commit e6f2979 with the flow
+of 63080a9 in progress, in sessions of its own). A first attempt, and one beside it with the band at 0, stopped in
+detailed routing on DRT-0222: a register move had left the leaf buffer ``clkbuf_leaf_122`` of the envelope's
+products driving nothing, a pin that no route guide visits. With the last register on a leaf kept in place (commit
+63080a9), global route read -0.422 ns, the routed top -0.113 ns before its ECO (``rel_13``: -0.072 ns) with hold at
+fast +0.001 ns, and the ECO moved none and sized 181 cells; the run was stopped in the ECO to free cores for
+``rel_15``.
+
+Build ``rel_14`` (commit 63080a9) showed the cost of keeping the register: ``u_post.u_envelope.g_group_i[2]``
+``product[1][29]``, the last register on its leaf but for a clock gate's pin, stayed 242 um from its multiplier,
+and global route ended at -0.738 ns on it (total -13.062 ns). Commit 6687484 moves such a register and removes a
+leaf buffer only when it is left with no load at all, with any buffer above it so left
+(``top_remove_empty_clock_buffers`` in ``flow/ase_top/relocate.tcl``). Run ``s15gr`` took ``rel_14``'s tree
+database (which is ``rel_15``'s, both flows being the same up to the tree) through that global route: -0.387 ns,
+total -3.389 ns, 14 registers moved, no buffer removed; build ``rel_15`` repeated those figures exactly. Run
+``s15r13`` took ``rel_13``'s tree database through it: the move of the first attempt removed ``clkbuf_leaf_122``,
+and detailed routing ended with no violation.
+
+In ``rel_15`` the routed top read +0.118 ns before its ECO, the first positive figure at that point, and the final
+reports +0.153 ns with hold at fast +0.022 ns. ``make top-rc`` reads 500 of 500 endpoints within 0.25 ns (mean
+-0.031 ns, largest -0.246 ns at ``u_post.u_envelope.g_group_i[0].u_products.sum[33]`` D), so the endpoint figure
+passes, but Metal2 reads +9.6% against extraction (Metal3 -0.3%, Metal4 +1.4%, Metal5 +4.8%), over the 8% target, and
+the check fails. Metal2 read +6.8% in ``rel_12``, +7.8% with the register moves (run ``top_gr_relocate``) and
++8.8% in ``rel_13``; the 150 sized drivers and the 150 route-stage diodes of ``rel_15`` come on top. The fitted
+table of that run (printed by the check) would read Metal2 +5.9%; it was not put into the flow, since a table fitted
+on one run did not carry over to the next before (``top_rc_correlation`` in ``signoff/pending``).

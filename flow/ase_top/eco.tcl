@@ -1,6 +1,5 @@
 source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
-source $::env(ASE_ROOT)/flow/ase_top/relocate.tcl
 set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
@@ -120,7 +119,14 @@ puts "eco: [llength $slow_sinks] registers given a leaf buffer of their own for 
 
 # Registers on port paths must lie within 0.5 ns of the mean clock arrival. The leaf drivers of those more than
 # 0.42 ns late at the slow corner are sized up once (5 registers 2 ps over the limit in run top_route_pipelined).
-set port_registers [top_port_registers]
+set port_registers [dict create]
+set data_inputs [get_ports -quiet {smp_* srf_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+foreach pin [concat [sta::find_fanout_pins [sta::get_port_pins_error from $data_inputs] 1 1 0 0 0 0] \
+               [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
 set before_skew [dict size $upsized]
 lassign [clock_arrival::measure core_clk] clock_name clock_pins clock_means
 set mean [dict get $clock_means slow]
@@ -268,8 +274,134 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved SRAM read-data pins given their first load beside them"
 
-# registers with setup misses move beside their logic (relocate.tcl)
-top_relocate_registers eco moved_buffers $port_registers
+# A register whose data comes from logic on the far side of a bank row moves beside that logic, where the paths
+# from its output keep room for the crossing. In build rel_2t the placer put the envelope's multiplier north of
+# image bank 0 and its product registers south of it, and the last net of the multiplier detoured round the bank
+# (0.31 pF, -0.64 ns extracted), which no sizing repairs. The register takes the nearest leaf of its own clock
+# branch, so the tree's sinks stay within the fanout limit of eight.
+proc eco_logic_driver {iterm} {
+  for {set step 0} {$step < 10} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+proc eco_clock_branch {net} {
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
+      incr registers
+    }
+  }
+  if {$registers && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    lappend leaf_nets $net
+  }
+}
+
+set relocated 0
+set branches [dict create]
+# the path ends are read first, since timing the clock arrivals below frees them
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+foreach miss $misses {
+  lassign $miss pin slack
+  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set logic [eco_logic_driver [$register findITerm D]]
+  # registers on port paths keep their clock, which the port budgets count from
+  if {$logic eq "" || [$register findITerm Q] eq "NULL" || [dict exists $moved_buffers [$register getName]] ||
+      [dict exists $port_registers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  lassign [$register getLocation] register_x register_y
+  lassign [$logic getLocation] logic_x logic_y
+  if {abs($register_x - $logic_x) + abs($register_y - $logic_y) < [ase_dbu 150]} {
+    continue
+  }
+
+  # the latest leaf of the same branch within 150 um, so the capture does not come earlier
+  set clock_pin [$register findITerm CLK]
+  set branch [eco_clock_branch [$clock_pin getNet]]
+  set name [get_full_name [$pin instance]]
+  set old_arrival [ase_clock_arrival [get_pins $name/CLK]]
+  set best ""
+  foreach net $leaf_nets {
+    if {$net eq [$clock_pin getNet] || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $logic_x) + abs($driver_y - $logic_y) > [ase_dbu 150]} {
+      continue
+    }
+    if {![dict exists $branches [$net getName]]} {
+      dict set branches [$net getName] [eco_clock_branch $net]
+    }
+    if {[dict get $branches [$net getName]] ne $branch} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
+        set arrival [ase_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$best eq "" || $arrival > $new_arrival} {
+          set best $net
+          set new_arrival $arrival
+        }
+        break
+      }
+    }
+  }
+  if {$best eq "" || $new_arrival < $old_arrival - 0.05} {
+    continue
+  }
+
+  # the output's paths take the later clock of the new leaf and about 0.5 ns for the crossing
+  set output_slack [get_property [get_pins $name/Q] slack_max]
+  if {$output_slack - ($new_arrival - $old_arrival) - 0.5 < 0.3} {
+    puts [format "eco: %s kept, output slack %.3f ns, clock %+.3f ns" $name $output_slack [expr {$new_arrival - $old_arrival}]]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  $register setLocation $logic_x $logic_y
+  dict set moved_buffers [$register getName] 1
+  incr relocated
+  puts [format "eco: %s moved %.0f um to its logic, slack %.3f ns, output slack %.3f ns, clock %+.3f ns" $name \
+    [ase_microns [expr {abs($register_x - $logic_x) + abs($register_y - $logic_y)}]] $slack \
+    $output_slack [expr {$new_arrival - $old_arrival}]]
+}
+puts "eco: $relocated registers moved beside the logic that drives them"
 
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
@@ -327,11 +459,42 @@ foreach net $diode_nets {
 top_restore_hold_cells $hold_masters
 
 # Nets that repair creates have no parasitics in this session, so a buffer that repair put in front of SRAM
-# inputs is sized by the span of its net (top_size_sram_drivers, setup.tcl). In round 2 of build rel_4's ECO, fanout
-# repair put a sg13g2_buf_4 in front of eight loads spread over 800 um (an antenna diode of round 1 had made them
-# nine), and its net extracted at 0.27 pF, 0.66 ns at image bank 1's A_DIN[8] against 0.5952. Nets that were there
-# before repair are held to the slew margin above.
-puts "eco: [top_size_sram_drivers eco $before] buffers in front of SRAM inputs sized up for their span"
+# inputs over a new net whose pins span more than 300 um becomes at least sg13g2_buf_8, and sg13g2_buf_16 beyond
+# 600 um. In round 2 of build rel_4's ECO, fanout repair put a sg13g2_buf_4 in front of eight loads spread over
+# 800 um (an antenna diode of round 1 had made them nine), and its net extracted at 0.27 pF, 0.66 ns at image bank
+# 1's A_DIN[8] against 0.5952. Nets that were there before repair are held to the slew margin above.
+set sram_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $before [$net getName]] || ![regexp {^sg13g2_buf_(1|2|4|8)$} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [ase_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set size [expr {$span > 600 ? 16 : ($span > 300 ? 8 : 0)}]
+    if {$size && [string range [[$driver getMaster] getName] 11 end] < $size} {
+      replace_cell [$driver getName] sg13g2_buf_$size
+      incr sram_drivers
+      puts [format "eco: %s drives SRAM inputs over %.0f um, now sg13g2_buf_%d" [$driver getName] $span $size]
+    }
+  }
+}
+puts "eco: $sram_drivers buffers in front of SRAM inputs sized up for their span"
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
 unset_dont_touch [get_cells -quiet hold*]

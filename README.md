@@ -29,7 +29,7 @@ clock-pin slew 143.7 ps and 187.16 mW at the workload. The project's own checks 
 correlation's endpoint figure at both levels (497 of 500 at each), so the make target ends in an error (open,
 below). The hand-off of both levels (23 files, run 0176e66_20261227T0137) comes from `rel_12`. The figures below come
 from `rel_12`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
-line after 0176e66 built flow changes once (build `rel_13`, below) and then returned to
+line after 0176e66 built flow changes three times (builds `rel_13` to `rel_15`, below) and then returned to
 release 1.3's flow: its flow files equal those of 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`, and the builds in `runs/clean_builds.rst`.
 
@@ -47,22 +47,34 @@ What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
 The partition of `rel_12` is that of `rel_10` (netlist, database and views identical), and the top's layout up to
 routing too.
 
-After release 1.3 the main line built two flow changes from an empty folder as `rel_13` (commit 1fd81ab). Both
-levels gave SIGNOFF PASS (top setup +0.097 ns, hold +0.067 ns, port skew 0.383 ns at slow), but the build missed
-more of the project's own checks than `rel_12`, so the main line returned to release 1.3's flow:
+After release 1.3 the main line built flow changes from an empty folder as `rel_13` (commit 1fd81ab) and `rel_15`
+(commit 6687484; `rel_14`, commit 63080a9, was stopped at the top's routing). Neither is the release, and the main
+line's flow is release 1.3's again (`runs/clean_builds.rst`):
 - The partition's flow slew limit went from 0.75 to 0.50 ns, with a second electrical round at global route
-  (runs `part_slew_050`, `part_no_buf1`, `part_slew_050_no_buf1`, `part_slew_050_second_round`). All 500 worst
-  endpoints came within 0.25 ns of extraction (largest 0.135 ns) and the partition signed off, but the strict
-  antenna check failed under the `A_MEN` pin of one bank (two gates at 205.1). Repair also splits some bank-input
-  diodes from their pins (31 in run `part_diode_reconnect`), which is not repaired in the flow.
-- The top's global route moved registers whose logic lies across a bank row beside it before repair, the ECO's
-  rule applied before the estimate. On `rel_12`'s tree database (run `top_gr_relocate`) the routed top met setup
-  before its ECO and all 500 top endpoints came within 0.25 ns, but in `rel_13` the top read 485 of 500 and Metal2
-  +8.8%: the ECO sized ten drivers of the image banks' write data by their span after the estimate, and 14 of
-  the 15 misses are bank data inputs. Without the moves on `rel_13`'s partition (run `top_rel13_no_relocate`) the top read 475 of 500 and Metal2
-  +7.4%, so the bank-input misses come with the new partition, and the moves cost about a point of Metal2.
-- Run `top_gr_band_relocated` showed the top's global-route band settling at its derived +0.10 ns with the register
-  moves (top-level flow chapter, "Stage margins").
+  (runs `part_slew_050`, `part_no_buf1`, `part_slew_050_no_buf1`, `part_slew_050_second_round`). In `rel_13` all
+  500 worst endpoints came within 0.25 ns of extraction and the partition signed off, but the strict antenna check
+  failed on two gates of one bank at 205.1 and two of a packer register at 200.3. A net trace of the GDS showed the
+  first to be the bank's clock pin `A_CLK` (first read as `A_MEN`), which had no diode, on a 177 um Metal3 leaf,
+  and the second a data pin on 216 um of Metal3; the router's check had read them at 183.6 and 199.3
+  (`runs/part_routing.rst`). `rel_15` adds a diode on each bank clock pin, puts the bank-input diodes back on
+  their pins' nets after repair, and after detailed routing a diode beside every pin within 20% of its antenna
+  ratio. Its partition gives SIGNOFF PASS (29 checks; setup +1.001 ns, hold +0.034 ns) and passes every own check:
+  500 of 500 endpoints within 0.25 ns (largest +0.158 ns), each layer within 8%, the strict antenna check, the
+  stage margins, the views and the scan shift.
+- The top's global route moved registers whose logic lies across a bank row beside it before repair (the ECO's
+  rule, with an emptied leaf buffer removed), sized the buffers before SRAM inputs by their span there (the ECO's
+  rule, 150 buffers), and repaired setup to the derived band of +0.10 ns. In `rel_15` the routed top met setup
+  before its ECO (+0.118 ns) and ended at +0.153 ns in the flow, all 500 worst endpoints came within 0.25 ns of
+  sign-off (largest -0.246 ns), and flat timing, scan shift, the strict antenna check and the stage margins pass.
+  But sign-off fails the top: hold at fast -0.022 ns on three envelope registers (the worst on a product's scan-data pin),
+  port skew 0.774 ns against 0.5 (the register block's port registers of `u_sample` on one late branch of the tree,
+  0.82 ns after the mean, with no earlier leaf within 150 um for the ECO), and a clock-pin slew of 158.39 ps against
+  150 at `u_post.memory_write_data[36]`; and the top's RC check reads Metal2 +9.6%, over the 8% target (`rel_12`
+  +6.8%). The causes of the port skew and of the slew were not traced; the tree is built before any of the changes
+  acts, so they come with the new partition's views or the later stages' diodes and sizing.
+- `rel_13` (the partition's change and the register moves alone) signed off at both levels but read 485 of 500 at
+  the top, with Metal2 +8.8%; run `top_rel13_no_relocate` (475 of 500, Metal2 +7.4%) showed those misses to come
+  with the new partition, and the SRAM-driver sizing at global route answered them in `rel_15`.
 
 Release 1.2 (build `rel_10`) changed against 1.1:
 - A diode in front of each SRAM input at both levels before global routing (`flow/common/antenna.tcl`, 560 in the
@@ -95,22 +107,21 @@ modes at both corners, TopMetal2 spacing, the IR split, the stage-margin check a
 views of both levels against their routed databases.
 
 Open (each in `signoff/pending` with its figure and cause):
-- RC correlation of the worst endpoints at both levels. With the fitted wire capacitance of the merged estimate,
-  the top's 500 worst endpoints read -0.020 ns against sign-off on average, with 3 beyond 0.25 ns (release 1.2: 60):
-  two envelope products that the ECO repaired by moving the register beside its logic (-0.310 and -0.255 ns; the
-  estimate is within 0.05 ns of the routed top before the ECO) and one that the estimate reads 0.202 ns pessimistic
-  (-0.251 ns). The partition's read -0.000 ns with 3 beyond (largest -0.364 ns), on long Metal5 nets whose
-  capacitance follows the next track, which global routing does not decide. The attempts are in
-  `runs/top_rc_correlation.rst` and `runs/part_rc_correlation.rst`. Each level reached 500 of 500 in a run after
-  release 1.3 (the partition with a 0.50 ns slew limit, the top with its register moves at global route), but
-  build `rel_13`, which carried both, failed the partition's strict antenna check and read 485 of 500 at the top
-  (above). Not tried: the ECO's sizing of SRAM write drivers at global route.
-- The top's stage bands: chosen, not derived. The bands derived from `rel_5` failed in `rel_7`, and run
-  `top_gr_band_derived`, which repaired `rel_10`'s tree database to its derived global-route band of +0.10 ns,
-  ended with hold at fast +0.002 ns in the flow and a largest shift of its own of +0.140 ns (top-level flow
-  chapter, "Stage margins"). With the register moves at global route (run `top_gr_band_relocated`) the
-  global-route band of +0.10 ns settles (own largest shift +0.052 ns); those moves are not in the flow, and the
-  derived placement and tree bands stay out of reach.
+- RC correlation of the worst endpoints at both levels for the release. With the fitted wire capacitance of the
+  merged estimate, release 1.3's top reads -0.020 ns against sign-off on average over its 500 worst endpoints, with
+  3 beyond 0.25 ns (release 1.2: 60): two envelope products that the ECO repaired by moving the register beside
+  its logic (-0.310 and -0.255 ns) and one that the estimate reads 0.202 ns pessimistic (-0.251 ns). Its partition
+  reads -0.000 ns with 3 beyond (largest -0.364 ns), behind `sg13g2_buf_1` fanout buffers and weak gates on long
+  Metal5 nets. Build `rel_15` met the endpoint figure at both levels (500 of 500 each) and the partition met every
+  own check and sign-off, but its top missed sign-off (hold, port skew, clock slew) and its Metal2 figure (+9.6%),
+  so it is no release (above; `runs/top_rc_correlation.rst`, `runs/part_rc_correlation.rst`).
+- The top's stage bands. The global-route band is derived (+0.10 ns) in `rel_15`'s flow, whose own largest shift
+  was +0.133 ns (a band of +0.15 by the rule); release 1.3 repairs to 0 there. The bands derived for placement and
+  the tree (`rel_15`: +1.00 and +0.35 ns; `rel_12`: +0.85 and +0.55 ns) were out of reach when tried in `rel_7`,
+  so both flows keep the chosen placement and tree bands (top-level flow chapter, "Stage margins").
+- Build `rel_15`'s top: the port registers of `u_sample` 0.77 ns after the mean arrival (sign-off's port skew limit
+  is 0.5 ns), a clock-pin slew of 158.39 ps at `u_post.memory_write_data[36]`, and three hold misses at fast, none
+  traced to its cause yet.
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
 Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and

@@ -80,7 +80,7 @@ $(PART_ESTIMATE_ENDPOINTS): $(PART_STAMPS)/global_route_estimate.sha
 	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_REPORTS)/7_global_route_estimate.log \
 	  $(PART_DIR)/global_route_estimate.tcl
 
-$(eval $(call ase_stamp,$(PART_STAMPS)/route.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/route.tcl $(PART_STAGE_COMMON)))
+$(eval $(call ase_stamp,$(PART_STAMPS)/route.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/route.tcl $(PART_STAGE_COMMON) $(ASE_ROOT)/flow/common/antenna.tcl))
 $(PART_BUILD)/8_route.odb: $(PART_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(PART_DIR)/route.tcl,$(PART_BUILD)/7_global_route.odb,$@,$(PART_REPORTS),$(PART_ENV))
 

@@ -26,8 +26,18 @@ global_route -start_incremental
 set_max_transition $part(max_slew) [current_design]
 repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
 repair_timing -setup -setup_margin $part(setup_band_global_route) -repair_tns 100
+detailed_placement
+global_route -end_incremental
+
+# Electrical repair once more on the routes of the nets that repair made. The buffers that the first round put in
+# front of a bank's mask pins are timed on estimated wires until the nets are routed, and one such pin came out
+# of sign-off's extraction at 0.606 ns against the bank's limit of 0.595 ns (run part_slew_050).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
 ase_buffers_only hold
 repair_timing -hold -hold_margin $part(hold_margin)
+puts "global_route: [ase_sram_diodes_reconnect] diodes moved back onto the nets of their bank inputs"
 detailed_placement
 global_route -end_incremental
 

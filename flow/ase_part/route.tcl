@@ -10,24 +10,17 @@ detailed_route -output_drc $::env(ASE_REPORTS)/route_drc.rpt \
   -droute_end_iter $part(route_iterations) -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Antenna diodes that the router still needs take the place of fill, so the fill is lifted and put back. The
-# rerouting can leave a new net over the ratio (one on Metal3 in the clean build of 25 December 2026), so the
-# repair is repeated, and the stage fails if a net is still over after three rounds.
-tee -variable antennas {check_antennas}
-for {set round 0} {$round < 3 && ![regexp {Found 0 net violations} $antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $part(antenna_diode) -iterations 5 -ratio_margin $part(antenna_margin)
-  filler_placement $part(fill_cells)
-  check_placement -verbose
-  global_connect
+# antennas on the detailed routes, with a margin (flow/common/antenna.tcl); the stage fails if a net is still over
+source $::env(ASE_ROOT)/flow/common/antenna.tcl
+ase_route_antennas $part(antenna_diode) $part(route_antenna_margin) $part(fill_cells) {
   detailed_route -output_drc $::env(ASE_REPORTS)/route_drc.rpt \
     -droute_end_iter $part(route_iterations) -verbose 1
   set violations [detailed_route_num_drvs]
-  tee -variable antennas {check_antennas}
 }
+tee -variable antennas {check_antennas}
 regexp {Found (\d+) net violations} $antennas found antenna_nets
 if {$antenna_nets} {
-  ase_fail "$antenna_nets nets break an antenna rule after $round rounds of repair"
+  ase_fail "$antenna_nets nets break an antenna rule after repair"
 }
 
 # timing waits for extraction in the final stage

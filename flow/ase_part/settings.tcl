@@ -34,7 +34,7 @@ set part(cts_cluster_size) 8
 set part(cts_cluster_diameter) 60
 set part(cts_buffer_distance) 100
 set part(bank_clock_advance) 0.15
-set part(max_slew) 0.75
+set part(max_slew) 0.50
 set part(slew_margin) 20
 set part(cap_margin) 20
 set part(setup_band_cts) 0.70
@@ -44,6 +44,8 @@ set part(hold_margin) 0.06
 set part(setup_band_global_route) 0.15
 set part(antenna_diode) sg13g2_antennanp
 set part(antenna_margin) 10
+# on the detailed routes: the strict deck read 205.1 where the router's check read 183.6 (build rel_13)
+set part(route_antenna_margin) 20
 set part(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set part(route_iterations) 64
 

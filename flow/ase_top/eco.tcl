@@ -1,5 +1,6 @@
 source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+source $::env(ASE_ROOT)/flow/ase_top/relocate.tcl
 set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
@@ -51,9 +52,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock-pin slew must stay under 150 ps at typical, which the slow corner reads about 1.3 times higher. A tree
-# driver whose register sinks see more than 0.19 ns at the slow corner on the extracted wires is sized up once
+# Clock-pin slew must stay under 150 ps at typical, which the slow corner reads 1.2 to 1.3 times higher. A tree
+# driver whose register sinks see more than 0.18 ns at the slow corner on the extracted wires is sized up once
 # (run top_route_pipelined: 272 ps at typical on a trunk net that also drives two antenna diodes and a register).
+# The ratio is lower where the wire sets the slew: build rel_15's u_post.memory_write_data[36], at the end of a
+# 0.21 pF net from a sg13g2_buf_16, read 0.197 ns at the slow corner and 158 ps at typical in sign-off, after the
+# ECO had passed it at the 0.19 ns that this step used then.
 set tree_cells [ase_cell_list clock_tree]
 set upsized [dict create]
 set slow_sinks {}
@@ -79,13 +83,13 @@ foreach net [$block getNets] {
       if {$pin ne ""} {
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
-        if {$slew > 0.19} {
+        if {$slew > 0.18} {
           lappend slow_pins $pin
         }
       }
     }
   }
-  if {$worst > 0.19} {
+  if {$worst > 0.18} {
     set driver [[$net getFirstOutput] getInst]
     if {[[$driver getMaster] getName] eq [lindex $tree_cells end]} {
       lappend slow_sinks {*}$slow_pins
@@ -119,14 +123,7 @@ puts "eco: [llength $slow_sinks] registers given a leaf buffer of their own for 
 
 # Registers on port paths must lie within 0.5 ns of the mean clock arrival. The leaf drivers of those more than
 # 0.42 ns late at the slow corner are sized up once (5 registers 2 ps over the limit in run top_route_pipelined).
-set port_registers [dict create]
-set data_inputs [get_ports -quiet {smp_* srf_ready reg_req reg_we reg_addr* reg_wdata* scan_in*}]
-foreach pin [concat [sta::find_fanout_pins [sta::get_port_pins_error from $data_inputs] 1 1 0 0 0 0] \
-               [sta::find_fanin_pins [sta::get_port_pins_error to [all_outputs]] 1 1 0 0 0 0]] {
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [get_full_name [$pin instance]] 1
-  }
-}
+set port_registers [top_port_registers]
 set before_skew [dict size $upsized]
 lassign [clock_arrival::measure core_clk] clock_name clock_pins clock_means
 set mean [dict get $clock_means slow]
@@ -192,6 +189,7 @@ if {[llength $late_registers]} {
   }
 }
 set rehung 0
+set rehung_names [dict create]
 set added [dict create]
 foreach late $late_registers {
   lassign $late instance name lateness
@@ -223,11 +221,102 @@ foreach late $late_registers {
   $clock_pin disconnect
   $clock_pin connect $best
   dict incr added [$best getName]
+  dict set rehung_names $name 1
   incr rehung
   puts [format "eco: port register %s, %.3f ns after the mean, clocked from %s (%+.3f ns)" $name $lateness \
     [$best getName] $best_offset]
 }
 puts "eco: $rehung late port registers clocked from earlier nets"
+
+# A port register that no earlier net nearby serves gets a tree buffer of its own beside it, one for the late
+# registers of a leaf, fed from a net further up its own clock path: the lowest such net that brings them no later
+# than 0.25 ns after the mean, taking the path from that net to the register as the leaf buffer's stage alone.
+# The walk climbs buffers only, so the registers stay behind every clock gate they were behind. The net keeps at
+# most eight sinks, the Liberty's fanout limit, and reaches within 600 um of the registers; the registers' data
+# keep 0.2 ns of setup slack beyond the clock that they gain. In build rel_15 three of u_sample's port registers
+# (smp_ready, first_q, valid_q) sat west of the image banks at the end of a register-tree branch that ran north and
+# back south again; the nearest earlier nets were all over 150 um away, and sign-off read them 0.774 ns after the
+# mean against 0.5.
+set tap_groups [dict create]
+foreach late $late_registers {
+  lassign $late instance name lateness
+  if {[dict exists $rehung_names $name]} {
+    continue
+  }
+  set leaf [[[sta::sta_to_db_inst $instance] findITerm CLK] getNet]
+  dict lappend tap_groups [$leaf getName] $late
+}
+set tapped 0
+set tap_master [[ord::get_db] findMaster [lindex $tree_cells 1]]
+dict for {leaf_name group} $tap_groups {
+  set leaf [$block findNet $leaf_name]
+  set lateness 0.0
+  set data_slack 1e9
+  set sum_x 0
+  set sum_y 0
+  set clock_pins {}
+  foreach late $group {
+    lassign $late instance name register_lateness
+    set lateness [expr {max($lateness, $register_lateness)}]
+    set data_slack [expr {min($data_slack, [get_property [$instance find_pin D] slack_max])}]
+    set register [sta::sta_to_db_inst $instance]
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend clock_pins [$register findITerm CLK]
+  }
+  set tap_x [expr {$sum_x / [llength $group]}]
+  set tap_y [expr {$sum_y / [llength $group]}]
+  set register_arrival [ase_clock_arrival [get_pins [get_full_name [lindex $group 0 0]]/CLK]]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set leaf_stage [expr {$register_arrival - [ase_clock_arrival [get_pins [$leaf_driver getName]/A]]}]
+  set net $leaf
+  set choice ""
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getSigType] ne "CLOCK"} {
+      break
+    }
+    set upper_arrival [ase_clock_arrival [get_pins [[$driver getInst] getName]/A]]
+    set gain [expr {$register_arrival - ($upper_arrival + $leaf_stage)}]
+    set distance 1e12
+    foreach iterm [$upper getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {min($distance, abs($x - $tap_x) + abs($y - $tap_y))}]
+    }
+    if {$lateness - $gain <= 0.25 && [llength [$upper getITerms]] <= 8 && [llength [$upper getBTerms]] == 0 &&
+        $distance <= [ase_dbu 600] && $data_slack >= $gain + 0.2} {
+      set choice $upper
+      break
+    }
+    set net $upper
+  }
+  if {$choice eq ""} {
+    puts [format "eco: late port registers on %s stay, %.3f ns after the mean: no net up their path serves" \
+      $leaf_name $lateness]
+    continue
+  }
+  while {[$block findInst eco_tap_[incr tapped]] ne "NULL"} {}
+  set buffer [odb::dbInst_create $block $tap_master eco_tap_$tapped]
+  set tap_net [odb::dbNet_create $block eco_tap_net_$tapped]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] connect $choice
+  [$buffer findITerm X] connect $tap_net
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+  }
+  $buffer setLocation $tap_x $tap_y
+  $buffer setPlacementStatus PLACED
+  top_remove_empty_clock_buffers eco $leaf
+  puts [format "eco: %d port registers of %s, %.3f ns after the mean, clocked through eco_tap_%d from %s (%.3f ns earlier, %.0f um away)" \
+    [llength $group] $leaf_name $lateness $tapped [$choice getName] $gain [ase_microns $distance]]
+}
+puts "eco: $tapped tree buffers for late port registers"
 
 # Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
@@ -274,134 +363,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved SRAM read-data pins given their first load beside them"
 
-# A register whose data comes from logic on the far side of a bank row moves beside that logic, where the paths
-# from its output keep room for the crossing. In build rel_2t the placer put the envelope's multiplier north of
-# image bank 0 and its product registers south of it, and the last net of the multiplier detoured round the bank
-# (0.31 pF, -0.64 ns extracted), which no sizing repairs. The register takes the nearest leaf of its own clock
-# branch, so the tree's sinks stay within the fanout limit of eight.
-proc eco_logic_driver {iterm} {
-  for {set step 0} {$step < 10} {incr step} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      return ""
-    }
-    set inst [[$net getFirstOutput] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-  }
-  return ""
-}
-
-proc eco_clock_branch {net} {
-  for {set step 0} {$step < 40} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
-      incr registers
-    }
-  }
-  if {$registers && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    lappend leaf_nets $net
-  }
-}
-
-set relocated 0
-set branches [dict create]
-# the path ends are read first, since timing the clock arrivals below frees them
-set misses {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend misses [list [get_property $path_end endpoint] [get_property $path_end slack]]
-}
-foreach miss $misses {
-  lassign $miss pin slack
-  if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] ne "D"} {
-    continue
-  }
-  set register [sta::sta_to_db_inst [$pin instance]]
-  set logic [eco_logic_driver [$register findITerm D]]
-  # registers on port paths keep their clock, which the port budgets count from
-  if {$logic eq "" || [$register findITerm Q] eq "NULL" || [dict exists $moved_buffers [$register getName]] ||
-      [dict exists $port_registers [get_full_name [$pin instance]]]} {
-    continue
-  }
-  lassign [$register getLocation] register_x register_y
-  lassign [$logic getLocation] logic_x logic_y
-  if {abs($register_x - $logic_x) + abs($register_y - $logic_y) < [ase_dbu 150]} {
-    continue
-  }
-
-  # the latest leaf of the same branch within 150 um, so the capture does not come earlier
-  set clock_pin [$register findITerm CLK]
-  set branch [eco_clock_branch [$clock_pin getNet]]
-  set name [get_full_name [$pin instance]]
-  set old_arrival [ase_clock_arrival [get_pins $name/CLK]]
-  set best ""
-  foreach net $leaf_nets {
-    if {$net eq [$clock_pin getNet] || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $logic_x) + abs($driver_y - $logic_y) > [ase_dbu 150]} {
-      continue
-    }
-    if {![dict exists $branches [$net getName]]} {
-      dict set branches [$net getName] [eco_clock_branch $net]
-    }
-    if {[dict get $branches [$net getName]] ne $branch} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm Q] ne "NULL"} {
-        set arrival [ase_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-        if {$best eq "" || $arrival > $new_arrival} {
-          set best $net
-          set new_arrival $arrival
-        }
-        break
-      }
-    }
-  }
-  if {$best eq "" || $new_arrival < $old_arrival - 0.05} {
-    continue
-  }
-
-  # the output's paths take the later clock of the new leaf and about 0.5 ns for the crossing
-  set output_slack [get_property [get_pins $name/Q] slack_max]
-  if {$output_slack - ($new_arrival - $old_arrival) - 0.5 < 0.3} {
-    puts [format "eco: %s kept, output slack %.3f ns, clock %+.3f ns" $name $output_slack [expr {$new_arrival - $old_arrival}]]
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  $register setLocation $logic_x $logic_y
-  dict set moved_buffers [$register getName] 1
-  incr relocated
-  puts [format "eco: %s moved %.0f um to its logic, slack %.3f ns, output slack %.3f ns, clock %+.3f ns" $name \
-    [ase_microns [expr {abs($register_x - $logic_x) + abs($register_y - $logic_y)}]] $slack \
-    $output_slack [expr {$new_arrival - $old_arrival}]]
-}
-puts "eco: $relocated registers moved beside the logic that drives them"
+# registers with setup misses move beside their logic (relocate.tcl)
+top_relocate_registers eco moved_buffers $port_registers
 
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.040 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
@@ -459,42 +422,11 @@ foreach net $diode_nets {
 top_restore_hold_cells $hold_masters
 
 # Nets that repair creates have no parasitics in this session, so a buffer that repair put in front of SRAM
-# inputs over a new net whose pins span more than 300 um becomes at least sg13g2_buf_8, and sg13g2_buf_16 beyond
-# 600 um. In round 2 of build rel_4's ECO, fanout repair put a sg13g2_buf_4 in front of eight loads spread over
-# 800 um (an antenna diode of round 1 had made them nine), and its net extracted at 0.27 pF, 0.66 ns at image bank
-# 1's A_DIN[8] against 0.5952. Nets that were there before repair are held to the slew margin above.
-set sram_drivers 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {[dict exists $before [$net getName]] || ![regexp {^sg13g2_buf_(1|2|4|8)$} [[$driver getMaster] getName]]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach pin [$net getITerms] {
-      lassign [[$pin getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [ase_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    set size [expr {$span > 600 ? 16 : ($span > 300 ? 8 : 0)}]
-    if {$size && [string range [[$driver getMaster] getName] 11 end] < $size} {
-      replace_cell [$driver getName] sg13g2_buf_$size
-      incr sram_drivers
-      puts [format "eco: %s drives SRAM inputs over %.0f um, now sg13g2_buf_%d" [$driver getName] $span $size]
-    }
-  }
-}
-puts "eco: $sram_drivers buffers in front of SRAM inputs sized up for their span"
+# inputs is sized by the span of its net (top_size_sram_drivers, setup.tcl). In round 2 of build rel_4's ECO, fanout
+# repair put a sg13g2_buf_4 in front of eight loads spread over 800 um (an antenna diode of round 1 had made them
+# nine), and its net extracted at 0.27 pF, 0.66 ns at image bank 1's A_DIN[8] against 0.5952. Nets that were there
+# before repair are held to the slew margin above.
+puts "eco: [top_size_sram_drivers eco $before] buffers in front of SRAM inputs sized up for their span"
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_pin_swap -max_passes 30
 unset_dont_touch [get_cells -quiet hold*]

@@ -17,12 +17,13 @@ write_def $final.def
 write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $final.v
 ase_write
 
-# Extracted figures at both corners, at 1.12 and 0.88 times the kit's nominal capacitance as in the partition.
+# Extracted figures at both corners, at 1.12 and 0.88 times the kit's nominal capacitance (each adjust_rc scales the
+# extraction as it came; see extract.tcl).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $final.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef ${final}_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef ${final}_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner ${final}_$corner.spef

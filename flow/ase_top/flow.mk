@@ -86,7 +86,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts_repair.sha
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/relocate.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
@@ -103,7 +103,7 @@ $(TOP_ESTIMATE_ENDPOINTS): $(TOP_STAMPS)/global_route_estimate.sha
 
 # detailed routing is most of the top's run time, so it gets eight threads, pinned like every other count
 $(TOP_BUILD)/6_route.odb: private ASE_THREADS = 8
-$(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/route.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/route.tcl $(TOP_STAGE_COMMON) $(ASE_ROOT)/flow/common/antenna.tcl))
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/5_global_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
@@ -116,7 +116,7 @@ $(TOP_BUILD)/6_route_slow.spef: $(TOP_STAMPS)/extract.sha
 $(TOP_BUILD)/6_route_fast.spef: $(TOP_BUILD)/6_route_slow.spef
 
 $(TOP_BUILD)/6_eco.odb: private ASE_THREADS = 8
-$(eval $(call ase_stamp,$(TOP_STAMPS)/eco.sha,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco.sha,$(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef $(TOP_DIR)/eco.tcl $(TOP_DIR)/relocate.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/6_eco.odb: $(TOP_STAMPS)/eco.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_route.odb,$@,$(TOP_REPORTS),$(TOP_ENV) \
 	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_route_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_route_fast.spef)
@@ -130,7 +130,7 @@ $(TOP_BUILD)/6_eco_slow.spef: $(TOP_STAMPS)/extract_eco.sha
 $(TOP_BUILD)/6_eco_fast.spef: $(TOP_BUILD)/6_eco_slow.spef
 
 $(TOP_BUILD)/6_eco2.odb: private ASE_THREADS = 8
-$(eval $(call ase_stamp,$(TOP_STAMPS)/eco2.sha,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco_slow.spef $(TOP_BUILD)/6_eco_fast.spef $(TOP_DIR)/eco.tcl $(TOP_STAGE_COMMON)))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco2.sha,$(TOP_BUILD)/6_eco.odb $(TOP_BUILD)/6_eco_slow.spef $(TOP_BUILD)/6_eco_fast.spef $(TOP_DIR)/eco.tcl $(TOP_DIR)/relocate.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/6_eco2.odb: $(TOP_STAMPS)/eco2.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_eco.odb,$@,$(TOP_REPORTS)/eco2,$(TOP_ENV) \
 	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_eco_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_eco_fast.spef)

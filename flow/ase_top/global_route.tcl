@@ -1,5 +1,6 @@
 source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
+source $::env(ASE_ROOT)/flow/ase_top/relocate.tcl
 set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
@@ -75,6 +76,19 @@ top_read_budgets -global_routing
 ase_report_stage global_route_before_repair [list "overflow $overflow"]
 tee -file $::env(ASE_REPORTS)/global_route_before_repair_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 20 -digits 3}
 
+# Registers whose logic lies across a bank row move beside it by the ECO's rule (relocate.tcl) before repair, so
+# that repair, the global-route estimate and the routed top see them where sign-off does. Left to the ECO, such a
+# move put up to 0.25 ns between the global-route estimate and sign-off (build rel_12).
+set relocated [dict create]
+if {[top_relocate_registers global_route relocated [top_port_registers]]} {
+  # Routing again with the global-route parasitics in place left nets without routes and stopped repair (EST-0104).
+  estimate_parasitics -placement
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_relocated.rpt -verbose
+  estimate_parasitics -global_routing
+  top_read_budgets -global_routing
+}
+
 # Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
 # while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.
 set_max_transition 0.75 [current_design]
@@ -87,12 +101,20 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 set hold_masters [top_hold_masters]
 repair_design -slew_margin 20 -cap_margin 20
 top_restore_hold_cells $hold_masters
+# The buffers in front of SRAM inputs get the ECO's sizing by the span of their nets here, ahead of the estimate.
+# Left to the ECO, it made ten write-data drivers of the image banks sg13g2_buf_16 in build rel_13, and those
+# inputs read 0.25 to 0.57 ns more slack at sign-off than on the global-route estimate.
+puts "global_route: [top_size_sram_drivers global_route [dict create]] buffers in front of SRAM inputs sized up for their span"
+# Setup is repaired to the global-route band of +0.10 ns, the largest shift from this stage to sign-off over the 500
+# worst endpoints of build rel_12 (+0.098 ns) rounded up; with the registers moved above, a run repaired to it
+# shifted by at most +0.052 ns (run top_gr_band_relocated), so the band settles.
 set_dont_touch [get_cells -quiet hold*]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap -max_passes 50
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -max_passes 50
 unset_dont_touch [get_cells -quiet hold*]
 # Extraction read hold up to 0.13 ns worse than the global-route estimate, so hold is repaired with that margin.
 ase_buffers_only hold
 repair_timing -hold -hold_margin 0.15
+puts "global_route: [ase_sram_diodes_reconnect] diodes moved back onto the nets of their SRAM inputs"
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion_repaired.rpt -verbose
 

@@ -9,18 +9,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_route -output_drc $::env(ASE_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Antenna diodes that the router still needs take the place of fill, so the fill is lifted and put back.
-tee -variable antennas {check_antennas}
-if {![regexp {Found 0 net violations} $antennas]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
+# antennas on the detailed routes, with the partition's margin (flow/common/antenna.tcl)
+source $::env(ASE_ROOT)/flow/common/antenna.tcl
+ase_route_antennas sg13g2_antennanp 20 $fill_cells {
   detailed_route -output_drc $::env(ASE_REPORTS)/route_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
-  tee -variable antennas {check_antennas}
 }
+tee -variable antennas {check_antennas}
 regexp {Found (\d+) net violations} $antennas found antenna_nets
 
 ase_report route [list \

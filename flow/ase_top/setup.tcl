@@ -95,3 +95,43 @@ proc top_restore_hold_cells {masters} {
   puts "hold cells: $restored that repair sized up are restored, each with a buffer for its loads"
 }
 set ::top_hold_drives 0
+
+# A buffer in front of SRAM inputs whose net's pins span more than 300 um becomes at least sg13g2_buf_8, and
+# sg13g2_buf_16 beyond 600 um. Nets named in skip (a dict by net name) and clock nets are left alone. Returns the
+# number of buffers sized up.
+proc top_size_sram_drivers {stage skip} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {[dict exists $skip [$net getName]] || [$net getSigType] eq "CLOCK" ||
+          ![regexp {^sg13g2_buf_(1|2|4|8)$} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [ase_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set size [expr {$span > 600 ? 16 : ($span > 300 ? 8 : 0)}]
+      if {$size && [string range [[$driver getMaster] getName] 11 end] < $size} {
+        replace_cell [$driver getName] sg13g2_buf_$size
+        incr sized
+        puts [format "%s: %s drives SRAM inputs over %.0f um, now sg13g2_buf_%d" $stage [$driver getName] $span $size]
+      }
+    }
+  }
+  return $sized
+}

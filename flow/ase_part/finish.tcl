@@ -18,12 +18,14 @@ write_verilog -remove_cells [concat $part(fill_cells) $part(antenna_diode)] $fin
 ase_write
 
 # Extracted figures at both corners. The kit's rules are nominal only, so the slow corner takes 1.12 times their
-# capacitance and the fast corner 0.88 times, as sign-off does. The typical view reads the nominal file.
+# capacitance and the fast corner 0.88 times, as sign-off does. The typical view reads the nominal file. Each
+# adjust_rc scales the extraction as it came, not the last scaling: up to build rel_15 the fast file, written with
+# the factor 0.88 / 1.12, held 0.786 times nominal, and so did the fast timing view made from it.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $final.spef
 adjust_rc -cc_factor $part(rc_slow) -gndc_factor $part(rc_slow)
 write_spef ${final}_slow.spef
-adjust_rc -cc_factor [expr {$part(rc_fast) / $part(rc_slow)}] -gndc_factor [expr {$part(rc_fast) / $part(rc_slow)}]
+adjust_rc -cc_factor $part(rc_fast) -gndc_factor $part(rc_fast)
 write_spef ${final}_fast.spef
 foreach corner {slow fast} {
   read_spef -corner $corner ${final}_$corner.spef

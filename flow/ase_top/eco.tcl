@@ -318,6 +318,45 @@ dict for {leaf_name group} $tap_groups {
 }
 puts "eco: $tapped tree buffers for late port registers"
 
+# A port register more than 0.45 ns before the mean takes its clock through leaf buffers of its own beside it, one
+# for each 0.1 ns by which it is more than 0.3 ns early and at most four, where its output paths keep 0.2 ns of
+# setup slack beyond that. The window runs both ways: in build rel_15, behind the three late registers above,
+# u_delay.sqrt_arg[3] sat 0.566 ns before the mean in sign-off, the only miss once they were answered (run t16).
+set delayed 0
+dict for {pin corners} $clock_pins {
+  set lateness [expr {([dict get $corners slow] - $mean) * 1e9}]
+  set name [get_full_name [$pin instance]]
+  if {$lateness >= -0.45 || ![dict exists $port_registers $name]} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set stages [expr {min(4, int(ceil((-0.3 - $lateness) / 0.1)))}]
+  set output_slack [get_property [get_pins $name/Q] slack_max]
+  if {$output_slack < 0.1 * $stages + 0.2} {
+    puts [format "eco: port register %s stays, %.3f ns before the mean, output slack %.3f ns" $name [expr {-$lateness}] \
+      $output_slack]
+    continue
+  }
+  set clock_pin [$register findITerm CLK]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set upper_net [$clock_pin getNet]
+    while {[$block findInst eco_clock_[incr leaf_buffers]] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $leaf_master eco_clock_$leaf_buffers]
+    set net [odb::dbNet_create $block eco_clock_net_$leaf_buffers]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm X] connect $net
+    $clock_pin connect $net
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  incr delayed
+  puts [format "eco: port register %s, %.3f ns before the mean, clocked through %d leaf buffers of its own" $name \
+    [expr {-$lateness}] $stages]
+}
+puts "eco: $delayed early port registers given a later clock"
+
 # Each SRAM read-data pin keeps its first load beside it. A buffer that repair placed far along the wire left
 # 71 fF on the pin after extraction (run top_route_pipelined), so it moves next to the pin.
 set moved 0

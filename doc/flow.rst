@@ -401,10 +401,11 @@ It buffers every port, runs ``repair_design`` with 20% margins on the Liberty's 
 slow corner's extraction reads 1.12 times nominal capacitance) and setup repair to +0.10 ns, and then repairs hold
 to +0.06 ns at the slow and fast corners together, with only the cells of the hold list free. ``repair_design``
 also holds signal slews to 0.75 ns, a limit of the flow alone that the SDC does not carry. A weak gate on a long
-wire otherwise turns a small error of the wire estimate into a large error of delay (see `RC correlation`_). A limit
-of 0.50 ns, with a second electrical round at global route, brought all 500 worst endpoints within 0.16 ns of
-extraction in builds ``rel_13`` and ``rel_15``; it is not in the flow, since neither build's top signed off
-better than release 1.3 (``runs/part_rc_correlation.rst``, ``runs/clean_builds.rst``).
+wire otherwise turns a small error of the wire estimate into a large error of delay (see `RC correlation`_). From
+commit 63080a9 the limit is 0.50 ns (``part(max_slew)``), with a second electrical round at global route (below):
+with 0.75 ns, three of the 500 worst endpoints of release 1.3 read over 0.25 ns apart from extraction, behind
+``sg13g2_buf_1`` fanout buffers and weak gates on long nets (``runs/part_rc_correlation.rst``). With it all 500
+came within 0.16 ns of extraction in builds ``rel_13`` and ``rel_15``.
 
 Routing
 -------
@@ -412,15 +413,27 @@ Routing
 ``global_route.tcl`` applies the capacity adjustments of ``route_adjust.tcl`` and the partition's layer RC table
 (``flow/ase_part/layer_rc.tcl``, see `RC correlation`_) and routes on Metal2 to Metal5. It then repairs
 electrical limits, setup and hold on the global-route parasitics, incrementally, so that only changed nets are
-rerouted. Antenna diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with
-``sg13g2_fill_1`` to ``sg13g2_fill_8`` only: the kit's decap cells break its M1.b rule. The fill is in place before
-detailed routing, so the router sees every cell. Before it routes, the stage puts a diode in front of each bank
-input, just outside the bank's keep-out on the side of its pins (``ase_sram_input_diodes`` in
-``flow/common/antenna.tcl``, 560 diodes), since the router's antenna check passed some of those inputs that a
-stricter reading fails (below).
+rerouted. Electrical limits are repaired once more on the routes of the nets that the first round made, and hold
+after that: a buffer that the first round put in front of a bank's mask pins was timed on an estimated wire, and the
+pin came out of sign-off's extraction at 0.606 ns against the bank's 0.595 ns (run ``part_slew_050``). Antenna
+diodes (``sg13g2_antennanp``) are inserted with a 10% ratio margin, and fill follows, with ``sg13g2_fill_1`` to
+``sg13g2_fill_8`` only: the kit's decap cells break its M1.b rule. The fill is in place before detailed routing, so
+the router sees every cell. Before it routes, the stage puts a diode in front of each bank input, clock pins
+included, just outside the bank's keep-out on the side of its pins (``ase_sram_input_diodes`` in
+``flow/common/antenna.tcl``, 564 diodes), since the router's antenna check passed some of those inputs that a
+stricter reading fails (below). Repair that buffers a net of bank inputs can leave a diode on a net of other pins
+(31 of 560 in run ``part_diode_reconnect``), so after repair each diode goes back onto the net of its own pin.
 
-``route.tcl`` runs the detailed router for up to 64 iterations and then ``check_antennas``. Where a net still breaks
-the antenna rule, the fill is lifted, a diode is inserted, the fill is put back and the router runs again.
+``route.tcl`` runs the detailed router for up to 64 iterations. It then reads the router's antenna check in full
+(``check_antennas -verbose``) and puts a diode beside every pin whose cumulative ratio, with no diode or driver
+joined below the layer, comes within 20% of the limit (``part(route_antenna_margin)``); the fill is lifted for
+them and put back, every other cell keeps its place, the nets that gained a diode are routed again, and this
+repeats for at most three rounds (``ase_route_antennas``). The router's check and the strict deck below count a
+net's metal differently: on build ``rel_13`` the check read 183.6 and 199.3 where the deck read 205.1 and 200.3,
+and ``repair_antennas -ratio_margin`` gave no diode to such pins on detailed routes. On the routed partition of run
+``s14`` the rounds (run ``s14_route_diodes``) put in six diodes (ratios 162.7 to 184.0), the router ended with no
+violation, and the second round found no pin. The stage fails if a
+net still breaks the rule.
 
 ``make part-antenna-strict`` (``scripts/antenna_strict.py``, in ``part-checks``) reads the final GDS with a stricter
 copy of the kit's antenna deck. The kit's deck, like the router's check, lets a diode protect a gate when the diode
@@ -432,20 +445,20 @@ no text, since a later deck would otherwise run unchanged. Every gate that the r
 malformed reports and a deck without the text to change. On the GDS of builds ``rel_6`` and ``rel_8`` it fails on
 two bank input gates, at cumulative ratios of 200.6 and 205.1 on Metal1 to Metal3 against the rule's 200. With a
 diode in front of each bank input (from commit 2a3ac62, release 1.2) the check passes on the partition of builds
-``rel_9`` and ``rel_10``. Clock pins are left out of those diodes, and on build ``rel_13`` the check failed on two
-gates of one bank at 205.1 and two of a packer register at 200.3. A net trace of the GDS (KLayout's netlist
-extraction, probed at each gate) showed the first to be the bank's clock pin ``A_CLK``, whose tree leaf ran 177 um
-on Metal3 (ratio 176.2) from a via down from its buffer, which only Metal4 joins, and the second a register's data
-pin on 216 um of Metal3 whose driver also joins above it; the router's check read them at 183.6 and 199.3
-(``runs/part_routing.rst``). Commit 63080a9 put a diode on each bank clock pin and, on the detailed routes, a diode
-beside every pin within 20% of its ratio by the router's check (``repair_antennas -ratio_margin`` gives none to
-such pins there); with them the check passes on the partition of build ``rel_15``. They are not in the flow, which
-is release 1.3's (see ``runs/clean_builds.rst``).
+``rel_9`` and ``rel_10``. On build ``rel_13`` it failed on two gates of one bank at 205.1 and two of a packer
+register at 200.3. A net trace of the GDS (KLayout's netlist extraction, probed at each gate) showed the first to
+be the bank's clock pin ``A_CLK``, whose leaf of the tree ran 177 um on Metal3 (ratio 176.2) from a via down from
+its buffer, which only Metal4 joins, and the second a register's data pin on 216 um of Metal3 whose driver also
+joins above it; the router's check read them at 183.6 and 199.3 (``runs/part_routing.rst``). Both nets are
+answered by the diodes on the bank clock pins and the route-stage rounds above (commit 63080a9); run ``s14``, with
+the first of them, passes, and so does the partition of build ``rel_15`` with both.
 
 ``finish.tcl`` joins the diodes and fill to the supplies, checks both grids and writes the final database, DEF and
 netlist (without fill and diodes) before extraction, which would drop the router's patches. It extracts with the
 kit's nominal rules and writes three SPEF files: nominal, and slow and fast with 1.12 and 0.88 times the
-capacitance, as sign-off uses them. ``stream.py`` streams the GDS with KLayout from the DEF, with the kit's cell and
+capacitance, as sign-off uses them. Each ``adjust_rc`` scales the extraction as it came, not the file written
+before it, so up to build ``rel_15`` the fast file, written with the factor 0.88 / 1.12, held 0.786 times nominal,
+and so did the fast view made from it (below); from commit 7f3516b the factor is 0.88. ``stream.py`` streams the GDS with KLayout from the DEF, with the kit's cell and
 bank layouts merged in. The LEF files are given with absolute paths, because KLayout would look for them beside the
 DEF.
 
@@ -484,7 +497,8 @@ Up to build ``rel_5`` the bands were -0.42 ns at placement (5% of the period, as
 
 Hold is repaired at the slow and fast corners together to +0.06 ns after the tree and again after global routing.
 With +0.03 ns, the fast corner's extracted hold slack on the banks' ``A_BM`` pins came to -0.001 ns, because the
-fast corner's extraction reads 0.88 times nominal capacitance, below the global-route estimate.
+fast corner's extraction reads less capacitance than the global-route estimate (0.786 times nominal then, see
+"Routing").
 
 The final run gave these figures at the slow corner (hold is the worse of slow and fast):
 
@@ -831,7 +845,8 @@ The top's SDC names ``scan_en`` and ``test_mode`` too, since ``ase_open`` frees 
 
 The partition's views in ``build/ase_part/views`` come from the final database with its extracted parasitics and
 built tree, so their clock-to-output and setup arcs carry the partition's clock insertion delay. The slow and fast
-views read the slow and fast SPEF (1.12 and 0.88 times nominal capacitance), the typical view the nominal one. Each
+views read the slow and fast SPEF (1.12 and 0.88 times nominal capacitance; the fast one 0.786 times up to build
+``rel_15``), the typical view the nominal one. Each
 corner is written in a session of its own, because with several corners loaded the fast view takes the slow
 clock-to-output. The SDC's ``set_driving_cell`` is left out while they are written, because ``write_timing_model``
 would count the clock port's driver into every arc.

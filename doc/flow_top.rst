@@ -558,7 +558,9 @@ Clock-pin slew
 ~~~~~~~~~~~~~~
 
 Neither level's SDC limits slew on clock paths (no ``set_max_transition -clock_path``), so the project measures
-no clock-pin slew of its own. The sign-off command reads clock-pin slew at the typical corner against 150 ps.
+no clock-pin slew of its own. The sign-off command reads clock-pin slew at the typical corner against 150 ps; the
+flow has no typical corner, and the ECO repairs register clock pins from 0.18 ns at the slow corner (see "Routing
+and finishing").
 
 Routing and finishing
 ---------------------
@@ -569,7 +571,7 @@ around it. Wire capacitance for the estimates is the top's own fit to the extrac
 a layer by the extraction of run ``top_route_repaired`` (``flow/ase_top/layer_rc.tcl``; Metal4 by 1.57) up to build
 ``rel_3``. Since then the table is the non-negative least-squares fit of ``scripts/rc_correlation.py`` to an
 extraction of the routed top (resistance, capacitance and via resistance a layer): first of the top of 25 December
-2026, and from commit 203b44a of build ``rel_5``'s, see "RC correlation" below. Before routing, a diode goes beside
+2026, and from commit 203b44a of build ``rel_5``'s and from commit 7f3516b of ``rel_15``'s, see "RC correlation" below. Before routing, a diode goes beside
 each partition input and beside each top gate that a partition drives, since the partition's abstract carries no
 antenna areas, and one in front of each SRAM input, just outside the bank's keep-out (``ase_sram_input_diodes`` in
 ``flow/common/antenna.tcl``; 664 and 557 diodes in build ``rel_10``). Sign-off's antenna check and the kit's deck pass a gate whose diode only a higher metal joins. ``make
@@ -583,14 +585,26 @@ of image bank 1), which the flow's antenna check passed without a diode, and ``n
 and 2), whose two diodes the strict deck does not count, since only a higher metal joins them. The bank's abstract
 gives each input its gate area (0.20085 um2 on Metal2), so the difference lies in how the two checkers count metal
 and diodes; it was not traced further. Release 1.1 keeps them. Release 1.2 puts the diodes in front of the SRAM
-inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``. Repair after global routing buffers
-every switching port, holds the SRAMs' read data to 40 fF, repairs setup and then hold with a 0.15 ns margin, and
-routes the repaired netlist again in full, because the incremental router stopped on GRT-0228. Hold buffers are kept
+inputs at both levels, and the strict check passes on the GDS of both levels of builds ``rel_9`` and ``rel_10``.
+From commit 63080a9 the SRAMs' clock pins get a diode too, and the diodes go back onto their own pins' nets after
+repair (see "Routing" in the implementation flow chapter: build ``rel_13`` failed the check on a partition bank's
+clock pin). Before repair, the registers whose logic lies across a bank row move beside it, by the ECO's rule
+(``flow/ase_top/relocate.tcl``, see "RC correlation"). A leaf buffer that a move leaves without loads is removed,
+with any buffer above it so left, since such a buffer drives a pin that no route guide visits, and detailed
+routing stopped on it (DRT-0222, first attempt of run ``top_gr_sized_band``); keeping the last register on its leaf
+instead (commit 63080a9, build ``rel_14``) kept a register whose leaf also clocks a clock gate, and left global
+route at -0.738 ns on it. Repair after global routing buffers
+every switching port, holds the SRAMs' read data to 40 fF, sizes each buffer in front of SRAM inputs by the span of
+its net (``top_size_sram_drivers``: at least ``sg13g2_buf_8`` over 300 um, ``sg13g2_buf_16`` over 600 um, 141
+buffers on ``rel_13``'s tree database), repairs setup to the global-route band of +0.10 ns (see "Stage margins")
+and then hold with a 0.15 ns margin, and routes the repaired netlist again in full, because the incremental router
+stopped on GRT-0228. Hold buffers are kept
 out of setup repair there. Electrical repair may size a hold buffer up to drive its wire (four to ``sg13g2_buf_4``
 in build ``rel_3``, at global route and in the ECO), and ``hold.list`` does not name that cell, so each such buffer
 goes back to the cell it had and drives a buffer of the size that repair chose, which takes over its loads
-(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by one
-round of antenna repair.
+(``top_restore_hold_cells`` in ``flow/ase_top/setup.tcl``). Detailed routing runs at eight threads, followed by the
+partition's antenna rounds: a diode beside every pin within 20% of its ratio by the router's check, and the nets
+that gained one routed again (``ase_route_antennas`` in ``flow/common/antenna.tcl``).
 
 The port budgets count from the mean clock arrival, which the SDC measures when it is read. Every stage after the
 tree therefore reads the SDC again once the tree's wires have parasitics (``top_read_budgets`` in
@@ -600,14 +614,33 @@ sign-off found.
 ``flow/ase_top/eco.tcl`` (``make top-eco``) repairs the routed top on its own extraction, which
 ``flow/ase_top/extract.tcl`` writes for both corners in a session of its own. Extraction in the ECO's session
 drops the router's patches from the wires, and the router then read the whole top back as unrouted (619,390
-violations in its first pass). The ECO reads the budgets again on the extracted tree. It first sizes up each clock
-driver whose register sinks see more than 0.19 ns of slew at the slow corner, gives a register its own leaf
+violations in its first pass). The slow corner's file holds 1.12 times the kit's nominal capacitance and the fast
+corner's 0.88 times. Each ``adjust_rc`` scales the extraction as it came, not the file written before, so up to
+build ``rel_15`` the fast file, written with the factor 0.88 / 1.12, held 0.786 times nominal (the partition's fast
+file and fast timing view too). On ``rel_15``'s worst hold path the ECO then read +0.022 ns where sign-off, whose
+fast corner has about 0.88 times nominal, read -0.022 ns: the capture branch runs over a 0.25 pF and a 0.40 pF tree
+net. The ECO reads the budgets again on the extracted tree. It first sizes up each clock
+driver whose register sinks see more than 0.18 ns of slew at the slow corner, gives a register its own leaf
 buffer where the driver is already the largest, sizes up the leaf drivers of port registers more than 0.42 ns
 after the mean arrival, and moves the clock pin of each port register still more than 0.45 ns after the mean to an
 ungated tree net within 150 um that brings it no later than 0.3 ns after the mean (at most three registers a net,
-none past eight sinks, and only where the register's data keeps 0.2 ns of setup beyond the earlier clock). On build
+none past eight sinks, and only where the register's data keeps 0.2 ns of setup beyond the earlier clock). The slew
+limit was 0.19 ns up to build ``rel_15``, where ``u_post.memory_write_data[36]``, at the end of a 0.21 pF net from
+a ``sg13g2_buf_16``, read 0.190 ns on the first round's extraction, 0.197 ns at the end and 158 ps at typical in
+sign-off: where the wire sets the slew, typical is about 1.25 times below the slow corner, not 1.3. On build
 ``rel_4``'s routed top, the register tree outside the north band extracted 0.3 ns later against the mean than the
-tree stage had estimated, and four port registers on it came 0.50 to 0.53 ns late. (Build ``rel_3``'s ECO also fed
+tree stage had estimated, and four port registers on it came 0.50 to 0.53 ns late. The late port registers that no
+earlier net within 150 um serves get a tree buffer (``sg13g2_buf_8``) of their own beside them, one for the late
+registers of a leaf, fed from the lowest net up their own clock path that brings them no more than 0.25 ns after
+the mean; the walk climbs buffers only, so the registers stay behind every gate they were behind, and the net keeps
+at most eight sinks, lies within 600 um and leaves the registers' data 0.2 ns of setup beyond the clock gained. In
+build ``rel_15`` three of ``u_sample``'s port registers (``smp_ready``, ``first_q``, ``valid_q``) sat west of the
+image banks at the end of a register-tree branch that ran north and back south, 0.774 ns after the mean in
+sign-off, with no earlier net within 150 um; on its routed top (run ``t16``) the taps came from a net 514 um away,
+0.658 ns earlier. A port register more than 0.45 ns before the mean takes its clock through leaf buffers of its own,
+one for each 0.1 ns by which it is more than 0.3 ns early and at most four, where its output paths keep 0.2 ns of
+setup slack beyond that; in run ``t16`` ``u_delay.sqrt_arg[3]``, 0.566 ns before the mean, was the one miss left.
+(Build ``rel_3``'s ECO also fed
 whole leaves from earlier nets of the tree. The new loads
 made the sources' other leaves later, up to 0.845 ns past the mean against 0.556 ns before, so that step was
 removed once the north band got its own tree.) Each SRAM read-data buffer that repair placed more than 40 um away
@@ -618,8 +651,8 @@ clock change and 0.5 ns for the crossing. In build ``rel_2t`` the placer had put
 image bank 0 and its product registers south of it, and the multiplier's last net detoured round the bank
 (0.31 pF, -0.641 ns extracted), which sizing could not repair (-0.529 ns after two rounds). Registers on port paths
 are never moved this way, nor given the later clock below, since the port budgets count from the mean arrival.
-Applying this rule at global route, before the estimate, was tried (runs ``top_gr_relocate`` and ``rel_13`` in
-``runs/top_rc_correlation.rst``) and is not in the flow.
+From commit 63080a9 the same rule also runs at global route, before repair and the estimate (see above; runs
+``top_gr_relocate`` and ``rel_13`` in ``runs/top_rc_correlation.rst``).
 It then repairs slew (20% margin, as at global route, so that SRAM inputs reach 80% of their slow view's limit of
 0.5952 ns), capacitance, setup (0.03 ns margin, hold buffers held) and hold (0.05 ns
 margin, hold cells only). A net that the routing stage's antenna diodes alone take over the Liberty's fanout limit
@@ -655,8 +688,10 @@ name. A net that the ECO created has no guides and is left out, and the script g
 
 Build ``rel_1``, with the earlier table (one run's ratios, Metal4 raised by 1.57), read Metal2 -30.7%, Metal3
 -15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The fit to that extraction then read Metal5 +7.9% and
-+8.5% on builds ``rel_4`` and ``rel_5``, whose netlist keeps the RTL's registers. The table now in
-``flow/ase_top/layer_rc.tcl`` is the fit to ``rel_5``'s extraction (runs/top_rc_correlation.rst). Build ``rel_6``
++8.5% on builds ``rel_4`` and ``rel_5``, whose netlist keeps the RTL's registers. The table was the fit to
+``rel_5``'s extraction up to commit 8bd4cd7; build ``rel_15`` read Metal2 +9.6% with it, and from commit 7f3516b
+``flow/ase_top/layer_rc.tcl`` holds the same fit to ``rel_15``'s extraction, with which ``rel_15``'s nets read
+Metal2 +5.9%, Metal3 +2.4%, Metal4 -0.5% and Metal5 +4.5% (runs/top_rc_correlation.rst). Build ``rel_6``
 has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by the ECO are left out):
 
 .. list-table::
@@ -817,7 +852,7 @@ a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.1
      - +0.515 / +0.761
      - +0.45
    * - Global route
-     - 0
+     - +0.10 from commit 63080a9 (0 before)
      - +0.013 / +0.118
      - +0.010 / +0.595
      - +0.030 / +0.341
@@ -845,13 +880,14 @@ registers moved at global route, see "RC correlation"), with the band at +0.10 n
 -3.073 ns), the routed top at -0.053 ns before its ECO (-0.072 ns), and the final reports at setup +0.084 ns and hold
 at fast +0.055 ns (+0.097 and +0.067 ns). Its own largest global-route shift was +0.052 ns, so with the registers
 moved the global-route band settles at +0.10 ns; the bands derived for placement and the tree were +0.95 and
-+0.55 ns, out of reach as in ``rel_7``. It was not signed off, and the register moves are not in the flow.
++0.55 ns, out of reach as in ``rel_7``. It was not signed off. From commit 63080a9 the flow moves the registers at
+global route and repairs to the band of +0.10 ns there; placement and the tree keep their chosen bands.
 
 Build ``rel_15`` (commit 6687484) repaired to that band with the register moves and with the ECO's sizing of SRAM
 drivers by span done at global route (``runs/top_rc_correlation.rst``). Global route ended at -0.387 ns, the routed
-top at +0.118 ns before its ECO and the final reports at +0.153 ns, but its own largest global-route shift was
-+0.133 ns (a band of +0.15 by the rule), and its placement and tree shifts derive +1.00 and +0.35 ns. Its top
-missed sign-off (``runs/clean_builds.rst``), so the flow keeps release 1.3's bands.
+top at +0.118 ns before its ECO and the final reports at +0.153 ns; its own largest global-route shift was
++0.133 ns (a band of +0.15 by the rule), and its placement and tree shifts derive +1.00 and +0.35 ns. The bands
+stay as chosen.
 
 Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
 +0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic

@@ -254,7 +254,7 @@ dict for {leaf_name group} $tap_groups {
   set data_slack 1e9
   set sum_x 0
   set sum_y 0
-  set clock_pins {}
+  set tap_pins {}
   foreach late $group {
     lassign $late instance name register_lateness
     set lateness [expr {max($lateness, $register_lateness)}]
@@ -263,7 +263,7 @@ dict for {leaf_name group} $tap_groups {
     lassign [$register getLocation] x y
     incr sum_x $x
     incr sum_y $y
-    lappend clock_pins [$register findITerm CLK]
+    lappend tap_pins [$register findITerm CLK]
   }
   set tap_x [expr {$sum_x / [llength $group]}]
   set tap_y [expr {$sum_y / [llength $group]}]
@@ -306,7 +306,7 @@ dict for {leaf_name group} $tap_groups {
   $tap_net setSigType CLOCK
   [$buffer findITerm A] connect $choice
   [$buffer findITerm X] connect $tap_net
-  foreach clock_pin $clock_pins {
+  foreach clock_pin $tap_pins {
     $clock_pin disconnect
     $clock_pin connect $tap_net
   }

@@ -193,3 +193,7 @@ rel_15,6687484,ase_top,global route,-0.387,-3.389,0.085,0,,1135782
 rel_15,6687484,ase_top,extracted before ECO,0.118,0.000,-0.048,,,1135782
 rel_15,6687484,ase_top,final,0.153,0.000,0.022,,,1139844
 rel_15,6687484,ase_top,signed off (FAIL: slack and clocks),0.154,0.000,-0.022,0,0,1147900
+t16,8bd4cd7,ase_top,final,0.144,0.000,0.039,,,
+t16,8bd4cd7,ase_top,signed off (timing group only; FAIL: clocks),0.144,0.000,0.039,,,
+t17,46484cb,ase_top,final,0.162,0.000,0.031,,,
+t17,46484cb,ase_top,signed off (timing group only),0.162,0.000,0.031,,,

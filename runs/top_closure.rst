@@ -191,3 +191,55 @@ routed top (``6_route.odb`` and its extraction) through both ECO rounds and the 
 The RC figure compares each run's final reports with ``rel_10``'s global-route estimate of commit b9bf3d4 (run
 ``rel_10_wire_caps``). Its three misses are envelope products that the ECO moved beside their logic or sized
 (-0.25 to -0.31 ns). The run was not signed off; build ``rel_12`` carries the change.
+
+
+Sign-off misses of build ``rel_15`` (runs ``t16`` and ``t17``)
+----------------------------------------------------------------
+
+Build ``rel_15`` (commit 6687484) failed sign-off at the top on hold at fast (-0.022 ns), port skew (0.774 ns
+against 0.5) and one clock-pin slew (158.39 ps against 150), with setup +0.154 ns. Each was traced on its final
+database with the flow's own timer and the sign-off reports:
+
+- **Hold.** The worst path runs from ``u_regs.lambda[3]`` through one hold cell to the scan-data pin of
+  ``u_post.u_envelope.g_group_q[0].u_products.product[1][8]``, captured through ``u_post.u_envelope.u_gate`` on a
+  branch with a 0.40 pF and a 0.25 pF tree net. The flow read it at +0.022 ns, sign-off at -0.022 ns. The flow's
+  fast-corner SPEF held 0.786 times the nominal extraction, not 0.88: ``adjust_rc`` scales the extraction as it
+  came, so the second call's factor 0.88 / 1.12 was taken from nominal (``D_NET`` totals of the same net: nominal
+  0.2518, slow 0.2820, fast 0.1978 pF; the partition's files alike). Sign-off scales by 1.12 and 0.88 (its note
+  on the corners check). With less capacitance on the capture branch, the ECO's hold repair saw the capture clock
+  too early.
+- **Port skew.** ``u_sample``'s ``smp_ready``, ``first_q`` and ``valid_q`` sit west of the image banks at
+  (700, 1655) um, on leaves at the end of a register-tree branch that runs from (1362, 1618) north to (1343, 1947)
+  and back south and west, 4.94 ns at slow in the flow against 4.50 ns in ``rel_13``, whose tree reached the
+  same registers along the bank row. The ECO found no earlier net within 150 um. Behind them a fourth register,
+  ``u_delay.sqrt_arg[3]``, sat 0.566 ns before the mean; sign-off names only the worst.
+- **Clock-pin slew.** ``u_post.memory_write_data[36]`` is at the end of a 0.21 pF net from a ``sg13g2_buf_16``
+  (``clkbuf_5_5_0_u_post.port_clk``). It read 0.226 ns at slow on the routed top, 0.190 ns after the first ECO round,
+  which sized its driver, and 0.197 ns at the end, 158 ps at typical in sign-off; the ECO's limit was 0.19 ns at slow,
+  taken as 1.3 times typical, where a wire-set slew gives about 1.25.
+
+Commits 8bd4cd7, 1c8582d and 46484cb answer them in the ECO (``flow/ase_top/eco.tcl``, ``extract.tcl``,
+``finish.tcl``): the fast corner at 0.88 times nominal; clock-pin slew repaired from 0.18 ns at slow; a late port
+register that no earlier net within 150 um serves gets a ``sg13g2_buf_8`` of its own beside it, fed from the lowest
+net up its own clock path (buffers only, so no clock gate is crossed) that brings it within 0.25 ns of the mean,
+within 600 um and with the fanout limit kept; a port register more than 0.45 ns before the mean gets leaf buffers
+of its own, one for each 0.1 ns past 0.3 ns, at most four. Runs ``t16`` and ``t17`` took ``rel_15``'s routed top
+(a copy of its build folder) through the extraction, both ECO rounds and the finishing stage, and sign-off's
+timing group (``signoff run --only timing``):
+
+.. code-block:: text
+
+                                   rel_15            t16 (8bd4cd7, 8 threads)   t17 (46484cb, 4 threads)
+   ECO: late port registers        3 stay            3 on 2 taps, 0.658 ns      3 on 2 taps, 0.658 ns
+   ECO: early port registers       -                 -                          sqrt_arg[3], 3 leaf buffers
+   final (flow) setup / hold fast  +0.153 / +0.022   +0.144 / +0.039            +0.162 / +0.031
+   sign-off setup / hold           +0.154 / -0.022   +0.144 / +0.039            +0.162 / +0.031
+   sign-off port skew, slow        0.774 ns          0.566 ns (sqrt_arg[3])     0.197 ns
+   sign-off clock-pin slew, typ    158.39 ps         126.43 ps                  126.08 ps
+   sign-off timing group           FAIL (slack,      FAIL (clocks)              every item passes
+                                   clocks)                                      (SIGNOFF PARTIAL)
+
+With the fast corner at 0.88 the flow's final hold equals sign-off's to the picosecond in both runs. The taps
+came from ``clknet_3_0_1_clk_regs``, 514 um from the registers. Neither run is a sign-off: only the timing group
+ran, and ``t17`` ran its stages at four threads, so its layout is not that of a build. Builds ``rel_16`` and
+``rel_17`` carry the changes (``runs/clean_builds.rst``).

@@ -197,3 +197,13 @@ t16,8bd4cd7,ase_top,final,0.144,0.000,0.039,,,
 t16,8bd4cd7,ase_top,signed off (timing group only; FAIL: clocks),0.144,0.000,0.039,,,
 t17,46484cb,ase_top,final,0.162,0.000,0.031,,,
 t17,46484cb,ase_top,signed off (timing group only),0.162,0.000,0.031,,,
+rel_16,5bd597c,ase_part,signed off,1.001,0.000,0.034,0,0,219180
+rel_16,5bd597c,ase_top,global route,-0.387,-3.389,0.085,0,,1135782
+rel_16,5bd597c,ase_top,extracted before ECO,0.118,0.000,-0.067,,,
+rel_16,5bd597c,ase_top,final,0.162,0.000,0.031,,,
+rel_16,5bd597c,ase_top,signed off,0.162,0.000,0.031,0,0,1148700
+rel_17,46484cb,ase_part,signed off,1.001,0.000,0.034,0,0,219180
+rel_17,46484cb,ase_top,global route,-0.418,-3.852,0.093,0,,
+rel_17,46484cb,ase_top,extracted before ECO,0.016,0.000,0.037,,,
+rel_17,46484cb,ase_top,final,0.120,0.000,0.000,,,
+rel_17,46484cb,ase_top,signed off,0.120,0.000,0.000,0,0,1146200

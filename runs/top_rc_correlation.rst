@@ -378,3 +378,30 @@ the check fails. Metal2 read +6.8% in ``rel_12``, +7.8% with the register moves 
 +8.8% in ``rel_13``; the 150 sized drivers and the 150 route-stage diodes of ``rel_15`` come on top. The fitted
 table of that run (printed by the check) would read Metal2 +5.9%; it was not put into the flow, since a table fitted
 on one run did not carry over to the next before (``top_rc_correlation`` in ``signoff/pending``).
+
+
+Layer table refitted on ``rel_15`` (builds ``rel_16`` and ``rel_17``)
+---------------------------------------------------------------------
+
+Commit 7f3516b replaced the layer table fitted on ``rel_5`` with the fit that ``make top-rc`` printed on
+``rel_15`` (non-negative least squares of each net's extracted wire capacitance on its routed length a layer, over
+the 10,671 nets above 100 um; Metal2 to Metal5 1.6158, 1.8534, 2.0589, 2.0615 E-04 pF/um against 1.6720, 1.8041,
+2.0975, 2.0690). The table feeds the global route's repair and its estimate, so the build after it differs from
+global route on. Builds ``rel_16`` (the old table) and ``rel_17`` (the refit), otherwise the same flow and both
+from empty folders (``runs/clean_builds.rst``), read:
+
+.. code-block:: text
+
+   layer     rel_16 (table of rel_5)   rel_17 (table of rel_15)
+   Metal2    +10.0%                    +4.9%
+   Metal3     -0.8%                    +1.7%
+   Metal4     +1.1%                    -0.9%
+   Metal5     +5.2%                    +5.2%
+   all        +3.1%                    +2.8%
+   endpoints  499 of 500 (mean -0.027)  495 of 500 (mean -0.018)
+
+The refit held on the next build: Metal2 read +4.9% where it read +5.9% on the run it was fitted on, and every
+layer is within 8%. The endpoint misses of both builds are not the table's: two clock-gate enables launched from
+the reset synchronizer on a register-tree branch that the ECO's taps loaded after the estimate (+0.359 ns in
+``rel_16``; +0.373 and +0.283 ns in ``rel_17``), and in ``rel_17`` three envelope products that the estimate reads
+0.250 to 0.260 ns pessimistic. The check's own fit on ``rel_17`` would read Metal2 +5.7%.

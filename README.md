@@ -29,8 +29,9 @@ clock-pin slew 143.7 ps and 187.16 mW at the workload. The project's own checks 
 correlation's endpoint figure at both levels (497 of 500 at each), so the make target ends in an error (open,
 below). The hand-off of both levels (23 files, run 0176e66_20261227T0137) comes from `rel_12`. The figures below come
 from `rel_12`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
-line after 0176e66 built flow changes three times (builds `rel_13` to `rel_15`, below) and then returned to
-release 1.3's flow: its flow files equal those of 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
+line after 0176e66 built flow changes five times from empty folders (builds `rel_13` to `rel_17`, below). Its flow
+is now that of `rel_17` (commit 46484cb), which gives SIGNOFF PASS at both levels but fails two of the top's own
+checks, so it is not the release; release 1.3 rebuilds from commit 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`, and the builds in `runs/clean_builds.rst`.
 
 What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
@@ -47,34 +48,37 @@ What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
 The partition of `rel_12` is that of `rel_10` (netlist, database and views identical), and the top's layout up to
 routing too.
 
-After release 1.3 the main line built flow changes from an empty folder as `rel_13` (commit 1fd81ab) and `rel_15`
-(commit 6687484; `rel_14`, commit 63080a9, was stopped at the top's routing). Neither is the release, and the main
-line's flow is release 1.3's again (`runs/clean_builds.rst`):
-- The partition's flow slew limit went from 0.75 to 0.50 ns, with a second electrical round at global route
-  (runs `part_slew_050`, `part_no_buf1`, `part_slew_050_no_buf1`, `part_slew_050_second_round`). In `rel_13` all
-  500 worst endpoints came within 0.25 ns of extraction and the partition signed off, but the strict antenna check
-  failed on two gates of one bank at 205.1 and two of a packer register at 200.3. A net trace of the GDS showed the
-  first to be the bank's clock pin `A_CLK` (first read as `A_MEN`), which had no diode, on a 177 um Metal3 leaf,
-  and the second a data pin on 216 um of Metal3; the router's check had read them at 183.6 and 199.3
-  (`runs/part_routing.rst`). `rel_15` adds a diode on each bank clock pin, puts the bank-input diodes back on
-  their pins' nets after repair, and after detailed routing a diode beside every pin within 20% of its antenna
-  ratio. Its partition gives SIGNOFF PASS (29 checks; setup +1.001 ns, hold +0.034 ns) and passes every own check:
-  500 of 500 endpoints within 0.25 ns (largest +0.158 ns), each layer within 8%, the strict antenna check, the
-  stage margins, the views and the scan shift.
-- The top's global route moved registers whose logic lies across a bank row beside it before repair (the ECO's
-  rule, with an emptied leaf buffer removed), sized the buffers before SRAM inputs by their span there (the ECO's
-  rule, 150 buffers), and repaired setup to the derived band of +0.10 ns. In `rel_15` the routed top met setup
-  before its ECO (+0.118 ns) and ended at +0.153 ns in the flow, all 500 worst endpoints came within 0.25 ns of
-  sign-off (largest -0.246 ns), and flat timing, scan shift, the strict antenna check and the stage margins pass.
-  But sign-off fails the top: hold at fast -0.022 ns on three envelope registers (the worst on a product's scan-data pin),
-  port skew 0.774 ns against 0.5 (the register block's port registers of `u_sample` on one late branch of the tree,
-  0.82 ns after the mean, with no earlier leaf within 150 um for the ECO), and a clock-pin slew of 158.39 ps against
-  150 at `u_post.memory_write_data[36]`; and the top's RC check reads Metal2 +9.6%, over the 8% target (`rel_12`
-  +6.8%). The causes of the port skew and of the slew were not traced; the tree is built before any of the changes
-  acts, so they come with the new partition's views or the later stages' diodes and sizing.
-- `rel_13` (the partition's change and the register moves alone) signed off at both levels but read 485 of 500 at
-  the top, with Metal2 +8.8%; run `top_rel13_no_relocate` (475 of 500, Metal2 +7.4%) showed those misses to come
-  with the new partition, and the SRAM-driver sizing at global route answered them in `rel_15`.
+After release 1.3 the main line built these flow changes, each from an empty folder with the command above
+(`runs/clean_builds.rst`):
+- `rel_13` (commit 1fd81ab): the partition's flow slew limit of 0.50 ns (0.75 before) with a second electrical
+  round at global route, and the top's register moves at global route. All 500 of the partition's worst endpoints
+  came within 0.25 ns of extraction and both levels signed off, but the partition's strict antenna check failed on
+  a bank's clock pin `A_CLK` (177 um of Metal3 with no diode, traced in the GDS) and a packer register's data pin,
+  and the top read 485 of 500 with Metal2 +8.8%.
+- `rel_15` (commit 6687484) added a diode on each bank clock pin, the bank-input diodes put back on their pins'
+  nets after repair, a diode beside every pin within 20% of its antenna ratio after detailed routing, and at the
+  top's global route the sizing of buffers before SRAM inputs by their span and setup repair to the derived band of
+  +0.10 ns. Its partition gives SIGNOFF PASS (setup +1.001 ns, hold +0.034 ns) and passes every own check (500 of
+  500 endpoints, largest +0.158 ns; every layer within 8%; strict antenna). Its top missed sign-off: hold at fast
+  -0.022 ns, port skew 0.774 ns, a clock-pin slew of 158.39 ps; and Metal2 +9.6%.
+- The three misses were traced (`runs/top_closure.rst`, runs `t16` and `t17`): the flow's fast-corner SPEF held
+  0.786 times nominal capacitance, not 0.88, at both levels (`adjust_rc` scales the extraction as it came, and the
+  second call's factor was 0.88 / 1.12); `u_sample`'s port registers sat at the end of a register-tree branch that
+  runs north and back south, with a fourth port register 0.566 ns early behind them; and a wire-set clock slew
+  passed the ECO's limit of 0.19 ns at slow. The ECO now extracts the fast corner at 0.88, repairs clock slew from
+  0.18 ns, feeds late port registers from a tree buffer of their own on an earlier net of their own path, and gives
+  early ones leaf buffers of their own; on `rel_15`'s routed top this passes sign-off's timing group (port skew
+  0.197 ns, slew 126 ps, setup +0.162 ns, hold +0.031 ns, with the flow's hold equal to sign-off's).
+- `rel_16` (commit 5bd597c, branch `rel16-line`) and `rel_17` (commit 46484cb, the main line, which adds the top's
+  layer table refitted on `rel_15` and the partition's fast corner at 0.88) give SIGNOFF PASS at both levels:
+  top setup +0.162 and +0.120 ns, hold +0.031 and +0.0004 ns, port skew 0.197 ns and clock-pin slew 126.1 ps in
+  `rel_16`, 118.9 ps in `rel_17`; the partition passes every own check in both. The refitted table held on
+  `rel_17` (Metal2 +4.9%, every layer within 8%; the old table read +10.0% on `rel_16`). But both tops fail two own
+  checks: the RC endpoint figure (499 and 495 of 500: two clock-gate enables launched from the reset synchronizer
+  on the branch whose trunk the ECO's tap loaded with 514 um of wire after the estimate, and in `rel_17` three
+  envelope products at 0.250 to 0.260 ns), and the strict antenna check (`rel_16`: a register at the north edge at
+  200.9; `rel_17`: a hold cell at a partition input at 1898.5, whose diode the route reaches only after the pin).
+  Release 1.3 therefore stays.
 
 Release 1.2 (build `rel_10`) changed against 1.1:
 - A diode in front of each SRAM input at both levels before global routing (`flow/common/antenna.tcl`, 560 in the
@@ -112,21 +116,28 @@ Open (each in `signoff/pending` with its figure and cause):
   3 beyond 0.25 ns (release 1.2: 60): two envelope products that the ECO repaired by moving the register beside
   its logic (-0.310 and -0.255 ns) and one that the estimate reads 0.202 ns pessimistic (-0.251 ns). Its partition
   reads -0.000 ns with 3 beyond (largest -0.364 ns), behind `sg13g2_buf_1` fanout buffers and weak gates on long
-  Metal5 nets. Build `rel_15` met the endpoint figure at both levels (500 of 500 each) and the partition met every
-  own check and sign-off, but its top missed sign-off (hold, port skew, clock slew) and its Metal2 figure (+9.6%),
-  so it is no release (above; `runs/top_rc_correlation.rst`, `runs/part_rc_correlation.rst`).
-- The top's stage bands. The global-route band is derived (+0.10 ns) in `rel_15`'s flow, whose own largest shift
-  was +0.133 ns (a band of +0.15 by the rule); release 1.3 repairs to 0 there. The bands derived for placement and
-  the tree (`rel_15`: +1.00 and +0.35 ns; `rel_12`: +0.85 and +0.55 ns) were out of reach when tried in `rel_7`,
-  so both flows keep the chosen placement and tree bands (top-level flow chapter, "Stage margins").
-- Build `rel_15`'s top: the port registers of `u_sample` 0.77 ns after the mean arrival (sign-off's port skew limit
-  is 0.5 ns), a clock-pin slew of 158.39 ps at `u_post.memory_write_data[36]`, and three hold misses at fast, none
-  traced to its cause yet.
+  Metal5 nets. The main line's flow meets the partition's figure (500 of 500 in `rel_15` to `rel_17`) and, with
+  the refitted table, the top's per-layer figure (`rel_17`: Metal2 +4.9%), but its top reads 495 of 500
+  (`rel_16`: 499): the ECO's taps for late port registers load a branch's trunk after the estimate
+  (`runs/top_rc_correlation.rst`, `runs/part_rc_correlation.rst`, `runs/clean_builds.rst`).
+- The top's strict antenna check on the main line's flow (release 1.3 passes it): `rel_17` fails on a hold cell at
+  a partition input at 1898.5, whose route reaches the pin before its diode, and `rel_16` on a register at 200.9.
+  The route-stage diode rounds read only the router's check, which passes both.
+- The top's hold margin on the main line's flow: `rel_17` signs off at +0.0004 ns at fast (`u_image.bank_enable[2]`),
+  `rel_16` at +0.031 ns, release 1.3 at +0.046 ns. Not traced.
+- The top's stage bands. The global-route band is derived (+0.10 ns) in the main line's flow, whose own largest
+  shift in `rel_16` and `rel_17` was +0.139 and +0.175 ns (bands of +0.15 and +0.20 by the rule); release 1.3
+  repairs to 0 there. The bands derived for placement and the tree (`rel_17`: +0.90 and +0.40 ns; `rel_12`: +0.85
+  and +0.55 ns) were out of reach when tried in `rel_7`, so both flows keep the chosen placement and tree bands
+  (top-level flow chapter, "Stage margins"). No endpoint that met the global-route band fails sign-off in any of
+  these builds.
 - The partition's aspect (2.63:1, derived in the specification's floorplan section).
 
 Known and not repaired: when a whole clock branch at the top arrives late, the ECO's port-skew steps size up and
 move single port registers, and the load they add to the branch's trunk makes the rest later (`rel_9`: 0.50 to
-0.63 ns). In `rel_10` and `rel_12` they moved no register (`runs/top_clock_tree.rst`).
+0.63 ns). In `rel_10` and `rel_12` they moved no register (`runs/top_clock_tree.rst`). In `rel_16` and `rel_17` the
+tap for three late `u_sample` registers put 514 um of wire on such a trunk, and the reset synchronizer below it
+arrived 0.13 ns later than in `rel_15`.
 
 The top's `clock_skew_ns` from sign-off (1.81 ns in `rel_12`) carries no limit. It is the spread of the core clock's
 arrival over the top's 7,463 registers: on `rel_12`'s final database at the slow corner they arrive from 3.235 ns

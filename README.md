@@ -123,8 +123,9 @@ Open (each in `signoff/pending` with its figure and cause):
 - The top's strict antenna check on the main line's flow (release 1.3 passes it): `rel_17` fails on a hold cell at
   a partition input at 1898.5, whose route reaches the pin before its diode, and `rel_16` on a register at 200.9.
   The route-stage diode rounds read only the router's check, which passes both.
-- The top's hold margin on the main line's flow: `rel_17` signs off at +0.0004 ns at fast (`u_image.bank_enable[2]`),
-  `rel_16` at +0.031 ns, release 1.3 at +0.046 ns. Not traced.
+- The top's hold margin on the main line's flow: `rel_17` signs off at +0.0004 ns at fast (`u_image.bank_enable[2]`,
+  which the second ECO round put behind a leaf buffer of its own for clock slew and repaired on estimated wires),
+  `rel_16` at +0.031 ns, release 1.3 at +0.046 ns.
 - The top's stage bands. The global-route band is derived (+0.10 ns) in the main line's flow, whose own largest
   shift in `rel_16` and `rel_17` was +0.139 and +0.175 ns (bands of +0.15 and +0.20 by the rule); release 1.3
   repairs to 0 there. The bands derived for placement and the tree (`rel_17`: +0.90 and +0.40 ns; `rel_12`: +0.85

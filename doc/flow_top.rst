@@ -630,14 +630,18 @@ a ``sg13g2_buf_16``, read 0.190 ns on the first round's extraction, 0.197 ns at 
 sign-off: where the wire sets the slew, typical is about 1.25 times below the slow corner, not 1.3. On build
 ``rel_4``'s routed top, the register tree outside the north band extracted 0.3 ns later against the mean than the
 tree stage had estimated, and four port registers on it came 0.50 to 0.53 ns late. The late port registers that no
-earlier net within 150 um serves get a tree buffer (``sg13g2_buf_8``) of their own beside them, one for the late
-registers of a leaf, fed from the lowest net up their own clock path that brings them no more than 0.25 ns after
-the mean; the walk climbs buffers only, so the registers stay behind every gate they were behind, and the net keeps
-at most eight sinks, lies within 600 um and leaves the registers' data 0.2 ns of setup beyond the clock gained. In
-build ``rel_15`` three of ``u_sample``'s port registers (``smp_ready``, ``first_q``, ``valid_q``) sat west of the
-image banks at the end of a register-tree branch that ran north and back south, 0.774 ns after the mean in
-sign-off, with no earlier net within 150 um; on its routed top (run ``t16``) the taps came from a net 514 um away,
-0.658 ns earlier. A port register more than 0.45 ns before the mean takes its clock through leaf buffers of its own,
+earlier net within 150 um serves get a tree buffer (``sg13g2_buf_8``) of their own, one for the late registers of
+a leaf, fed from the lowest net up their own clock path that brings them no more than 0.25 ns after the mean; the
+walk climbs buffers only, so the registers stay behind every gate they were behind, and the net keeps at most eight
+sinks, lies within 600 um and leaves the registers' data 0.2 ns of setup beyond the clock gained. In build
+``rel_15`` three of ``u_sample``'s port registers (``smp_ready``, ``first_q``, ``valid_q``) sat west of the image
+banks at the end of a register-tree branch that ran north and back south, 0.774 ns after the mean in sign-off,
+with no earlier net within 150 um; on its routed top (run ``t16``) the taps came from a net 514 um away, 0.658 ns
+earlier. The buffer stands beside that net's pin nearest the registers and drives the long wire on its own net,
+as in run ``t18``; placed beside the registers, as in builds ``rel_16`` and ``rel_17``, it hung the 514 um on the
+branch's trunk, and the reset synchronizer further down the branch came 0.13 ns later than the
+global-route estimate had it, two of ``rel_17``'s five RC endpoint misses (run ``t18`` in
+``runs/top_closure.rst``). A port register more than 0.45 ns before the mean takes its clock through leaf buffers of its own,
 one for each 0.1 ns by which it is more than 0.3 ns early and at most four, where its output paths keep 0.2 ns of
 setup slack beyond that; in run ``t16`` ``u_delay.sqrt_arg[3]``, 0.566 ns before the mean, was the one miss left.
 (Build ``rel_3``'s ECO also fed

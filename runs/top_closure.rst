@@ -243,3 +243,34 @@ With the fast corner at 0.88 the flow's final hold equals sign-off's to the pico
 came from ``clknet_3_0_1_clk_regs``, 514 um from the registers. Neither run is a sign-off: only the timing group
 ran, and ``t17`` ran its stages at four threads, so its layout is not that of a build. Builds ``rel_16`` and
 ``rel_17`` carry the changes (``runs/clean_builds.rst``).
+
+
+Tap beside the trunk (run ``t18``)
+----------------------------------
+
+In builds ``rel_16`` and ``rel_17`` the ECO's tree buffer for ``u_sample``'s three late port registers stood
+beside the registers and took its input from ``clknet_3_0_1_clk_regs`` 514 um away, so the long wire hung on that
+trunk net. The reset synchronizer ``u_core_reset.stage2``, on the same branch further down, came 0.13 ns later than
+in ``rel_15`` (5.160 against 5.030 ns at slow; the stage below the trunk net 0.195 against 0.137 ns), and the
+clock-gate enables that it launches, ``u_sqrt.u_gate`` and ``u_delay.u_gate``, read +0.373 and +0.283 ns apart
+from the global-route estimate, two of ``rel_17``'s five RC endpoint misses (``runs/clean_builds.rst``).
+
+The ECO now puts the buffer beside the trunk net's pin nearest the registers, so the wire hangs on the buffer's own
+net (``flow/ase_top/eco.tcl``, the commit that records this run). Run ``t18`` took ``rel_17``'s routed top (a copy
+of its build folder, commit 46484cb with this ``eco.tcl``) through both ECO rounds and the finishing stage at six
+threads, then ``make top-rc`` and sign-off's timing group:
+
+.. code-block:: text
+
+                                   rel_17 (46484cb)            t18
+   taps                            2, beside the registers     2, beside the trunk's pin (514 and 505 um of own wire)
+   final (flow) setup / hold fast  +0.120 / +0.000             +0.082 / +0.050
+   sign-off setup / hold           +0.120 / +0.0004            +0.082 / +0.050
+   port skew, slow / clock slew    0.386 ns / 118.9 ps         0.380 ns / 118.9 ps
+   RC endpoints within 0.25 ns     495 of 500                  499 of 500 (u_sqrt.u_gate +0.280 ns)
+   RC Metal2 / Metal3 / 4 / 5      +4.9 / +1.7 / -0.9 / +5.2%  +4.4 / +2.0 / -0.5 / +5.0%
+
+``u_delay.u_gate`` came within 0.25 ns and ``u_sqrt.u_gate`` from +0.373 to +0.280 ns; the envelope products of
+``rel_17`` are within 0.25 ns too, and the hold at fast reached the repair's margin. Setup at sign-off fell to
++0.082 ns. The run is no build and no sign-off: only the timing group and the RC check ran, at six threads; the
+strict antenna check was not run on it.

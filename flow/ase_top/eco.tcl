@@ -228,9 +228,12 @@ foreach late $late_registers {
 }
 puts "eco: $rehung late port registers clocked from earlier nets"
 
-# A port register that no earlier net nearby serves gets a tree buffer of its own beside it, one for the late
-# registers of a leaf, fed from a net further up its own clock path: the lowest such net that brings them no later
-# than 0.25 ns after the mean, taking the path from that net to the register as the leaf buffer's stage alone.
+# A port register that no earlier net nearby serves gets a tree buffer of its own, one for the late registers of a
+# leaf, fed from a net further up its own clock path: the lowest such net that brings them no later than 0.25 ns
+# after the mean, taking the path from that net to the register as the leaf buffer's stage alone. The buffer stands
+# beside that net's pin nearest the registers and drives the wire to them on its own net: placed beside the
+# registers in builds rel_16 and rel_17, it hung 514 um of wire on the trunk net, and the reset synchronizer further
+# down that branch came 0.13 ns later, which the global-route estimate did not see (two of rel_17's five RC misses).
 # The walk climbs buffers only, so the registers stay behind every clock gate they were behind. The net keeps at
 # most eight sinks, the Liberty's fanout limit, and reaches within 600 um of the registers; the registers' data
 # keep 0.2 ns of setup slack beyond the clock that they gain. In build rel_15 three of u_sample's port registers
@@ -285,12 +288,19 @@ dict for {leaf_name group} $tap_groups {
     set gain [expr {$register_arrival - ($upper_arrival + $leaf_stage)}]
     set distance 1e12
     foreach iterm [$upper getITerms] {
+      if {[string match eco_tap_* [[$iterm getInst] getName]]} {
+        continue
+      }
       lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {min($distance, abs($x - $tap_x) + abs($y - $tap_y))}]
+      if {abs($x - $tap_x) + abs($y - $tap_y) < $distance} {
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        set near [list $x $y]
+      }
     }
     if {$lateness - $gain <= 0.25 && [llength [$upper getITerms]] <= 8 && [llength [$upper getBTerms]] == 0 &&
         $distance <= [ase_dbu 600] && $data_slack >= $gain + 0.2} {
       set choice $upper
+      set choice_near $near
       break
     }
     set net $upper
@@ -310,7 +320,8 @@ dict for {leaf_name group} $tap_groups {
     $clock_pin disconnect
     $clock_pin connect $tap_net
   }
-  $buffer setLocation $tap_x $tap_y
+  # beside the net's nearest pin, so that the long wire hangs on the tap's own net, not on the trunk
+  $buffer setLocation {*}$choice_near
   $buffer setPlacementStatus PLACED
   top_remove_empty_clock_buffers eco $leaf
   puts [format "eco: %d port registers of %s, %.3f ns after the mean, clocked through eco_tap_%d from %s (%.3f ns earlier, %.0f um away)" \

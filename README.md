@@ -30,8 +30,9 @@ correlation's endpoint figure at both levels (497 of 500 at each), so the make t
 below). The hand-off of both levels (23 files, run 0176e66_20261227T0137) comes from `rel_12`. The figures below come
 from `rel_12`, and those that rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates. The main
 line after 0176e66 built flow changes five times from empty folders (builds `rel_13` to `rel_17`, below). Its flow
-is now that of `rel_17` (commit 46484cb), which gives SIGNOFF PASS at both levels but fails two of the top's own
-checks, so it is not the release; release 1.3 rebuilds from commit 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
+is that of `rel_17` (commit 46484cb), which gives SIGNOFF PASS at both levels but fails two of the top's own
+checks, with one later change to the ECO that run `t18` tried on `rel_17`'s routed top and no clean build has
+built yet (below); it is not the release, and release 1.3 rebuilds from commit 0176e66. Stage figures are in `runs/runs.csv`, sign-off figures in
 `runs/signoff.csv`, and the builds in `runs/clean_builds.rst`.
 
 What release 1.3 changed against 1.2 (build `rel_10`, commit 6a1d79c):
@@ -79,6 +80,10 @@ After release 1.3 the main line built these flow changes, each from an empty fol
   envelope products at 0.250 to 0.260 ns), and the strict antenna check (`rel_16`: a register at the north edge at
   200.9; `rel_17`: a hold cell at a partition input at 1898.5, whose diode the route reaches only after the pin).
   Release 1.3 therefore stays.
+- Run `t18` took `rel_17`'s routed top through the ECO with the tap buffer beside the trunk's pin, so that its
+  long wire hangs on its own net (`runs/top_closure.rst`): 499 of 500 endpoints within 0.25 ns (`u_sqrt.u_gate`
+  +0.280 ns, from +0.373), Metal2 +4.4%, hold at fast +0.050 ns and sign-off's timing group passing with setup
+  +0.082 ns. The main line carries this change; the strict antenna check was not run on it.
 
 Release 1.2 (build `rel_10`) changed against 1.1:
 - A diode in front of each SRAM input at both levels before global routing (`flow/common/antenna.tcl`, 560 in the

@@ -207,5 +207,5 @@ rel_17,46484cb,ase_top,global route,-0.418,-3.852,0.093,0,,
 rel_17,46484cb,ase_top,extracted before ECO,0.016,0.000,0.037,,,
 rel_17,46484cb,ase_top,final,0.120,0.000,0.000,,,
 rel_17,46484cb,ase_top,signed off,0.120,0.000,0.000,0,0,1146200
-t18,c395052,ase_top,final,0.082,0.000,0.050,,,
-t18,c395052,ase_top,signed off (timing group only),0.082,0.000,0.050,,,
+t18,f70eb6a,ase_top,final,0.082,0.000,0.050,,,
+t18,f70eb6a,ase_top,signed off (timing group only),0.082,0.000,0.050,,,

@@ -622,8 +622,11 @@ e7f23db). OpenROAD's global-route estimate joins each pin to the centre of its 7
 to centre, so a net under 100 um of guides reads 1.3 to 2 times its extraction (about 0.5 fF a pin), while the
 placement estimate's Steiner tree reads such nets within a few percent on average. ``flow/common/estimate.tcl``
 writes both estimates of the global-routed database as SPEF (``estimate_parasitics -spef_file``), and
-``scripts/merge_parasitics.py`` takes the placement estimate for every signal net under 100 um of guides and the
-global-route estimate, with the layer table, for the rest and for the clock nets. The boundary is the one at
+``scripts/merge_parasitics.py`` takes the placement estimate for every signal or clock net under 100 um of guides
+and the global-route estimate, with the layer table and the layer model, for the rest. Up to build rel_17 the
+clock nets kept the global-route estimate; on run t18's top their nets over 5 fF read from 16% under to 49% over
+their extraction (5th and 95th percentiles), and one clock-gate enable, whose launch and capture clocks ran
+through such nets, read +0.280 ns against sign-off (see the RC correlation record). The boundary is the one at
 which the per-layer figure starts to judge nets, so the nets that it judges keep the router's wire.
 ``flow/ase_part/global_route_estimate.tcl`` times ``7_global_route.odb`` on the merged SPEF in a session of its
 own (``make`` runs it before ``part-rc``) and writes ``global_route_merged_*`` reports; it changes nothing in the

@@ -746,7 +746,8 @@ the difference.
 From commit e7f23db the endpoint figure is taken on the merged wire estimate, as at the partition (see "RC
 correlation" in the implementation flow chapter): ``flow/ase_top/global_route_estimate.tcl`` times
 ``5_global_route.odb`` with the placement estimate's Steiner wire for the 48,980 signal nets under 100 um of
-guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets. Global
+guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets (since
+build rel_18 the clock nets are merged as the signal nets are, see the implementation flow chapter). Global
 route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. Both
 sides read the port budgets on their own parasitics (from commit 6d11515; before it, the final reports read them
 without wires). On build ``rel_8``, whose layout is ``rel_6``'s (``make top-rc`` of commit 6d11515), the 500 worst

@@ -13,8 +13,8 @@ Inputs:
   --lengths         one line a net: name and guide length in um (written by ase_merged_estimate)
   --placement       SPEF from estimate_parasitics -placement -spef_file
   --global-route    SPEF from estimate_parasitics -global_routing -spef_file
-A net that the lengths list leaves out (the clock nets, whose tree is timed as the router estimates it) keeps its
-global-route estimate.
+A net that the lengths list leaves out (a net of another type, or one without guides) keeps its global-route
+estimate. The lengths list holds signal and clock nets since build rel_18; clock nets were left out before.
 
 With --wire-caps (the level's wire_caps.txt, read by scripts/wire_caps.py), each short net's placement estimate is
 multiplied by the file's short-net factor, and where the file has layer lines each long net's global-route

@@ -1,10 +1,12 @@
-# The merged wire estimate at global route (scripts/merge_parasitics.py): each signal net under 100 um of route
-# guides takes its placement estimate (a Steiner tree with the platform's wire RC), every other net the global-route
-# estimate with the level's layer table, which must be loaded. The global-route estimate joins each pin to the
-# centre of its gcell, so short nets read 1.3 to 2 times their extraction there (runs/top_rc_correlation.rst).
-# Clock nets keep the global-route estimate: merged as well, they moved the top's endpoint figure by under 0.01 ns
-# on builds rel_5 and rel_6. Both estimates are written as SPEF under ASE_ESTIMATES, merged a corner at a time, and
-# read back for both corners.
+# The merged wire estimate at global route (scripts/merge_parasitics.py): each signal or clock net under 100 um of
+# route guides takes its placement estimate (a Steiner tree with the platform's wire RC), every other net the
+# global-route estimate with the level's layer table, which must be loaded. The global-route estimate joins each
+# pin to the centre of its gcell, so short nets read 1.3 to 2 times their extraction there
+# (runs/top_rc_correlation.rst). Clock nets kept the global-route estimate up to build rel_17: the top's clock
+# nets over 5 fF then read from 16% under to 49% over their extraction (5th and 95th percentiles, run t18; 13%
+# under to 47% over when merged), and one endpoint whose launch and capture clocks ran through such nets read
+# +0.280 ns against sign-off. Both estimates are written as SPEF under ASE_ESTIMATES, merged a corner at a time,
+# and read back for both corners.
 # The level's wire_caps.txt (scripts/wire_caps.py) scales the short nets' placement estimate to their extraction
 # and, where it has layer lines, each long net's estimate by a capacitance a um that follows the global router's
 # use of the gcells that the net crosses; the guides of every signal and clock net go to guides.txt for it, and
@@ -60,7 +62,7 @@ proc ase_merged_estimate {level_dir {threshold 100.0}} {
   }
   set file [open $folder/guide_lengths.txt w]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set length 0

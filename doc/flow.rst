@@ -423,10 +423,24 @@ included, just outside the bank's keep-out on the side of its pins (``ase_sram_i
 ``flow/common/antenna.tcl``, 564 diodes), since the router's antenna check passed some of those inputs that a
 stricter reading fails (below). Repair that buffers a net of bank inputs can leave a diode on a net of other pins
 (31 of 560 in run ``part_diode_reconnect``), so after repair each diode goes back onto the net of its own pin.
+From build rel_19 the stage also puts a diode beside each gate that an input port drives, once hold repair has
+made the last cells on those nets (``ase_port_input_diodes``; 127 gates, most of them hold cells, on the partition
+of build rel_17, where a trial legalised the diodes 3 to 62 um from their gates, the ports' corner being full).
+The top's abstract of the partition holds no antenna values, so the top's router never sees the gate behind a
+port, and the top's own diode for the port stands outside the partition's halo. In build rel_17 the top's router
+joined that diode by Metal5 while a 1.3 mm Metal4 wire reached u_part3's cap_data[10] by Metal3, and the strict
+deck below read the two gates of the hold cell behind the port at 1898.5. A diode inside the partition, joined to
+the gate by the partition's own short route, protects the gate unless that route, too, climbs above the top's
+wire.
 
 ``route.tcl`` runs the detailed router for up to 64 iterations. It then reads the router's antenna check in full
-(``check_antennas -verbose``) and puts a diode beside every pin whose cumulative ratio, with no diode or driver
-joined below the layer, comes within 20% of the limit (``part(route_antenna_margin)``); the fill is lifted for
+(``check_antennas -verbose``) and puts a diode beside every pin whose cumulative ratio comes within 20% of the
+limit that the check reports for it (``part(route_antenna_margin)``). That limit already counts the diffusion of
+a driver or diode joined to the net at any layer: in build rel_16's top the check read the scan data pin of
+``u_sample.upper_q[92]`` at 187.06 on Metal4 against 12,648, and the strict deck read its two gates at 200.9,
+since the driver is joined only above Metal4. Judging every pin against the limit without diffusion would flag
+2,295 pins of that top at 160 or more, all but this one passing the strict deck, so the rounds keep the reported
+limit and such a pin stays a possible miss of the strict check (listed in the open items). The fill is lifted for
 them and put back, every other cell keeps its place, the nets that gained a diode are routed again, and this
 repeats for at most three rounds (``ase_route_antennas``). The router's check and the strict deck below count a
 net's metal differently: on build ``rel_13`` the check read 183.6 and 199.3 where the deck read 205.1 and 200.3,

@@ -38,6 +38,8 @@ repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
 ase_buffers_only hold
 repair_timing -hold -hold_margin $part(hold_margin)
 puts "global_route: [ase_sram_diodes_reconnect] diodes moved back onto the nets of their bank inputs"
+# a diode beside each gate behind an input port (flow/common/antenna.tcl)
+puts "global_route: [ase_port_input_diodes $part(antenna_diode)] diodes beside the gates behind the input ports"
 detailed_placement
 global_route -end_incremental
 

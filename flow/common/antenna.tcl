@@ -58,6 +58,46 @@ proc ase_sram_input_diodes {master keepout} {
   return $count
 }
 
+# A diode beside each gate that an input port drives, inside the partition, once global route's repairs have made
+# the last buffers and hold cells on those nets. The top reaches a partition input with nets of up to 1.3 mm, and
+# the gate behind the port is the partition's: the top's abstract of the partition holds no antenna values, so
+# the router's check at the top never sees that gate, and the top's diode for the pin stands outside the
+# partition's 15 um halo, joined to the net wherever the router joins it. In build rel_17 the router joined it
+# by Metal5 while a 1.3 mm Metal4 wire reached the pin by Metal3, and the strict antenna deck read the two gates
+# of the hold cell behind u_part3's cap_data[10] at 1898.5 (Metal4, cumulative). A diode beside the gate is joined
+# to it on the lowest metals, so no metal of the net reaches the gate without it. Each diode is created PLACED on
+# the pin; the caller legalizes them and connects their supplies.
+proc ase_port_input_diodes {master} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $master]
+  if {$diode_master eq "NULL"} {
+    ase_fail "no master $master"
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} {
+        continue
+      }
+      set box [$iterm getBBox]
+      while {[$block findInst port_diode_[incr ::ase_port_diodes]] ne "NULL"} {}
+      set diode [odb::dbInst_create $block $diode_master port_diode_$::ase_port_diodes]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
+    }
+  }
+  return $count
+}
+
 # Repair that buffers a net of SRAM inputs splits its loads over new nets, and a diode can end up on a net whose
 # pins lie in front of another bank input than its own: 31 of 560 in the partition of run part_diode_reconnect,
 # where each of those pins had lost its diode. Each diode goes back onto the net of the pin it stands in front of.

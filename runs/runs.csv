@@ -209,3 +209,8 @@ rel_17,46484cb,ase_top,final,0.120,0.000,0.000,,,
 rel_17,46484cb,ase_top,signed off,0.120,0.000,0.000,0,0,1146200
 t18,f70eb6a,ase_top,final,0.082,0.000,0.050,,,
 t18,f70eb6a,ase_top,signed off (timing group only),0.082,0.000,0.050,,,
+clock_merge_t18,89a9751,ase_top,global route estimate (clock nets merged) against t18 final,-0.102,,,,,
+clock_merge_rel17,89a9751,ase_top,global route estimate (clock nets merged) against rel_17 final,-0.102,,,,,
+clock_merge_rel16,89a9751,ase_top,global route estimate (clock nets merged) against rel_16 final,0.015,,,,,
+clock_merge_rel15,89a9751,ase_top,global route estimate (clock nets merged) against rel_15 final,0.015,,,,,
+clock_merge_part_rel17,89a9751,ase_part,global route estimate (clock nets merged) against rel_17 final,0.963,,,,,

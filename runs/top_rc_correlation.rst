@@ -405,3 +405,41 @@ layer is within 8%. The endpoint misses of both builds are not the table's: two 
 the reset synchronizer on a register-tree branch that the ECO's taps loaded after the estimate (+0.359 ns in
 ``rel_16``; +0.373 and +0.283 ns in ``rel_17``), and in ``rel_17`` three envelope products that the estimate reads
 0.250 to 0.260 ns pessimistic. The check's own fit on ``rel_17`` would read Metal2 +5.7%.
+
+
+Clock nets in the merged estimate (commit 89a9751, runs ``clock_merge``)
+------------------------------------------------------------------------
+
+Run ``t18`` (the main line's ECO on ``rel_17``'s routed top) left one endpoint beyond 0.25 ns:
+``u_sqrt.u_gate.u_cell/GATE``, a clock-gate enable launched from ``u_core_reset.stage2``, at 1.373 ns on the global
+route's merged estimate against 1.092 ns extracted. The path, reported on both (OpenROAD ``report_checks -to``
+that pin on ``5_global_route.odb`` with ``estimates/merged_*.spef`` and on ``final/6_final.odb`` with the final
+SPEF), differs by +0.024 ns in its data, +0.126 ns in the launch clock (the register tree's
+``clkbuf_2_0_2_clk_regs``, ``clkbuf_4_0_1_clk_regs`` and ``clkbuf_leaf_5_clk_regs`` stages 0.027 to 0.039 ns
+slower extracted) and -0.124 ns in the capture clock (``clkbuf_1_1_1_clk`` and ``clkbuf_leaf_4_clk`` 0.038 and
+0.052 ns faster extracted). The clock nets kept the router's estimate, without the short-net Steiner wire or the
+layer model that the signal nets take: over the top's 385 clock nets above 5 fF, the router's estimate read from
+16% under to 49% over their extraction (5th and 95th percentiles; ``clknet_1_1_1_clk``, 965 um of guides, 160
+against 97 fF), and with the clock nets merged as the signal nets are, from 13% under to 47% over (``clknet_1_1_1_clk``
++16.7%).
+
+The merge was tried on the routed tops of four builds without changing them (the estimate decides nothing in the
+layout): each build's ``guide_lengths.txt`` with the clock nets added from its ``guides.txt``,
+``scripts/merge_parasitics.py`` with the main line's ``wire_caps.txt`` and ``layer_rc.tcl``, the global-routed top
+timed on the result as ``global_route_estimate.tcl`` does it, and ``scripts/rc_correlation.py`` against each build's
+final endpoints:
+
+.. code-block:: text
+
+   build   clock nets as router estimate        clock nets merged
+   rel_15  500 of 500, largest -0.246 ns        500 of 500, largest -0.198 ns
+   rel_16  499 of 500, largest +0.359 ns        500 of 500, largest -0.200 ns
+   rel_17  495 of 500, largest +0.373 ns        500 of 500, largest -0.234 ns
+   t18     499 of 500, largest +0.280 ns        500 of 500, largest -0.203 ns
+
+(The left column is each build's own flow; the right one reads each build's estimate files with the main line's
+tables, so ``rel_15`` and ``rel_16`` are read with the table refitted on ``rel_15``.) The per-layer figures do not
+change, since they are taken over signal nets only. Commit 89a9751 puts the clock nets into the merge at both
+levels. The partition of ``rel_17``, its global-route estimate redone with the commit in a copy of the build
+(``make part-rc``), reads 500 of 500 within 0.25 ns (largest +0.162 ns, against +0.158 ns before). Builds ``rel_18``
+and ``rel_19`` are the first clean builds with it.

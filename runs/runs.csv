@@ -214,3 +214,12 @@ clock_merge_rel17,89a9751,ase_top,global route estimate (clock nets merged) agai
 clock_merge_rel16,89a9751,ase_top,global route estimate (clock nets merged) against rel_16 final,0.015,,,,,
 clock_merge_rel15,89a9751,ase_top,global route estimate (clock nets merged) against rel_15 final,0.015,,,,,
 clock_merge_part_rel17,89a9751,ase_part,global route estimate (clock nets merged) against rel_17 final,0.963,,,,,
+rel_18,89a9751,ase_part,signed off,1.001,0.000,0.034,0,0,219185
+rel_18,89a9751,ase_top,global route,-0.418,-3.852,0.093,0,,
+rel_18,89a9751,ase_top,extracted before ECO,0.016,0.000,0.037,,,
+rel_18,89a9751,ase_top,final,0.082,0.000,0.050,,,
+rel_18,89a9751,ase_top,signed off,0.082,0.000,0.050,0,0,1146250
+rel_19,54bc686,ase_part,signed off,1.004,0.000,0.041,0,0,219865
+rel_19,54bc686,ase_top,global route,-0.442,-5.923,0.031,0,,
+rel_19,54bc686,ase_top,extracted before ECO,-0.055,-0.167,0.008,,,
+rel_19,54bc686,ase_top,final,-0.010,-0.016,0.057,,,

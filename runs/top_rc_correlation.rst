@@ -443,3 +443,12 @@ change, since they are taken over signal nets only. Commit 89a9751 puts the cloc
 levels. The partition of ``rel_17``, its global-route estimate redone with the commit in a copy of the build
 (``make part-rc``), reads 500 of 500 within 0.25 ns (largest +0.162 ns, against +0.158 ns before). Builds ``rel_18``
 and ``rel_19`` are the first clean builds with it.
+
+In the clean builds of 27 December (``runs/clean_builds.rst``), ``rel_18`` (commit 89a9751, ``rel_17``'s layout up to
+routing with the ECO of run ``t18``) read all 500 endpoints within 0.25 ns at the top (mean -0.003 ns, largest
+-0.203 ns) with Metal2 +4.4%, Metal3 +2.0%, Metal4 -0.5% and Metal5 +5.0%, and 500 of 500 at the partition
+(largest +0.162 ns) with every layer within 5.0%: the RC correlation holds at both levels, and ``rel_18`` is
+release 1.4. ``rel_19`` (commit 54bc686, a different top layout after the partition's port diodes moved its views)
+read 489 of 500 at the top: eight ``u_reg_port.hold_rdata`` registers, whose path the ECO shortened by sizing three
+gates after the estimate (-0.489 to -0.264 ns), and three envelope squares and products (0.263 to 0.304 ns); its
+layers read within 4.7%.

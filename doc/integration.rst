@@ -346,6 +346,16 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass
      - pass
      - SIGNOFF PASS, 30 checks
+   * - ``ase_part``
+     - ``rel_18`` (release 1.4)
+     - pass
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``rel_18`` (release 1.4)
+     - pass
+     - pass
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -365,8 +375,17 @@ drivers) gave the views, scan lengths and floorplan figures above where it is na
 wrote release 1.1's hand-off (23 files, run e7f23db_20261226T1406). The figures of the table above are release
 1.0's.
 
-Release 1.3 is build ``rel_12`` (commit 0176e66, one ``make signoff`` from an empty build folder), which wrote the
-hand-off now in use (23 files, run 0176e66_20261227T0137). Its partition is ``rel_10``'s, identical by digest, and its
+Release 1.4 is build ``rel_18`` (commit 89a9751, one ``make signoff`` from an empty build folder), which wrote the
+hand-off now in use (23 files, run 89a9751_20261227T2308). Its partition carries the 0.50 ns flow slew limit, the
+bank clock-pin diodes and the route-stage diodes of build ``rel_15``, and its top the ECO of run ``t18``
+(``runs/clean_builds.rst``). It gives SIGNOFF PASS at both levels, with setup +0.082 ns and hold +0.050 ns at the
+top, port skew 0.380 ns at slow, 187.79 mW at the workload and 0.154% and 0.149% of static drop on ``VDD`` and
+``VSS`` for both levels together (estimates). The project's strict antenna deck reads two gates of a hold cell
+behind ``u_part3``'s input ``cap_data[10]`` at 1898.5 against 200, where the kit's deck, which sign-off runs,
+passes them (README, open items).
+
+Release 1.3 was build ``rel_12`` (commit 0176e66, one ``make signoff`` from an empty build folder), which wrote the
+hand-off of that release (23 files, run 0176e66_20261227T0137). Its partition is ``rel_10``'s, identical by digest, and its
 top is ``rel_10``'s up to routing; its ECO no longer buffers nets that antenna diodes alone take over the fanout
 limit. It gives SIGNOFF PASS at both levels, with setup +0.057 ns and hold +0.046 ns at the top, port skew 0.406 ns
 at slow, 187.16 mW at the workload and 0.149% and 0.148% of static drop on ``VDD`` and ``VSS`` for both levels

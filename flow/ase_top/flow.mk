@@ -187,6 +187,12 @@ top-antenna-strict: $(TOP_BUILD)/final/6_final.gds
 	$(PYTHON) scripts/antenna_strict.py --gds $< --topcell ase_top --deck-dir $(ASE_DECK_DIR) \
 	  --klayout $(KLAYOUT) --out $(TOP_BUILD)/antenna_strict
 
+# antenna ratios read from each routed net's connectivity layer by layer (scripts/antenna_layers.py), a screen
+# for the strict deck that lists gates within 20% of the limit; no part of make signoff
+.PHONY: top-antenna-layers
+top-antenna-layers: $(TOP_BUILD)/final/6_final.odb
+	$(OPENROAD) -python -exit scripts/antenna_layers.py --database $< --out $(TOP_REPORTS)/antenna_layers.txt
+
 top-rc: $(TOP_BUILD)/final/6_final.odb $(TOP_ESTIMATE_ENDPOINTS)
 	$(OPENROAD) -python -exit scripts/rc_layers.py --global-route $(TOP_BUILD)/5_global_route.odb \
 	  --final $(TOP_BUILD)/final/6_final.odb --spef $(TOP_BUILD)/final/6_final_slow.spef \

@@ -1,0 +1,48 @@
+Antenna ratios layer by layer at the top (``scripts/antenna_layers.py``)
+=======================================================================
+
+Why
+---
+
+The project's strict antenna deck (``scripts/antenna_strict.py``) failed the top of build ``rel_16`` (the scan
+data pin of ``u_sample.upper_q[92]``, 200.9), of ``rel_17`` and ``rel_18`` (the hold cell behind ``u_part3``'s input
+``cap_data[10]``, 1898.5) and of ``rel_19`` (``hold27001``'s input on ``part_dly_out[37]``, 200.3). In each, a diode
+or driver is on the net but joined only above the layer whose wire reaches the gate. The route stage's diode rounds
+(``ase_route_antennas`` in ``flow/common/antenna.tcl``) read the router's check, which counts a diode or driver
+joined at any layer: it read ``upper_q[92]``'s pin at 187.06 on Metal4 against a limit of 12,648 that already counts
+the driver. Judging every pin against the limit without diffusion would flag about 2,300 pins of such a top
+(``rel_16``: 2,295 at 160 or more), nearly all of them passing the strict deck, so the router's figures cannot
+pick the few that fail.
+
+What the script does
+--------------------
+
+``scripts/antenna_layers.py`` (``make top-antenna-layers``, no part of ``make signoff``) reads each signal net's
+routed wire from the database (``odb.dbWirePathItr``), and for each routing layer from Metal1 up splits the net into
+the parts that the wires up to that layer and the vias between them join, as the strict deck does. A gate's ratio
+on a layer is the metal of that layer in its part over the part's gate area (LEF ``ANTENNAGATEAREA``), and 0 where
+the part holds a diode or driver with over 0.16 um2 of diffusion (LEF ``ANTENNADIFFAREA``); its cumulative ratio is
+the sum over Metal1 to that layer, and the script lists gates whose largest cumulative ratio reaches 160 (200 less
+20%). A partition's input pin counts as one hidden gate of 0.1 um2, its output pin as no diffusion. Metal area is
+the sum of the wire rectangles; the cells' own Metal1 and the router's patch rectangles are left out, and vias
+stacked at one point join the layers between them. A first version that did not join stacked vias listed about
+600 pins a top, most of them partition inputs whose diode the deck passes; with them joined:
+
+.. code-block:: text
+
+   final top   pins listed   strict deck's failures and the script's figure for them
+   rel_16      3             u_sample.upper_q[92] SCD: 200.9 in the deck, 199.9 here (first in the list)
+   rel_18      4             u_part3 cap_data[10]: 1898.5 in the deck, 2039.2 here (first)
+   rel_19      8             hold27001 A: 200.3 in the deck, 197.6 here (first)
+
+Each run read about 69,100 routed nets in about seven minutes on one thread (commit of this record, on the final
+databases of the three builds). Every gate that the deck failed is in the list, and the list holds 2 to 7 further
+pins between 160 and 198, which the deck passes.
+
+Not done
+--------
+
+The script has no self-test yet, and it is not in the flow. Put in the route stage's diode rounds, beside the
+router's check, it would give each listed pin a diode beside it; for a partition input, whose gate the top cannot
+reach, the diode would stand beyond the partition's halo again, which the main line's diodes behind the
+partition's input ports (commit 54bc686) answer inside the partition. Neither was run.

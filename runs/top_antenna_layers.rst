@@ -35,8 +35,8 @@ stacked at one point join the layers between them. A first version that did not 
    rel_18      4             u_part3 cap_data[10]: 1898.5 in the deck, 2039.2 here (first)
    rel_19      8             hold27001 A: 200.3 in the deck, 197.6 here (first)
 
-Each run read about 69,100 routed nets in about seven minutes on one thread (commit of this record, on the final
-databases of the three builds). Every gate that the deck failed is in the list, and the list holds 2 to 7 further
+Each run read about 69,100 routed nets in about seven minutes on one thread (on the final
+databases of the three builds, with the script of commit 314f1a7). Every gate that the deck failed is in the list, and the list holds 2 to 7 further
 pins between 160 and 198, which the deck passes.
 
 Not done

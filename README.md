@@ -77,7 +77,10 @@ Open (each in `signoff/pending` with its figure and cause):
   by Metal5. The main line's partition diodes remove that class (no gate behind a partition input fails in
   `rel_19`), but `rel_19` fails on a top hold cell at 200.3 whose diode is joined above Metal2, as `rel_16` did on a
   register at 200.9. The route-stage diode rounds read the router's check, which counts a diode or driver joined at
-  any layer; the kit's deck, which sign-off runs, passes all of them.
+  any layer; the kit's deck, which sign-off runs, passes all of them. `scripts/antenna_layers.py` (`make
+  top-antenna-layers`), which reads each routed net layer by layer as the strict deck does, lists each of these
+  gates first among 3 to 8 pins at 160 or more on those tops (`runs/top_antenna_layers.rst`); it is not yet in the
+  flow's diode rounds.
 - The main line's top (`rel_19`): setup -0.010 ns after the ECO's second round on an envelope product, and 489 of
   500 RC endpoints, eight of the misses on `u_reg_port.hold_rdata` paths that the ECO shortened by sizing.
 - The top's stage bands. The global-route band is derived (+0.10 ns); the bands derived for placement and the tree

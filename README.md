@@ -132,6 +132,7 @@ command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts a
 | `make part-place`, `make top-place`, `make top-finish` | A level's flow through placement, or the top's through routing, its two ECO rounds and its GDS, stage by stage. | partition 10 minutes to GDS; top about 100 minutes to GDS |
 | `make top-views`, `make handoff` | The top's LEF and Liberty views of each corner, and the hand-off of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with a manifest in `build/handoff`. | a few minutes |
 | `make part-rc`, `make top-rc`, `make part-antenna-strict`, `make top-antenna-strict` | One own check on a finished level: RC correlation (with the merged estimate's report stage before it), or the strict antenna deck on the GDS. | a few minutes; the top's antenna check about 20 minutes |
+| `make top-antenna-layers` | Antenna ratios of the finished top read from each routed net layer by layer (`scripts/antenna_layers.py`), listing gates within 20% of the limit: a screen for the strict deck; no part of `make signoff`. | about seven minutes |
 | `make top-wire-caps`, `make part-wire-caps` | Fit a level's `wire_caps.txt` (the merged estimate's short-net factor and, at the top, its layer model) to the finished build in `FIT_BUILD`; no part of `make signoff`. | under a minute |
 | `make signoff` | Every level from an empty build folder to GDS, the sign-off command at both levels, the project's own checks (scan shift, flat timing, TopMetal2 spacing, RC correlation on the merged estimate, stage margins, view checks, strict antenna, IR split) and the hand-off. A failing check stops none of the others, and the target fails at the end if any failed. `SIGNOFF_THREADS=8` gives the sign-off command eight cores, and `SIGNOFF_RUN_ARGS=--record` writes its figures to `runs/signoff.csv`. | about three hours with `-j 3` (builds `rel_4` and `rel_5`: 2 h 36 min and 2 h 47 min; `rel_10`: 2 h 52 min; `rel_18`: 3 h 15 min beside another build) |
 

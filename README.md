@@ -19,7 +19,7 @@ The specification is in `doc/` (reStructuredText): `specification.rst` (the plan
 
 ## Status
 
-Release 1.4 is the layout of the flow of commit 89a9751, built as `rel_18` by one `make -j 3 signoff
+Release 1.4 (tag `v1.4`) is the layout of the flow of commit 89a9751, built as `rel_18` by one `make -j 3 signoff
 SIGNOFF_THREADS=8 SIGNOFF_RUN_ARGS=--record` from an empty build folder in a checkout that did not move (3 h 15 min,
 beside another build). Both levels give SIGNOFF PASS: the partition with 29 checks and the top with 30 (not
 applicable: frozen, rebuilt, faults and record, and levels at the partition). Setup and hold at every corner and

@@ -45,12 +45,13 @@ What release 1.4 changed against 1.3 (build `rel_12`, commit 0176e66), each buil
   every pin within 20% of its antenna ratio after detailed routing; the fast corner extracted at 0.88 times
   nominal (it had held 0.786, since `adjust_rc` scales the extraction as it came).
 - The top: at global route, registers with setup misses moved beside their logic, buffers before SRAM inputs
-  sized by their span and setup repaired to the derived band of +0.10 ns; the layer table refitted on build `rel_15` (Metal2 +4.4% in `rel_18`, against +10.0% with the old
-  table in `rel_16`); the ECO's fast corner at 0.88, clock slew repaired from 0.18 ns, late port registers fed from
+  sized by their span and setup repaired to the derived band of +0.10 ns; the layer table refitted on build
+  `rel_15` (Metal2 +4.4% in `rel_18`, against +10.0% with the old table in `rel_16`); the ECO's fast corner at 0.88, clock slew repaired from 0.18 ns, late port registers fed from
   a tree buffer of their own that stands beside an earlier net's pin, and early ones given leaf buffers
   (`runs/top_closure.rst`, runs `t16` to `t18`).
 - The RC correlation's merged estimate takes the clock nets as it takes the signal nets (commit 89a9751). The
-  clock nets had kept the router's estimate, 16% under to 49% over their extraction, and a clock-gate enable
+  clock nets had kept the router's estimate, from 16% under to 49% over their extraction (5th and 95th
+  percentiles of the nets over 5 fF, run `t18`), and a clock-gate enable
   whose launch and capture clocks ran through such nets read +0.280 ns against sign-off. On the routed tops of
   builds `rel_15` to `rel_17` and run `t18` all 500 endpoints then read within 0.25 ns (before: 500, 499, 495 and
   499), which `rel_18` repeated (`runs/top_rc_correlation.rst`).

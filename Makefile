@@ -32,6 +32,7 @@ checks-test:
 	$(PYTHON) tests/rc_correlation/run.py
 	$(PYTHON) tests/merge_parasitics/run.py
 	$(PYTHON) tests/antenna_strict/run.py
+	OPENROAD=$(OPENROAD) $(PYTHON) tests/antenna_layers/run.py
 	$(PYTHON) tests/stage_margins/run.py
 	sh tests/handoff/run.sh
 

@@ -42,7 +42,11 @@ pins between 160 and 198, which the deck passes.
 Not done
 --------
 
-The script has no self-test yet, and it is not in the flow. Put in the route stage's diode rounds, beside the
+``tests/antenna_layers/run.py`` (in ``make checks-test``) builds two small routed databases from the kit's cells
+(``tests/antenna_layers/make_case.py``): a gate reached by a 2.4 mm Metal4 wire whose driver and diode are joined
+by Metal5 only, which the script must list over the limit on Metal4 (it reads 2,658.6), and the same net with the
+diode joined at Metal4, which it must not list; a database that does not exist and a net that the database does not
+hold must each stop it with status 1. The script is not in the flow. Put in the route stage's diode rounds, beside the
 router's check, it would give each listed pin a diode beside it; for a partition input, whose gate the top cannot
 reach, the diode would stand beyond the partition's halo again, which the main line's diodes behind the
 partition's input ports (commit 54bc686) answer inside the partition. Neither was run.

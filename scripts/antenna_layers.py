@@ -19,12 +19,14 @@ patch rectangles are left out, and stacked vias at one point join the layers bet
 for the strict deck, not a copy of it. It judges nothing: it lists, and it is no part of make signoff. On the
 final tops of builds rel_16, rel_18 and rel_19 (runs/top_antenna_layers.rst) it listed 3, 4 and 8 gate pins at 160
 or more, among them each gate that the strict deck failed: 199.9 where the deck read 200.9, 2039.2 for 1898.5,
-197.6 for 200.3.
+197.6 for 200.3. tests/antenna_layers/run.py (make checks-test) runs it on two small routed databases, one whose
+diode is joined above the long wire's layer and one joined at it, and on two bad inputs.
 
 Usage: openroad -python -exit scripts/antenna_layers.py --database DB [--nets NAME ...] [--margin 20] [--out FILE]
 """
 
 import argparse
+import os
 import sys
 
 import odb
@@ -203,6 +205,9 @@ def main():
     parser.add_argument("--out")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.database):
+        print(f"FAIL {args.database} does not exist")
+        return 1
     tech_handle = Tech()  # the design needs it alive
     design = Design(tech_handle)
     design.readDb(args.database)
@@ -256,7 +261,8 @@ def main():
             file.write(text + "\n")
     else:
         print(text)
-    print(f"antenna_layers: {routed} routed nets read, {len(listed)} gate pins at or over {threshold:g}")
+    over = sum(1 for ratio, _, _, _ in listed if ratio >= threshold)
+    print(f"antenna_layers: {routed} routed nets read, {over} gate pins at or over {threshold:g}")
     return 0
 
 

@@ -44,8 +44,9 @@ On the final top of build ``rel_12`` (release 1.3), which the strict deck passed
 Metal2. ``rel_12`` predates the route stage's diode rounds, which in the later builds gave most pins near the limit a
 diode. The two readings over 200 are the script's error, not the layout's: the SRAM's pin takes its gate area from
 the macro's LEF, where the deck measures the macro's own gates, and the script counts overlapping wire rectangles
-twice; how much each contributes was not measured. The script therefore reads high on some nets, by about 20% at
-most on these four tops, and listed every gate that the deck failed.
+twice; how much each contributes was not measured. The script therefore reads high on some nets, by at least 27%
+on the SRAM pin (254.0 where the deck read under 200), and it listed every gate that the deck failed on these
+four tops.
 
 Not done
 --------

@@ -23,6 +23,18 @@ eco_read_parasitics
 ase_report_stage eco_before
 ase_report_paths eco_before
 
+# The third round repairs only where the second round's extraction misses timing. In build rel_19 the second
+# round, which no extraction follows, took setup from +0.010 to -0.010 ns on an envelope product.
+if {[info exists ::env(ASE_ECO_IF_MISSED)]} {
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  if {$setup >= 0.02 && $hold >= 0.01} {
+    ase_report eco [list "skipped: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns on the extraction"]
+    ase_write
+    exit
+  }
+}
+
 # every net's pins and their places, to find the nets that the repair touches
 proc eco_net_pins {} {
   set pins [dict create]

@@ -135,9 +135,22 @@ $(TOP_BUILD)/6_eco2.odb: $(TOP_STAMPS)/eco2.sha
 	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_eco.odb,$@,$(TOP_REPORTS)/eco2,$(TOP_ENV) \
 	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_eco_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_eco_fast.spef)
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco2.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
+# A third round only where the second round's extraction misses setup by less than 0.02 ns or hold
+$(eval $(call ase_stamp,$(TOP_STAMPS)/extract_eco2.sha,$(TOP_BUILD)/6_eco2.odb $(TOP_DIR)/extract.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_eco2_slow.spef: $(TOP_STAMPS)/extract_eco2.sha
+	ASE_IN=$(TOP_BUILD)/6_eco2.odb ASE_SPEF_BASE=$(TOP_BUILD)/6_eco2 $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/6_extract_eco2.log $(TOP_DIR)/extract.tcl
+$(TOP_BUILD)/6_eco2_fast.spef: $(TOP_BUILD)/6_eco2_slow.spef
+
+$(TOP_BUILD)/6_eco3.odb: private ASE_THREADS = 8
+$(eval $(call ase_stamp,$(TOP_STAMPS)/eco3.sha,$(TOP_BUILD)/6_eco2.odb $(TOP_BUILD)/6_eco2_slow.spef $(TOP_BUILD)/6_eco2_fast.spef $(TOP_DIR)/eco.tcl $(TOP_DIR)/relocate.tcl $(TOP_STAGE_COMMON)))
+$(TOP_BUILD)/6_eco3.odb: $(TOP_STAMPS)/eco3.sha
+	$(call ase_openroad_stage,$(TOP_DIR)/eco.tcl,$(TOP_BUILD)/6_eco2.odb,$@,$(TOP_REPORTS)/eco3,$(TOP_ENV) \
+	  ASE_SPEF_SLOW=$(TOP_BUILD)/6_eco2_slow.spef ASE_SPEF_FAST=$(TOP_BUILD)/6_eco2_fast.spef ASE_ECO_IF_MISSED=1)
+
+$(eval $(call ase_stamp,$(TOP_STAMPS)/finish.sha,$(TOP_BUILD)/6_eco3.odb $(TOP_DIR)/finish.tcl $(TOP_STAGE_COMMON)))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_STAMPS)/finish.sha
-	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_eco2.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
+	$(call ase_openroad_stage,$(TOP_DIR)/finish.tcl,$(TOP_BUILD)/6_eco3.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
 # the GDS, with the kit's cells and SRAMs and the partition's own layout merged in
 TOP_GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
@@ -152,7 +165,7 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.odb $(TOP_DIR)/stream
 .PHONY: top-global-route top-route top-eco top-finish
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 top-route: $(TOP_BUILD)/6_route.odb
-top-eco: $(TOP_BUILD)/6_eco2.odb
+top-eco: $(TOP_BUILD)/6_eco3.odb
 top-finish: $(TOP_BUILD)/final/6_final.gds
 
 # project's own checks on the routed top

@@ -80,8 +80,8 @@ HANDOFF_PART_FILES := \
 HANDOFF_TOP_FILES := \
   $(TOP_VIEWS)/ase_top.lef=ase_top/ase_top.lef=top-views:flow/ase_top/views.tcl=$(TOP_FINAL).odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/ase_top_$(corner).lib=ase_top/ase_top_$(corner).lib=top-views:flow/ase_top/views.tcl=$(TOP_FINAL).odb$(comma)$(ASE_PART_VIEWS)/ase_part_$(corner).lib) \
-  $(TOP_FINAL).v=ase_top/ase_top.v=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco2.odb \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call final_spef,$(TOP_FINAL),$(corner))=ase_top/ase_top_$(corner).spef=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco2.odb) \
+  $(TOP_FINAL).v=ase_top/ase_top.v=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco3.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call final_spef,$(TOP_FINAL),$(corner))=ase_top/ase_top_$(corner).spef=top-finish:flow/ase_top/finish.tcl=$(TOP_BUILD)/6_eco3.odb) \
   $(TOP_FINAL).gds=ase_top/ase_top.gds=top-finish:flow/ase_top/stream.py=$(TOP_FINAL).odb$(comma)$(PART_FINAL).gds \
   $(call handoff_sdc_files,ase_top)
 

@@ -24,7 +24,8 @@ Clocks and resets
      - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer.
    * - ``reg_clk``
      - in
-     - Register port clock ``reg_clk``, 25 MHz, asynchronous to ``clk``.
+     - Register port clock ``reg_clk``, at most 25 MHz, asynchronous to ``clk``. It may run slower and may stop while
+       no access is in progress.
    * - ``reg_rst_n``
      - in
      - Register port reset, active low. Asserted asynchronously, released through a two-stage synchronizer.
@@ -215,7 +216,7 @@ idle. An access takes about 4 ``reg_clk`` cycles and 4 ``clk`` cycles from ``reg
 
 A register write takes effect in the core in one cycle. A write and an internal update of the same register (the
 ``ERROR`` flags) in one cycle both take effect: the internal update sets its flag, and the write clears the flags
-written as 1.
+written as 1. A flag whose event falls in the cycle of a write that clears it stays set.
 
 Settings are copied at defined points, and a write affects only copies made after it:
 
@@ -252,9 +253,9 @@ Bits that are not listed read 0 and are ignored on write. Addresses that are not
      - ``STATUS``
      - RO
      - 0
-     - [0] capturing, [1] imaging, [2] envelope pass running, [3] spline or normals running, [4] streaming,
-       [5] an imaged frame waits for its envelope pass, [6] the last solved frame was skipped,
-       [14:8] accepted points of the last solved frame (0 to 64), [31:16] frames streamed completely (wraps).
+     - [0] capturing, [1] imaging, [2] envelope pass running, [3] spline or normals running (not the 132 cycles of the
+       median test before them), [4] streaming, [5] an imaged frame waits for its envelope pass, [6] the last frame
+       through the spline unit was skipped, [14:8] accepted points of that frame (0 to 64), [31:16] frames streamed completely (wraps).
        Bits 6 and 14:8 change when bit 3 falls, in the cycle in which bit 4 rises.
    * - 0x03
      - ``ERROR``
@@ -306,12 +307,13 @@ Bits that are not listed read 0 and are ignored on write. Addresses that are not
      - ``LAMBDA``
      - RW
      - 0x100
-     - [15:0] smoothing weight, unsigned (format in :doc:`processing`).
+     - [15:0] smoothing weight, unsigned (format in :doc:`processing`). It reads back as written; a value below
+       0x0100 is used as 0x0100.
    * - 0x0D
      - ``RB_ADDR``
      - RW
      - 0
-     - [15:0] readback address, below.
+     - [15:0] readback address, below. ``RB_ADDR`` advances modulo 2^16.
    * - 0x0E
      - ``RB_DATA``
      - RO

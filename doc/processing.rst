@@ -82,7 +82,8 @@ Smoothing spline
 
 The spline solves ``(W + lambda * D'D) f = W z`` for the 64 depths, where ``W = diag(w)`` and ``D`` is the 62 x 64
 second difference. The smoothing weight is ``lambda = LAMBDA / 256`` (unsigned, 8 fraction bits). ``LAMBDA`` may
-be set from 0x0100 to 0xFFFF (``lambda`` from 1 to 255.996). A smaller value is taken as 0x0100.
+be set from 0x0100 to 0xFFFF (``lambda`` from 1 to 255.996). A smaller value is used as 0x0100 and reads back as
+written.
 
 Solved frames
 ~~~~~~~~~~~~~

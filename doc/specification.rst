@@ -174,10 +174,10 @@ Clocks and resets
      - 40 ns
    * - ``reg_clk``
      - ``reg_clk``
-     - 40 ns, asynchronous to ``core_clk``
+     - 40 ns (at most 25 MHz), asynchronous to ``core_clk``
      - 40 ns, asynchronous
 
-Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode. Timing holds at the slow corner
+``reg_clk`` may run slower than 25 MHz and may stop while no register access is in progress. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode. Timing holds at the slow corner
 (1.08 V, 125 C) with 5% on-chip variation, and hold is also checked at the fast corner. Mode ``func`` holds
 ``scan_en`` and ``test_mode`` at 0 and mode ``shift`` holds both at 1. Scan is full scan with five chains: chains 0
 to 3 in the ``core_clk`` domain, each passing through one chain of every partition, and chain 4 in the ``reg_clk``

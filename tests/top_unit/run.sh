@@ -65,4 +65,92 @@ check reg_port FAIL +corrupt
 check delay_gen PASS
 check delay_gen FAIL +corrupt=1
 
+# core reset in the window of a reg_clk edge, every register that samples it there taking the
+# value from before or after the reset on its own. the port from before the reset mend must fail
+RACE=$ROOT/build/top_rtl/unit_race
+
+race() {
+    local name=$1
+    local port=$2
+    local want=$3
+    local out=$RACE/$name
+    mkdir -p "$out"
+    rm -f "$out/core_alive_readers.txt" "$out/reset_samplers.txt"
+    if ! (cd "$out" && yosys -q -l readers.log -p "read_slang $ROOT/rtl/common/ase_sync.sv $port --top ase_reg_port; \
+            script $ROOT/tests/top_unit/core_alive_readers.ys" > /dev/null 2>&1); then
+        echo "reg_port_race $name: yosys failed (see $out/readers.log)"
+        exit 1
+    fi
+
+    local alive samplers readers
+    mapfile -t alive < <(sed -n 's|^ase_reg_port/||p' "$out/core_alive_readers.txt" | sort)
+    mapfile -t samplers < <(sed -n 's|^ase_reg_port/||p' "$out/reset_samplers.txt" | sort)
+    if [ ${#alive[@]} -eq 0 ]; then
+        echo "reg_port_race $name: no register reads core_alive (see $out/readers.log)"
+        exit 1
+    fi
+    mapfile -t readers < <(printf '%s\n' "${alive[@]}" "${samplers[@]}" | awk 'NF && !seen[$0]++')
+    echo "reg_port_race $name: core_alive read by ${alive[*]}; core reset sampled by ${samplers[*]:-nothing}"
+
+    {
+        echo "localparam int READERS = ${#readers[@]};"
+        echo
+        echo "function automatic string reader_name(input int index);"
+        echo "    case (index)"
+        for i in "${!readers[@]}"; do
+            echo "        $i: return \"${readers[$i]}\";"
+        done
+        echo "        default: return \"\";"
+        echo "    endcase"
+        echo "endfunction"
+        echo
+        echo "task automatic take_readers(input int choice);"
+        for i in "${!readers[@]}"; do
+            echo "    if (choice[$i]) begin"
+            echo "        force u_before.dut.${readers[$i]} = u_after.dut.${readers[$i]};"
+            echo "        release u_before.dut.${readers[$i]};"
+            echo "    end"
+        done
+        echo "endtask"
+        echo
+        echo "function automatic int readers_apart();"
+        echo "    int count = 0;"
+        for i in "${!readers[@]}"; do
+            echo "    if (u_before.dut.${readers[$i]} !== u_after.dut.${readers[$i]}) count++;"
+        done
+        echo "    return count;"
+        echo "endfunction"
+        echo
+        echo "function automatic int readers_missed(input int choice);"
+        echo "    int count = 0;"
+        for i in "${!readers[@]}"; do
+            echo "    if (choice[$i] && u_before.dut.${readers[$i]} !== u_after.dut.${readers[$i]}) count++;"
+        done
+        echo "    return count;"
+        echo "endfunction"
+    } > "$out/core_alive_readers.svh"
+
+    if ! verilator --binary --timing -j "$THREADS" -Wno-fatal --assert --x-initial unique --x-assign unique \
+            --top-module reg_port_race_tb "${COMMON[@]}" "$port" rtl/top/ase_regs.sv \
+            "$ROOT/tests/top_unit/reg_port_race_tb.sv" +incdir+"$out" \
+            --Mdir "$out/obj" -o reg_port_race_tb > "$out/build.log" 2>&1; then
+        echo "reg_port_race $name: build failed (see $out/build.log)"
+        exit 1
+    fi
+
+    local log=$out/run.log
+    "$out/obj/reg_port_race_tb" +verilator+rand+reset+2 > "$log" 2>&1 || true
+    local got
+    got=$(grep -E '^(PASS|FAIL)$' "$log" | tail -1 || true)
+    grep -E '^reg_port_race: ' "$log" | tail -1 || true
+    if [ "$got" != "$want" ] || ! grep -q ', 0 bench errors$' "$log"; then
+        echo "reg_port_race $name: expected $want, got ${got:-nothing} (see $log)"
+        exit 1
+    fi
+    echo "reg_port_race $name: $got as expected"
+}
+
+race current "$ROOT/rtl/top/ase_reg_port.sv" PASS
+race premend "$ROOT/tests/cases/reg_port_premend.sv" FAIL
+
 echo "top_unit: all passed"

@@ -42,7 +42,9 @@ A core reset (``rst_n`` alone) does the following:
 * Every register returns to its reset value. The contents of the image and of the surface buffer are undefined
   until the next frame writes them.
 * A register access that is in progress on the register port is held: ``reg_ack`` does not rise while the core is
-  in reset. The access is performed once the core leaves reset, on the reset register values.
+  in reset. The access is performed once the core leaves reset, on the reset register values. An access whose
+  ``reg_ack`` rises at the ``reg_clk`` edge at which ``rst_n`` is asserted was performed before the reset, so the
+  reset clears what it wrote.
 
 A register port reset (``reg_rst_n`` alone) does the following:
 
@@ -212,7 +214,8 @@ access has been performed in the core, ``reg_req`` falls, and ``reg_ack`` falls.
 ``reg_wdata`` must be stable from the rise of ``reg_req`` until the rise of ``reg_ack``. A new request may rise in
 the cycle after ``reg_ack`` has fallen. The access crosses to the core by a synchronized request and acknowledge,
 with the address, write flag, write data and read data held in registers that change only while the crossing is
-idle. An access takes about 4 ``reg_clk`` cycles and 4 ``clk`` cycles from ``reg_req`` to ``reg_ack``.
+idle. ``reg_ack`` rises at most 6 ``reg_clk`` cycles after ``reg_req``, ``RB_DATA`` reads included, once both
+resets have been released for 6 ``reg_clk`` cycles.
 
 A register write takes effect in the core in one cycle. A write and an internal update of the same register (the
 ``ERROR`` flags) in one cycle both take effect: the internal update sets its flag, and the write clears the flags
@@ -362,7 +365,8 @@ from 128 on, read 0 and are never refused.
 An image read is refused while the image is in use, that is from the acceptance of a frame's first transmit until
 the end of that frame's envelope pass. A surface read is refused while the spline or normals unit is running. A
 refused read returns 0, sets ``ERROR.READBACK`` and still advances ``RB_ADDR``. A surface read while the stream unit
-reads the same buffer is delayed by at most a few cycles and then performed.
+reads the same buffer is delayed by a few ``clk`` cycles and then performed, within the bound on ``reg_ack`` given
+under "Register port".
 
 Test ports
 ----------

@@ -210,7 +210,9 @@ Every run makes these checks throughout:
        explain fails the run.
    * - Register port
      - ``reg_ack`` rises only while ``reg_req`` is high and both resets are high, never falls while ``reg_req``
-       is high, and is low within 0.5 ns of the fall of ``reg_rst_n``.
+       is high, and is low within 0.5 ns of the fall of ``reg_rst_n``. Where neither reset has been seen low from
+       240 ns before ``reg_req`` until ``reg_ack``, ``reg_ack`` rises at most 6 ``reg_clk`` cycles after
+       ``reg_req``. The run prints the largest count.
    * - Resets
      - ``smp_ready``, ``srf_valid`` and ``srf_last`` are low within 0.5 ns of the fall of ``rst_n`` and stay low
        while it is low.
@@ -314,6 +316,25 @@ other jobs. That sign-off run reported 18.5 s of RTL simulation for the ten runs
 
 The register accesses set the length of the runs with an image, because each read of ``RB_DATA`` takes about 33
 ``clk`` cycles from ``reg_req`` to the fall of ``reg_ack``.
+
+Core reset at the acknowledge edge
+----------------------------------
+
+``tests/top_unit/reg_port_race_tb.sv`` checks the register port against a core reset that falls inside the setup
+and hold window of the ``reg_clk`` edge at which the port, waiting for the access, sees the synchronized
+acknowledge. A register that samples ``core_alive`` or a flip-flop that ``rst_n`` clears may take the old or the
+new value at that edge, independently of the others. Yosys (``tests/top_unit/core_alive_readers.ys``) lists the
+``reg_clk`` flip-flops whose data or enable reaches either through logic alone. Two copies of the port and the
+register file run side by side, one with ``rst_n`` falling 10 ps before the edge and one 10 ps after, and after
+the edge each listed register of the first copy takes the value of the second in every combination. A write of
+0xABC to ``PITCH`` and a read of ``PITCH`` are run with the reset at that edge and at the two edges either side,
+3 and 40 ``clk`` cycles long, at six ``clk`` phases. Each access must end its handshake, ``reg_ack`` must not rise
+while the core is in reset, and an access acknowledged by the reset's edge must not be performed after the reset,
+while a later one must be performed exactly once after it. The port before the reset mend
+(``tests/cases/reg_port_premend.sv``), on which four registers read ``core_alive``, fails 600 of its 3,840 runs;
+the present port, on which ``reg_ack`` and the first stage of ``u_core_sync`` read it and the first stage of
+``u_ack_sync`` samples the cleared acknowledge, passes all 960. The test assumes that each register settles to 0
+or 1 and does not model a metastable value reaching later flip-flops, and each run holds one access and one reset.
 
 Four-state run
 --------------

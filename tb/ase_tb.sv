@@ -33,6 +33,7 @@ module ase_tb;
     localparam int MAX_TRANSMITS = 4 * MAX_FRAMES;
     localparam int MAX_REGS = 1024;
     localparam int REG_TIMEOUT = 400;
+    localparam int REG_ACK_CYCLES = 6;
     localparam int READY_TIMEOUT = 60000;
     localparam int STREAM_TIMEOUT = 80000;
 
@@ -313,11 +314,20 @@ module ase_tb;
     realtime reg_edge_time = -1.0;
     bit reg_ack_seen = 1'b0;
     int reg_hold_max = 0;
+    int reg_ack_cycles_max = 0;
+    realtime reset_change_time = 0.0;
+
+    // reg_ack latency counts only for accesses with no reset from the bound before reg_req until reg_ack
+    always @(negedge clk or negedge reg_clk)
+        if (!rst_n || !reg_rst_n)
+            reset_change_time = $realtime;
 
     task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output bit done);
         int count;
         int ticket;
+        bit settled;
+        realtime start_time;
         rdata = '0;
         done = 1'b0;
         ticket = reg_ticket_next++;
@@ -337,14 +347,22 @@ module ase_tb;
         reg_wdata <= data;
         reg_req <= 1'b1;
         count = 0;
+        start_time = $realtime;
         forever begin
             @(negedge reg_clk or negedge reg_rst_n);
             if (!reg_rst_n)
                 break;
             if (reg_ack) begin
+                settled = rst_n && reset_change_time < start_time - REG_ACK_CYCLES * 40.0;
                 reg_ack_seen = 1'b1;
                 rdata = reg_rdata;
                 done = 1'b1;
+                if (settled) begin
+                    if (count + 1 > reg_ack_cycles_max)
+                        reg_ack_cycles_max = count + 1;
+                    if (count + 1 > REG_ACK_CYCLES)
+                        fail($sformatf("reg_ack %0d reg_clk cycles after reg_req, access to 0x%02h (reset low last at %0.1f ns)", count + 1, address, reset_change_time));
+                end
                 break;
             end
             if (++count > REG_TIMEOUT) begin
@@ -926,6 +944,7 @@ module ase_tb;
 
     task automatic finish_run();
         $display("%0d surface words and %0d pixels compared in %0d cycles", words_checked, pixels_checked, cycle);
+        $display("reg_ack at most %0d reg_clk cycles after reg_req", reg_ack_cycles_max);
         if (errors == 0)
             $display("BENCH PASS");
         else

@@ -96,9 +96,11 @@ The limits come from the conditioning of the last two rows. The pivots of ``D'D`
 rows 62 and 63, because straight lines cost nothing, and the weights can only raise them. Rows 62 and 63 therefore
 hold the small pivots, which shrink as the span of the accepted points shrinks and as ``lambda`` grows. With only
 columns 0 and 1 accepted and ``lambda`` = 100, the last pivot of the normalized system below is about 1.2e-6, and
-with depths of 10 and 50 rows the exact solution at column 63 is 2,530 rows. With the formats below, the largest errors found
-with spans of 1, 2 and 4 were 0.89, 0.082 and 0.043 rows, against 0.027 rows for spans of 8 and more, so spans
-below 8 are not solved.
+with depths of 10 and 50 rows the exact solution at column 63 is 2,530 rows. With the formats below, two accepted
+columns at either end, and the depth pairs and ``LAMBDA`` values of the two-point frames under Accuracy, the largest
+errors are 1.48, 0.340 and 0.102 rows for spans of 1, 2 and 4, against 0.0469 rows for a span of 8
+(model/spline_sweep.py, which solves the shorter spans in spite of this rule). Spans below 8 are therefore not
+solved.
 
 Normalized system
 ~~~~~~~~~~~~~~~~~
@@ -227,12 +229,40 @@ one quotient bit a cycle, so a solve takes at most 11,084 cycles. The normals th
 Accuracy
 ~~~~~~~~
 
-The fixed-point solution was compared with a double-precision solve (``numpy.linalg.solve``) of the same system
-over 49,821 random solved frames: accepted sets of every density, two points 8 apart at either end, points bunched
-at one end, long gaps, depths 0 to 95 (random, alternating 0 and 95, steps and smooth curves), and ``lambda`` over
-its whole range with 30% of frames at 255.996. Over every column whose exact depth lies within 127.9 rows, the
-largest ``|f - f_float|`` was 0.0273 rows (7 LSB of the depth field). The model's test holds its own random set
-to 0.035 rows.
+Over every column whose exact depth lies within 127.9 rows, the fixed-point depth differs from the exact solution
+by at most 0.0469 rows (12 LSB of the depth field) on the frames below. The figures come from
+model/spline_sweep.py, which runs the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Count
+     - Largest error
+     - Worst frame
+   * - Random solved frames
+     - 1,000,000
+     - 0.0326 rows (8.3 LSB)
+     - Columns 0 and 9 at 77 and 35 rows, ``LAMBDA`` = 0x6E8A, at column 43
+   * - Two columns 8 apart at either end, every ``LAMBDA``
+     - 8,225,280
+     - 0.0469 rows (12 LSB)
+     - Columns 0 and 8 at 95 and 32 rows, ``LAMBDA`` = 0xD607, at column 28
+
+The random frames hold accepted sets of every density, two points 8 to 63 apart anywhere and at either end,
+points bunched at either end and long gaps. Their depths are 0 to 95 (random, alternating 0 and 95, steps and
+smooth curves), and ``lambda`` is spread over its whole range with 30% of frames at 255.996. They are compared
+with a double-precision solve (``numpy.linalg.solve``) of the same system.
+
+The two-point frames have exactly two accepted columns (0 and 8, or 55 and 63) and take every ``LAMBDA`` from
+0x0100 to 0xFFFF with 63 depth pairs: every ordered pair of 0, 16, 32, 48, 64, 80 and 95, each of these depths
+with the depth 2 rows above and below it, and 95 with 46. They are compared with the exact solution, which is
+the straight line through the two points because straight lines cost nothing. None of the random frames reaches
+their largest error. With 95 and 46 rows at columns 0 and 8 and ``LAMBDA`` = 0xF8D1, for example, the line
+is at -125.5 rows in column 36 and the depth is 12 LSB from it.
+
+The model's test holds its own 600 random frames, drawn from a fixed seed, to 0.035 rows. The bound covers that
+set only, because the worst two-point frames exceed it.
 
 Normals
 -------

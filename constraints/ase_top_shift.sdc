@@ -45,8 +45,14 @@ set_output_delay {*}$reg_outside -max 16.0 $reg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $reg_outputs
 
 # In shift the reset pins reach every register of their domain through the test bypass, and rst_n also reaches
-# the reg_clk registers that watch the core reset. They stay asynchronous inputs, bounded by the shift period
-# less the 16 ns test budget, and hold has no meaning for an asynchronous assertion.
+# the reg_clk registers that watch the core reset: their reset pins, and the data pin of the register port's
+# synchronizer of the core reset (u_reg_port.u_core_sync). The tester drives the resets as ordinary inputs, so
+# each is given an input delay of 0 ns at its own domain's clock, which makes every path from it a clocked one;
+# without it that data pin has no clocked arrival and is an unconstrained endpoint. Each is bounded by the shift
+# period less the 16 ns test budget, a bound that takes precedence over the crossing bound below because it names
+# the pin, and hold has no meaning for an asynchronous assertion.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 24.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 24.0 -ignore_clock_latency -from [get_ports reg_rst_n]

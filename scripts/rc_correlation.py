@@ -138,7 +138,8 @@ def main():
     parser.add_argument("--layer-rc", required=True, help="the level's set_layer_rc table")
     parser.add_argument("--reports", required=True, help="folder with the global-route and final endpoint tables")
     parser.add_argument("--estimate-endpoints", default="global_route_endpoints.txt",
-                        help="the global-route stage's endpoint table in that folder")
+                        help="the global-route stage's endpoint table in that folder, by default the one on the "
+                             "router's estimate, on which global route repairs setup")
     parser.add_argument("--split", choices=("fit", "length"), default="fit",
                         help="extracted capacitance shared over layers by routed length times fitted C, or length alone")
     parser.add_argument("--min-length", type=float, default=100.0)

@@ -65,12 +65,25 @@ $(eval $(call ase_stamp,$(PART_STAMPS)/cts_repair.sha,$(PART_BUILD)/6_1_tree.odb
 $(PART_BUILD)/6_cts.odb: $(PART_STAMPS)/cts_repair.sha
 	$(call ase_openroad_stage,$(PART_DIR)/cts_repair.tcl,$(PART_BUILD)/6_1_tree.odb,$@,$(PART_REPORTS),$(PART_ENV))
 
-$(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb $(PART_DIR)/global_route.tcl $(PART_DIR)/layer_rc.tcl $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl $(PART_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py))
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route.sha,$(PART_BUILD)/6_cts.odb $(PART_DIR)/global_route.tcl $(PART_DIR)/layer_rc.tcl $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
 $(PART_BUILD)/7_global_route.odb: $(PART_STAMPS)/global_route.sha
-	$(call ase_openroad_stage,$(PART_DIR)/global_route.tcl,$(PART_BUILD)/6_cts.odb,$@,$(PART_REPORTS),$(PART_ENV) ASE_ESTIMATES=$(PART_BUILD)/estimates)
+	$(call ase_openroad_stage,$(PART_DIR)/global_route.tcl,$(PART_BUILD)/6_cts.odb,$@,$(PART_REPORTS),$(PART_ENV))
 
-# the stage's own endpoint list, timed on the merged wire estimate, for the RC correlation
+# The global-routed partition timed on the merged wire estimate (flow/common/estimate.tcl), a report for the RC
+# correlation record. No stage repairs or sets a band on it: global route repairs setup on the router's estimate,
+# whose endpoint table part-rc judges. It reads 7_global_route.odb and writes reports only; no part of make
+# signoff.
 PART_ESTIMATE_ENDPOINTS := $(PART_REPORTS)/global_route_endpoints.txt
+PART_MERGED_ENDPOINTS := $(PART_REPORTS)/global_route_merged_endpoints.txt
+.PHONY: part-merged-estimate
+part-merged-estimate: $(PART_MERGED_ENDPOINTS)
+$(eval $(call ase_stamp,$(PART_STAMPS)/global_route_estimate.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/global_route_estimate.tcl $(PART_DIR)/layer_rc.tcl $(PART_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(ASE_ROOT)/scripts/wire_caps.py $(PART_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(PART_MERGED_ENDPOINTS): $(PART_STAMPS)/global_route_estimate.sha
+	@mkdir -p $(PART_REPORTS)
+	@rm -f $@
+	ASE_IN=$(PART_BUILD)/7_global_route.odb ASE_REPORTS=$(PART_REPORTS) ASE_ESTIMATES=$(PART_BUILD)/estimates $(PART_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(PART_REPORTS)/7_global_route_estimate.log \
+	  $(PART_DIR)/global_route_estimate.tcl
 
 $(eval $(call ase_stamp,$(PART_STAMPS)/route.sha,$(PART_BUILD)/7_global_route.odb $(PART_DIR)/route.tcl $(PART_STAGE_COMMON) $(ASE_ROOT)/flow/common/antenna.tcl))
 $(PART_BUILD)/8_route.odb: $(PART_STAMPS)/route.sha
@@ -149,6 +162,8 @@ part-wire-caps:
 	  --extracted $(FIT_BUILD)/ase_part/9_final_slow.spef --lengths $(FIT_BUILD)/ase_part/estimates/guide_lengths.txt \
 	  --label "$(FIT_LABEL)" --target part-wire-caps --out $(PART_DIR)/wire_caps.txt
 
+# The RC correlation: per-layer wire capacitance and the 500 worst endpoints, global route's router estimate
+# against extraction.
 part-rc: $(PART_BUILD)/9_final.odb
 	$(OPENROAD) -python -exit $(ASE_ROOT)/scripts/rc_layers.py --global-route $(PART_BUILD)/7_global_route.odb \
 	  --final $(PART_BUILD)/9_final.odb --spef $(PART_BUILD)/9_final_slow.spef \

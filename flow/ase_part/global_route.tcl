@@ -1,7 +1,6 @@
 source $::env(ASE_ROOT)/flow/common/stage.tcl
 source $::env(ASE_ROOT)/flow/ase_part/settings.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
-source $::env(ASE_ROOT)/flow/common/estimate.tcl
 set ::clock_tree_built 1
 ase_open
 set_propagated_clock [all_clocks]
@@ -19,14 +18,10 @@ source $::env(ASE_ROOT)/flow/ase_part/layer_rc.tcl
 tee -variable routing {global_route -congestion_iterations 100 -congestion_report_file $::env(ASE_REPORTS)/congestion.rpt -verbose}
 regexp {Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $routing found overflow
 
-# Setup is repaired on the merged wire estimate (flow/common/estimate.tcl), whose endpoint slack is the stage's
-# figure for the RC correlation and the stage margins. The router's own estimate joins each pin to the centre of
-# its gcell and reads short nets 1.3 to 2 times their extraction. Nets that repair changes are estimated by the
-# incremental router until the stage's last estimate.
-ase_merged_estimate $::env(ASE_ROOT)/flow/ase_part
+estimate_parasitics -global_routing
 ase_report_stage global_route_before_repair [list "overflow $overflow"]
 
-# setup repair, incremental so that only changed nets are rerouted
+# setup repair on the routed estimates, incremental so that only changed nets are rerouted
 global_route -start_incremental
 set_max_transition $part(max_slew) [current_design]
 repair_design -slew_margin $part(slew_margin) -cap_margin $part(cap_margin)
@@ -34,8 +29,7 @@ repair_timing -setup -setup_margin $part(setup_band_global_route) -repair_tns 10
 detailed_placement
 global_route -end_incremental
 
-# Electrical repair once more on the routes of the nets that repair made, and hold repair, both on the router's
-# estimate, from which the hold margin was derived. The buffers that the first round put in
+# Electrical repair once more on the routes of the nets that repair made. The buffers that the first round put in
 # front of a bank's mask pins are timed on estimated wires until the nets are routed, and one such pin came out
 # of sign-off's extraction at 0.606 ns against the bank's limit of 0.595 ns (run part_slew_050).
 estimate_parasitics -global_routing
@@ -59,13 +53,10 @@ check_placement -verbose
 global_connect
 ase_check_constraints
 
-# The per-layer wire capacitance is the layer table's, as the router's estimate applies it; the stage's timing is
-# the merged estimate's.
 estimate_parasitics -global_routing
-ase_write_net_caps global_route
-ase_merged_estimate $::env(ASE_ROOT)/flow/ase_part
 ase_report_stage global_route [list "overflow $overflow"]
 ase_report_paths global_route
 ase_write_endpoints global_route
+ase_write_net_caps global_route
 
 ase_write

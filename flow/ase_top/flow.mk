@@ -86,12 +86,25 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts_repair.sha
 .PHONY: top-cts
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/relocate.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl $(TOP_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py))
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route.sha,$(TOP_BUILD)/4_cts.odb $(TOP_DIR)/global_route.tcl $(TOP_DIR)/relocate.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl $(ASE_ROOT)/flow/common/antenna.tcl))
 $(TOP_BUILD)/5_global_route.odb: $(TOP_STAMPS)/global_route.sha
-	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV) ASE_ESTIMATES=$(TOP_BUILD)/estimates)
+	$(call ase_openroad_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/4_cts.odb,$@,$(TOP_REPORTS),$(TOP_ENV))
 
-# the stage's own endpoint list, timed on the merged wire estimate, for the RC correlation
+# The global-routed top timed on the merged wire estimate (flow/common/estimate.tcl), a report for the RC
+# correlation record. No stage repairs or sets a band on it: global route repairs setup on the router's estimate,
+# whose endpoint table top-rc judges. It reads 5_global_route.odb and writes reports only; no part of make
+# signoff.
 TOP_ESTIMATE_ENDPOINTS := $(TOP_REPORTS)/global_route_endpoints.txt
+TOP_MERGED_ENDPOINTS := $(TOP_REPORTS)/global_route_merged_endpoints.txt
+.PHONY: top-merged-estimate
+top-merged-estimate: $(TOP_MERGED_ENDPOINTS)
+$(eval $(call ase_stamp,$(TOP_STAMPS)/global_route_estimate.sha,$(TOP_BUILD)/5_global_route.odb $(TOP_DIR)/global_route_estimate.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_DIR)/wire_caps.txt $(ASE_ROOT)/flow/common/estimate.tcl $(ASE_ROOT)/scripts/merge_parasitics.py $(ASE_ROOT)/scripts/wire_caps.py $(TOP_STAGE_COMMON) $(ASE_TECH_DIR)/route_adjust.tcl))
+$(TOP_MERGED_ENDPOINTS): $(TOP_STAMPS)/global_route_estimate.sha
+	@mkdir -p $(TOP_REPORTS)
+	@rm -f $@
+	ASE_IN=$(TOP_BUILD)/5_global_route.odb ASE_REPORTS=$(TOP_REPORTS) ASE_ESTIMATES=$(TOP_BUILD)/estimates $(TOP_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(ASE_THREADS) -log $(TOP_REPORTS)/5_global_route_estimate.log \
+	  $(TOP_DIR)/global_route_estimate.tcl
 
 # detailed routing is most of the top's run time, so it gets eight threads, pinned like every other count
 $(TOP_BUILD)/6_route.odb: private ASE_THREADS = 8
@@ -198,6 +211,8 @@ top-antenna-strict: $(TOP_BUILD)/final/6_final.gds
 top-antenna-layers: $(TOP_BUILD)/final/6_final.odb
 	$(OPENROAD) -python -exit scripts/antenna_layers.py --database $< --out $(TOP_REPORTS)/antenna_layers.txt
 
+# The RC correlation: per-layer wire capacitance and the 500 worst endpoints, global route's router estimate
+# against extraction.
 top-rc: $(TOP_BUILD)/final/6_final.odb
 	$(OPENROAD) -python -exit scripts/rc_layers.py --global-route $(TOP_BUILD)/5_global_route.odb \
 	  --final $(TOP_BUILD)/final/6_final.odb --spef $(TOP_BUILD)/final/6_final_slow.spef \

@@ -1,7 +1,6 @@
 source $::env(ASE_ROOT)/flow/ase_top/setup.tcl
 source $::env(ASE_ROOT)/flow/ase_part/report.tcl
 source $::env(ASE_ROOT)/flow/ase_top/relocate.tcl
-source $::env(ASE_ROOT)/flow/common/estimate.tcl
 set ::clock_tree_built 1
 top_open
 set_propagated_clock [all_clocks]
@@ -90,15 +89,6 @@ if {[top_relocate_registers global_route relocated [top_port_registers]]} {
   top_read_budgets -global_routing
 }
 
-# Setup is repaired on the merged wire estimate (flow/common/estimate.tcl), whose endpoint slack is the stage's
-# figure for the RC correlation and the stage margins. The router's own estimate joins each pin to the centre of
-# its gcell and reads short nets 1.3 to 2 times their extraction. The port budgets are measured again on it, and
-# the SPEF read once more, since a load that the SDC sets after the SPEF is timed wrongly until then.
-ase_merged_estimate $::env(ASE_ROOT)/flow/ase_top
-top_read_budgets
-ase_read_merged_estimate
-ase_report_stage global_route_merged_before_repair
-
 # Repair on the routed estimates. The incremental router stopped on an edge count past its limit (GRT-0228)
 # while setup repair buffered a net of the envelope filter, so the repaired netlist is routed again in full.
 set_max_transition 0.75 [current_design]
@@ -115,15 +105,13 @@ top_restore_hold_cells $hold_masters
 # Left to the ECO, it made ten write-data drivers of the image banks sg13g2_buf_16 in build rel_13, and those
 # inputs read 0.25 to 0.57 ns more slack at sign-off than on the global-route estimate.
 puts "global_route: [top_size_sram_drivers global_route [dict create]] buffers in front of SRAM inputs sized up for their span"
-# Setup is repaired to the global-route band of +0.10 ns. It was derived on the router's estimate, as the largest
-# shift from this stage to sign-off over the 500 worst endpoints of build rel_12 (+0.098 ns) rounded up, and is
-# kept on the merged estimate, whose shifts are smaller (doc/flow_top.rst, stage margins).
+# Setup is repaired to the global-route band of +0.10 ns, the largest shift from this stage to sign-off over the 500
+# worst endpoints of build rel_12 (+0.098 ns) rounded up; with the registers moved above, a run repaired to it
+# shifted by at most +0.052 ns (run top_gr_band_relocated), so the band settles.
 set_dont_touch [get_cells -quiet hold*]
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_pin_swap -max_passes 50
 unset_dont_touch [get_cells -quiet hold*]
-# Extraction read hold up to 0.13 ns worse than the router's estimate, so hold is repaired on it with that margin.
-estimate_parasitics -global_routing
-top_read_budgets -global_routing
+# Extraction read hold up to 0.13 ns worse than the global-route estimate, so hold is repaired with that margin.
 ase_buffers_only hold
 repair_timing -hold -hold_margin 0.15
 puts "global_route: [ase_sram_diodes_reconnect] diodes moved back onto the nets of their SRAM inputs"
@@ -140,14 +128,10 @@ check_placement -verbose
 global_connect
 top_check_constraints
 
-# The per-layer wire capacitance is the layer table's, as the router's estimate applies it; the stage's timing is
-# the merged estimate's.
 estimate_parasitics -global_routing
-ase_write_net_caps global_route
-ase_merged_estimate $::env(ASE_ROOT)/flow/ase_top
-top_read_budgets
-ase_read_merged_estimate
+top_read_budgets -global_routing
 ase_report_stage global_route [list "overflow $overflow"]
 ase_report_paths global_route
 ase_write_endpoints global_route
+ase_write_net_caps global_route
 ase_write

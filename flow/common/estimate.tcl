@@ -94,10 +94,7 @@ proc ase_merged_estimate {level_dir {threshold 100.0}} {
     }
     puts $output
   }
-  ase_read_merged_estimate
-}
-proc ase_read_merged_estimate {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ASE_ESTIMATES)/merged_$corner.spef
+    read_spef -corner $corner $folder/merged_$corner.spef
   }
 }

@@ -77,9 +77,11 @@ The root Makefile includes ``flow/ase_part/flow.mk``, which includes ``flow/comm
    * - ``part-scan-shift``
      - Runs ``scripts/scan_shift_part.py`` on the final netlist (see `Scan shift simulation`_).
    * - ``part-rc``
-     - Runs the merged estimate's report stage on the global-routed database if its inputs changed
-       (``global_route_estimate.tcl``), then ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the
-       global-route and final databases (see `RC correlation`_).
+     - Runs ``scripts/rc_layers.py`` and ``scripts/rc_correlation.py`` on the global-route and final databases
+       (see `RC correlation`_).
+   * - ``part-merged-estimate``
+     - Times the global-routed database on the merged wire estimate (``global_route_estimate.tcl``), a report for
+       the RC correlation record; no part of ``make signoff``.
    * - ``part-antenna-strict``
      - Runs ``scripts/antenna_strict.py`` on the final GDS (see `Routing`_).
    * - ``part-margins``
@@ -631,31 +633,25 @@ runs from node to node across vias and layers. For the endpoints, each of the 50
 be in the global-route list and within 0.25 ns of its slack there; the script prints how many are, and each one
 that is not.
 
-The global-route list is that of the merged wire estimate (``global_route_merged_endpoints.txt``, from commit
-e7f23db). OpenROAD's global-route estimate joins each pin to the centre of its 7.2 um gcell and routes from centre
-to centre, so a net under 100 um of guides reads 1.3 to 2 times its extraction (about 0.5 fF a pin), while the
-placement estimate's Steiner tree reads such nets within a few percent on average. ``flow/common/estimate.tcl``
-writes both estimates of the global-routed database as SPEF (``estimate_parasitics -spef_file``), and
-``scripts/merge_parasitics.py`` takes the placement estimate for every signal or clock net under 100 um of guides
-and the global-route estimate, with the layer table and the layer model, for the rest. Up to build rel_17 the
-clock nets kept the global-route estimate; on run t18's top their nets over 5 fF read from 16% under to 49% over
-their extraction (5th and 95th percentiles), and one clock-gate enable, whose launch and capture clocks ran
-through such nets, read +0.280 ns against sign-off (see the RC correlation record). The boundary is the one at
-which the per-layer figure starts to judge nets, so the nets that it judges keep the router's wire.
-``flow/ase_part/global_route_estimate.tcl`` times ``7_global_route.odb`` on the merged SPEF in a session of its
-own (``make`` runs it before ``part-rc``) and writes ``global_route_merged_*`` reports; it changes nothing in the
-database, and global route itself still repairs on the router's estimate. ``tests/merge_parasitics/run.py`` runs
-the merge on a small case and on five bad inputs (a section without its end, a cut file, a net missing from one
-estimate, other units, an unparsed length list), each of which must stop it.
+The global-route list is the stage's own (``global_route_endpoints.txt``), on the estimate that global route repairs
+setup on and reads its band from: the router's (``estimate_parasitics -global_routing``) with the level's layer
+table. It joins each pin to the centre of its 7.2 um gcell and routes from centre to centre, so a net under 100 um
+of guides reads 1.3 to 2 times its extraction (about 0.5 fF a pin), while the placement estimate's Steiner tree
+reads such nets within a few percent on average. ``make part-merged-estimate`` (no part of ``make signoff``) times
+the global-routed database on a merged estimate for the correlation record: ``flow/common/estimate.tcl`` writes
+both estimates as SPEF (``estimate_parasitics -spef_file``), and ``scripts/merge_parasitics.py`` takes the
+placement estimate for every signal or clock net under 100 um of guides and the router's, with the layer table,
+for the rest; ``flow/ase_part/global_route_estimate.tcl`` times ``7_global_route.odb`` on the result and writes
+``global_route_merged_*`` reports. It changes nothing in the database, and no stage repairs or sets a band on it.
+``tests/merge_parasitics/run.py`` runs the merge on a small case and on five bad inputs (a section without its end,
+a cut file, a net missing from one estimate, other units, an unparsed length list), each of which must stop it.
 
-From commits 1ff4a2b and b9bf3d4 the merge scales the estimates by the level's ``wire_caps.txt``
-(``scripts/wire_caps.py``):
+The merge scales the estimates by the level's ``wire_caps.txt`` (``scripts/wire_caps.py``):
 the short nets' placement estimate by the least-squares ratio of their extracted wire capacitance to it (1.0315 at
 the partition, fitted on build ``rel_6`` by ``make part-wire-caps``, since the placement estimate's wire is the
 platform's single 0.173 fF a um), and at the top also each long net by a layer model that follows the global
-router's use of its gcells (top-level flow chapter, "RC correlation"). The partition's file has no layer model:
-fitted on its ``rel_6`` it moved ``rel_10``'s endpoints from 497 to 494 within 0.25 ns (run record "Partition RC
-correlation"). The test runs the merge also with a short-net factor, with a layer model on a net whose gcells'
+router's use of its gcells (top-level flow chapter, "RC correlation"). The partition's file has no layer model
+(run record "Partition RC correlation"). The test runs the merge also with a short-net factor, with a layer model on a net whose gcells'
 use it gives by hand, and on eight more bad inputs (an unparsed or incomplete wire capacitance file, layer lines
 without guides or without gcells, guides without their full header, a gcell list with a gcell left out, a long
 net without guides, a missing layer table). The gcell list case failed once, on the first version of the script,
@@ -677,114 +673,18 @@ it, and the script passes when given the merged list and fails on the router's.
 Results
 ~~~~~~~
 
-Build ``clean_1`` (commit 643f68a), whose partition is that of ``rel_1``, has 1,655 signal nets over 100 um, all with guides:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Guide length (um)
-     - Routed length (um)
-     - Estimate (fF)
-     - Extracted (fF)
-     - Error
-   * - Metal2
-     - 36,369
-     - 40,313
-     - 4,885
-     - 6,508
-     - -24.9%
-   * - Metal3
-     - 142,129
-     - 144,059
-     - 27,350
-     - 26,470
-     - +3.3%
-   * - Metal4
-     - 32,119
-     - 32,753
-     - 3,907
-     - 4,651
-     - -16.0%
-   * - Metal5
-     - 222,912
-     - 221,887
-     - 51,139
-     - 49,433
-     - +3.5%
-   * - All
-     - 433,529
-     - 439,012
-     - 87,281
-     - 87,062
-     - +0.3%
-
-The detailed router keeps the layers of global routing, except that routed Metal2 is 11% longer than its guides.
-The table in use fails on Metal2 and Metal4. It was fitted with each net's whole capacitance put into the layer
-that holds most of its guides, which is not a per-layer figure. The fit of this run gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Resistance (kohm/um)
-     - Capacitance (pF/um)
-     - Capacitance in use (pF/um)
-   * - Metal2
-     - 4.378E-04
-     - 1.605E-04
-     - 1.215E-04
-   * - Metal3
-     - 4.401E-04
-     - 1.814E-04
-     - 1.807E-04
-   * - Metal4
-     - 4.360E-04
-     - 1.407E-04
-     - 1.163E-04
-   * - Metal5
-     - 4.400E-04
-     - 2.230E-04
-     - 2.247E-04
-
-Each via of Via1 to Via4 fits at 20 ohm. The capacitance residual is 9.7 fF rms, 18.5% of the mean net, because
-coupling depends on the neighbours. The standard errors are 4.9% on Metal2, 1.4% on Metal3, 5.7% on Metal4 and
-0.6% on Metal5. The resistance residual is 0.9 ohm rms (0.2%), since the kit's extraction rules
-give Metal2 to Metal5 the same 0.44 ohm/um. The platform's resistances in use are 1.4 to 5.8 times that. With the
-fitted capacitances the same nets read Metal2 -0.9%, Metal3 +3.7%, Metal4 +1.6% and Metal5 +2.7%.
-
-498 of the 500 worst endpoints are within 0.25 ns, with a mean difference of -0.001 ns. The worst slack is
-0.993 ns at global route and 0.964 ns extracted. The two misses, -0.296 and -0.279 ns, are the test-enable pins of
-two clock gates (``u_slice1/u_gate_chain`` and ``u_slice1/u_gate_shadow``), ends of the ``scan_en`` tree that no
-sign-off mode times, and they are listed in ``signoff/pending``. ``make part-rc`` therefore fails on this run, on
-Metal2, Metal4 and those two endpoints.
-
-The table in ``flow/ase_part/layer_rc.tcl`` has been this fit since build ``rel_2``. On build ``rel_5`` (1,657 nets
-over 100 um, all with guides) it reads Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8% and Metal5 +4.3%, every layer
-within 8% (a fit of that run would read +0.2% to +4.1% on the same nets). On the router's estimate alone, 482 of
-the 500 worst endpoints are within 0.25 ns (mean difference -0.021 ns), on builds ``rel_2`` to ``rel_6`` alike.
-Until commit e7f23db the script printed only the largest difference, and this record gave the count as 499 of
-500; the recount with the script that lists every miss gives 18 misses, from -0.26 to -0.573 ns, all slice
-control registers (``bank_address``, ``bank_read``, ``bank_enable``, ``use_address``) and lane ``sample_valid``
-ends. The largest is ``u_slice2/bank_address[4]`` (2.401 ns at global route, 2.974 ns extracted): its path runs
-through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) whose nets read 10 to 85% more
-capacitance than extracted (``u_slice2/_538_/Y`` 37 against 20 fF).
-
-With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases, and again on
-``rel_8``), 496 of the 500 are
-within 0.25 ns, with a mean difference of +0.017 ns. The four misses are ``u_slice2/bank_address[4]`` (-0.426 ns),
-``u_slice2/bank_address[2]`` (-0.340 ns), ``u_slice1/bank_read`` (-0.279 ns) and ``u_slice1/use_address``
-(-0.277 ns). What remains on ``bank_address[4]`` is a net of the other kind: ``u_slice2/_244_`` (the output of
-``_538_``) is 144 um on Metal5, estimated at 34 fF with the table's Metal5 figure and extracted at 17 fF, half
-of the table's capacitance a um, because coupling depends on the neighbours that a wire has, which no layer table
-sees (the fit's residual is 18.5% of the mean net). ``make part-rc`` fails on these four endpoints, and the item
-stays in ``signoff/pending``.
-
-Release 1.2's partition (``rel_10``) reads 497 of 500 within 0.25 ns, and so it does with the short-net factor
-(commit b9bf3d4, run ``rel_10_wire_caps``: mean -0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``, then
-``bank_address[3]`` -0.293 ns and the scan enable of ``u_slice1/u_gate_chain`` -0.259 ns). Long Metal5 nets of the
-bank controls on the same rows, crossing gcells of the same use, extract at 0.15 to 0.29 fF a um, as the next
-track on each side is taken or not, which global routing does not decide.
+The table in ``flow/ase_part/layer_rc.tcl`` is the fit to build ``clean_1``'s extraction, in the flow since build
+``rel_2``. Release 1.5's partition
+(build ``rel_22``) has 1,770 signal nets over 100 um, all with guides, and reads Metal2 +0.1%, Metal3 +4.7%, Metal4
++1.4% and Metal5 +3.2%, every layer within 8%. On the router's estimate 494 of the 500 worst endpoints are within
+0.25 ns (mean -0.019 ns; worst slack 0.972 ns at global route, 1.004 ns extracted). The six misses are lane
+``sample_valid`` registers of ``u_slice0`` to ``u_slice2``, which global route reads 0.256 to 0.352 ns worse than
+extracted (largest ``u_slice2/u_lane3/sample_valid``, 2.654 against 3.005 ns). ``make part-rc`` fails on them, and
+the figure is open (``signoff/pending``). These paths were not traced on ``rel_22``. The same pessimism, traced on
+build ``rel_5``'s ``u_slice2/bank_address[4]``, came from 14 weak stages (``sg13g2_buf_1`` fanout buffers and
+``nand3_1``) whose nets read 10 to 85% more capacitance than extracted at global route. The merged estimate reads
+all 500 within 0.25 ns (largest +0.137 ns); the record of both estimates over the builds is the run record
+"Partition RC correlation".
 
 Scan shift simulation
 ---------------------

@@ -35,8 +35,9 @@ threads, and writes its database only when it has succeeded.
      - clock tree with its repair, global route with repair and antennas, detailed route
      - ``4_cts.odb``, ``5_global_route.odb``, ``6_route.odb`` and its extraction
    * - ``make top-eco``, ``top-finish``
-     - two ECO rounds on the extraction, then extraction at three corners and the GDS
-     - ``6_eco.odb``, ``6_eco2.odb``, ``final/6_final.odb``, ``.gds``, ``.v`` and SPEF
+     - two ECO rounds on the extraction and a third where the second's extraction misses, then extraction at
+       three corners and the GDS
+     - ``6_eco.odb``, ``6_eco2.odb``, ``6_eco3.odb``, ``final/6_final.odb``, ``.gds``, ``.v`` and SPEF
    * - ``make top-views``
      - LEF and Liberty views at slow, typical and fast, one corner a session
      - ``build/ase_top/views/``
@@ -44,8 +45,8 @@ threads, and writes its database only when it has succeeded.
      - ``signoff run signoff/ase_top.toml`` on the finished top, then ``top-ir-split``
      - the verdict in ``build/signoff/ase_top``, and the IR split of both levels
    * - ``make top-checks``
-     - ``top-check``, ``top-cells``, ``top-scan-shift``, ``top-flat-timing``, ``top-tm2-spacing``, ``top-rc``
-       (after the merged estimate's report stage), ``top-margins``, ``top-view-check`` and ``top-antenna-strict``
+     - ``top-check``, ``top-cells``, ``top-scan-shift``, ``top-flat-timing``, ``top-tm2-spacing``, ``top-rc``,
+       ``top-margins``, ``top-view-check`` and ``top-antenna-strict``
      - a pass or fail line from each script
 
 The partition views are taken from ``ASE_PART_LEF``, ``ASE_PART_SLOW_LIB`` and ``ASE_PART_FAST_LIB``, by default
@@ -403,8 +404,7 @@ and ``u_part2/clk`` (1.654 ns), because a partition's clock pin is a sink whose 
 view's arcs.
 
 Clock-tree, global-route and extracted figures of each run stand in ``runs/runs.csv``. The top's stage guard
-bands are chosen (at least -0.42 ns at placement, repair to +0.10 ns after the tree and to 0 ns at global route);
-the bands derived from the shift to sign-off were out of reach in build ``rel_7`` (see "Stage margins").
+bands are given in "Stage margins".
 
 Scan
 ----
@@ -589,7 +589,7 @@ inputs at both levels, and the strict check passes on the GDS of both levels of 
 From commit 63080a9 the SRAMs' clock pins get a diode too, and the diodes go back onto their own pins' nets after
 repair (see "Routing" in the implementation flow chapter: build ``rel_13`` failed the check on a partition bank's
 clock pin). Before repair, the registers whose logic lies across a bank row move beside it, by the ECO's rule
-(``flow/ase_top/relocate.tcl``, see "RC correlation"). A leaf buffer that a move leaves without loads is removed,
+(``flow/ase_top/relocate.tcl``). A leaf buffer that a move leaves without loads is removed,
 with any buffer above it so left, since such a buffer drives a pin that no route guide visits, and detailed
 routing stopped on it (DRT-0222, first attempt of run ``top_gr_sized_band``); keeping the last register on its leaf
 instead (commit 63080a9, build ``rel_14``) kept a register whose leaf also clocks a clock gate, and left global
@@ -678,7 +678,11 @@ cells are legalized. Nets whose pins changed or moved lose
 their wires, and so do the nets on partition pins and ports, because the detailed router can't read back its own
 segments there from a stored database (DRT-1010). They are routed again from their guides, with antenna rounds
 after. A second round runs the same script on the first round's extraction, because the first round's estimates
-for the nets that it changed fell short of their extraction (reports in ``reports/eco2``). ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
+for the nets that it changed fell short of their extraction (reports in ``reports/eco2``). The second round's
+database is extracted too, and a third round runs on it (``ASE_ECO_IF_MISSED``, reports in ``reports/eco3``) only
+where setup keeps less than 0.02 ns or hold less than 0.01 ns at either corner; otherwise it writes the database
+unchanged. In release 1.5 (build ``rel_22``) it ran on hold at fast (+0.007 ns), resized 7 cells and routed 17 nets
+again, and the final reports read setup +0.089 ns and hold +0.052 ns at fast. ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
 capacitance, and ``flow/ase_top/stream.py`` writes the GDS with the kit's cells, the SRAMs and the partition's own
 layout merged in.
 
@@ -688,15 +692,13 @@ RC correlation
 ``make top-rc`` measures the top as the partition is measured (see "RC correlation" in the implementation flow
 chapter), from ``5_global_route.odb``, ``final/6_final.odb`` and ``final/6_final_slow.spef``. The ECO rounds
 between global routing and the final database resize cells and route changed nets again, so nets are matched by
-name. A net that the ECO created has no guides and is left out, and the script gives the count.
+name. A net that the ECO created has no guides and is left out, and the script gives the count. Both figures are
+taken on the estimate that global route repairs setup on and reads its band from: the router's
+(``estimate_parasitics -global_routing``) with the top's layer table, ``flow/ase_top/layer_rc.tcl``, a fit to build
+``rel_15``'s extraction (``runs/top_rc_correlation.rst``).
 
-Build ``rel_1``, with the earlier table (one run's ratios, Metal4 raised by 1.57), read Metal2 -30.7%, Metal3
--15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The fit to that extraction then read Metal5 +7.9% and
-+8.5% on builds ``rel_4`` and ``rel_5``, whose netlist keeps the RTL's registers. The table was the fit to
-``rel_5``'s extraction up to commit 8bd4cd7; build ``rel_15`` read Metal2 +9.6% with it, and from commit 7f3516b
-``flow/ase_top/layer_rc.tcl`` holds the same fit to ``rel_15``'s extraction, with which ``rel_15``'s nets read
-Metal2 +5.9%, Metal3 +2.4%, Metal4 -0.5% and Metal5 +4.5% (runs/top_rc_correlation.rst). Build ``rel_6``
-has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by the ECO are left out):
+Release 1.5 (build ``rel_22``) has 10,933 signal nets over 100 um, 10,879 of them with guides (54 that the ECO
+created are left out):
 
 .. list-table::
    :header-rows: 1
@@ -708,201 +710,90 @@ has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by t
      - Extracted (fF)
      - Error
    * - Metal2
-     - 577,658
-     - 592,287
-     - 105,559
-     - 99,283
-     - +6.3%
+     - 595,851
+     - 603,992
+     - 105,039
+     - 99,647
+     - +5.4%
    * - Metal3
-     - 1,055,779
-     - 1,087,990
-     - 205,274
-     - 199,550
-     - +2.9%
+     - 1,044,679
+     - 1,083,290
+     - 207,979
+     - 201,121
+     - +3.4%
    * - Metal4
-     - 541,583
-     - 550,553
-     - 115,559
-     - 116,908
-     - -1.2%
+     - 541,449
+     - 558,507
+     - 113,609
+     - 114,586
+     - -0.9%
    * - Metal5
-     - 896,832
-     - 880,213
-     - 188,930
-     - 180,493
-     - +4.7%
+     - 870,588
+     - 844,335
+     - 182,851
+     - 176,258
+     - +3.7%
 
-Every layer is within 8%. The router keeps the layers of global routing within 3.1%.
+Every layer is within 8%. The endpoints miss by far: over the 500 worst extracted endpoints, global route reads
+setup 0.428 ns worse than sign-off on average and 0.961 ns worse at ``u_post.memory_write_data[43]``, and 95 of
+the 500 are within 0.25 ns. ``make top-rc`` fails on them, and the figure is open (``signoff/pending``). The
+cause, traced on build ``rel_6`` (mean -0.410 ns, 366 of 500 beyond 0.25 ns): the router's estimate joins each
+pin to the centre of its 7.2 um gcell and routes from centre to centre, so a net under 100 um of guides reads 1.3
+to 2 times its extraction, about 0.5 fF a pin and nearly all of it on Metal2 (``make top-rc-estimates``). Two
+thirds of the top's nets are that short, and a path of 30 of them gathers the difference. The per-layer figure
+judges only nets over 100 um and does not see it.
 
-With the router's estimate alone the endpoints miss by far. Over the 500 worst endpoints, global route reads
-setup 0.410 ns worse than sign-off on average and 1.111 ns worse at
-``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, with 366 beyond 0.25 ns. The ECO lies between the
-two, but it is not the cause: against the routed top's own extraction before the ECO the mean is -0.415 ns. A
-net under 100 um of guides reads 1.3 to 2 times its extraction at global route, about 0.5 fF a pin, nearly all of
-it on Metal2, because the estimate joins each pin to the centre of its 7.2 um gcell and routes from centre to
-centre (``make top-rc-estimates``). Two thirds of the top's nets are that short, and a path of 30 of them gathers
-the difference.
-
-From commit e7f23db the endpoint figure is taken on the merged wire estimate, as at the partition (see "RC
-correlation" in the implementation flow chapter): ``flow/ase_top/global_route_estimate.tcl`` times
-``5_global_route.odb`` with the placement estimate's Steiner wire for the 48,980 signal nets under 100 um of
-guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets (since
-build rel_18 the clock nets are merged as the signal nets are, see the implementation flow chapter). Global
-route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. Both
-sides read the port budgets on their own parasitics (from commit 6d11515; before it, the final reports read them
-without wires). On build ``rel_8``, whose layout is ``rel_6``'s (``make top-rc`` of commit 6d11515), the 500 worst
-endpoints read +0.008 ns on average against sign-off, and 484 of them are within 0.25 ns (``rel_5``'s databases,
-with the final budgets of that time: +0.008 ns, 478 of 500). The 16 misses:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoints
-     - Merged estimate less sign-off (ns)
-     - Cause
-   * - ``product[1][31]`` of ``g_group_i[2]``
-     - -0.570
-     - the ECO: -0.436 ns on the routed top's extraction before it, +0.477 ns after it
-   * - ``u_reg_port.hold_rdata[3]``, ``sum[31]`` of ``g_group_i[0]``
-     - -0.558, -0.389
-     - not traced
-   * - ``u_sample.smp_ready``
-     - +0.408
-     - not traced (an input-port path)
-   * - ``level_i[12]`` to ``level_i[17]``, ``product[1][25]`` of ``g_group_i[2]``, ``A_DIN[14]``, ``A_DIN[15]``
-       of bank 1, ``A_DIN[46]`` of bank 2
-     - +0.252 to +0.298
-     - traced on ``level_i[16]`` (30 stages): its short nets read about 1 fF (10 to 15%) under their extraction,
-       5 to 10 ps a stage, and the capture clock's leaf nets, which keep the router's estimate, 0.07 ns late; the
-       others were not traced
-   * - ``u_delay.high_linear_carry``, ``product[0][27]`` of ``g_group_q[0]``
-     - -0.272, -0.260
-     - traced on ``product[0][27]``: one long net extracts at about half the table's capacitance a um
-       (``net16543``, 807 um of Metal5, 170 fF estimated, 98 fF extracted), since coupling depends on the wire's
-       neighbours; the other was not traced
-
-Against the final reports before commit 6d11515, a fitted scale on the short nets' placement estimate (1.06 or
-1.12) took the misses from 16 to 11 and moved the
-pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. A long-net
-capacitance that follows each gcell's use, fitted on ``rel_5``, brought single nets closer (18.0 to 13.9 fF rms on
-``rel_6``) and the endpoints further (48 beyond), and is not in the flow. The figure stays open
-(``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
-
-Release 1.2's top (build ``rel_10``, commit 6a1d79c) reads +0.020 ns on average, and 440 of its 500 worst endpoints
-are within 0.25 ns (``rel_9``: 471). Its worst 500 hold many more paths of about 30 stages into the image banks'
-data inputs, and every one of the 60 misses reads the estimate better than the extraction, by +0.25 to +0.43 ns: 41
-bank data inputs, 9 of the spline's partial sums and 10 envelope registers. On the largest (``A_DIN[9]`` of image
-bank 2) the data arrives 0.36 ns later extracted, spread over every stage, with nets short and long 5 to 20% above
-their estimated capacitance. The per-layer figure holds (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%).
-
-From commit b9bf3d4 the merged estimate corrects its wire capacitance by ``flow/ase_top/wire_caps.txt``, which
-``scripts/wire_caps.py fit`` (``make top-wire-caps``) fitted to build ``rel_6``'s extraction: the short nets'
-placement estimate times 1.0556, and each long net's router estimate times the ratio of a layer model to the layer
-table, in which a um of wire costs a base figure plus a figure times the global router's use of the gcells that the
-net crosses on the layer (usage over capacity, ``BASE + PER_USE * U``, Metal2 to Metal5, non-negative least
-squares). Coupling to the neighbouring wires is most of a wire's capacitance, and the use is the share of the
-tracks beside it that are taken. ``ase_merged_estimate`` writes every net's guides and every gcell's capacity and
-usage for it (``estimates/guides.txt``, ``estimates/gcells.txt``). The layer table itself, and with it the
-per-layer figure, is unchanged. On ``rel_10``'s databases (``make top-rc`` of commit b9bf3d4, run
-``rel_10_wire_caps``) 489 of the 500 worst endpoints are within 0.25 ns of sign-off (mean -0.023 ns, largest
--0.335 ns), and all 500 of the routed top's extraction before the ECO; on ``rel_8``, 495 and 498. All 11 misses of
-``rel_10`` are the ECO's: 9 of the spline's partial sums carry +0.19 ns from a fanout buffer that the ECO put on a
-net to which the routing stage's antenna repair had added seven diodes (ten loads against the Liberty's limit of
-8, a diode's pin counting as a load), and 2 envelope products were moved by its setup repair (-0.33 and
--0.39 ns). A model on the number of guides a gcell (commit 1ff4a2b) read 474 and 495. The record is
-``runs/top_rc_correlation.rst``.
-
-From commit 0176e66 the ECO no longer buffers nets that antenna diodes alone take over the fanout limit (see
-"Routing and finishing"). Release 1.3's top (build ``rel_12``, one ``make signoff`` from an empty build folder;
-its layout is ``rel_10``'s up to routing) reads 497 of its 500 worst endpoints within 0.25 ns of sign-off (mean
--0.020 ns). The three misses are envelope products: two that the ECO's setup repair moved beside their logic and sized
-(-0.310 and -0.255 ns, within 0.05 ns of the routed top's extraction before the ECO), and one that the estimate
-reads 0.202 ns pessimistic before the ECO (-0.251 ns, +0.617 ns of final slack).
+``make top-merged-estimate`` (``flow/ase_top/global_route_estimate.tcl``, no part of ``make signoff``) times the
+same database on a merged estimate, written by ``flow/common/estimate.tcl`` and
+``scripts/merge_parasitics.py``: the placement estimate's Steiner wire, times the short-net factor of
+``flow/ase_top/wire_caps.txt``, for the signal and clock nets under 100 um of guides, and the router's wire, with
+the layer table and the file's layer model (a um of wire costs a base figure plus a figure times the router's use
+of the gcells that the net crosses), for the longer ones. No stage repairs or sets a band on it. On ``rel_22`` it
+reads 485 of the 500 endpoints within 0.25 ns (mean -0.025 ns, largest +0.478 ns at ``u_image.stored[8]``). Build
+``rel_21`` (commit cbcbe00) repaired global route on it instead: its top came out of routing at -0.111 ns against
+``rel_20``'s -0.014 ns, and the ECO's third round stopped in ``repair_timing`` (RSZ-0074), so the flow keeps the
+router's estimate. The record of both estimates over the builds is ``runs/top_rc_correlation.rst``.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-``make top-margins`` derives the bands as the partition's are derived (see "Band derivation" in the implementation
-flow chapter): the 95th-percentile shift for placement and the tree, the largest for global route, rounded up to
-0.05 ns. The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``,
-a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl``
-(0 ns). These are chosen, not derived. Placement and the tree write their 1,000 worst endpoints
-(``place_endpoints.txt``, ``cts_endpoints.txt``).
+The bands in use are set in the stage scripts: a floor of -0.42 ns at placement (``band_ns`` in ``place.tcl``)
+and a setup margin of +0.10 ns for ``repair_timing`` in ``cts_repair.tcl`` and in ``global_route.tcl``. Placement
+and the tree time on the placement estimate, global route on the router's estimate, and each band and shift is
+taken on the estimate that its stage repairs on, since a band is the margin that repair works to. ``make
+top-margins`` derives the bands as the partition's are derived (see "Band derivation" in the implementation flow
+chapter): the shift is a stage's slack less the final extracted slack over the 500 worst extracted endpoints, and
+the derived band is its 95th percentile for placement and the tree and its largest value for global route,
+rounded up to 0.05 ns. The check fails if an endpoint that met the global-route band fails sign-off. The stages
+write their endpoints to ``place_endpoints.txt``, ``cts_endpoints.txt`` and ``global_route_endpoints.txt``.
 
-.. list-table::
+.. list-table:: Release 1.5 (build ``rel_22``)
    :header-rows: 1
 
    * - Stage
      - Band in use (ns)
-     - ``rel_5``: 95th percentile / worst shift (ns)
-     - ``rel_6``: 95th percentile / worst shift (ns)
-     - ``rel_8``, commit 6d11515: 95th percentile / worst shift (ns)
-     - ``rel_10`` (release 1.2): 95th percentile / worst shift (ns)
-     - ``rel_12`` (release 1.3): 95th percentile / worst shift (ns)
-     - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
+     - 95th percentile / worst shift (ns)
+     - Derived band (ns)
    * - Placement
      - -0.42
-     - +0.664 / at least +1.119
-     - +0.858 / at least +1.390
-     - +0.733 / at least +1.222
-     - +0.827 / at least +1.476
-     - +0.838 / at least +1.481
-     - +0.70
+     - +0.862 / +1.095
+     - +0.90
    * - Clock tree
      - +0.10
-     - +0.440 / at least +0.992
-     - +0.277 / at least +1.202
-     - +0.278 / at least +1.034
-     - +0.518 / +0.756
-     - +0.515 / +0.761
-     - +0.45
+     - +0.155 / at least +0.708
+     - +0.20
    * - Global route
-     - +0.10 from commit 63080a9 (0 before)
-     - +0.013 / +0.118
-     - +0.010 / +0.595
-     - +0.030 / +0.341
-     - -0.016 / +0.075
-     - -0.013 / +0.098
-     - +0.15
+     - +0.10
+     - +0.010 / +0.226
+     - +0.25
 
-The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
-least" where some of the final worst endpoints are missing from the stage's list). ``rel_8``'s layout is
-``rel_6``'s; its column differs because from commit 6d11515 the final reports read the port budgets after the
-extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8``, ``rel_10`` or ``rel_12``,
-so the check passes. ``rel_12``'s layout is ``rel_10``'s up to routing; only its ECO differs. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
-
-Run ``top_gr_band_derived`` took ``rel_10``'s tree database through global route, routing, both ECO rounds and the
-finishing stage (the flow of commit 6a1d79c, in sessions of its own) with the global-route band at the +0.10 ns
-that ``rel_10``'s largest shift derives, the placement and tree bands as chosen. Global route ended at -0.509 ns
-(``rel_10``: -0.531 ns), the extraction before the ECO read -0.160 ns in ``rel_10`` and -0.076 ns here, and the final
-reports read setup +0.055 ns (+0.029 ns) and hold at fast +0.002 ns (+0.054 ns). Its own largest global-route
-shift was +0.140 ns, which would derive a band of +0.15 ns, so the derivation does not settle by repairing to the
-last run's band. It was not signed off, and the flow keeps the band of 0 ns.
-
-Run ``top_gr_band_relocated`` repeated that on ``rel_13``'s tree database with the flow of build ``rel_13`` (the
-registers moved at global route, see "RC correlation"), with the band at +0.10 ns, which ``rel_12``'s largest shift
-(+0.098 ns) derives. Its global route ended at -0.442 ns with a total of -3.843 ns (``rel_13``, band 0: -0.450 and
--3.073 ns), the routed top at -0.053 ns before its ECO (-0.072 ns), and the final reports at setup +0.084 ns and hold
-at fast +0.055 ns (+0.097 and +0.067 ns). Its own largest global-route shift was +0.052 ns, so with the registers
-moved the global-route band settles at +0.10 ns; the bands derived for placement and the tree were +0.95 and
-+0.55 ns, out of reach as in ``rel_7``. It was not signed off. From commit 63080a9 the flow moves the registers at
-global route and repairs to the band of +0.10 ns there; placement and the tree keep their chosen bands.
-
-Build ``rel_15`` (commit 6687484) repaired to that band with the register moves and with the ECO's sizing of SRAM
-drivers by span done at global route (``runs/top_rc_correlation.rst``). Global route ended at -0.387 ns, the routed
-top at +0.118 ns before its ECO and the final reports at +0.153 ns; its own largest global-route shift was
-+0.133 ns (a band of +0.15 by the rule), and its placement and tree shifts derive +1.00 and +0.35 ns. The bands
-stay as chosen.
-
-Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
-+0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic
-levels. The global-route repair spent its passes on the endpoints between 0 and +0.15 ns (total negative slack
--7.150 against -8.161 ns) and left the worst path 0.45 ns worse, and the ECO ended at -0.316 ns, against +0.029 ns
-in ``rel_6`` with the chosen bands. The top's bands therefore stay as chosen, and the derivation is open
-(``signoff/pending``). The ECO repairs setup on the extraction, which is how the top meets sign-off with global
-route at -0.634 ns; global route also reads the top's short nets pessimistic (mean shift -0.410 ns, see "RC
-correlation"). The global-route band and its shift are taken on the estimate that the stage repairs on, the
-router's, not on the merged estimate of the RC correlation, since a band is the margin that repair works to.
+No endpoint that met the global-route band fails sign-off, so the check passes. The bands in use are chosen, not
+derived, and the derivation is open (``signoff/pending``). Build ``rel_7`` repaired to bands derived from an
+earlier build's shifts (+0.70, +0.45 and +0.15 ns), and they were out of reach: placement ended at +0.098 ns, the
+tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic levels, and the ECO
+at -0.316 ns, against +0.029 ns with the chosen bands. The ECO repairs setup on the extraction, which is how the
+top meets sign-off with global route at -0.479 ns on the router's estimate. The runs with other bands are in
+``runs/top_closure.rst``.
 
 Flat timing
 -----------

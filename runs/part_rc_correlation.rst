@@ -211,3 +211,133 @@ largest +0.158 ns at ``u_slice1/u_lane1/sample_valid`` D), per-layer Metal2 -2.3
 Metal5 +3.6%, and passes the strict antenna check, the stage margins, the views and the scan shift. That closes
 the partition's RC figure in a clean build, but the top of ``rel_15`` misses sign-off (``runs/clean_builds.rst``),
 and the main line keeps release 1.3's flow at both levels.
+
+The estimate that global route repairs on (builds ``rel_20`` to ``rel_22``)
+---------------------------------------------------------------------------
+
+Up to release 1.4 the endpoint figure was taken on the merged estimate, in a report session of its own, while
+global route repaired setup on the router's estimate. Build ``rel_21`` (commit cbcbe00) repaired the partition's
+global route on the merged estimate; its partition signed off and read 500 of 500 endpoints within 0.25 ns on it
+(mean -0.010 ns, largest -0.192 ns at ``u_slice1/byte_read[1]``'s scan enable), Metal2 to Metal5 within 4.7%.
+The top of that build did not finish (top-level record "Top RC correlation"), and the flow stays on the router's
+estimate, with which ``rel_20`` (commit 21e05a2) signs off. On ``rel_20``'s partition, 1,770 signal nets over
+100 um, all with guides, read Metal2 +0.1%, Metal3 +4.7%, Metal4 +1.4% and Metal5 +3.2%; the router's estimate
+puts 494 of the 500 worst endpoints within 0.25 ns (mean -0.019 ns), the merged one 500 (mean +0.007 ns, largest
++0.137 ns). The router's six misses are lane ``sample_valid`` registers of ``u_slice0`` to ``u_slice2``, read
+0.256 to 0.352 ns worse at global route than extracted; they were not traced. From commit e1e54d9 ``make part-rc``
+judges the router's list, and the figure stands in ``signoff/pending``.
+
+The implementation flow chapter's results up to release 1.4
+------------------------------------------------------------
+
+The implementation flow chapter carried these results up to release 1.4. The chapter now gives release 1.5's
+figures on the estimate that global route repairs on; the results stand here as they were written.
+
+Build ``clean_1`` (commit 643f68a), whose partition is that of ``rel_1``, has 1,655 signal nets over 100 um, all with guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Guide length (um)
+     - Routed length (um)
+     - Estimate (fF)
+     - Extracted (fF)
+     - Error
+   * - Metal2
+     - 36,369
+     - 40,313
+     - 4,885
+     - 6,508
+     - -24.9%
+   * - Metal3
+     - 142,129
+     - 144,059
+     - 27,350
+     - 26,470
+     - +3.3%
+   * - Metal4
+     - 32,119
+     - 32,753
+     - 3,907
+     - 4,651
+     - -16.0%
+   * - Metal5
+     - 222,912
+     - 221,887
+     - 51,139
+     - 49,433
+     - +3.5%
+   * - All
+     - 433,529
+     - 439,012
+     - 87,281
+     - 87,062
+     - +0.3%
+
+The detailed router keeps the layers of global routing, except that routed Metal2 is 11% longer than its guides.
+The table in use fails on Metal2 and Metal4. It was fitted with each net's whole capacitance put into the layer
+that holds most of its guides, which is not a per-layer figure. The fit of this run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (kohm/um)
+     - Capacitance (pF/um)
+     - Capacitance in use (pF/um)
+   * - Metal2
+     - 4.378E-04
+     - 1.605E-04
+     - 1.215E-04
+   * - Metal3
+     - 4.401E-04
+     - 1.814E-04
+     - 1.807E-04
+   * - Metal4
+     - 4.360E-04
+     - 1.407E-04
+     - 1.163E-04
+   * - Metal5
+     - 4.400E-04
+     - 2.230E-04
+     - 2.247E-04
+
+Each via of Via1 to Via4 fits at 20 ohm. The capacitance residual is 9.7 fF rms, 18.5% of the mean net, because
+coupling depends on the neighbours. The standard errors are 4.9% on Metal2, 1.4% on Metal3, 5.7% on Metal4 and
+0.6% on Metal5. The resistance residual is 0.9 ohm rms (0.2%), since the kit's extraction rules
+give Metal2 to Metal5 the same 0.44 ohm/um. The platform's resistances in use are 1.4 to 5.8 times that. With the
+fitted capacitances the same nets read Metal2 -0.9%, Metal3 +3.7%, Metal4 +1.6% and Metal5 +2.7%.
+
+498 of the 500 worst endpoints are within 0.25 ns, with a mean difference of -0.001 ns. The worst slack is
+0.993 ns at global route and 0.964 ns extracted. The two misses, -0.296 and -0.279 ns, are the test-enable pins of
+two clock gates (``u_slice1/u_gate_chain`` and ``u_slice1/u_gate_shadow``), ends of the ``scan_en`` tree that no
+sign-off mode times, and they are listed in ``signoff/pending``. ``make part-rc`` therefore fails on this run, on
+Metal2, Metal4 and those two endpoints.
+
+The table in ``flow/ase_part/layer_rc.tcl`` has been this fit since build ``rel_2``. On build ``rel_5`` (1,657 nets
+over 100 um, all with guides) it reads Metal2 -3.0%, Metal3 +4.8%, Metal4 +4.8% and Metal5 +4.3%, every layer
+within 8% (a fit of that run would read +0.2% to +4.1% on the same nets). On the router's estimate alone, 482 of
+the 500 worst endpoints are within 0.25 ns (mean difference -0.021 ns), on builds ``rel_2`` to ``rel_6`` alike.
+Until commit e7f23db the script printed only the largest difference, and this record gave the count as 499 of
+500; the recount with the script that lists every miss gives 18 misses, from -0.26 to -0.573 ns, all slice
+control registers (``bank_address``, ``bank_read``, ``bank_enable``, ``use_address``) and lane ``sample_valid``
+ends. The largest is ``u_slice2/bank_address[4]`` (2.401 ns at global route, 2.974 ns extracted): its path runs
+through 14 weak stages (``sg13g2_buf_1`` fanout buffers and ``nand3_1``) whose nets read 10 to 85% more
+capacitance than extracted (``u_slice2/_538_/Y`` 37 against 20 fF).
+
+With the merged estimate (``make part-rc`` of commit e7f23db on build ``rel_6``'s databases, and again on
+``rel_8``), 496 of the 500 are
+within 0.25 ns, with a mean difference of +0.017 ns. The four misses are ``u_slice2/bank_address[4]`` (-0.426 ns),
+``u_slice2/bank_address[2]`` (-0.340 ns), ``u_slice1/bank_read`` (-0.279 ns) and ``u_slice1/use_address``
+(-0.277 ns). What remains on ``bank_address[4]`` is a net of the other kind: ``u_slice2/_244_`` (the output of
+``_538_``) is 144 um on Metal5, estimated at 34 fF with the table's Metal5 figure and extracted at 17 fF, half
+of the table's capacitance a um, because coupling depends on the neighbours that a wire has, which no layer table
+sees (the fit's residual is 18.5% of the mean net). ``make part-rc`` fails on these four endpoints, and the item
+stays in ``signoff/pending``.
+
+Release 1.2's partition (``rel_10``) reads 497 of 500 within 0.25 ns, and so it does with the short-net factor
+(commit b9bf3d4, run ``rel_10_wire_caps``: mean -0.000 ns, largest -0.364 ns at ``u_slice2/bank_address[4]``, then
+``bank_address[3]`` -0.293 ns and the scan enable of ``u_slice1/u_gate_chain`` -0.259 ns). Long Metal5 nets of the
+bank controls on the same rows, crossing gcells of the same use, extract at 0.15 to 0.29 fF a um, as the next
+track on each side is taken or not, which global routing does not decide.

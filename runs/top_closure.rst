@@ -274,3 +274,91 @@ threads, then ``make top-rc`` and sign-off's timing group:
 ``rel_17`` are within 0.25 ns too, and the hold at fast reached the repair's margin. Setup at sign-off fell to
 +0.082 ns. The run is no build and no sign-off: only the timing group and the RC check ran, at six threads; the
 strict antenna check was not run on it.
+
+Stage band runs (from the top-level flow chapter up to release 1.4)
+-------------------------------------------------------------------
+
+The top-level flow chapter carried this account of the top's stage bands up to release 1.4. The chapter now gives
+the bands in use and release 1.5's shifts; the runs stand here as they were written.
+
+``make top-margins`` derives the bands as the partition's are derived (see "Band derivation" in the implementation
+flow chapter): the 95th-percentile shift for placement and the tree, the largest for global route, rounded up to
+0.05 ns. The bands in use are read from the stage scripts: -0.42 ns at placement (``band_ns`` in ``place.tcl``,
+a floor), and the setup margins of ``repair_timing`` in ``cts_repair.tcl`` (+0.10 ns) and ``global_route.tcl``
+(0 ns). These are chosen, not derived. Placement and the tree write their 1,000 worst endpoints
+(``place_endpoints.txt``, ``cts_endpoints.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Band in use (ns)
+     - ``rel_5``: 95th percentile / worst shift (ns)
+     - ``rel_6``: 95th percentile / worst shift (ns)
+     - ``rel_8``, commit 6d11515: 95th percentile / worst shift (ns)
+     - ``rel_10`` (release 1.2): 95th percentile / worst shift (ns)
+     - ``rel_12`` (release 1.3): 95th percentile / worst shift (ns)
+     - Band derived from ``rel_5`` and tried in ``rel_7`` (ns)
+   * - Placement
+     - -0.42
+     - +0.664 / at least +1.119
+     - +0.858 / at least +1.390
+     - +0.733 / at least +1.222
+     - +0.827 / at least +1.476
+     - +0.838 / at least +1.481
+     - +0.70
+   * - Clock tree
+     - +0.10
+     - +0.440 / at least +0.992
+     - +0.277 / at least +1.202
+     - +0.278 / at least +1.034
+     - +0.518 / +0.756
+     - +0.515 / +0.761
+     - +0.45
+   * - Global route
+     - +0.10 from commit 63080a9 (0 before)
+     - +0.013 / +0.118
+     - +0.010 / +0.595
+     - +0.030 / +0.341
+     - -0.016 / +0.075
+     - -0.013 / +0.098
+     - +0.15
+
+The shift is the stage's slack less the extracted slack of the final database, over its 500 worst endpoints ("at
+least" where some of the final worst endpoints are missing from the stage's list). ``rel_8``'s layout is
+``rel_6``'s; its column differs because from commit 6d11515 the final reports read the port budgets after the
+extraction. No endpoint that met the global-route band fails sign-off in ``rel_6``, ``rel_8``, ``rel_10`` or ``rel_12``,
+so the check passes. ``rel_12``'s layout is ``rel_10``'s up to routing; only its ECO differs. In ``rel_10`` the tree's shift grew to +0.518 ns at the 95th percentile; the cause was not analysed.
+
+Run ``top_gr_band_derived`` took ``rel_10``'s tree database through global route, routing, both ECO rounds and the
+finishing stage (the flow of commit 6a1d79c, in sessions of its own) with the global-route band at the +0.10 ns
+that ``rel_10``'s largest shift derives, the placement and tree bands as chosen. Global route ended at -0.509 ns
+(``rel_10``: -0.531 ns), the extraction before the ECO read -0.160 ns in ``rel_10`` and -0.076 ns here, and the final
+reports read setup +0.055 ns (+0.029 ns) and hold at fast +0.002 ns (+0.054 ns). Its own largest global-route
+shift was +0.140 ns, which would derive a band of +0.15 ns, so the derivation does not settle by repairing to the
+last run's band. It was not signed off.
+
+Run ``top_gr_band_relocated`` repeated that on ``rel_13``'s tree database with the flow of build ``rel_13`` (the
+registers moved at global route, see "RC correlation"), with the band at +0.10 ns, which ``rel_12``'s largest shift
+(+0.098 ns) derives. Its global route ended at -0.442 ns with a total of -3.843 ns (``rel_13``, band 0: -0.450 and
+-3.073 ns), the routed top at -0.053 ns before its ECO (-0.072 ns), and the final reports at setup +0.084 ns and hold
+at fast +0.055 ns (+0.097 and +0.067 ns). Its own largest global-route shift was +0.052 ns, so with the registers
+moved the global-route band settles at +0.10 ns; the bands derived for placement and the tree were +0.95 and
++0.55 ns, out of reach as in ``rel_7``. It was not signed off. From commit 63080a9 the flow moves the registers at
+global route and repairs to the band of +0.10 ns there; placement and the tree keep their chosen bands.
+
+Build ``rel_15`` (commit 6687484) repaired to that band with the register moves and with the ECO's sizing of SRAM
+drivers by span done at global route (``runs/top_rc_correlation.rst``). Global route ended at -0.387 ns, the routed
+top at +0.118 ns before its ECO and the final reports at +0.153 ns; its own largest global-route shift was
++0.133 ns (a band of +0.15 by the rule), and its placement and tree shifts derive +1.00 and +0.35 ns. The bands
+stay as chosen.
+
+Build ``rel_7`` (commit 207c030) repaired to the derived bands, and they were out of reach: placement ended at
++0.098 ns, the tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic
+levels. The global-route repair spent its passes on the endpoints between 0 and +0.15 ns (total negative slack
+-7.150 against -8.161 ns) and left the worst path 0.45 ns worse, and the ECO ended at -0.316 ns, against +0.029 ns
+in ``rel_6`` with the chosen bands. The top's bands therefore stay as chosen, and the derivation is open
+(``signoff/pending``). The ECO repairs setup on the extraction, which is how the top meets sign-off with global
+route at -0.634 ns; global route also reads the top's short nets pessimistic (mean shift -0.410 ns, see "RC
+correlation"). The global-route band and its shift are taken on the estimate that the stage repairs on, the
+router's, not on the merged estimate of the RC correlation, since a band is the margin that repair works to.

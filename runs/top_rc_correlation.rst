@@ -452,3 +452,184 @@ release 1.4. ``rel_19`` (commit 54bc686, a different top layout after the partit
 read 489 of 500 at the top: eight ``u_reg_port.hold_rdata`` registers, whose path the ECO shortened by sizing three
 gates after the estimate (-0.489 to -0.264 ns), and three envelope squares and products (0.263 to 0.304 ns); its
 layers read within 4.7%.
+
+The estimate that global route repairs on (builds ``rel_20`` to ``rel_22``)
+---------------------------------------------------------------------------
+
+Up to release 1.4 the endpoint figure was taken on the merged estimate, in a report session of its own, while
+global route repaired setup and read its band on the router's estimate; that estimate was last measured on
+``rel_6`` (mean -0.410 ns, 366 of 500 beyond 0.25 ns). Two clean builds of 28 December tried each way of taking
+the figure on the estimate that the stage acts on (``runs/clean_builds.rst``):
+
+- ``rel_21`` (commit cbcbe00): global route repaired setup to +0.10 ns on the merged estimate at both levels,
+  with hold repair on the router's estimate. The top's global route read -2.257 ns on the router's estimate and
+  -1.828 ns on the merged one before repair, and -0.170 ns on the merged one after it (``rel_20``: -0.479 ns on
+  the router's). The routed top read -0.111 ns before the ECO (``rel_20``: -0.014 ns) and -0.057 ns before its
+  third round, which stopped in ``repair_timing`` with RSZ-0074 (no tree from the global routes of ``_080008_``,
+  a net that the second round had routed again). Its partition read 500 of 500 endpoints within 0.25 ns on the
+  merged estimate (largest -0.192 ns at ``u_slice1/byte_read[1]``'s scan enable).
+- ``rel_20`` (commit 21e05a2, the router's estimate at global route, as every build before it) signs off at both
+  levels. Read on its final databases with ``scripts/rc_correlation.py``:
+
+.. code-block:: text
+
+   level      estimate           endpoints within 0.25 ns   mean       largest
+   top        router's (flow)     95 of 500                -0.428 ns  -0.961 ns  u_post.memory_write_data[43]
+   top        merged (report)    485 of 500                -0.025 ns  +0.478 ns  u_image.stored[8]
+   partition  router's (flow)    494 of 500                -0.019 ns  -0.352 ns  u_slice2/u_lane3/sample_valid
+   partition  merged (report)    500 of 500                +0.007 ns  +0.137 ns  u_slice0/u_lane1/chain[11] (SCE)
+
+The per-layer figure is taken on the router's estimate in every build: ``rel_20``'s top reads Metal2 +5.4%,
+Metal3 +3.4%, Metal4 -0.9% and Metal5 +3.7% on 10,879 nets. The top's 15 merged-estimate misses are image-bank
+data inputs of bank 1 (-0.331 to -0.250 ns), envelope products of ``g_group_i[0]`` (-0.326 to -0.264 ns) and
+three registers that the merged estimate reads optimistic (``u_image.stored[8]`` +0.478 ns, ``sum_q[32]`` and
+``sum_q[34]`` of the envelope +0.366 and +0.362 ns); they were not traced.
+
+From commit e1e54d9 the flow stays on the router's estimate (``rel_20``'s), and ``make part-rc`` and ``make
+top-rc`` judge that estimate's endpoint list, ``global_route_endpoints.txt``. The endpoint figure misses at both
+levels and stands in ``signoff/pending``; the merged estimate stays as a report (``make part-merged-estimate``,
+``make top-merged-estimate``). Release 1.5 (build ``rel_22``, commit e1e54d9) is ``rel_20``'s layout built again
+from an empty folder, and its final databases read the same figures at both levels on both estimates (``make
+part-rc``, ``make top-rc``, and ``make part-merged-estimate top-merged-estimate`` followed by
+``scripts/rc_correlation.py`` on the merged lists); the build is in ``runs/clean_builds.rst``.
+
+The top-level flow chapter's account up to release 1.4
+------------------------------------------------------
+
+The top-level flow chapter carried this account of the top's RC correlation up to release 1.4. The chapter now
+gives release 1.5's figures on the estimate that global route repairs on; the account stands here as it was
+written.
+
+``make top-rc`` measures the top as the partition is measured (see "RC correlation" in the implementation flow
+chapter), from ``5_global_route.odb``, ``final/6_final.odb`` and ``final/6_final_slow.spef``. The ECO rounds
+between global routing and the final database resize cells and route changed nets again, so nets are matched by
+name. A net that the ECO created has no guides and is left out, and the script gives the count.
+
+Build ``rel_1``, with the earlier table (one run's ratios, Metal4 raised by 1.57), read Metal2 -30.7%, Metal3
+-15.9%, Metal4 +42.4% and Metal5 -7.7% on 10,568 nets. The fit to that extraction then read Metal5 +7.9% and
++8.5% on builds ``rel_4`` and ``rel_5``, whose netlist keeps the RTL's registers. The table was the fit to
+``rel_5``'s extraction up to commit 8bd4cd7; build ``rel_15`` read Metal2 +9.6% with it, and from commit 7f3516b
+``flow/ase_top/layer_rc.tcl`` holds the same fit to ``rel_15``'s extraction, with which ``rel_15``'s nets read
+Metal2 +5.9%, Metal3 +2.4%, Metal4 -0.5% and Metal5 +4.5% (runs/top_rc_correlation.rst). Build ``rel_6``
+has 10,698 signal nets over 100 um, 10,593 of them with guides (105 created by the ECO are left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Guide length (um)
+     - Routed length (um)
+     - Estimate (fF)
+     - Extracted (fF)
+     - Error
+   * - Metal2
+     - 577,658
+     - 592,287
+     - 105,559
+     - 99,283
+     - +6.3%
+   * - Metal3
+     - 1,055,779
+     - 1,087,990
+     - 205,274
+     - 199,550
+     - +2.9%
+   * - Metal4
+     - 541,583
+     - 550,553
+     - 115,559
+     - 116,908
+     - -1.2%
+   * - Metal5
+     - 896,832
+     - 880,213
+     - 188,930
+     - 180,493
+     - +4.7%
+
+Every layer is within 8%. The router keeps the layers of global routing within 3.1%.
+
+With the router's estimate alone the endpoints miss by far. Over the 500 worst endpoints, global route reads
+setup 0.410 ns worse than sign-off on average and 1.111 ns worse at
+``u_post.u_envelope.g_group_i[2].u_products.product[1][31]``, with 366 beyond 0.25 ns. The ECO lies between the
+two, but it is not the cause: against the routed top's own extraction before the ECO the mean is -0.415 ns. A
+net under 100 um of guides reads 1.3 to 2 times its extraction at global route, about 0.5 fF a pin, nearly all of
+it on Metal2, because the estimate joins each pin to the centre of its 7.2 um gcell and routes from centre to
+centre (``make top-rc-estimates``). Two thirds of the top's nets are that short, and a path of 30 of them gathers
+the difference.
+
+From commit e7f23db the endpoint figure is taken on the merged wire estimate, as at the partition (see "RC
+correlation" in the implementation flow chapter): ``flow/ase_top/global_route_estimate.tcl`` times
+``5_global_route.odb`` with the placement estimate's Steiner wire for the 48,980 signal nets under 100 um of
+guides and the router's wire, with the layer table, for the 20,282 longer ones and the 1,871 clock nets (since
+build rel_18 the clock nets are merged as the signal nets are, see the implementation flow chapter). Global
+route still repairs on the router's estimate, which leaves the repair its pessimism on paths of short nets. Both
+sides read the port budgets on their own parasitics (from commit 6d11515; before it, the final reports read them
+without wires). On build ``rel_8``, whose layout is ``rel_6``'s (``make top-rc`` of commit 6d11515), the 500 worst
+endpoints read +0.008 ns on average against sign-off, and 484 of them are within 0.25 ns (``rel_5``'s databases,
+with the final budgets of that time: +0.008 ns, 478 of 500). The 16 misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Merged estimate less sign-off (ns)
+     - Cause
+   * - ``product[1][31]`` of ``g_group_i[2]``
+     - -0.570
+     - the ECO: -0.436 ns on the routed top's extraction before it, +0.477 ns after it
+   * - ``u_reg_port.hold_rdata[3]``, ``sum[31]`` of ``g_group_i[0]``
+     - -0.558, -0.389
+     - not traced
+   * - ``u_sample.smp_ready``
+     - +0.408
+     - not traced (an input-port path)
+   * - ``level_i[12]`` to ``level_i[17]``, ``product[1][25]`` of ``g_group_i[2]``, ``A_DIN[14]``, ``A_DIN[15]``
+       of bank 1, ``A_DIN[46]`` of bank 2
+     - +0.252 to +0.298
+     - traced on ``level_i[16]`` (30 stages): its short nets read about 1 fF (10 to 15%) under their extraction,
+       5 to 10 ps a stage, and the capture clock's leaf nets, which keep the router's estimate, 0.07 ns late; the
+       others were not traced
+   * - ``u_delay.high_linear_carry``, ``product[0][27]`` of ``g_group_q[0]``
+     - -0.272, -0.260
+     - traced on ``product[0][27]``: one long net extracts at about half the table's capacitance a um
+       (``net16543``, 807 um of Metal5, 170 fF estimated, 98 fF extracted), since coupling depends on the wire's
+       neighbours; the other was not traced
+
+Against the final reports before commit 6d11515, a fitted scale on the short nets' placement estimate (1.06 or
+1.12) took the misses from 16 to 11 and moved the
+pessimistic ones further out (largest -0.618 and -0.666 ns), so the merge takes the estimate as it is. A long-net
+capacitance that follows each gcell's use, fitted on ``rel_5``, brought single nets closer (18.0 to 13.9 fF rms on
+``rel_6``) and the endpoints further (48 beyond), and is not in the flow. The figure stays open
+(``signoff/pending``); the record of the attempts is ``runs/top_rc_correlation.rst``.
+
+Release 1.2's top (build ``rel_10``, commit 6a1d79c) reads +0.020 ns on average, and 440 of its 500 worst endpoints
+are within 0.25 ns (``rel_9``: 471). Its worst 500 hold many more paths of about 30 stages into the image banks'
+data inputs, and every one of the 60 misses reads the estimate better than the extraction, by +0.25 to +0.43 ns: 41
+bank data inputs, 9 of the spline's partial sums and 10 envelope registers. On the largest (``A_DIN[9]`` of image
+bank 2) the data arrives 0.36 ns later extracted, spread over every stage, with nets short and long 5 to 20% above
+their estimated capacitance. The per-layer figure holds (Metal2 +6.8%, Metal3 +1.8%, Metal4 +1.2%, Metal5 +3.4%).
+
+From commit b9bf3d4 the merged estimate corrects its wire capacitance by ``flow/ase_top/wire_caps.txt``, which
+``scripts/wire_caps.py fit`` (``make top-wire-caps``) fitted to build ``rel_6``'s extraction: the short nets'
+placement estimate times 1.0556, and each long net's router estimate times the ratio of a layer model to the layer
+table, in which a um of wire costs a base figure plus a figure times the global router's use of the gcells that the
+net crosses on the layer (usage over capacity, ``BASE + PER_USE * U``, Metal2 to Metal5, non-negative least
+squares). Coupling to the neighbouring wires is most of a wire's capacitance, and the use is the share of the
+tracks beside it that are taken. ``ase_merged_estimate`` writes every net's guides and every gcell's capacity and
+usage for it (``estimates/guides.txt``, ``estimates/gcells.txt``). The layer table itself, and with it the
+per-layer figure, is unchanged. On ``rel_10``'s databases (``make top-rc`` of commit b9bf3d4, run
+``rel_10_wire_caps``) 489 of the 500 worst endpoints are within 0.25 ns of sign-off (mean -0.023 ns, largest
+-0.335 ns), and all 500 of the routed top's extraction before the ECO; on ``rel_8``, 495 and 498. All 11 misses of
+``rel_10`` are the ECO's: 9 of the spline's partial sums carry +0.19 ns from a fanout buffer that the ECO put on a
+net to which the routing stage's antenna repair had added seven diodes (ten loads against the Liberty's limit of
+8, a diode's pin counting as a load), and 2 envelope products were moved by its setup repair (-0.33 and
+-0.39 ns). A model on the number of guides a gcell (commit 1ff4a2b) read 474 and 495. The record is
+``runs/top_rc_correlation.rst``.
+
+From commit 0176e66 the ECO no longer buffers nets that antenna diodes alone take over the fanout limit (see
+"Routing and finishing"). Release 1.3's top (build ``rel_12``, one ``make signoff`` from an empty build folder;
+its layout is ``rel_10``'s up to routing) reads 497 of its 500 worst endpoints within 0.25 ns of sign-off (mean
+-0.020 ns). The three misses are envelope products: two that the ECO's setup repair moved beside their logic and sized
+(-0.310 and -0.255 ns, within 0.05 ns of the routed top's extraction before the ECO), and one that the estimate
+reads 0.202 ns pessimistic before the ECO (-0.251 ns, +0.617 ns of final slack).

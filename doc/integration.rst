@@ -356,6 +356,16 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass
      - pass
      - SIGNOFF PASS, 30 checks
+   * - ``ase_part``
+     - ``rel_22`` (release 1.5)
+     - pass
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``rel_22`` (release 1.5)
+     - pass
+     - pass
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -375,8 +385,19 @@ drivers) gave the views, scan lengths and floorplan figures above where it is na
 wrote release 1.1's hand-off (23 files, run e7f23db_20261226T1406). The figures of the table above are release
 1.0's.
 
-Release 1.4 is build ``rel_18`` (commit 89a9751, one ``make signoff`` from an empty build folder), which wrote the
-hand-off now in use (23 files, run 89a9751_20261227T2308). Its partition carries the 0.50 ns flow slew limit, the
+Release 1.5 is build ``rel_22`` (commit e1e54d9, one ``make signoff`` from an empty build folder), which wrote the
+hand-off now in use (23 files, run e1e54d9_20261228T1720). Against release 1.4 its RTL carries the register port's mend for a
+core reset at the acknowledging edge (interface chapter, "Register port"), its partition a diode beside each gate
+behind an input port, its top a third ECO round, and the ``shift`` constraints of the top an input delay of 0 ns on
+each reset pin at its domain's clock. It gives SIGNOFF PASS at both levels, with setup +0.089 ns and hold
++0.052 ns at the top, port skew 0.411 ns at slow, 187.97 mW at the workload and 0.152% and 0.146% of static drop
+on ``VDD`` and ``VSS`` for both levels together (estimates). The project's strict antenna deck reads two gates of
+the hold cell behind ``u_part0``'s input ``cap_data[25]`` at 237.9 against 200, where the kit's deck, which
+sign-off runs, passes them, and the RC endpoint figure on the router's estimate is missed at both levels (README,
+open items).
+
+Release 1.4 was build ``rel_18`` (commit 89a9751, one ``make signoff`` from an empty build folder), which wrote the
+hand-off of that release (23 files, run 89a9751_20261227T2308). Its partition carries the 0.50 ns flow slew limit, the
 bank clock-pin diodes and the route-stage diodes of build ``rel_15``, and its top the ECO of run ``t18``
 (``runs/clean_builds.rst``). It gives SIGNOFF PASS at both levels, with setup +0.082 ns and hold +0.050 ns at the
 top, port skew 0.380 ns at slow, 187.79 mW at the workload and 0.154% and 0.149% of static drop on ``VDD`` and

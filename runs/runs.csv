@@ -223,3 +223,16 @@ rel_19,54bc686,ase_part,signed off,1.004,0.000,0.041,0,0,219865
 rel_19,54bc686,ase_top,global route,-0.442,-5.923,0.031,0,,
 rel_19,54bc686,ase_top,extracted before ECO,-0.055,-0.167,0.008,,,
 rel_19,54bc686,ase_top,final,-0.010,-0.016,0.057,,,
+rel_20,21e05a2,ase_part,signed off,1.004,0.000,0.041,0,0,219865
+rel_20,21e05a2,ase_top,global route,-0.479,-3.969,0.056,0,,
+rel_20,21e05a2,ase_top,extracted before ECO,-0.014,-0.026,-0.008,,,
+rel_20,21e05a2,ase_top,final,0.089,0.000,0.052,,,
+rel_20,21e05a2,ase_top,signed off,0.089,0.000,0.052,0,0,1146514
+rel_21,cbcbe00,ase_part,signed off,0.998,0.000,0.048,0,0,219880
+rel_21,cbcbe00,ase_top,global route,-0.170,-1.371,0.043,0,,
+rel_21,cbcbe00,ase_top,extracted before ECO,-0.111,-0.896,0.065,,,
+rel_22,e1e54d9,ase_part,signed off,1.004,0.000,0.041,0,0,219865
+rel_22,e1e54d9,ase_top,global route,-0.479,-3.969,0.056,0,,
+rel_22,e1e54d9,ase_top,extracted before ECO,-0.014,-0.026,-0.008,,,
+rel_22,e1e54d9,ase_top,final,0.089,0.000,0.052,,,
+rel_22,e1e54d9,ase_top,signed off,0.089,0.000,0.052,0,0,1146514

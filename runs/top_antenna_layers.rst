@@ -1,5 +1,5 @@
 Antenna ratios layer by layer at the top (``scripts/antenna_layers.py``)
-=======================================================================
+========================================================================
 
 Why
 ---
@@ -47,6 +47,17 @@ the macro's LEF, where the deck measures the macro's own gates, and the script c
 twice; how much each contributes was not measured. The script therefore reads high on some nets, by at least 27%
 on the SRAM pin (254.0 where the deck read under 200), and it listed every gate that the deck failed on these
 four tops.
+
+Release 1.5 (build ``rel_22``)
+------------------------------
+
+On ``rel_22``'s final top (``openroad -python -exit scripts/antenna_layers.py`` on ``final/6_final.odb``, as
+``make top-antenna-layers`` runs it), 68,850 routed nets read, the script lists four gate pins at 160 or more:
+``u_part0/cap_data[25]`` (net ``part_cap_data[217]``) at 201.5 on Metal3, ``u_image.read_data[1][47]``'s data pin
+at 181.6 on Metal3, ``u_part0/cap_data[14]`` at 179.1 on Metal3 and ``place20545/A`` at 162.2 on Metal2. The
+strict deck fails on the first alone: the two gates of ``hold4044`` behind that partition input read 237.9 on the
+cumulative rules from Metal3 up. The partition's diode beside that gate (commit 54bc686) did not keep it under the
+limit in the strict deck; how the diode is joined was not traced.
 
 Not done
 --------

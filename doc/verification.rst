@@ -336,6 +336,18 @@ the present port, on which ``reg_ack`` and the first stage of ``u_core_sync`` re
 ``u_ack_sync`` samples the cleared acknowledge, passes all 960. The test assumes that each register settles to 0
 or 1 and does not model a metastable value reaching later flip-flops, and each run holds one access and one reset.
 
+Core reset just before an access
+--------------------------------
+
+``tests/top_unit/reg_port_short_reset_tb.sv`` asserts ``rst_n`` for 3 to 6 ``clk`` cycles at 24 phases of a
+``reg_clk`` cycle and starts an ``RB_DATA`` read whose ``reg_req`` rises after the first, second or third
+``reg_clk`` edge after the assertion, 288 runs in all. Such a reset can end before the port has seen it. A model of
+the core advances the readback address on every access that it takes, with one to three ``clk`` cycles of
+latency, and each run must end its handshake with the address advanced exactly once. The port of release 1.5
+(``tests/cases/reg_port_release15.sv``), whose core took a request as soon as it had seen the request low after
+its reset, performs 58 of the reads twice, all with ``reg_req`` after the first edge. The present port, whose core
+also waits until it has seen the port's ``core_up`` low and then high, passes all 288.
+
 Four-state run
 --------------
 

@@ -61,6 +61,12 @@ to = ["u_reg_port.u_ack_sync.stage1"]
 reason = "acknowledge of the core, a level that stays high until the request has been seen to fall, taken into reg_clk by a two-stage ase_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_up"]
+to = ["u_reg_port.u_up_sync.stage1"]
+reason = "the register port's view of the core reset, a level that changes on reg_clk edges only and stays low for at least two reg_clk cycles after each core reset, taken back into the core by a two-stage ase_sync"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_address", "u_reg_port.access_wdata", "u_reg_port.access_write"]
 reason = "address, write data and write flag of an access (hold_address, hold_wdata and hold_write in the RTL), loaded only while the port is idle with the acknowledge low and then held until the access ends; the core reads them only under access_valid, which follows from the synchronized request"

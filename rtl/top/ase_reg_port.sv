@@ -45,6 +45,8 @@ module ase_reg_port (
     logic        request_seen;
     logic        acknowledge;
     logic        cancelled;
+    logic        port_up;
+    logic        reset_seen;
     logic        armed;
     logic [1:0]  fill;
     logic [31:0] hold_rdata;
@@ -152,19 +154,31 @@ module ase_reg_port (
     assign access_address = hold_address;
     assign access_wdata   = hold_wdata;
 
-    // After a core reset the core takes no request until it has seen the request low, so a
-    // request that the port ended just after the reset is not performed again; a request
-    // held over the reset is taken down and raised again by the port (PORT_RESTART).
-    // The request synchronizer leaves reset with request_seen low whatever the request is, so
-    // a low request_seen counts only from the second clk edge after the reset, once the
-    // synchronizer holds a request sampled after it (fill).
+    // the port's view of the core reset, back in the core
+    ase_sync u_up_sync (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .async_in (core_up),
+        .sync_out (port_up)
+    );
+
+    // A core reset may end before the port sees it, two reg_clk edges late, and the port then
+    // takes down and raises again any request that is waiting (PORT_RESTART). So after its
+    // reset the core takes no request until it has seen core_up low and then high with the
+    // request low: the port has seen the reset, and every request from then on is new. The
+    // synchronizers leave reset low whatever their inputs are, so a low value counts only from
+    // the second clk edge after the reset, once they hold a value sampled after it (fill).
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fill  <= 2'b00;
-            armed <= 1'b0;
+            fill       <= 2'b00;
+            reset_seen <= 1'b0;
+            armed      <= 1'b0;
         end else begin
             fill <= {fill[0], 1'b1};
-            if (fill[1] && !request_seen) begin
+            if (fill[1] && !port_up) begin
+                reset_seen <= 1'b1;
+            end
+            if (reset_seen && port_up && !request_seen) begin
                 armed <= 1'b1;
             end
         end

@@ -153,4 +153,33 @@ race() {
 race current "$ROOT/rtl/top/ase_reg_port.sv" PASS
 race premend "$ROOT/tests/cases/reg_port_premend.sv" FAIL
 
+# core reset of 3 to 6 clk cycles at 24 phases of a reg_clk cycle, with an RB_DATA read whose reg_req
+# rises after one of the next three reg_clk edges; the core must take the read once. the port of
+# release 1.5 must fail
+short_reset() {
+    local name=$1
+    local port=$2
+    local want=$3
+    local out=$BUILD/short_reset_$name
+    if ! verilator --binary --timing -j "$THREADS" -Wno-fatal --assert --x-initial unique --x-assign unique \
+            --top-module reg_port_short_reset_tb "${COMMON[@]}" "$port" "$ROOT/tests/top_unit/reg_port_short_reset_tb.sv" \
+            --Mdir "$out" -o reg_port_short_reset_tb > "$out.build.log" 2>&1; then
+        echo "reg_port_short_reset $name: build failed (see $out.build.log)"
+        exit 1
+    fi
+    local log=$out.run.log
+    "$out/reg_port_short_reset_tb" > "$log" 2>&1 || true
+    local got
+    got=$(grep -E '^(PASS|FAIL)$' "$log" | tail -1 || true)
+    grep -E '^reg_port_short_reset: ' "$log" | tail -1 || true
+    if [ "$got" != "$want" ]; then
+        echo "reg_port_short_reset $name: expected $want, got ${got:-nothing} (see $log)"
+        exit 1
+    fi
+    echo "reg_port_short_reset $name: $got as expected"
+}
+
+short_reset current "$ROOT/rtl/top/ase_reg_port.sv" PASS
+short_reset release15 "$ROOT/tests/cases/reg_port_release15.sv" FAIL
+
 echo "top_unit: all passed"

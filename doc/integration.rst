@@ -394,7 +394,11 @@ each reset pin at its domain's clock. It gives SIGNOFF PASS at both levels, with
 on ``VDD`` and ``VSS`` for both levels together (estimates). The project's strict antenna deck reads two gates of
 the hold cell behind ``u_part0``'s input ``cap_data[25]`` at 237.9 against 200, where the kit's deck, which
 sign-off runs, passes them, and the RC endpoint figure on the router's estimate is missed at both levels (README,
-open items).
+open items). Its register port performs an access twice when ``reg_req`` rises in the first ``reg_clk``
+cycle after a core reset of 3 to 6 ``clk`` cycles that the port has not yet seen, so an ``RB_DATA`` read in that
+cycle advances ``RB_ADDR`` twice. The main line's RTL mends this (commit 49ee26a) and has no layout yet; until a
+release carries it, software should start no register access until ``rst_n`` has been released for 6 ``reg_clk``
+cycles, the condition under which the interface chapter bounds the access time.
 
 Release 1.4 was build ``rel_18`` (commit 89a9751, one ``make signoff`` from an empty build folder), which wrote the
 hand-off of that release (23 files, run 89a9751_20261227T2308). Its partition carries the 0.50 ns flow slew limit, the

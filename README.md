@@ -32,6 +32,13 @@ The hand-off of both levels (23 files, run e1e54d9_20261228T1720) comes from `re
 (run table `runs/runs.csv`, sign-off figures `runs/signoff.csv`, builds `runs/clean_builds.rst`), and those that
 rest on the SRAMs' abstract Liberty models (power, IR drop) are estimates.
 
+The main line after e1e54d9 mends one more register-port fault (commit 49ee26a), which release 1.5 carries and
+release 1.4 did not: a core reset of a few `clk` cycles can end before the port sees it, and an access whose
+`reg_req` rises in the next `reg_clk` cycle is then performed twice, so an `RB_DATA` read advances `RB_ADDR` twice
+and loses a word (58 of 288 runs of `tests/top_unit/reg_port_short_reset_tb.sv`; the mended port passes all
+288). The mend changes the top's RTL only, and it has no layout yet (open, below). It is not the release; release
+1.5 rebuilds from commit e1e54d9.
+
 What release 1.5 changed against 1.4 (build `rel_18`, commit 89a9751):
 - The register port (commit cb99a62). A core reset that fell at the `reg_clk` edge that completes an access was
   read, asynchronously, by four registers of the port, which could hang it or perform the access twice. Only the
@@ -70,6 +77,10 @@ check at both levels, the Liberty views of both levels against their routed data
 check at the partition.
 
 Open (each in `signoff/pending` with its figure and cause):
+- The main line's register port (commit 49ee26a) has no layout. Release 1.5 performs an access twice when
+  `reg_req` rises in the first `reg_clk` cycle after a core reset of 3 to 6 `clk` cycles that the port has not yet
+  seen. The mended RTL passes the unit benches, the top-level bench and sign-off's lock, design, bench, coverage
+  and mutant checks; sign-off's crossing check, which needs a layout, has not run on it.
 - The RC endpoint figure at both levels, on the router's estimate: the top reads 95 of its 500 worst endpoints
   within 0.25 ns (mean -0.428 ns, largest -0.961 ns), the partition 494 of 500 (six lane `sample_valid`
   registers, -0.256 to -0.352 ns). The estimate joins each pin to the centre of its 7.2 um gcell, so the short

@@ -85,7 +85,8 @@ Open (each in `signoff/pending` with its figure and cause):
   within 0.25 ns (mean -0.428 ns, largest -0.961 ns), the partition 494 of 500 (six lane `sample_valid`
   registers, -0.256 to -0.352 ns). The estimate joins each pin to the centre of its 7.2 um gcell, so the short
   nets that make up two thirds of the top read 1.3 to 2 times their extraction (traced on build `rel_6`). The
-  merged estimate reads 485 and 500 of 500 as a report; the one build that repaired on it did not finish.
+  merged estimate, a report on which no stage acts, reads 485 of 500 at the top and 500 of 500 at the partition;
+  the one build that repaired on it did not finish.
 - The top's strict antenna check: two gates of `u_part0`'s hold cell behind its input `cap_data[25]` read 237.9
   against 200 on the cumulative rules from Metal3 up, where the kit's deck, which sign-off runs, passes them.
   `scripts/antenna_layers.py` (`make top-antenna-layers`) lists that pin first (201.5 on Metal3); it is not yet in

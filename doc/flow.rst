@@ -674,13 +674,13 @@ Results
 ~~~~~~~
 
 The table in ``flow/ase_part/layer_rc.tcl`` is the fit to build ``clean_1``'s extraction, in the flow since build
-``rel_2``. Release 1.5's partition
-(build ``rel_22``) has 1,770 signal nets over 100 um, all with guides, and reads Metal2 +0.1%, Metal3 +4.7%, Metal4
+``rel_2``. Release 1.6's partition
+(build ``rel_24``, the same layout as release 1.5's) has 1,770 signal nets over 100 um, all with guides, and reads Metal2 +0.1%, Metal3 +4.7%, Metal4
 +1.4% and Metal5 +3.2%, every layer within 8%. On the router's estimate 494 of the 500 worst endpoints are within
 0.25 ns (mean -0.019 ns; worst slack 0.972 ns at global route, 1.004 ns extracted). The six misses are lane
 ``sample_valid`` registers of ``u_slice0`` to ``u_slice2``, which global route reads 0.256 to 0.352 ns worse than
 extracted (largest ``u_slice2/u_lane3/sample_valid``, 2.654 against 3.005 ns). ``make part-rc`` fails on them, and
-the figure is open (``signoff/pending``). These paths were not traced on ``rel_22``. The same pessimism, traced on
+the figure is open (``signoff/pending``). These paths were not traced on ``rel_24``. The same pessimism, traced on
 build ``rel_5``'s ``u_slice2/bank_address[4]``, came from 14 weak stages (``sg13g2_buf_1`` fanout buffers and
 ``nand3_1``) whose nets read 10 to 85% more capacitance than extracted at global route. The merged estimate reads
 all 500 within 0.25 ns (largest +0.137 ns); the record of both estimates over the builds is the run record

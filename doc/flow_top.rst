@@ -681,8 +681,9 @@ after. A second round runs the same script on the first round's extraction, beca
 for the nets that it changed fell short of their extraction (reports in ``reports/eco2``). The second round's
 database is extracted too, and a third round runs on it (``ASE_ECO_IF_MISSED``, reports in ``reports/eco3``) only
 where setup keeps less than 0.02 ns or hold less than 0.01 ns at either corner; otherwise it writes the database
-unchanged. In release 1.5 (build ``rel_22``) it ran on hold at fast (+0.007 ns), resized 7 cells and routed 17 nets
-again, and the final reports read setup +0.089 ns and hold +0.052 ns at fast. ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
+unchanged. In release 1.6 (build ``rel_24``) the first round resized 124 cells and routed 575 nets again, the
+second 15 cells and 67 nets, and the third did not run (setup +0.068 ns and hold +0.055 ns at fast on the second
+round's extraction), so the final reports read those figures. ``flow/ase_top/finish.tcl`` then extracts both corners at 1.12 and 0.88 times the kit's nominal
 capacitance, and ``flow/ase_top/stream.py`` writes the GDS with the kit's cells, the SRAMs and the partition's own
 layout merged in.
 
@@ -697,7 +698,7 @@ taken on the estimate that global route repairs setup on and reads its band from
 (``estimate_parasitics -global_routing``) with the top's layer table, ``flow/ase_top/layer_rc.tcl``, a fit to build
 ``rel_15``'s extraction (``runs/top_rc_correlation.rst``).
 
-Release 1.5 (build ``rel_22``) has 10,933 signal nets over 100 um, 10,879 of them with guides (54 that the ECO
+Release 1.6 (build ``rel_24``) has 10,752 signal nets over 100 um, 10,701 of them with guides (51 that the ECO
 created are left out):
 
 .. list-table::
@@ -710,33 +711,33 @@ created are left out):
      - Extracted (fF)
      - Error
    * - Metal2
-     - 595,851
-     - 603,992
-     - 105,039
-     - 99,647
-     - +5.4%
+     - 611,539
+     - 624,775
+     - 107,984
+     - 103,719
+     - +4.1%
    * - Metal3
-     - 1,044,679
-     - 1,083,290
-     - 207,979
-     - 201,121
-     - +3.4%
+     - 1,036,813
+     - 1,076,080
+     - 206,313
+     - 200,495
+     - +2.9%
    * - Metal4
-     - 541,449
-     - 558,507
-     - 113,609
-     - 114,586
-     - -0.9%
+     - 532,555
+     - 544,274
+     - 111,726
+     - 109,519
+     - +2.0%
    * - Metal5
-     - 870,588
-     - 844,335
-     - 182,851
-     - 176,258
-     - +3.7%
+     - 827,100
+     - 814,084
+     - 173,413
+     - 169,022
+     - +2.6%
 
 Every layer is within 8%. The endpoints miss by far: over the 500 worst extracted endpoints, global route reads
-setup 0.428 ns worse than sign-off on average and 0.961 ns worse at ``u_post.memory_write_data[43]``, and 95 of
-the 500 are within 0.25 ns. ``make top-rc`` fails on them, and the figure is open (``signoff/pending``). The
+setup 0.401 ns worse than sign-off on average and 0.813 ns worse at
+``u_post.u_envelope.g_group_q[0].u_products.sum[33]``, and 137 of the 500 are within 0.25 ns. ``make top-rc`` fails on them, and the figure is open (``signoff/pending``). The
 cause, traced on build ``rel_6`` (mean -0.410 ns, 366 of 500 beyond 0.25 ns): the router's estimate joins each
 pin to the centre of its 7.2 um gcell and routes from centre to centre, so a net under 100 um of guides reads 1.3
 to 2 times its extraction, about 0.5 fF a pin and nearly all of it on Metal2 (``make top-rc-estimates``). Two
@@ -748,8 +749,8 @@ same database on a merged estimate, written by ``flow/common/estimate.tcl`` and
 ``scripts/merge_parasitics.py``: the placement estimate's Steiner wire, times the short-net factor of
 ``flow/ase_top/wire_caps.txt``, for the signal and clock nets under 100 um of guides, and the router's wire, with
 the layer table and the file's layer model (a um of wire costs a base figure plus a figure times the router's use
-of the gcells that the net crosses), for the longer ones. No stage repairs or sets a band on it. On ``rel_22`` it
-reads 485 of the 500 endpoints within 0.25 ns (mean -0.025 ns, largest +0.478 ns at ``u_image.stored[8]``). Build
+of the gcells that the net crosses), for the longer ones. No stage repairs or sets a band on it. On ``rel_24`` it
+reads 498 of the 500 endpoints within 0.25 ns (mean -0.005 ns, largest -0.447 ns at ``u_reg_port.hold_rdata[13]``). Build
 ``rel_21`` (commit cbcbe00) repaired global route on it instead: its top came out of routing at -0.111 ns against
 ``rel_20``'s -0.014 ns, and the ECO's third round stopped in ``repair_timing`` (RSZ-0074), so the flow keeps the
 router's estimate. The record of both estimates over the builds is ``runs/top_rc_correlation.rst``.
@@ -767,7 +768,7 @@ the derived band is its 95th percentile for placement and the tree and its large
 rounded up to 0.05 ns. The check fails if an endpoint that met the global-route band fails sign-off. The stages
 write their endpoints to ``place_endpoints.txt``, ``cts_endpoints.txt`` and ``global_route_endpoints.txt``.
 
-.. list-table:: Release 1.5 (build ``rel_22``)
+.. list-table:: Release 1.6 (build ``rel_24``)
    :header-rows: 1
 
    * - Stage
@@ -776,23 +777,23 @@ write their endpoints to ``place_endpoints.txt``, ``cts_endpoints.txt`` and ``gl
      - Derived band (ns)
    * - Placement
      - -0.42
-     - +0.862 / +1.095
-     - +0.90
+     - +1.006 / at least +1.729
+     - +1.05
    * - Clock tree
      - +0.10
-     - +0.155 / at least +0.708
-     - +0.20
+     - +0.301 / at least +0.785
+     - +0.35
    * - Global route
      - +0.10
-     - +0.010 / +0.226
-     - +0.25
+     - +0.049 / +0.144
+     - +0.15
 
 No endpoint that met the global-route band fails sign-off, so the check passes. The bands in use are chosen, not
 derived, and the derivation is open (``signoff/pending``). Build ``rel_7`` repaired to bands derived from an
 earlier build's shifts (+0.70, +0.45 and +0.15 ns), and they were out of reach: placement ended at +0.098 ns, the
 tree at +0.097 ns and global route at -1.080 ns, on envelope multiplier paths of up to 60 logic levels, and the ECO
 at -0.316 ns, against +0.029 ns with the chosen bands. The ECO repairs setup on the extraction, which is how the
-top meets sign-off with global route at -0.479 ns on the router's estimate. The runs with other bands are in
+top meets sign-off with global route at -0.356 ns on the router's estimate (release 1.6). The runs with other bands are in
 ``runs/top_closure.rst``.
 
 Flat timing

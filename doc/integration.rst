@@ -366,6 +366,16 @@ Magic extraction of the GDS with the database for LVS, with the kit's SRAMs as b
      - pass
      - pass
      - SIGNOFF PASS, 30 checks
+   * - ``ase_part``
+     - ``rel_24`` (release 1.6)
+     - pass
+     - pass
+     - SIGNOFF PASS, 29 checks
+   * - ``ase_top``
+     - ``rel_24`` (release 1.6)
+     - pass
+     - pass
+     - SIGNOFF PASS, 30 checks
 
 Not run
 -------
@@ -385,20 +395,27 @@ drivers) gave the views, scan lengths and floorplan figures above where it is na
 wrote release 1.1's hand-off (23 files, run e7f23db_20261226T1406). The figures of the table above are release
 1.0's.
 
-Release 1.5 is build ``rel_22`` (commit e1e54d9, one ``make signoff`` from an empty build folder), which wrote the
-hand-off now in use (23 files, run e1e54d9_20261228T1720). Against release 1.4 its RTL carries the register port's mend for a
-core reset at the acknowledging edge (interface chapter, "Register port"), its partition a diode beside each gate
-behind an input port, its top a third ECO round, and the ``shift`` constraints of the top an input delay of 0 ns on
-each reset pin at its domain's clock. It gives SIGNOFF PASS at both levels, with setup +0.089 ns and hold
-+0.052 ns at the top, port skew 0.411 ns at slow, 187.97 mW at the workload and 0.152% and 0.146% of static drop
-on ``VDD`` and ``VSS`` for both levels together (estimates). The project's strict antenna deck reads two gates of
-the hold cell behind ``u_part0``'s input ``cap_data[25]`` at 237.9 against 200, where the kit's deck, which
-sign-off runs, passes them, and the RC endpoint figure on the router's estimate is missed at both levels (README,
-open items). Its register port performs an access twice when ``reg_req`` rises in the first ``reg_clk``
-cycle after a core reset of 3 to 6 ``clk`` cycles that the port has not yet seen, so an ``RB_DATA`` read in that
-cycle advances ``RB_ADDR`` twice. The main line's RTL mends this (commit 49ee26a) and has no layout yet; until a
-release carries it, software should start no register access until ``rst_n`` has been released for 6 ``reg_clk``
-cycles, the condition under which the interface chapter bounds the access time.
+Release 1.6 is build ``rel_24`` (commit e63f381, one ``make signoff`` from an empty build folder), which wrote the
+hand-off now in use (23 files, run e63f381_20261228T2239). Against release 1.5 its RTL carries the register port's
+mend for a core reset that ends before the port has seen it (interface chapter, "Register port"): the core takes
+no request until it has seen the port's ``core_up`` low and then high, through the synchronizer
+``u_reg_port.u_up_sync``, whose crossing sign-off checks. The partition is release 1.5's layout, figure for
+figure. It gives SIGNOFF PASS at both levels, with setup +0.068 ns and hold +0.057 ns at the top, port skew
+0.361 ns at slow, 187.86 mW at the workload and 0.166% and 0.151% of static drop on ``VDD`` and ``VSS`` for both
+levels together (estimates). The project's strict antenna deck reads two gates of the top's hold cell
+``hold26438`` (net ``u_sample.upper_q[158]``) at 203.2 against 200, where the kit's deck, which sign-off runs,
+passes them, and the RC endpoint figure on the router's estimate is missed at both levels (README, open items).
+
+Release 1.5 was build ``rel_22`` (commit e1e54d9, one ``make signoff`` from an empty build folder), which wrote the
+hand-off of that release (23 files, run e1e54d9_20261228T1720). Against release 1.4 its RTL carries the register
+port's mend for a core reset at the acknowledging edge, its partition a diode beside each gate behind an input
+port, its top a third ECO round, and the ``shift`` constraints of the top an input delay of 0 ns on each reset pin
+at its domain's clock. It gives SIGNOFF PASS at both levels, with setup +0.089 ns and hold +0.052 ns at the top,
+port skew 0.411 ns at slow, 187.97 mW at the workload and 0.152% and 0.146% of static drop on ``VDD`` and ``VSS``
+for both levels together (estimates). Its register port performs an access twice when ``reg_req`` rises in the
+first ``reg_clk`` cycle after a core reset of 3 to 6 ``clk`` cycles that the port has not yet seen, so an
+``RB_DATA`` read in that cycle advances ``RB_ADDR`` twice; with that release, software should start no register
+access until ``rst_n`` has been released for 6 ``reg_clk`` cycles.
 
 Release 1.4 was build ``rel_18`` (commit 89a9751, one ``make signoff`` from an empty build folder), which wrote the
 hand-off of that release (23 files, run 89a9751_20261227T2308). Its partition carries the 0.50 ns flow slew limit, the

@@ -365,12 +365,13 @@ fail.
 Mutants
 -------
 
-At the top level the bench catches 29 of 30 drawn mutants and 20 of 20 in control logic (``signoff run
-signoff/ase_top.toml --only mutants`` with the ``silence`` case in the bench). One more mutant of the first draw
-was proved equivalent and one was set aside, and two of the control draw were proved equivalent. At the partition
-level the run of ``make function-part`` catches 28 of 30 and 19 of 20, one of them proved equivalent. That run has
-its own list of bench runs, without the ``silence`` case, and was not repeated. The four survivors change nothing
-that the interface specifies, so no test of specified behaviour can catch them:
+At the top level, sign-off's mutant check of release 1.6 (build ``rel_24``) caught 30 of 30 drawn mutants and 20
+of 20 in control logic; two of each draw were proved equivalent and one of the first was set aside. The draw
+follows the RTL: on release 1.5's RTL (``signoff run signoff/ase_top.toml --only mutants`` with the ``silence``
+case in the bench) it caught 29 of 30, and its survivor is the first row below. At the partition level
+(``make function-part``, and sign-off of ``rel_24``) the bench catches 28 of 30 and 19 of 20, one of them proved
+equivalent. The four survivors change nothing that the interface specifies, so no test of specified behaviour can
+catch them:
 
 .. list-table::
    :header-rows: 1

@@ -227,10 +227,14 @@ puts 494 of the 500 worst endpoints within 0.25 ns (mean -0.019 ns), the merged 
 0.256 to 0.352 ns worse at global route than extracted; they were not traced. From commit e1e54d9 ``make part-rc``
 judges the router's list, and the figure stands in ``signoff/pending``.
 
+Release 1.6 (build ``rel_24``, commit e63f381) rebuilt the partition from an empty folder with the same RTL and
+flow, and its final database reads the same figures as ``rel_20`` and ``rel_22``: Metal2 +0.1%, Metal3 +4.7%,
+Metal4 +1.4% and Metal5 +3.2%, 494 of 500 endpoints on the router's estimate and 500 on the merged one.
+
 The implementation flow chapter's results up to release 1.4
 ------------------------------------------------------------
 
-The implementation flow chapter carried these results up to release 1.4. The chapter now gives release 1.5's
+The implementation flow chapter carried these results up to release 1.4. The chapter now gives release 1.6's
 figures on the estimate that global route repairs on; the results stand here as they were written.
 
 Build ``clean_1`` (commit 643f68a), whose partition is that of ``rel_1``, has 1,655 signal nets over 100 um, all with guides:

@@ -236,3 +236,8 @@ rel_22,e1e54d9,ase_top,global route,-0.479,-3.969,0.056,0,,
 rel_22,e1e54d9,ase_top,extracted before ECO,-0.014,-0.026,-0.008,,,
 rel_22,e1e54d9,ase_top,final,0.089,0.000,0.052,,,
 rel_22,e1e54d9,ase_top,signed off,0.089,0.000,0.052,0,0,1146514
+rel_24,e63f381,ase_part,signed off,1.004,0.000,0.041,0,0,219865
+rel_24,e63f381,ase_top,global route,-0.356,-2.843,0.034,0,,
+rel_24,e63f381,ase_top,extracted before ECO,-0.021,-0.030,-0.020,,,
+rel_24,e63f381,ase_top,final,0.068,0.000,0.055,,,
+rel_24,e63f381,ase_top,signed off,0.068,0.000,0.057,0,0,1141000

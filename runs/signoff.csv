@@ -13,17 +13,17 @@ ase_part,synth_cells,6343
 ase_part,timed_endpoints,8246
 ase_part,wire_length_um,704815
 ase_top,bench_imaging_cycles,24606
-ase_top,cell_area_um2,1.14651e+06
+ase_top,cell_area_um2,1.141e+06
 ase_top,core_area_um2,8.0318e+06
 ase_top,die_area_um2,8.15769e+06
-ase_top,excepted_endpoints,4398
+ase_top,excepted_endpoints,4396
 ase_top,exceptions,22
-ase_top,hold_slack_ns,0.051853
+ase_top,hold_slack_ns,0.056711
 ase_top,max_delays_ns,56.5
 ase_top,multicycles,3
 ase_top,period_ns,8.333
-ase_top,power_mw,187.967
-ase_top,setup_slack_ns,0.089141
-ase_top,synth_cells,101292
-ase_top,timed_endpoints,34318
-ase_top,wire_length_um,4.58775e+06
+ase_top,power_mw,187.855
+ase_top,setup_slack_ns,0.068302
+ase_top,synth_cells,102413
+ase_top,timed_endpoints,34332
+ase_top,wire_length_um,4.55796e+06

@@ -59,6 +59,17 @@ strict deck fails on the first alone: the two gates of ``hold4044`` behind that 
 cumulative rules from Metal3 up. The partition's diode beside that gate (commit 54bc686) did not keep it under the
 limit in the strict deck; how the diode is joined was not traced.
 
+Release 1.6 (build ``rel_24``)
+------------------------------
+
+On ``rel_24``'s final top (``make top-antenna-layers``), 68,541 routed nets read, the script lists five gate pins
+at 160 or more: image bank 0's ``A_DIN[28]`` at 274.3 on Metal2, ``hold26438/A`` (net ``u_sample.upper_q[158]``)
+at 198.8 on Metal3, the data pin of ``u_boundary1.part_cap_data[21]`` at 189.7 on Metal4, the data pin of
+``u_image.read_data[1][48]`` at 167.6 and ``_187051_/A`` at 167.4, both on Metal3. The strict deck fails on two
+gates at 203.2 on the cumulative rules from Metal3 up; they lie in ``hold26438`` (``sg13g2_dlygate4sd3_1``, at x
+1,983 to 1,988 um and y 2,317 to 2,321 um, found by their location in ``final/6_final.odb``). ``u_part0``'s
+``cap_data[25]``, which ``rel_22`` failed on, is not listed. The SRAM pin reads high for the reason given above.
+
 Not done
 --------
 

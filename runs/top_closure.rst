@@ -279,7 +279,7 @@ Stage band runs (from the top-level flow chapter up to release 1.4)
 -------------------------------------------------------------------
 
 The top-level flow chapter carried this account of the top's stage bands up to release 1.4. The chapter now gives
-the bands in use and release 1.5's shifts; the runs stand here as they were written.
+the bands in use and release 1.6's shifts; the runs stand here as they were written.
 
 ``make top-margins`` derives the bands as the partition's are derived (see "Band derivation" in the implementation
 flow chapter): the 95th-percentile shift for placement and the tree, the largest for global route, rounded up to

@@ -493,11 +493,30 @@ from an empty folder, and its final databases read the same figures at both leve
 part-rc``, ``make top-rc``, and ``make part-merged-estimate top-merged-estimate`` followed by
 ``scripts/rc_correlation.py`` on the merged lists); the build is in ``runs/clean_builds.rst``.
 
+Release 1.6 (build ``rel_24``)
+------------------------------
+
+Build ``rel_24`` (commit e63f381) lays out the register port's second mend (commit 49ee26a), which changes the
+top's RTL only. Read on its final databases as ``rel_22``'s were:
+
+.. code-block:: text
+
+   level      estimate           endpoints within 0.25 ns   mean       largest
+   top        router's (flow)    137 of 500                -0.401 ns  -0.813 ns  u_post.u_envelope.g_group_q[0].u_products.sum[33]
+   top        merged (report)    498 of 500                -0.005 ns  -0.447 ns  u_reg_port.hold_rdata[13]
+   partition  router's (flow)    494 of 500                -0.019 ns  -0.352 ns  u_slice2/u_lane3/sample_valid
+   partition  merged (report)    500 of 500                +0.007 ns  +0.137 ns  u_slice0/u_lane1/chain[11] (SCE)
+
+The top's 10,752 signal nets over 100 um (10,701 with guides, 51 created by the ECO left out) read Metal2 +4.1%,
+Metal3 +2.9%, Metal4 +2.0% and Metal5 +2.6% on the router's estimate. The merged estimate's two misses are
+``u_reg_port.hold_rdata[13]`` and ``[14]`` (-0.447 and -0.444 ns), which ``rel_19``'s ECO also shortened after
+the estimate; they were not traced on this build. The partition is ``rel_22``'s layout, figure for figure.
+
 The top-level flow chapter's account up to release 1.4
 ------------------------------------------------------
 
 The top-level flow chapter carried this account of the top's RC correlation up to release 1.4. The chapter now
-gives release 1.5's figures on the estimate that global route repairs on; the account stands here as it was
+gives release 1.6's figures on the estimate that global route repairs on; the account stands here as it was
 written.
 
 ``make top-rc`` measures the top as the partition is measured (see "RC correlation" in the implementation flow
